@@ -1,0 +1,430 @@
+.. ===========================================================================
+.. interface.rst : pins, link messages, tables and registers
+.. ===========================================================================
+
+=====================================
+Esino-IOMMU interface specification
+=====================================
+
+Esino-IOMMU answers page-granular DMA requests from up to 16 bus masters.
+Requests, flushes and table fills arrive on a 16-bit source-synchronous
+inbound link; grants, denials, table fetches and link start-up messages
+leave on a matching outbound link.  Group tables and status are reached
+over SPI.  This document defines everything that can be seen at the pins
+and registers, to the level needed to verify the chip from outside.
+
+1 Pins
+======
+
+The signal pins are listed in the table below.  Every signal pin passes
+through an I/O pad of the chip's ring.
+
+.. table:: Signal pins
+
+   ==================  =====  =====  ============================================
+   Pin                 Dir    Edge   Function
+   ==================  =====  =====  ============================================
+   link_in_clk         in     north  inbound link clock, 100 MHz
+   link_in_valid       in     north  inbound beat valid
+   link_in_data[15:0]  in     north  inbound beat; scan inputs on bits 7:0
+   link_out_clk        out    south  outbound link clock, forwarded link_in_clk
+   link_out_valid      out    south  outbound beat valid
+   link_out_data[15:0] out    south  outbound beat; scan outputs on bits 7:0
+   core_clk            in     west   core clock, 140 MHz
+   core_rst_n          in     west   core domain reset, active low
+   link_rst_n          in     west   link domain reset, active low
+   spi_sck             in     west   SPI clock, at most link_in_clk / 8
+   spi_cs_n            in     west   SPI chip select, active low
+   spi_mosi            in     west   SPI data in
+   spi_miso            out    west   SPI data out
+   test_mode           in     west   selects test clocking; low in operation
+   scan_en             in     west   scan shift enable
+   mbist_en            in     west   selects memory BIST at core reset release
+   mbist_done          out    west   memory BIST finished
+   mbist_fail          out    west   memory BIST found a fault
+   mon_tid, mon_temp   analog east   monitor pads, not connected in the core
+   ==================  =====  =====  ============================================
+
+The core supply enters on six VDD and six VSS pads, the pad ring supply
+on three IOVDD and three IOVSS pads.
+
+2 Link framing
+==============
+
+Both links carry one 16-bit beat per rising edge of their clock while the
+valid pin is high.  A message is a run of consecutive beats with valid
+high.  Its first beat (the header) carries the message type in bits 15:14,
+and the type fixes the length.  Valid may stay high from one message into
+the next.  Valid low inside a message ends it early, and the partial
+message is discarded by the receiver.
+
+Inbound data is valid from 1.0 ns to 4.5 ns after the rising edge of
+``link_in_clk`` that launches it, and is captured by the chip on the
+following rising edge.  Outbound data and valid change between 0 ns and
+5.0 ns after the rising edge of ``link_out_clk`` at its pin, with a 10 pF
+board load, and are captured by the controller on the next rising edge.
+
+3 Inbound messages
+==================
+
+The inbound messages are given below.  Reserved fields are sent as zero
+and ignored.
+
+.. table:: Inbound message types
+
+   ====  =======  =====  ===============================================
+   Type  Message  Beats  Use
+   ====  =======  =====  ===============================================
+   00    Request  2      one DMA access to check
+   01    Flush    2      invalidate cached state
+   10    Start    2      opens the link after Ready
+   11    Fill     6, 10  data for an earlier Fetch
+   ====  =======  =====  ===============================================
+
+3.1 Request
+-----------
+
+.. table:: Request fields
+
+   ====  ======  ==================================================
+   Beat  Bits    Field
+   ====  ======  ==================================================
+   0     15:14   type, 00
+   0     13      write, 1 for a write access and 0 for a read
+   0     12:8    tag, returned in the answer
+   0     7:4     master ID
+   0     3:0     page[19:16]
+   1     15:0    page[15:0]
+   ====  ======  ==================================================
+
+3.2 Flush
+---------
+
+.. table:: Flush fields
+
+   ====  ======  ==================================================
+   Beat  Bits    Field
+   ====  ======  ==================================================
+   0     15:14   type, 01
+   0     13:12   scope: 00 all, 01 group, 10 page, 11 treated as all
+   0     11:7    tag, returned in the flush answer
+   0     6:4     group (scopes group and page)
+   0     3:0     page[19:16] (scope page)
+   1     15:0    page[15:0] (scope page)
+   ====  ======  ==================================================
+
+A page flush invalidates the protection-vector line that holds the page
+and the IOTLB entry of the page, both for the named group.  A group flush
+invalidates every line and entry of the group, and a full flush every
+line and entry.
+
+3.3 Start
+---------
+
+.. table:: Start fields
+
+   ====  ======  ==================================================
+   Beat  Bits    Field
+   ====  ======  ==================================================
+   0     15:14   type, 10
+   0     13:8    reserved
+   0     7:0     epoch, copied from the Ready it answers
+   1     15:0    reserved
+   ====  ======  ==================================================
+
+3.4 Fill
+--------
+
+.. table:: Fill header
+
+   ====  ======  ==================================================
+   Beat  Bits    Field
+   ====  ======  ==================================================
+   0     15:14   type, 11
+   0     13      length: 0 for a line (9 data beats), 1 for a word (5)
+   0     12:9    entry, copied from the Fetch
+   0     8:7     fetch number, copied from the Fetch
+   0     6       status: 0 data follows, 1 the memory read failed
+   0     5:0     reserved
+   ====  ======  ==================================================
+
+The data beats follow the header.  A line is 144 bits, two (72,64)
+codewords ``{w1, w0}``; a word is one codeword in bits 71:0 of an 80-bit
+field whose bits 79:72 are zero.  Data beat k (k = 1 for the first)
+carries bits 16k-1 to 16k-16 of the field.  The data beats are sent even
+when the status is 1, and their contents are then ignored.
+
+4 Outbound messages
+===================
+
+.. table:: Outbound message types
+
+   ====  =======  =====  ===============================================
+   Type  Message  Beats  Use
+   ====  =======  =====  ===============================================
+   00    Answer   2      grant, denial or flush completion
+   01    Fetch    3      read of table memory for a miss
+   10    Ready    2      the chip can take requests
+   11    (none)          never sent
+   ====  =======  =====  ===============================================
+
+4.1 Answer
+----------
+
+.. table:: Answer fields
+
+   ====  ======  ==================================================
+   Beat  Bits    Field
+   ====  ======  ==================================================
+   0     15:14   type, 00
+   0     13:9    tag of the request or flush
+   0     8:7     result: 00 grant, 01 denial, 10 flush done
+   0     6:4     denial reason (section 7), 0 otherwise
+   0     3:0     physical page[19:16], 0 unless granted
+   1     15:0    physical page[15:0], 0 unless granted
+   ====  ======  ==================================================
+
+4.2 Fetch
+---------
+
+.. table:: Fetch fields
+
+   ====  ======  ==================================================
+   Beat  Bits    Field
+   ====  ======  ==================================================
+   0     15:14   type, 01
+   0     13      length: 0 for a 16-byte line, 1 for an 8-byte word
+   0     12:9    entry
+   0     8:7     fetch number
+   0     6:0     reserved
+   1     15:0    physical byte address[31:16]
+   2     15:0    physical byte address[15:0]
+   ====  ======  ==================================================
+
+The controller answers each Fetch with exactly one Fill carrying the same
+entry, fetch number and length, unless a Ready arrives first (section 5).
+Fills may return in any order.
+
+4.3 Ready
+---------
+
+.. table:: Ready fields
+
+   ====  ======  ==================================================
+   Beat  Bits    Field
+   ====  ======  ==================================================
+   0     15:14   type, 10
+   0     13:8    credits, 32
+   0     7:0     epoch
+   1     15:0    reserved
+   ====  ======  ==================================================
+
+5 Credits and link start-up
+===========================
+
+After both domains have left reset and the arrays are initialized, the
+chip sends Ready.  Each Ready carries a new epoch: the high four bits
+count link resets seen by the core and the low four bits count core
+resets seen by the link domain, so every reset of one domain alone
+changes it.  The controller answers with Start carrying the same epoch.
+The chip drops every inbound message until it receives a Start whose
+epoch equals that of the last Ready it sent, and drops a Start with any
+other epoch.
+
+Ready voids every Request, Flush and Fetch that the controller sent or
+received before it, and every credit.  After Ready the controller must
+not send a Fill for a Fetch received before that Ready, and it sends
+Requests and Flushes only after the Start that answers the latest Ready
+it received.
+
+Ready grants 32 credits.  Each Request and each Flush takes one credit,
+and each Answer returns one.  The controller never has more than 32
+Requests and Flushes unanswered.  Fills take no credit and are always
+accepted.  The outbound link is never stalled by the controller.
+
+6 Table formats
+===============
+
+Tables lie in the controller's memory, which stores each 64-bit word with
+the (72,64) code of section 6.3.  A group's base is a page number B
+(physical byte address B x 4096).
+
+6.1 Protection vector
+---------------------
+
+A vector group's vector holds one bit per page, 1 allowing reads and
+writes and 0 denying both.  The bit of page P is bit P[6:0] of the
+128-bit line at byte address B x 4096 + P[19:7] x 16.  Bits 63:0 of the
+line are the data bits of codeword w0 and bits 127:64 those of w1.
+
+6.2 Two-level page table
+------------------------
+
+The first-level word of page P is at B x 4096 + P[19:10] x 8.  Its bit 0
+is valid and bits 31:12 are the page number T of the second-level table.
+The second-level word is at T x 4096 + P[9:0] x 8.  Its bit 0 is valid,
+bit 1 allows reads, bit 2 allows writes and bits 31:12 are the physical
+page.  Bits 63:32 of both words, and bits 11:3 of the first-level word,
+are reserved.
+
+6.3 SEC-DED codes
+-----------------
+
+Every code used by the chip, the (72,64) memory code, the (45,38) IOTLB
+code and the (14,9) tag code, is the same extended Hamming construction.
+For k data bits, data bit d[j] takes the j-th position, counting from 1,
+among the positions 1, 2, 3 and upward that are not powers of two.  Check
+bit c[i], for each i with 2^i below the highest data position, is the XOR
+of the data bits whose position has bit i set.  The last check bit is the
+XOR of all data bits and all other check bits.  The codeword is
+``{checks, data}`` with the data in the low k bits, so the (72,64)
+codeword has c[6:0] in bits 70:64 and the overall parity in bit 71.
+
+A decoder recomputes the checks.  A zero syndrome with even overall parity
+is a clean word.  Odd parity is a single error at the position that the
+syndrome gives, which is corrected.  A non-zero syndrome with even parity
+is an uncorrectable double error.
+
+7 Lookup outcomes
+=================
+
+Each Request is answered once.  The outcome is found from the master's
+entry in the group table (section 9) and the group's tables.
+
+.. table:: Answers to a Request
+
+   ==============================================  ======  ======
+   Condition                                       Result  Reason
+   ==============================================  ======  ======
+   master disabled                                 denial  2
+   vector group, page bit 1                        grant   0
+   vector group, page bit 0                        denial  0
+   table group, either level invalid               denial  1
+   table group, mapped, access not allowed         denial  0
+   table group, mapped and allowed                 grant   0
+   Fill status 1, or table data uncorrectable      denial  3
+   ==============================================  ======  ======
+
+A vector grant returns the requested page as the physical page, a table
+grant the physical page of the second-level word.  Only valid
+second-level words are cached, and a denial for an invalid level caches
+nothing.  Fill data is corrected before use.  An uncorrectable fill word
+is fetched again, at most twice, with a new fetch number each time, and
+the requests waiting on it are then denied with reason 3.
+
+8 Ordering
+==========
+
+Answers may leave in any order, but for the rules below.
+
+* A Flush is answered only after every Request and Flush that arrived
+  before it has been answered.
+* No Request that arrives after a Flush is looked up before the Flush's
+  invalidation is complete, so it sees the tables as the controller left
+  them when it sent the Flush.
+* Requests to the same page, or to the same vector line, that miss
+  together share one fetch; each is answered from the filled data.  Their
+  order among themselves is free.
+* A Request that hits a cached line or entry is answered from it, even if
+  an older Request to the same line is still waiting for a fill.
+* When one way of a set holds an uncorrectable word and another way hits,
+  the Request is answered from the way that hits, and the failed word is
+  left to the scrubber.  A refetch happens only when no good way hits, and
+  it is installed into the way that failed.
+* A line or entry is never held in two ways of one set.
+
+9 Registers
+===========
+
+9.1 SPI frames
+--------------
+
+SPI runs in mode 0, most significant bit first.  The chip samples
+``spi_mosi`` on rising ``spi_sck`` and launches each ``spi_miso`` bit
+within four link clock cycles after the rising edge that sampled the
+bit before it, so the controller samples ``spi_miso`` on rising edges.
+``spi_sck`` runs at one eighth of the link clock at most.  A frame begins
+with ``spi_cs_n`` falling.  Its first byte is the command: bit 7 is 1 for
+a read and 0 for a write, and bits 6:0 are the register address.
+
+.. table:: SPI frame bytes
+
+   =====  ============================  ============================
+   Byte   Write frame                   Read frame
+   =====  ============================  ============================
+   0      command (MISO 0)              command (MISO 0)
+   1..4   data[31:0] on MOSI            dummy byte (MISO 0)
+   5      status on MISO                data[31:0] on MISO, bytes 2..5
+   6      (none)                        status on MISO
+   =====  ============================  ============================
+
+The status byte is 00h for success, 01h when a core register is accessed
+while the core is in reset, initializing or in BIST, and 02h for an
+address that holds no register.  A write takes effect at the end of its
+last data byte whether or not the status byte is clocked.  A frame cut
+short before its last data byte has no effect.  Read data is zero when
+the status is not 00h.
+
+9.2 Register map
+----------------
+
+Registers are 32 bits wide.  ID and STATUS are always readable; the
+others are core registers.
+
+.. table:: Register map
+
+   =========  ==============  ====  =========================================
+   Address    Name            Dir   Fields
+   =========  ==============  ====  =========================================
+   00h        ID              R     45534E01h
+   01h        STATUS          R     [1:0] core state (0 reset, 1 initializing,
+                                    2 BIST, 3 running), [2] link open,
+                                    [3] BIST done, [4] BIST fail
+   02h        SCRUB_INTERVAL  RW    [31:0] core cycles between scrub reads
+   03h        ECC_COUNT       RW    [15:0] corrected, [31:16] uncorrectable
+                                    array words, saturating; any write clears
+   04h        UPSET_COUNT     RW    [15:0] group-table bits corrected by
+                                    voting, saturating; any write clears
+   10h..1Fh   MASTER0..15     RW    [3] enable, [2:0] group
+   20h..27h   GROUP0..7       RW    [31] table mode (1 two-level table,
+                                    0 protection vector), [19:0] base page
+   =========  ==============  ====  =========================================
+
+A core reset clears every MASTER and GROUP register, so every master is
+denied, and sets SCRUB_INTERVAL to its reset value.  A link reset keeps
+them.  After writing a GROUP register or moving a master to another
+group, the controller flushes the groups concerned.
+
+10 Resets
+=========
+
+Each domain has its own reset pin, asserted asynchronously and released
+through a synchronizer.  The clock-crossing queues and the register
+bridge are reset as a unit by either reset.  Within the other domain that
+reset is applied synchronously, and the outputs of the queue or bridge to
+logic that keeps running are blocked before any of their registers clear,
+so a transfer completes whole or not at all.
+
+* A core reset clears the core, including the group table, and every
+  queued or outstanding request.  No answer is sent for them.
+* A link reset clears the link domain.  The core drops queued and
+  outstanding requests and frees its miss entries without answers, and
+  keeps the group table and the other core registers.
+* After either reset the core writes every tag and IOTLB word invalid
+  (256 core cycles) and then sends Ready.
+* While the core is in reset, initializing or in BIST, the receiver drops
+  inbound messages and core registers answer SPI with status 01h.
+* After any reset the receiver drops beats until ``link_in_valid`` has
+  been low for one cycle, and then drops messages until Start.
+* The SPI target ignores ``spi_sck`` until it has seen ``spi_cs_n`` high.
+
+11 Test modes
+=============
+
+With ``test_mode`` high every register is clocked by ``core_clk``.
+``scan_en`` then shifts eight chains, at 20 MHz, from
+``link_in_data[7:0]`` to ``link_out_data[7:0]``.  Memory BIST runs when
+``mbist_en`` is high as ``core_rst_n`` is released: every macro is
+tested at the core clock, ``mbist_done`` rises at the end and
+``mbist_fail`` then shows the result.  BIST ends only with another core
+reset.
