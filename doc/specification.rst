@@ -1,0 +1,788 @@
+.. ===========================================================================
+.. specification.rst : design, floorplan and clocking of the chip
+.. ===========================================================================
+
+================================
+Esino-IOMMU design specification
+================================
+
+1 Overview
+==========
+
+Esino-IOMMU checks every DMA access of up to 16 bus masters on a
+spacecraft controller board. It is one flat chip on IHP SG13G2 with a
+68-pad ring, a core clock of 140 MHz and a forwarded link clock of
+100 MHz. Requests arrive on a 16-bit source-synchronous link on the north
+edge, and answers leave on a matching link on the south edge. Table
+fetches leave with the answers, their data returns with the requests, and
+flushes arrive in-band. Everything visible at the pins and registers is
+defined in ``doc/interface.rst``. This document gives the design behind
+it, with its sizes and margins and the floorplan.
+
+Each master belongs to one of eight groups. A vector group looks up one
+protection bit per 4 KiB page in the protection-vector cache (PVC). A table
+group looks up the translation in the IOTLB and walks a two-level page
+table on a miss. Every array word carries SEC-DED, the group table is
+triplicated and rewrites itself from its vote in every cycle, and a
+scrubber sweeps the arrays.
+
+The chip has one physical level, ``esino_iommu``. Timing, power and IR
+drop are analysed flat, so the IR-drop limit is not shared between levels.
+At about 31,000 cells and eleven macros the whole chip places and routes
+in one run, and a separate core partition would only add a boundary across
+the forwarded clock and the IR budget.
+
+Figures in this document are plan figures unless a run is named. The
+measured figures are in the run records in ``runs/``.
+
+2 Units and hierarchy
+=====================
+
+The RTL has one module per file. The top ``esino_iommu`` holds the pad
+ring, the link-domain units and the clock-crossing queues, and it
+instantiates the core ``iommu_core`` as ``u_core``. Every macro, clock
+cell, synchronizer and pad sits behind a wrapper. The units are listed
+below.
+
+.. table:: Units
+
+   =============== =============== ======== ====================================
+   Unit            Module          Domain   Contents
+   =============== =============== ======== ====================================
+   Top             esino_iommu     both     pad wrappers, clock muxes, reset
+                                            synchronizers, scan ports
+   Link receive    link_rx         link     capture registers at the north
+                                            pads, beat framing, message split
+   Link transmit   link_tx         link     message serializer, transmit
+                                            registers at the south pads,
+                                            forwarded clock, epoch
+   Request queue   cdc_fifo        both     32 places of 32 bits, link to core
+   Fill queue      cdc_fifo        both     4 places of 160 bits, link to core
+   Answer queue    cdc_fifo        both     64 places of 48 bits, core to link
+   SPI target      spi_target      link     SPI frames sampled on the link
+                                            clock, ID and STATUS
+   Register bridge reg_bridge      both     handshake of one register access
+                                            into the core
+   Core            iommu_core      core     the units below
+   Lookup pipeline lookup_pipe     core     slot arbitration, stage control,
+                                            answer forming, replay
+   Group table     group_table     core     MASTER and GROUP registers in three
+                                            copies with voters
+   PVC             pvc             core     six data macros, one tag macro,
+                                            ECC, compare
+   IOTLB           iotlb           core     four macros, ECC, compare
+   Miss engine     miss_engine     core     MISS_ENTRIES entries with line
+                                            buffers, request table, walker,
+                                            fill check, flush ordering
+   Scrubber        scrubber        core     array sweep and write-back
+   Memory BIST     mbist           core     March test of all eleven macros
+                                            in parallel
+   ECC             secded_*        core     encoders and decoders of the
+                                            (72,64), (45,38) and (14,9) codes
+   SRAM wrapper    sram_256        core     one macro, its read register and
+                                            BIST compare
+   Pad wrappers    pad_*           both     one pad cell each
+   Clock mux       clock_mux       both     test clock selection
+   Clock gate      clock_gate      core     integrated clock gating cell
+   Synchronizer    sync_cell       both     two-flop synchronizer
+   =============== =============== ======== ====================================
+
+The miss engine carries the ordering and replay rules of the chip, so it
+is written after the protocol models of section 12. ``MISS_ENTRIES`` is the
+sizing parameter of the core (section 11).
+
+3 Memories
+==========
+
+3.1 Macros
+----------
+
+Eleven single-port macros of the kit are used. Each has its pins on one
+edge, the lower edge when placed R0, and blocks Metal1 to Metal4. The
+macros are listed below with their size from the kit's LEF views.
+
+.. table:: Macros
+
+   ============================= =============================== ======= ===============
+   Instance (under u_core)       Macro                           Word    Size (um)
+   ============================= =============================== ======= ===============
+   u_pvc/u_data_w{0,1}_s{0,1,2}  RM_IHPSG13_1P_256x48_c2_bm_bist 48 bits 596.48 x 118.78
+   u_pvc/u_tag                   RM_IHPSG13_1P_256x32_c2_bm_bist 32 bits 416.64 x 118.78
+   u_iotlb/u_way{0,1,2,3}        RM_IHPSG13_1P_256x48_c2_bm_bist 48 bits 596.48 x 118.78
+   ============================= =============================== ======= ===============
+
+The ten large macros cover 708,499 um2 and the tag macro 49,488 um2, or
+0.758 mm2 together.
+
+The slow-corner Liberty model of the 256x48 macro gives a clock-to-output
+of 5.26 ns to 5.40 ns over its slew and load range, against a core period
+of 7.142 ns. Every macro's read data is therefore registered in a row of
+flops at its pin edge, and nothing else happens in the read cycle. The
+wrapper ``sram_256`` holds this register and drives the functional and the
+BIST clock pin of its macro from one net in every mode, so that both ports
+stay timed in ``func`` and ``mbist``. The write mask of every macro is tied
+to all ones, so a write always replaces the whole word.
+
+3.2 Words and codes
+-------------------
+
+All codes are the extended Hamming construction of ``doc/interface.rst``
+section 6.3. The array words are given below.
+
+.. table:: Array words
+
+   ============ ====== ==================================================
+   Array        Sets   Word
+   ============ ====== ==================================================
+   PVC data     256    per way, a 144-bit line {w1, w0} of two (72,64)
+                       codewords, slice s holding line bits 48s+47 to 48s
+   PVC tag      256    bits 13:0 the tag codeword of way 0, bits 27:14
+                       that of way 1, bits 31:28 zero
+   IOTLB        256    per way, one (45,38) codeword in bits 44:0, bits
+                       47:45 zero
+   ============ ====== ==================================================
+
+A PVC line holds 128 protection bits, one per page, so it covers 512 KiB
+of address space. The PVC set is page[14:7], the bit within the line is
+page[6:0], and a tag is the (14,9) codeword of the valid bit, the group
+and page[19:15]. An IOTLB word is the (45,38) codeword of the valid bit,
+the group, page[19:8], the physical page and the read and write
+permissions. The IOTLB set is page[7:0]. Both set indexes are plain page
+bits, so the address path into the macros is short.
+
+3.3 Replacement and errors
+--------------------------
+
+An install writes a way chosen by a free-running pseudo-random counter,
+except that a line refetched after an uncorrectable array word is written
+into the way that failed. A hit never writes an array. A PVC install takes
+two slots because both ways' tags share one word. The first slot reads
+the tag word, and the second writes the three data slices and the tag word
+with the other way's tag unchanged.
+
+A correctable word on a lookup is used in its corrected form and left for
+the scrubber. An uncorrectable word on a lookup makes its way miss, and
+the rules of ``doc/interface.rst`` section 8 apply. If another way hits,
+the lookup is answered from it. Otherwise the line is refetched into the
+way that failed. An uncorrectable PVC tag word makes both ways miss, and
+the refetched line is installed into way 0 with way 1 written invalid.
+
+4 Lookup pipeline
+=================
+
+4.1 Hit path
+------------
+
+The core starts at most one lookup per core cycle. The hit path is given
+below, counted from the cycle in which the request leaves the request
+queue.
+
+.. table:: Lookup cycles
+
+   ===== =======================================================================
+   Cycle Work
+   ===== =======================================================================
+   0     request popped from the request queue and registered
+   1     slot arbitration, group lookup from the voted group table, macro
+         address and enables, sampled by the macros at the end of the cycle
+   2     macro read, data registered at the macro's pin edge
+   3     data carried to the central column, syndromes
+   4     correction, tag and page compares
+   5     way select, protection bit or permission check, answer formed,
+         miss allocation or join
+   6     answer written into the answer queue
+   ===== =======================================================================
+
+A hit is therefore answered within 7 core cycles of leaving the request
+queue whenever it wins the slot in cycle 1 at its first attempt, which is
+what the specification's bound assumes by "without contention". Hits take
+the answer queue's write port ahead of every other writer, and the answer
+queue cannot fill (section 11), so cycle 6 never waits. The bound holds
+with up to ``MISS_ENTRIES`` misses outstanding, because misses wait in the
+miss engine and not in the pipeline.
+
+4.2 Slots
+---------
+
+A slot is one core cycle of access to the arrays. Each slot goes to the
+first requester in the order below.
+
+#. Array initialization after a reset (256 slots).
+#. Fill installs.
+#. Flush invalidations.
+#. Lookups.
+#. Scrub reads and scrub write-backs.
+
+Requests arrive at most once per 20 ns against a 7.142 ns slot, so a
+stream of lookups uses at most one slot in 2.8, and the rest are free for
+installs, flushes and the scrubber.
+
+4.3 Replay and stalls
+---------------------
+
+A lookup whose set is written between its read in cycle 2 and cycle 5, by
+an install, a flush invalidation or a scrub write-back, is replayed from
+cycle 1 instead of allocating or joining. This keeps one line from being
+installed into two ways of a set. A miss allocates an entry in cycle 5. A
+miss on a line that a waiting, not stale entry is already fetching joins
+that entry instead (section 5.2). When no entry is free the pipeline
+stalls at cycle 5 and the lookups behind it stall in place. Fills, installs
+and flush invalidations still proceed during such a stall, and a stalled
+lookup whose set they write is replayed.
+
+4.4 Answer port
+---------------
+
+The answer queue has one write port. It is given to, in order, hit
+answers from cycle 6, Fetches, answers from line buffers, flush answers
+and Ready. Hits use the port at most once in 2.8 cycles, so the lower
+writers are never held for long.
+
+5 Miss and walk engine
+======================
+
+5.1 Entries
+-----------
+
+The miss engine has ``MISS_ENTRIES`` entries. Each holds its state, the
+group, the line or page it fetches, a 144-bit line buffer, a 2-bit fetch
+number, a stale bit, a retry count and, after an uncorrectable array word,
+the way to refill. An entry has at most one Fetch outstanding.
+
+A vector miss fetches one 16-byte line. A table miss fetches the
+first-level word and then the second-level word, each 8 bytes. The fetch
+number of an entry advances with every Fetch it sends, and a Fill is taken
+only if its entry is waiting and its fetch number equals the entry's
+current one. Every other Fill is dropped. Because Ready voids every Fetch
+before it (``doc/interface.rst`` section 5), a late Fill from before a
+reset is also dropped when the entry has been reused.
+
+Fill data is checked against its memory ECC before it is written anywhere.
+A correctable word is corrected. An uncorrectable word is fetched again
+with a new fetch number, twice at most, after which every request waiting
+on the entry is denied with reason 3. A Fill with status 1 denies them at
+once. The core pops every Fill from the fill queue into its entry's line
+buffer whatever the state of the answer queue, so the fill queue always
+drains (section 11).
+
+5.2 Request table
+-----------------
+
+Every request that waits on an entry, the first one or a joined one, holds
+one slot of a 32-slot request table. A slot holds the tag, master,
+read or write, page[6:0] and entry of its request. There is one slot per
+credit, so a join can never fail. When the entry's data is complete the
+slots are answered one per cycle from the line buffer on the answer port
+(section 4.4).
+
+A vector request joins an entry fetching the same group and line
+(page[19:7]). A table request joins an entry walking the same group and
+page. A joined request is answered from the filled data, and the order
+among requests of one entry is free.
+
+5.3 Flushes
+-----------
+
+A Flush leaves the request queue like a request and is handled as below.
+
+#. The stale bit of every waiting entry is set. A stale entry still
+   fetches and answers its waiting requests, which are all older than the
+   Flush, but installs nothing, and no request joins it.
+#. The caches are invalidated. A page flush reads the PVC tag word of set
+   page[14:7] and the four IOTLB words of set page[7:0] in one slot and
+   writes the matching ways invalid in the next. A group or full flush
+   does the same for all 256 sets, 2 slots per set, which is 512 slots or
+   3.66 us at 7.142 ns when no install takes a slot. A word that a flush
+   finds uncorrectable is written invalid.
+#. No request younger than the Flush leaves the request queue until the
+   invalidation is complete.
+#. The flush answer is written once every older Request and Flush has been
+   answered.
+
+A one-bit flush epoch would wrap after two flushes and let an old entry
+install data from before the second, so each entry has its own stale bit
+instead, set by every Flush.
+
+6 Links and credits
+===================
+
+6.1 Credits
+-----------
+
+Ready grants 32 credits. The number is set by the credit loop of a hit,
+which is estimated below from the pipeline and the crossings. The
+controller's own delay from an Answer to the next Request is not included,
+and every 20 ns of it needs one more credit.
+
+.. table:: Credit loop of a hit
+
+   ================================================================ ========
+   Step                                                             Time
+   ================================================================ ========
+   Request on the inbound link, 2 beats                             20.0 ns
+   Capture, framing and write into the request queue, 2 link cycles 20.0 ns
+   Write pointer into the core domain, 3 core cycles                21.4 ns
+   Lookup, cycles 0 to 6                                            50.0 ns
+   Answer queue pointer into the link domain, 3 link cycles         30.0 ns
+   Answer on the outbound link, 2 beats, and transmit register      30.0 ns
+   Total                                                            171.4 ns
+   ================================================================ ========
+
+The loop is about 170 ns, or 9 request slots of 20 ns, so 9 credits keep
+the link busy on a stream of hits. Every miss and every joined request
+holds its credit until its fill has been answered. With 12 entries and 10
+joins outstanding, 22 credits are held and 31 are needed, so 32 credits
+(the whole 5-bit tag space) cover the loop at the largest accepted
+``MISS_ENTRIES``. More joins than that take credits from the hit stream
+and lower the rate only while the miss is outstanding.
+
+6.2 Throughput
+--------------
+
+A Request and its Answer take two beats each, so one request per two link
+cycles fills both links. The specification's throughput of one request per
+two link cycles is therefore defined on a stream of hits. The beat cost of
+every message is listed below.
+
+.. table:: Beat cost of the messages
+
+   ========== ========= ===== ==============================================
+   Message    Link      Beats Sent for
+   ========== ========= ===== ==============================================
+   Request    inbound   2     every request
+   Flush      inbound   2     every flush
+   Start      inbound   2     every Ready
+   Fill, line inbound   10    every vector miss
+   Fill, word inbound   6     each of the two fetches of a table miss
+   Answer     outbound  2     every request and flush
+   Fetch      outbound  3     every vector miss, two for a table miss
+   Ready      outbound  2     once after each reset
+   ========== ========= ===== ==============================================
+
+A vector miss adds 10 inbound and 3 outbound beats to its request, and a
+table miss 12 inbound and 6 outbound beats. Joined requests add nothing.
+With f_v vector misses and f_t table misses per request, a mixed stream
+takes 2 + 10 f_v + 12 f_t inbound link cycles per request, which is more
+than on the outbound link. A stream with 10% vector misses thus takes 3.0
+link cycles per request. A group or full flush also holds every younger
+request for its 512-slot sweep, about 366 link cycles. The bench run
+``workload`` measures a hit stream and prints
+``FIGURE link_cycles_per_request N``, and the run ``mixed`` reports a
+stream with misses and flushes separately.
+
+The core starts one lookup per 7.142 ns against one request per 20 ns, so
+the links, not the core, set the rate.
+
+6.3 Link interface logic
+------------------------
+
+The receiver captures ``link_in_data`` and ``link_in_valid`` in registers
+at the north pads, on ``link_in_clk``. It frames messages and writes
+Requests and Flushes into the request queue and Fills into the fill queue.
+Start is consumed in the link domain. The transmitter reads the answer
+queue, sends each entry as 2 or 3 beats, and keeps the epoch of the last
+Ready (``doc/interface.rst`` section 5). The core counts link resets in
+four bits and puts them into beat 0 bits 7:4 of Ready, and the transmitter
+fills bits 3:0 with its own count of core resets.
+
+7 Clocks
+========
+
+7.1 Clock definitions
+---------------------
+
+The clocks are listed below. In ``scan_shift`` the link domain is clocked
+by ``core_clk`` through a clock mux, so every flop shifts on one clock and
+chains may cross domains.
+
+.. table:: Clocks
+
+   ============ =================== ======================= ======= ======
+   Clock        Source              Period                  Setup   Hold
+                                                            unc.    unc.
+   ============ =================== ======================= ======= ======
+   core_clk     port core_clk,      7.142 ns (50 ns in      0.2 ns  0.05 ns
+                west                scan_shift)
+   link_clk     port link_in_clk,   10.0 ns                 0.3 ns  0.05 ns
+                north
+   link_out_clk generated on port   10.0 ns                 0.3 ns  0.05 ns
+                link_out_clk, south
+   ============ =================== ======================= ======= ======
+
+Setup is closed at the slow corner (1.08 V, 125 C, maximum RC) with 5%
+OCV. Hold is closed at the fast corner (1.32 V, -40 C, minimum RC) and at
+the slow corner. The kit has no -40 C fast model of the macros, so their
+1.32 V, -55 C model stands in at the fast corner.
+
+7.2 Crossings
+-------------
+
+``core_clk`` and ``link_clk`` are asynchronous. Data crosses only through
+the three queues, which pass Gray-coded pointers through ``sync_cell``, and
+through the register bridge, which passes one request and one acknowledge
+by handshake. Each crossing path carries a maximum delay of 7.0 ns, the
+specification's limit for crossings and asynchronous inputs. This keeps
+the skew between the bits of one pointer below one period of the faster
+clock, so the receiving side never samples two changing bits. The same
+limit applies from the reset, SPI and test pads to their synchronizers.
+
+7.3 Forwarded clock
+-------------------
+
+The link clock enters on the north edge and must leave on the south edge
+in step with the outbound data. The transmit registers and the cell that
+forwards the clock sit together beside the south pads on one leaf of the
+``link_clk`` tree, and ``link_out_clk`` is defined as a generated copy of
+``link_clk`` at its pin. The insertion delay across the die is then common
+to clock and data, and only the difference between the two pad paths
+counts against the outbound window of 0 ns to 5.0 ns into 10 pF. The
+capture registers of the receiver sit beside the north pads, where the
+inbound window of 1.0 ns to 4.5 ns leaves about 5.5 ns for setup less the
+pad delay.
+
+8 Resets
+========
+
+Each domain has its own reset pin, asserted asynchronously and released
+through a synchronizer in its own domain. What a reset of each domain
+alone does at the pins is defined in ``doc/interface.rst`` section 10.
+
+The three queues and the register bridge are reset as a unit by either
+reset. Within the domain of the reset they are cleared asynchronously.
+Within the other domain the reset arrives through a ``sync_cell`` and is
+applied synchronously, and the outputs of the queue or bridge towards logic
+that keeps running are blocked before any register clears. A transfer
+therefore completes whole or not at all, and no flop of the running domain
+sees a register change inside its setup window. This matters most for the
+group table, which a link reset keeps.
+
+The core receives the link reset as a synchronous level. While it is
+high, the core drops queued and outstanding requests, frees its entries
+without answers and keeps the group table and its registers. When it
+falls, the core counts the reset, writes every tag and IOTLB word invalid
+in 256 slots and then sends Ready. A core reset does the same
+initialization after clearing the core.
+
+With ``test_mode`` high the reset synchronizers are bypassed, so that the
+tester controls every reset directly during scan.
+
+9 Modes
+=======
+
+The chip has three modes, each with its own constraints.
+
+.. table:: Modes
+
+   ========== ================================ ============================
+   Mode       Selected by                      Clocks
+   ========== ================================ ============================
+   func       test_mode low, mbist_en low at   core_clk 7.142 ns, link_clk
+              core reset release               and link_out_clk 10.0 ns
+   scan_shift test_mode high, scan_en high     core_clk 50 ns on every flop
+   mbist      mbist_en high at core reset      as in func
+              release
+   ========== ================================ ============================
+
+In ``scan_shift`` the flops form 8 chains whose lengths are within 5% of
+each other. Their inputs are ``link_in_data[7:0]`` and their outputs
+``link_out_data[7:0]``. The macros are not in the chains. Their read
+registers are, and the macros themselves are tested by BIST.
+
+In ``mbist`` a March C- test runs over the 256 words of all eleven macros
+in parallel through their BIST ports, at the core clock. March C- takes
+10 operations per word, about 2,600 core cycles for one data background.
+The result shows on ``mbist_done`` and ``mbist_fail`` and in STATUS. BIST
+ends only with another core reset. This mode draws the largest supply
+current and is the load of the IR-drop check (section 10.6).
+
+10 Floorplan
+============
+
+10.1 Core and die
+-----------------
+
+The core is about 4:3 at 53% starting utilization, counting cells and
+macros over the core area less the 250 x 250 um keep-out at the north-east
+corner. An estimated 0.65 mm2 of cells and 0.758 mm2 of macros need
+2.657 mm2 at 53%, and with the keep-out's 0.0625 mm2 the core is
+2.720 mm2. At 4:3 this is 1,904 x 1,428 um, so the core is planned at
+about 1,900 x 1,430 um. The size is fixed at RTL freeze from the first
+placed cell count, and not changed after.
+
+The pad ring has 68 pads of 80 x 180 um and four corner cells of
+180 x 180 um. A clearance of 70 um between the core and the pads holds the
+core supply ring. The die is then the core plus 2 x (180 + 70) um on each
+axis, about 2,400 x 1,930 um. The fit of the pads on each side is checked
+below.
+
+.. table:: Pads per side
+
+   ====== ===== =========== ================ =========
+   Side   Pads  Pad length  Between corners  Spare
+   ====== ===== =========== ================ =========
+   North  22    1,760 um    2,040 um         280 um
+   South  24    1,920 um    2,040 um         120 um
+   West   16    1,280 um    1,570 um         290 um
+   East   6     480 um      1,570 um         1,090 um
+   ====== ===== =========== ================ =========
+
+The south side is the tightest. Its 24 pads fit with 120 um left for
+filler, so the die width is set by the core and not by the pads. The
+core width could fall to about 1,780 um before the south pads would set
+it.
+
+10.2 Macro placement
+--------------------
+
+Data flows from north to south through a central column. The request
+queue and the receive logic sit at the north end under the inbound pads,
+and the answer queue and the transmit registers at the south end beside
+the outbound pads. The pipeline, group table and miss engine fill the
+middle.
+
+The six PVC data macros stand in one column against the west core edge.
+The tag macro and the four IOTLB macros stand in a column against the east
+core edge below the keep-out, the tag macro at the top. Every macro is
+placed R0 with its pins facing a channel of its own below it. The channel
+holds the macro's read register and address registers and carries only
+that macro's buses, about 110 nets, to the central column. With six
+macros in 1,430 um the west rows have a pitch of about 238 um and channels
+of about 119 um. The east column has 1,180 um below the keep-out for five
+macros, a pitch of about 236 um. The central column is about 707 um wide
+between the two macro columns.
+
+The three copies of the group table lie in three fenced regions of the
+central column at least 15 um apart, to keep one particle from upsetting
+two copies of one bit. The figure is the largest of the TMR spacings (5,
+10 and 15 um) of the test structures in "Characterization of Soft Error
+Rate Against Memory Elements Spacing and Clock Skew in a Logic with Triple
+Modular Redundancy in a 65nm Process" (section 3.1).
+
+10.3 Keep-out
+-------------
+
+The 250 x 250 um keep-out at the north-east corner of the core is left
+empty of cells, macros, supply straps and signal wires. The total-dose and
+temperature monitor is placed there after hand-off and connects to its two
+east pads.
+
+10.4 Power grid
+---------------
+
+The grid has Metal1 rails along the cell rows. Metal5 straps run across
+the macros and connect to their Metal4 supply pins. TopMetal1 and
+TopMetal2 straps cover the core and are fed from a core ring, which is
+connected to the six VDD and six VSS pads. Signal routing may use Metal1
+to TopMetal2.
+
+10.5 Spare cells, decap and filler
+----------------------------------
+
+Spare cells stand in groups of about 2% of the instances, about 620 cells
+at 31,000. No flop may be more than 150 um from a group. On a square grid
+of 200 um pitch no point is farther than 141 um from a grid point, so the
+groups are placed on such a grid, about 60 points over the core, and a
+point that falls on a macro is moved into the channel below it or dropped
+where no flop is within its reach. Each group holds flops with reset,
+two-input NAND and NOR gates, inverters, buffers and a 2-to-1 multiplexer,
+with their inputs tied off.
+
+Decap cells and then filler cells go into every empty site as the last
+step of placement. They are placed after timing and IR are closed, and the
+sign-off figures are taken after fill, so that the fill is seen to cost no
+timing or IR margin. A site that no decap cell can take without a design
+rule fault takes a filler cell.
+
+10.6 IR drop
+------------
+
+The specification's static IR-drop limit is 2% per rail at 1.25 times the
+all-macro BIST load. Static drop is linear in load, so the limit is 1.6%
+per rail at the BIST load itself, which is the load that the sign-off
+power check simulates from the ``mbist`` bench run. The chip is one level,
+so the whole budget belongs to it.
+
+11 Sizes and margins
+====================
+
+The main sizes follow from the rules above. They are listed below with
+their derivation.
+
+.. table:: Sizes
+
+   ================ ======== ==================================================
+   Item             Size     Derivation
+   ================ ======== ==================================================
+   Credits          32       9 for the hit loop, 12 entries and 10 joins
+                             (section 6.1)
+   Request queue    32       one place per credit, so it cannot overflow
+   Request table    32       one slot per credit, so a join cannot fail
+   Fill queue       4        see below
+   Answer queue     64       32 answers, 12 Fetches and 1 Ready, 45 places,
+                             rounded up to a power of two for Gray pointers
+   MISS_ENTRIES     8        planned, 4 to 12 accepted, see below
+   Fetch number     2 bits   one Fetch outstanding per entry
+   Epoch            8 bits   4 bits of link resets, 4 of core resets
+   ================ ======== ==================================================
+
+The answer queue never holds more than 32 Answers, because at most 32
+Requests and Flushes are unanswered. Each entry has at most one Fetch
+waiting, 12 at most, and one Ready can be queued after a reset, which
+clears the queue. The 64 places therefore never fill, and hits never wait
+for the port.
+
+Fills take no credit and are always accepted, so the fill queue must
+drain faster than the link fills it. The shortest Fill takes 6 link cycles,
+60 ns. A place is written after the last beat and freed when the core has
+popped it and the read pointer has crossed back, about 3 core cycles and
+3 link cycles, or 51 ns. Two places would do, and 4 cover a short hold in
+the core.
+
+``MISS_ENTRIES`` moves the size more than any other parameter, mainly
+through the 144-bit line buffers. It is set after the first trial
+synthesis to the value in 4 to 12 that brings the placed cell count
+nearest 31,000, and the outstanding-miss limit follows it. The value
+chosen and the cell count are recorded in ``runs/``.
+
+12 Protocol models
+==================
+
+The ordering and replay rules of sections 5 and 6 are model-checked
+before the miss engine is written. ``model/messages.m`` models the
+messages with two masters, two pages, two entries, one flush, a fill that
+can be uncorrectable, a reset of either domain with the epoch, and a late
+fill from before a reset. A message that a state does not expect is an
+error. ``model/pipeline.m`` models the lookup pipeline cycle by cycle with
+its tables, the stalls of section 4.3 and the joins. Both check
+ownership, data, order and deadlock, and ``make model`` runs them. What
+the models find, what they leave out, and every counterexample with the
+test made from it, are recorded in ``runs/`` and added here when the
+models have run.
+
+13 Scrub interval
+=================
+
+13.1 Model
+----------
+
+The scrub interval is derived from the model of blind SEC-DED scrubbing
+in "Microelectronics Radiation Mitigation" (section Reliability). An array
+of M words of w' bits, each bit failing at a rate lambda, and scrubbed with
+period T, has a mean time to an uncorrectable word of
+
+   MTTF_S = 2 / (M T lambda^2 w'^2).
+
+The model counts independent single-bit upsets. A particle that upsets two
+bits of one word (a multiple-bit upset in the sense of "Radiation-induced
+Soft Errors: A Chip-level Modeling Perspective", section 1.2) is outside
+it.
+
+13.2 Mission and rate
+---------------------
+
+The mission is taken as 15 years in geostationary orbit, the longest case
+listed in "Microelectronics Radiation Mitigation" (section Mission
+Analysis).
+The references give SEU cross-sections but no per-bit upset rate for an
+SRAM in orbit, so the rate is an assumption. It is taken as
+
+   lambda = 1e-5 upsets per bit per day = 1.157e-10 per bit per second,
+
+or about 417 FIT per bit in the unit of "Radiation-induced Soft Errors: A
+Chip-level Modeling Perspective", section 1.3. This is chosen well above
+the quiet-time rate of an unhardened bulk SRAM cell, so that the interval
+also holds through solar particle events. It is applied over the whole
+mission. It is to be replaced by a rate computed for the SG13G2 macro when
+one is available. The target is an MTTF of the three arrays together of
+at least 1,000 times the mission, 15,000 years.
+
+13.3 Derivation
+---------------
+
+All three arrays are scrubbed in one sweep, so they share one period T.
+Their words are given below with the MTTF that each has at the interval
+finally chosen.
+
+.. table:: Arrays in the scrubbing model
+
+   ========== ========= ======= ============ ======================
+   Array      Words M   Bits w' M w'^2       MTTF_S at T = 26.84 s
+   ========== ========= ======= ============ ======================
+   PVC data   1,024     72      5,308,416    33,200 years
+   PVC tags   512       14      100,352      1,756,000 years
+   IOTLB      1,024     45      2,073,600    85,000 years
+   All                          7,482,368    23,560 years
+   ========== ========= ======= ============ ======================
+
+The failure rates add, so the period that meets the target is
+
+   T <= 2 / (lambda^2 x 7,482,368 x 15,000 years) = 42.2 s.
+
+A sweep is 512 PVC data reads, 256 tag reads and 1,024 IOTLB reads, 1,792
+reads in all, and SCRUB_INTERVAL is the number of core cycles between
+scrub reads. The interval that meets the target is therefore at most
+
+   42.2 s / (1,792 x 7.142 ns) = 3,293,558 core cycles.
+
+The reset value is the power of two below it,
+
+   SCRUB_INTERVAL = 2,097,152 = 32'h0020_0000,
+
+which gives T = 1,792 x 2,097,152 x 7.142 ns = 26.84 s and an MTTF of
+23,560 years, 1,570 times the mission. MTTF_S falls with the square of
+lambda, so at ten times the assumed rate the MTTF is 236 years, still 15
+times the mission. A scrub read waits for a free slot, at most a few
+cycles behind a lookup or an install, which lengthens T by far less than
+0.01%.
+
+An uncorrectable word in a cache is not lost data. The scrubber writes it
+invalid and the next lookup refetches it, so the MTTF above is a rate of
+refetches, not of wrong answers. SCRUB_INTERVAL can be written over SPI to
+scrub faster where the environment needs it.
+
+13.4 Group table
+----------------
+
+The group table is not in this model. Each copy is rewritten from the vote
+in every cycle, which is TMR with repair at the clock rate in the sense of
+"Microelectronics Radiation Mitigation" (section Reliability). Its MTTF is
+then limited by common-cause failures, a particle upsetting two copies of
+one bit, and the 15 um spacing of section 10.2 is there to make those
+rare.
+
+14 Verification
+===============
+
+The self-checking testbench drives the pins from this document and
+``doc/interface.rst``. Its runs are selected with ``+test=NAME`` and are
+listed below.
+
+.. table:: Testbench runs
+
+   =========== ===============================================================
+   Run         Checks
+   =========== ===============================================================
+   workload    sustained hit stream with MISS_ENTRIES misses outstanding,
+               prints FIGURE link_cycles_per_request N, at most 2.0, and
+               gives the activity for power
+   mixed       stream with vector and table misses and flushes, own figure
+   hit_bound   every hit answered within 7 core cycles of leaving the queue
+   joins       16 or more requests into one PVC line during one miss
+   flush       page, group and full flushes, a request to set 255 right
+               after a group flush, several flushes behind one miss
+   fill_ecc    single and double errors in fill data, refetch and reason 3
+   array_ecc   single and double errors in every array, scrub, refetch into
+               the failed way, answer from a good way
+   spi         every register, status bytes, reads at the fastest spi_sck
+   core_reset  core reset alone in mid-traffic with both queues partly full,
+               a late fill, an access in the first cycle after
+   link_reset  link reset during a fill, a request and an SPI write, two
+               resets back to back, a late fill, an access in the first
+               cycle after
+   mbist       memory BIST to done, and the load of the IR-drop check
+   =========== ===============================================================
+
+The group table has its own unit testbench for upsets,
+``tb/group_table_tb.sv``. Every run checks that no set holds one line in
+two valid ways. Which runs have been run, and their results, are recorded
+in ``runs/``.
