@@ -1,0 +1,201 @@
+.. ===========================================================================
+.. design_review.rst : review findings, fixes and covering tests
+.. ===========================================================================
+
+=========================
+Esino-IOMMU design review
+=========================
+
+The plan was reviewed before design work by working concrete cases
+through it and recomputing its budgets. Each finding below is a fault that
+was shown with a failing case. Findings DR-1 to DR-14 came from the first
+reading, and R2-1 to R2-4 from a second reading of the fixed plan. Every
+fix is part of ``doc/specification.rst`` and ``doc/interface.rst``.
+
+The covering test is a run of the top-level testbench (``+test=NAME``), a
+protocol model of ``make model``, or a sign-off check. None of them has been run yet, so every row reads "not
+run". A result is entered here, with its run record in ``runs/``, when the
+run exists.
+
+1 Findings
+==========
+
+The findings are listed below.
+
+.. list-table:: Findings
+   :header-rows: 1
+   :widths: 6 34 7 30 17 6
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - DR-1
+     - A streaming vector master sends about 9 requests to one PVC line
+       while its fill is outstanding. An entry held only one request, so
+       the joined requests were never answered, their credits never came
+       back and the link stopped.
+     - serious
+     - A 32-slot request table, one slot per credit, each slot naming its
+       entry. The slots are answered one per cycle from the line buffer.
+     - run ``joins``
+     - not run
+   * - DR-2
+     - With 16 credits and a hit loop of 9 request slots, 8 outstanding
+       misses left 8 credits for hits, and 12 misses left 4, halving the
+       link rate.
+     - serious
+     - 32 credits and a 32-place request queue, derived in the
+       specification, section 6.1.
+     - run ``workload``
+     - not run
+   * - DR-3
+     - A group flush sweeps 256 sets of both caches in about 512 slots. A
+       younger request to set 255 looked up before the sweep reached it
+       and hit the entry from before the flush.
+     - serious
+     - No request younger than a Flush leaves the request queue until its
+       invalidation is complete. The sweep cost is stated.
+     - run ``flush``
+     - not run
+   * - DR-4
+     - A core reset alone set the core-side read pointer of the request
+       queue to 0 while the link-side write pointer stayed at 13, so 10
+       handled requests were looked up again after Ready under stale
+       tags.
+     - serious
+     - Each queue and the register bridge are reset as a unit by either
+       reset. The receiver drops messages while the core is in reset,
+       initializing or in BIST.
+     - run ``core_reset``
+     - not run
+   * - DR-5
+     - Entry 2 fetched a line of group 1, a reset freed it and group 4
+       reused it. The late fill from before the reset was installed as
+       group 4's line.
+     - serious
+     - Fetch and Fill carry a 2-bit fetch number. A Fill matching no
+       waiting entry and number is dropped.
+     - runs ``core_reset`` and ``link_reset``
+     - not run
+   * - DR-6
+     - A link reset released at beat 8 of a Fill made the receiver decode
+       payload as a Request, Flush or Fill, and a request sent on an old
+       credit met a new set of credits.
+     - serious
+     - After any reset the receiver drops beats until ``link_in_valid`` has
+       been low, then drops messages until Start. Ready voids older
+       requests, flushes and credits. The SPI target waits for
+       ``spi_cs_n`` high.
+     - run ``link_reset``
+     - not run
+   * - DR-7
+     - A link reset dropped a queued page flush but kept the caches, so a
+       revoked page stayed granted after Ready.
+     - serious
+     - After either reset every tag and IOTLB word is written invalid
+       before Ready.
+     - run ``link_reset``
+     - not run
+   * - DR-8
+     - A Request and an Answer take two beats each, so at one request per
+       two link cycles both links are full, and any fill, fetch or flush
+       takes request slots.
+     - serious
+     - The throughput is defined on a stream of hits. The beat cost of
+       every message is stated, and a stream with misses is reported
+       separately.
+     - runs ``workload`` and ``mixed``
+     - not run
+   * - DR-9
+     - A lookup that read its set just before an install missed and
+       fetched the same line into the second way.
+     - minor
+     - A lookup whose set is written between its read and cycle 5 is
+       replayed.
+     - check in every run that no set holds a line in two valid ways,
+       and ``model/pipeline.m``
+     - not run
+   * - DR-10
+     - A line refetched after an uncorrectable array word could be
+       installed in the other way, leaving two copies.
+     - minor
+     - The refetched line is installed into the way that failed.
+     - run ``array_ecc``
+     - not run
+   * - DR-11
+     - A PVC codeword spans two 48-bit slices, so one slice cannot be
+       checked or scrubbed alone.
+     - minor
+     - The scrubber reads the three slices of a way together. A sweep is
+       512, 256 and 1,024 reads.
+     - run ``array_ecc``
+     - not run
+   * - DR-12
+     - If one clock pin of a macro were gated in one mode, the macro's
+       other port would be untimed in that mode.
+     - minor
+     - The wrapper drives both clock pins of its macro from one net in
+       every mode.
+     - sign-off timing of ``func`` and ``mbist``, no unconstrained
+       endpoint at a macro
+     - not run
+   * - DR-13
+     - A one-bit flush epoch wrapped after two flushes and let a waiting
+       entry install data from before the second flush.
+     - minor
+     - Each entry has a stale bit, set by every Flush. A stale entry
+       answers its requests and installs nothing.
+     - ``model/messages.m`` and run ``flush``
+     - not run
+   * - DR-14
+     - A read of a core register over SPI at one eighth of the link clock
+       left almost no time for MISO.
+     - minor
+     - Each MISO bit is launched from the detected sampling edge, and a
+       read frame carries a dummy byte before its data.
+     - run ``spi``
+     - not run
+   * - R2-1
+     - After a reset and Ready, a Fill sent for a Fetch from before the
+       reset matched a new Fetch with the same entry and fetch number and
+       installed the wrong data.
+     - serious
+     - Ready voids every Fetch before it, and the controller sends no Fill
+       for a Fetch older than the latest Ready. The receiver drops every
+       message before the matching Start.
+     - runs ``core_reset`` and ``link_reset``
+     - not run
+   * - R2-2
+     - An asynchronous reset of one domain cleared flops of a queue or of
+       the register bridge in the other domain inside the setup window of
+       live logic, such as the group table, which a link reset keeps.
+     - serious
+     - In the other domain the reset is applied synchronously, and the
+       outputs of the queue or bridge are blocked before its registers
+       clear.
+     - run ``link_reset`` with an SPI write in flight, and the sign-off
+       crossing check
+     - not run
+   * - R2-3
+     - After two resets in quick succession, the Start for the older Ready
+       arrived after the newer Ready and opened the link early, so a
+       voided request was answered under a tag that was in use again.
+     - serious
+     - Ready carries an epoch and Start must echo it. A Start with another
+       epoch is dropped.
+     - run ``link_reset`` with two resets back to back, and
+       ``model/messages.m`` with two resets
+     - not run
+   * - R2-4
+     - One IOTLB way was uncorrectable and another way hit the same page.
+       Treating the lookup as a miss and refilling the failed way held one
+       page in two ways.
+     - minor
+     - The lookup is answered from the way that hits and the failed word
+       is left to the scrubber. A refetch happens only when no good way
+       hits.
+     - run ``array_ecc``
+     - not run
