@@ -1,0 +1,194 @@
+.. ===========================================================================
+.. integration.rst : notes for placing the chip on a board
+.. ===========================================================================
+
+==============================
+Esino-IOMMU integration notes
+==============================
+
+Esino-IOMMU is a flat chip on IHP SG13G2 with a ring of 68 pads and
+four corner cells. The die is planned at about 2,400 x 1,930 um
+(``doc/specification.rst`` section 10.1). It connects to the board's
+system controller through an inbound and an outbound 16-bit
+source-synchronous link and an SPI port, and it needs a 140 MHz core clock.
+Messages, registers and reset behaviour are defined in
+``doc/interface.rst``. This document gives what the board and the chip's
+integration need beyond that. Every figure here is a plan figure, and the
+measured ones are in ``runs/``.
+
+1 Pads
+======
+
+1.1 Pads by side
+----------------
+
+The pads are grouped by side as listed below. The order of the pads
+within a side, and their instance names, are given by the top level
+``rtl/esino_iommu.sv`` and the pad placement script, and are handed over
+as the pad order (section 8).
+
+.. table:: Pads by side
+
+   ====== ===== ================================================================
+   Side   Pads  Contents
+   ====== ===== ================================================================
+   North  22    link_in_clk, link_in_valid, link_in_data[15:0], one VDD, one
+                VSS, one IOVDD and one IOVSS
+   South  24    link_out_clk, link_out_valid, link_out_data[15:0], one VDD,
+                one VSS, two IOVDD and two IOVSS
+   West   16    core_clk, core_rst_n, link_rst_n, spi_sck, spi_cs_n,
+                spi_mosi, spi_miso, test_mode, scan_en, mbist_en,
+                mbist_done, mbist_fail, two VDD and two VSS
+   East   6     mon_tid, mon_temp, two VDD and two VSS
+   ====== ===== ================================================================
+
+The south side carries two pairs of ring supply pads because its 18
+outputs switch together into 10 pF each.
+
+1.2 Supplies
+------------
+
+The core supply VDD is 1.2 V nominal, and the chip is timed from 1.08 V to
+1.32 V. It enters on six VDD and six VSS pads, which feed one core ring.
+The pad ring supply IOVDD is 3.3 V nominal, the pad library's
+characterization point, and enters on three IOVDD and three IOVSS pads.
+Every VDD and VSS pad must be connected, because the IR-drop budget of the
+core is met only with all twelve (``doc/specification.rst`` section 10.6).
+
+2 Links
+=======
+
+2.1 Timing at the pins
+----------------------
+
+Both links are timed at the chip's pins against their own clock. The
+windows are listed below.
+
+.. table:: Link timing at the pins
+
+   ================================ ============== ==========================
+   Signals                          Clock          Window after rising edge
+   ================================ ============== ==========================
+   link_in_data, link_in_valid      link_in_clk    change from 1.0 ns to
+                                                   4.5 ns, captured at the
+                                                   next rising edge
+   link_out_data, link_out_valid    link_out_clk   change from 0 ns to 5.0 ns
+                                                   into 10 pF, captured by the
+                                                   controller at the next
+                                                   rising edge
+   ================================ ============== ==========================
+
+``link_in_clk`` runs at 100 MHz. ``link_out_clk`` is the same clock
+forwarded through the chip, so it has no fixed phase to ``link_in_clk`` at
+the board. The board routes each link's data and valid traces with its
+clock trace matched in length, because the windows hold at the pins only.
+The outbound window is met into 10 pF per pin, trace and receiver
+together.
+
+2.2 Link start-up
+-----------------
+
+The chip sends Ready after each reset, and the controller must answer with
+Start, echoing Ready's epoch, before it sends any Request or Flush. Fills
+are always accepted and the outbound link is never stalled, so the
+controller must take every outbound beat at the link rate. The rules are
+in ``doc/interface.rst`` section 5.
+
+3 SPI
+=====
+
+SPI runs in mode 0, most significant bit first, at up to one eighth of the
+link clock (12.5 MHz). The SPI target samples ``spi_sck`` on the link
+clock, so ``link_in_clk`` must run for SPI to work, and a link reset ends
+any frame in progress. Frames, status bytes and the register map are in
+``doc/interface.rst`` section 9.
+
+4 Monitor pads and keep-out
+===========================
+
+The two east pads ``mon_tid`` and ``mon_temp`` are analog pads for the
+total-dose and temperature monitor and are not connected in the core. The
+monitor is placed after hand-off in the 250 x 250 um keep-out at the
+north-east corner of the core, next to these pads. The keep-out contains
+no cells, macros, supply straps or signal wires of the chip, so the
+monitor brings its own supply connection and its wires to the two pads.
+
+5 Reset and start-up
+====================
+
+The chip starts as below.
+
+#. Power VDD and IOVDD, start ``core_clk`` and ``link_in_clk``, and hold
+   ``core_rst_n`` and ``link_rst_n`` low, with ``test_mode``, ``scan_en``
+   and ``mbist_en`` low and ``spi_cs_n`` high.
+#. Keep both resets low for at least 10 cycles of ``link_in_clk`` (100 ns)
+   with both clocks running, so that each reset also reaches the queues on
+   the other clock.
+#. Release the resets in either order.
+#. Wait for Ready on the outbound link. The core first writes every tag
+   and IOTLB word invalid, which takes 256 core cycles after both resets
+   have been released and synchronized.
+#. Send Start with the epoch of that Ready.
+#. Over SPI, read STATUS until the core state is 3 (running), then write
+   the GROUP registers and then the MASTER registers. Every master is
+   denied with reason 2 until its MASTER register enables it.
+#. Send Requests.
+
+A later reset of one domain alone repeats the sequence from step 2. A
+link reset keeps the MASTER, GROUP and other core registers, and a core
+reset clears them, so they must be written again. Requests that were
+unanswered at a reset are never answered, and the controller sends them
+again after Start where it still needs them.
+
+6 Test modes
+============
+
+In scan, ``test_mode`` is held high, which clocks every flop from
+``core_clk`` and lets the reset pads act on the flops directly. With
+``scan_en`` high, eight chains shift at 20 MHz from ``link_in_data[7:0]``
+to ``link_out_data[7:0]``. The chain lengths are within 5% of each other
+and are listed with the hand-off views. ``link_in_clk`` is not used in
+scan. The capture cycle is run at the shift rate, and no at-speed scan
+capture is constrained.
+
+Memory BIST runs when ``mbist_en`` is high as ``core_rst_n`` is released.
+All eleven macros are tested in parallel at the core clock by a March C-
+test of about 2,600 core cycles. ``mbist_done`` then rises and
+``mbist_fail`` shows the result, which is also in STATUS. During BIST the
+receiver drops inbound messages and core registers answer SPI with status
+01h. BIST ends only with another core reset, with ``mbist_en`` low.
+
+7 Supply current
+================
+
+BIST accesses all eleven macros in every cycle and draws the largest core
+current of any mode. The IR-drop budget is set at 1.25 times this load.
+The figures are given by the sign-off power and IR checks, recorded in
+``runs/``.
+
+8 Hand-off views
+================
+
+The views below are planned for hand-off. The Makefile builds them from a
+clean checkout into ``build/``. None is committed to the repository.
+
+.. table:: Hand-off views
+
+   ============== ===========================================================
+   View           Contents
+   ============== ===========================================================
+   GDS            the filled layout with pad ring, seal ring, spare cells,
+                  decap and filler
+   LEF            the die outline, pad pins and blockages, for the package
+                  and board
+   Liberty        a timing model of the chip at its pins, one per corner
+                  (slow, typical and fast)
+   Netlist        the routed Verilog netlist with pads, and a copy with
+                  supply pins
+   SPEF           extracted parasitics, one per RC corner (maximum,
+                  nominal, minimum)
+   SDC            the constraints of each mode, ``func``, ``scan_shift`` and
+                  ``mbist``
+   Pad order      every pad with its side, position, instance and pin name
+   Register map   ``doc/interface.rst`` section 9
+   ============== ===========================================================
