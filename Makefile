@@ -1,0 +1,112 @@
+# ============================================================================
+# Makefile : chip build from RTL through layout and sign-off
+# ============================================================================
+
+DESIGN  := esino_iommu
+BUILD   := build/$(DESIGN)
+CI_DIR  := build/ci
+
+RTL     := $(sort $(wildcard rtl/*.sv))
+SDC     := constraints/func.sdc
+SDCS    := $(sort $(wildcard constraints/*.sdc))
+FLOW    := flow/setup.tcl flow/settings.tcl
+
+export DESIGN
+export BUILD_DIR := $(abspath $(BUILD))
+export SDC_FILE  := $(abspath $(SDC))
+export TMPDIR    := /tmp
+
+.PHONY: all synth floorplan place cts route signoff ci model eqcheck early bench fourstate \
+        check-floorplan check-floorplan-bad picture clean FORCE
+.DELETE_ON_ERROR:
+
+all: place
+
+include tools/tools.mk
+-include model/model.mk
+
+$(BUILD) $(CI_DIR):
+	mkdir -p $@
+
+# ---------------------------------------------------------------- stamps
+# A stamp holds the hash of its stage's input files and settings. It is
+# rewritten only when that hash changes, so a stage is redone on a change
+# of content and never on a change of date alone.
+define stamp
+$(BUILD)/$(1).stamp: $(3) FORCE | $(BUILD)
+	@{ sha256sum $(2) $(3); echo '$(4)'; } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
+endef
+
+$(eval $(call stamp,synth,$(RTL) $(SDCS) $(SYNTH_FILES),,$(SYNTH_SETTINGS)))
+$(eval $(call stamp,floorplan,$(FLOW) flow/floorplan.tcl flow/pads.tcl flow/macros.tcl \
+  flow/pdn.tcl $(SDCS) $(LAYOUT_FILES),$(BUILD)/synth.v,$(LAYOUT_SETTINGS)))
+$(eval $(call stamp,place,$(FLOW) flow/place.tcl $(SDCS) $(LAYOUT_FILES),$(BUILD)/floorplan.odb,$(LAYOUT_SETTINGS)))
+$(eval $(call stamp,cts,$(FLOW) flow/cts.tcl $(SDCS) $(LAYOUT_FILES),$(BUILD)/place.odb,$(LAYOUT_SETTINGS)))
+$(eval $(call stamp,route,$(FLOW) flow/route.tcl $(SDCS) $(LAYOUT_FILES),$(BUILD)/cts.odb,$(LAYOUT_SETTINGS)))
+$(eval $(call stamp,eqcheck,$(RTL) $(EQUIV_FILES),$(BUILD)/place.v,))
+
+# ---------------------------------------------------------------- stages
+synth: $(BUILD)/synth.v
+$(BUILD)/synth.v: $(BUILD)/synth.stamp
+	$(SYNTHESIZE) > $(BUILD)/synth.log 2>&1 || { tail -30 $(BUILD)/synth.log; exit 1; }
+	grep -h "FLOW-040" $(BUILD)/synth.log || true
+
+floorplan: $(BUILD)/floorplan.odb
+$(BUILD)/floorplan.odb: $(BUILD)/floorplan.stamp
+	NETLIST=$(abspath $(BUILD)/synth.v) $(LAYOUT) flow/floorplan.tcl > $(BUILD)/floorplan.log 2>&1 \
+	  || { tail -30 $(BUILD)/floorplan.log; exit 1; }
+
+place: $(BUILD)/place.odb
+$(BUILD)/place.odb: $(BUILD)/place.stamp
+	$(LAYOUT) flow/place.tcl > $(BUILD)/place.log 2>&1 || { tail -30 $(BUILD)/place.log; exit 1; }
+	grep -A12 "^placed timing" $(BUILD)/place.log
+
+cts: $(BUILD)/cts.odb
+$(BUILD)/cts.odb: $(BUILD)/cts.stamp
+	$(LAYOUT) flow/cts.tcl > $(BUILD)/cts.log 2>&1 || { tail -30 $(BUILD)/cts.log; exit 1; }
+
+route: $(BUILD)/route.odb
+$(BUILD)/route.odb: $(BUILD)/route.stamp
+	$(LAYOUT) flow/route.tcl > $(BUILD)/route.log 2>&1 || { tail -30 $(BUILD)/route.log; exit 1; }
+
+# ---------------------------------------------------------------- checks
+eqcheck: $(BUILD)/eqcheck.pass
+$(BUILD)/eqcheck.pass: $(BUILD)/eqcheck.stamp
+	$(EQUIV_CHECK)
+	touch $@
+
+check-floorplan: $(BUILD)/place.odb
+	$(OPEN_LAYOUT) scripts/check_floorplan.tcl
+
+# The bad case must make the check fail; the target passes only then.
+check-floorplan-bad: $(BUILD)/place.odb
+	if FLOORPLAN_CASE=$(abspath tests/cases/bad_floorplan.tcl) \
+	   $(OPEN_LAYOUT) scripts/check_floorplan.tcl > $(BUILD)/check_floorplan_bad.log 2>&1; then \
+	  echo "check_floorplan passed a bad floorplan"; exit 1; \
+	else \
+	  grep "^FAIL" $(BUILD)/check_floorplan_bad.log; \
+	fi
+
+picture: $(BUILD)/place.odb
+	PICTURE_DEF=$(abspath $(BUILD)/place.def) PICTURE_PNG=$(abspath doc/images/placement.png) \
+	  PICTURE_WIDTH=700 PICTURE_POWER=0 QT_QPA_PLATFORM=offscreen $(OPEN_LAYOUT) flow/picture.tcl
+
+bench: | $(CI_DIR)
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench --out $(CI_DIR)/bench
+
+early: $(BUILD)/place.odb | $(CI_DIR)
+	signoff run signoff/$(DESIGN).toml --early $(BUILD)/place.def --out $(CI_DIR)/early
+
+fourstate: | $(CI_DIR)
+	$(FOUR_STATE)
+
+ci: bench place eqcheck early fourstate check-floorplan check-floorplan-bad
+
+signoff: route
+	signoff run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN)
+
+clean:
+	rm -rf $(BUILD) $(CI_DIR)
+
+FORCE:

@@ -1,0 +1,78 @@
+# ============================================================================
+# settings.tcl : layout settings by stage
+# ============================================================================
+
+# ---------------------------------------------------------------- floorplan
+set fp_utilization      0.53
+set fp_aspect           0.75
+set fp_keepout_size     250.0
+set fp_ring_gap         80.0
+set fp_io_offset        140.0
+set fp_site             CoreSite
+
+# Tracks follow the cell grid (0.48 um across, 0.42 um along the rows) on
+# Metal1 to Metal5, because the kit's own tracks miss it and slow the router.
+set fp_tracks {
+  Metal1    0.0  0.48  0.0  0.42
+  Metal2    0.0  0.48  0.0  0.42
+  Metal3    0.0  0.48  0.0  0.42
+  Metal4    0.0  0.48  0.0  0.42
+  Metal5    0.0  0.48  0.0  0.42
+  TopMetal1 1.64 3.28  1.64 3.28
+  TopMetal2 2.0  4.0   2.0  4.0
+}
+
+# ---------------------------------------------------------------- pads
+set pad_corner          sg13g2_Corner
+set pad_fillers         {sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000
+                         sg13g2_Filler1000 sg13g2_Filler400 sg13g2_Filler200}
+set pad_supply_masters  {sg13g2_IOPadVdd sg13g2_IOPadVss sg13g2_IOPadIOVdd sg13g2_IOPadIOVss}
+set pad_supply_gap      5.0
+
+# Pads are found by name; each side lists its patterns from the left or
+# lower end, and the pads under one pattern keep the order of their names.
+# Link clocks sit mid-side among their data pads, and ring supplies stand
+# at both ends of the outbound pads.
+set pad_side(north) {u_pad_n_iovdd_* u_pad_n_vss_* u_pad_n_link_in_data_[0-7].*
+                     u_pad_n_link_in_clk.* u_pad_n_link_in_valid.* u_pad_n_link_in_data_[89].*
+                     u_pad_n_link_in_data_1?.* u_pad_n_vdd_* u_pad_n_iovss_*}
+set pad_side(south) {u_pad_s_iovdd_0* u_pad_s_iovss_0* u_pad_s_vss_* u_pad_s_link_out_data_[0-7].*
+                     u_pad_s_link_out_clk.* u_pad_s_link_out_valid.* u_pad_s_link_out_data_[89].*
+                     u_pad_s_link_out_data_1?.* u_pad_s_vdd_* u_pad_s_iovss_1* u_pad_s_iovdd_1*}
+set pad_side(west)  {u_pad_w_vss_0* u_pad_w_vdd_0* u_pad_w_mbist_* u_pad_w_scan_en.* u_pad_w_test_mode.*
+                     u_pad_w_core_clk.* u_pad_w_core_rst_n.* u_pad_w_link_rst_n.* u_pad_w_spi_*
+                     u_pad_w_vdd_1* u_pad_w_vss_1*}
+set pad_side(east)  {u_pad_e_vss_0* u_pad_e_vdd_0* u_pad_e_vss_1* u_pad_e_vdd_1* u_pad_e_mon_*}
+
+# ---------------------------------------------------------------- macros
+set macro_halo          10.0
+set macro_channel       40.0
+set macro_west          {*u_pvc*u_data_w*}
+set macro_east          {*u_iotlb*u_way* *u_pvc*u_tag*}
+set macro_read_depth    30.0
+
+# ---------------------------------------------------------------- fences
+set fence_copies        {*u_group_table*copy*0* *u_group_table*copy*1* *u_group_table*copy*2*}
+set fence_spacing       20.0
+set fence_density       0.55
+
+# ---------------------------------------------------------------- power grid
+set pdn_ring_width      20.0
+set pdn_ring_spacing    5.0
+set pdn_ring_offset     10.0
+set pdn_strap_width     10.0
+set pdn_strap_pitch     100.0
+set pdn_macro_width     3.0
+set pdn_macro_pitch     20.0
+
+# ---------------------------------------------------------------- routing
+set route_layers        Metal1-TopMetal2
+set route_clock_layers  Metal3-TopMetal2
+
+# ---------------------------------------------------------------- placement
+set place_density       0.60
+set place_clocks        {core_clk link_clk link_out_clk}
+
+# The monitor pins are analog: their pads join nothing in the core, so no
+# timing check can apply to them.
+set timing_free_ports   {mon_tid mon_temp}

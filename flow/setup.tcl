@@ -1,0 +1,223 @@
+# ============================================================================
+# setup.tcl : libraries, design loading and common checks
+# ============================================================================
+
+set design     $::env(DESIGN)
+set build_dir  $::env(BUILD_DIR)
+set flow_dir   [file dirname [file normalize [info script]]]
+set kit        $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform   $::env(FLOW_HOME)/platforms/ihp-sg13g2
+
+source $flow_dir/settings.tcl
+
+# ---------------------------------------------------------------- libraries
+set tech_lef   $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+set cell_lefs  [list $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+                     $kit/sg13g2_io/lef/sg13g2_io.lef \
+                     $kit/sg13g2_sram/lef/RM_IHPSG13_1P_256x48_c2_bm_bist.lef \
+                     $kit/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef]
+set slow_libs  [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                     $kit/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+                     $kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_slow_1p08V_125C.lib \
+                     $kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib]
+
+set dont_use_cells {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1
+                    sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp sg13g2_decap_* sg13g2_fill_*}
+
+proc read_libraries {} {
+  read_lef $::tech_lef
+  foreach lef $::cell_lefs {
+    read_lef $lef
+  }
+  foreach lib $::slow_libs {
+    read_liberty $lib
+  }
+}
+
+# The kit's table covers Metal1 to Metal5; the top metals keep their LEF
+# values.
+proc read_parasitics_model {} {
+  source $::platform/setRC.tcl
+}
+
+# ---------------------------------------------------------------- stage hooks
+# A hook file of the same name as the step, if the make include names a
+# folder of them, adds the tool's own settings to that step.
+proc run_hook {name} {
+  if {[info exists ::env(FLOW_HOOKS)]} {
+    set hook $::env(FLOW_HOOKS)/$name.tcl
+    if {[file exists $hook]} {
+      source $hook
+    }
+  }
+}
+
+# ---------------------------------------------------------------- constraints
+# Any warning while the SDC is read fails the stage, so that a constraint
+# which matches nothing can never pass unseen.
+proc read_constraints {} {
+  utl::teeStringBegin
+  read_sdc $::env(SDC_FILE)
+  set text [utl::teeStringEnd]
+  set warnings [regexp -all -inline -line {^.*WARNING.*$} $text]
+  if {[llength $warnings] > 0} {
+    utl::error FLW 1 "constraints match nothing or do not read: [join $warnings {; }]"
+  }
+}
+
+proc check_constraints {} {
+  utl::teeStringBegin
+  check_setup -verbose
+  set text [utl::teeStringEnd]
+  set faults {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s+(\S+)$} $line -> name]} {
+      if {$name ni $::timing_free_ports} {
+        lappend faults "$heading $name"
+      }
+    } elseif {[string trim $line] ne ""} {
+      set heading [string trim $line]
+    }
+  }
+  if {[llength $faults] > 0} {
+    utl::error FLW 2 "timing setup is incomplete:\n[join $faults \n]"
+  }
+}
+
+# ---------------------------------------------------------------- supplies
+proc connect_supplies {} {
+  add_global_connection -net VDD   -pin_pattern {^VDD$}      -power
+  add_global_connection -net VSS   -pin_pattern {^VSS$}      -ground
+  add_global_connection -net VDD   -pin_pattern {^VDD!$}
+  add_global_connection -net VDD   -pin_pattern {^VDDARRAY!$}
+  add_global_connection -net VSS   -pin_pattern {^VSS!$}
+  add_global_connection -net VDD   -pin_pattern {^vdd$}
+  add_global_connection -net VSS   -pin_pattern {^vss$}
+  add_global_connection -net IOVDD -pin_pattern {^iovdd$}    -power
+  add_global_connection -net IOVSS -pin_pattern {^iovss$}    -ground
+  global_connect
+}
+
+proc check_supply_pins {} {
+  set open 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {($type eq "POWER" || $type eq "GROUND") && [$iterm getNet] eq "NULL"} {
+        incr open
+        if {$open <= 10} {
+          puts "unconnected supply pin [$inst getName]/[[$iterm getMTerm] getName]"
+        }
+      }
+    }
+  }
+  if {$open > 0} {
+    utl::error FLW 3 "$open supply pins are not connected"
+  }
+}
+
+# ---------------------------------------------------------------- loading
+proc load_netlist {netlist} {
+  read_libraries
+  read_verilog $netlist
+  link_design $::design
+  read_parasitics_model
+  read_constraints
+  set_dont_use $::dont_use_cells
+}
+
+proc load_stage {name} {
+  read_libraries
+  read_db $::build_dir/$name.odb
+  read_parasitics_model
+  read_constraints
+  set_dont_use $::dont_use_cells
+}
+
+proc save_stage {name} {
+  write_db  $::build_dir/$name.odb
+  write_def $::build_dir/$name.def
+}
+
+proc um {dbu} {
+  expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}
+}
+
+proc dbu {microns} {
+  expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}
+}
+
+# ---------------------------------------------------------------- placement checks
+# Every macro must stay where the floorplan put it: R0, inside the core,
+# clear of the keep-out and of every other macro.
+proc check_macros {} {
+  set block  [ord::get_db_block]
+  set core   [$block getCoreArea]
+  set size   [dbu $::fp_keepout_size]
+  set faults {}
+  set boxes  {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set name [$inst getName]
+    if {[$inst getOrient] ne "R0"} {
+      lappend faults "$name is [$inst getOrient]"
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin]
+        || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      lappend faults "$name leaves the core"
+    }
+    if {[$box xMax] > [$core xMax] - $size && [$box yMax] > [$core yMax] - $size} {
+      lappend faults "$name enters the keep-out"
+    }
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+      lappend faults "$name is [$inst getPlacementStatus]"
+    }
+    foreach other $boxes {
+      lassign $other other_name x1 y1 x2 y2
+      if {[$box xMin] < $x2 && [$box xMax] > $x1 && [$box yMin] < $y2 && [$box yMax] > $y1} {
+        lappend faults "$name overlaps $other_name"
+      }
+    }
+    lappend boxes [list $name [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  if {[llength $faults] > 0} {
+    utl::error FLW 4 "illegal macro placement: [join $faults {; }]"
+  }
+}
+
+# ---------------------------------------------------------------- reports
+proc report_placed_timing {clocks} {
+  puts "placed timing"
+  foreach clock $clocks {
+    set worst ""
+    set total 0.0
+    foreach path [find_timing_paths -path_group $clock -path_delay max -group_path_count 100000 \
+                    -endpoint_path_count 1 -unique_paths_to_endpoint] {
+      set slack [get_property $path slack]
+      if {$worst eq ""} {
+        set worst $slack
+        set from [get_full_name [get_property $path startpoint]]
+        set to   [get_full_name [get_property $path endpoint]]
+      }
+      if {$slack < 0} {
+        set total [expr {$total + $slack}]
+      }
+    }
+    if {$worst eq ""} {
+      puts [format "  %-14s no paths" $clock]
+    } else {
+      puts [format "  %-14s WNS %8.3f ns  TNS %10.3f ns  %s -> %s" $clock $worst $total $from $to]
+    }
+  }
+  report_worst_slack -max
+  report_worst_slack -min
+  report_checks -path_delay max -group_path_count 3 -format full_clock_expanded \
+    > $::build_dir/place_timing.rpt
+}
+
+proc report_congestion {file} {
+  global_route -allow_congestion -congestion_report_file $file -verbose
+}
