@@ -21,29 +21,31 @@ through an I/O pad of the chip's ring.
 
 .. table:: Signal pins
 
-   ==================  =====  =====  ============================================
-   Pin                 Dir    Edge   Function
-   ==================  =====  =====  ============================================
-   link_in_clk         in     north  inbound link clock, 100 MHz
-   link_in_valid       in     north  inbound beat valid
-   link_in_data[15:0]  in     north  inbound beat; scan inputs on bits 7:0
-   link_out_clk        out    south  outbound link clock, forwarded link_in_clk
-   link_out_valid      out    south  outbound beat valid
-   link_out_data[15:0] out    south  outbound beat; scan outputs on bits 7:0
-   core_clk            in     west   core clock, 140 MHz
-   core_rst_n          in     west   core domain reset, active low
-   link_rst_n          in     west   link domain reset, active low
-   spi_sck             in     west   SPI clock, at most link_in_clk / 8
-   spi_cs_n            in     west   SPI chip select, active low
-   spi_mosi            in     west   SPI data in
-   spi_miso            out    west   SPI data out
-   test_mode           in     west   selects test clocking; low in operation
-   scan_en             in     west   scan shift enable
-   mbist_en            in     west   selects memory BIST at core reset release
-   mbist_done          out    west   memory BIST finished
-   mbist_fail          out    west   memory BIST found a fault
-   mon_tid, mon_temp   analog east   monitor pads, not connected in the core
-   ==================  =====  =====  ============================================
+   ===================  ======  =====  ==========================================
+   Pin                  Dir     Edge   Function
+   ===================  ======  =====  ==========================================
+   link_in_clk          in      north  inbound link clock, 100 MHz
+   link_in_valid        in      north  inbound beat valid
+   link_in_data[15:0]   in      north  inbound beat, scan inputs on bits 7:0
+   link_out_clk         out     south  outbound link clock, forwarded
+                                       link_in_clk
+   link_out_valid       out     south  outbound beat valid
+   link_out_data[15:0]  out     south  outbound beat, scan outputs on bits 7:0
+   core_clk             in      west   core clock, 140 MHz
+   core_rst_n           in      west   core domain reset, active low
+   link_rst_n           in      west   link domain reset, active low
+   spi_sck              in      west   SPI clock, at most link_in_clk / 8
+   spi_cs_n             in      west   SPI chip select, active low
+   spi_mosi             in      west   SPI data in
+   spi_miso             out     west   SPI data out
+   test_mode            in      west   selects test clocking, low in operation
+   scan_en              in      west   scan shift enable
+   mbist_en             in      west   selects memory BIST at core reset
+                                       release
+   mbist_done           out     west   memory BIST finished
+   mbist_fail           out     west   memory BIST found a fault
+   mon_tid, mon_temp    analog  east   monitor pads, not connected in the core
+   ===================  ======  =====  ==========================================
 
 The core supply enters on six VDD and six VSS pads, the pad ring supply
 on three IOVDD and three IOVSS pads.
@@ -54,15 +56,16 @@ on three IOVDD and three IOVSS pads.
 Both links carry one 16-bit beat per rising edge of their clock while the
 valid pin is high.  A message is a run of consecutive beats with valid
 high.  Its first beat (the header) carries the message type in bits 15:14,
-and the type fixes the length.  Valid may stay high from one message into
-the next.  Valid low inside a message ends it early, and the partial
-message is discarded by the receiver.
+and the type, with the length bit of a Fill, fixes the length.  Valid may
+stay high from one message into the next.  Valid low inside a message ends
+it early, and the partial message is discarded by the receiver.
 
-Inbound data is valid from 1.0 ns to 4.5 ns after the rising edge of
-``link_in_clk`` that launches it, and is captured by the chip on the
-following rising edge.  Outbound data and valid change between 0 ns and
-5.0 ns after the rising edge of ``link_out_clk`` at its pin, with a 10 pF
-board load, and are captured by the controller on the next rising edge.
+Inbound data and valid change between 1.0 ns and 4.5 ns after the rising
+edge of ``link_in_clk`` that launches them, at the chip's pins, and are
+captured by the chip on the next rising edge.  Outbound data and valid
+change between 0 ns and 5.0 ns after the rising edge of ``link_out_clk``
+at its pin, with a 10 pF board load, and are captured by the controller on
+the next rising edge.
 
 3 Inbound messages
 ==================
@@ -178,7 +181,7 @@ when the status is 1, and their contents are then ignored.
    ====  ======  ==================================================
    0     15:14   type, 00
    0     13:9    tag of the request or flush
-   0     8:7     result: 00 grant, 01 denial, 10 flush done
+   0     8:7     result: 00 grant, 01 denial, 10 flush done, 11 never sent
    0     6:4     denial reason (section 7), 0 otherwise
    0     3:0     physical page[19:16], 0 unless granted
    1     15:0    physical page[15:0], 0 unless granted
@@ -229,7 +232,8 @@ resets seen by the link domain, so every reset of one domain alone
 changes it.  The controller answers with Start carrying the same epoch.
 The chip drops every inbound message until it receives a Start whose
 epoch equals that of the last Ready it sent, and drops a Start with any
-other epoch.
+other epoch.  A Start that arrives after a reset and before the Ready
+that follows it is dropped too.
 
 Ready voids every Request, Flush and Fetch that the controller sent or
 received before it, and every credit.  After Ready the controller must
@@ -239,15 +243,17 @@ it received.
 
 Ready grants 32 credits.  Each Request and each Flush takes one credit,
 and each Answer returns one.  The controller never has more than 32
-Requests and Flushes unanswered.  Fills take no credit and are always
-accepted.  The outbound link is never stalled by the controller.
+Requests and Flushes unanswered, and their tags are all different.
+Fills take no credit and are always accepted.  The outbound link is
+never stalled by the controller.
 
 6 Table formats
 ===============
 
 Tables lie in the controller's memory, which stores each 64-bit word with
 the (72,64) code of section 6.3.  A group's base is a page number B
-(physical byte address B x 4096).
+(physical byte address B x 4096).  Byte addresses are computed modulo
+2^32.
 
 6.1 Protection vector
 ---------------------
@@ -347,16 +353,22 @@ bit before it, so the controller samples ``spi_miso`` on rising edges.
 with ``spi_cs_n`` falling.  Its first byte is the command: bit 7 is 1 for
 a read and 0 for a write, and bits 6:0 are the register address.
 
+A write frame is 6 bytes and a read frame 7, as listed below.  MISO is 0
+where no content is given, and MOSI is ignored after the command of a
+read and after the data of a write.
+
 .. table:: SPI frame bytes
 
-   =====  ============================  ============================
-   Byte   Write frame                   Read frame
-   =====  ============================  ============================
-   0      command (MISO 0)              command (MISO 0)
-   1..4   data[31:0] on MOSI            dummy byte (MISO 0)
-   5      status on MISO                data[31:0] on MISO, bytes 2..5
-   6      (none)                        status on MISO
-   =====  ============================  ============================
+   ======  ====================  ======  ===================================
+   Write frame                   Read frame
+   ----------------------------  -------------------------------------------
+   Byte    Content               Byte    Content
+   ======  ====================  ======  ===================================
+   0       command on MOSI       0       command on MOSI
+   1..4    data[31:0] on MOSI    1       dummy byte
+   5       status on MISO        2..5    data[31:0] on MISO
+   \                             6       status on MISO
+   ======  ====================  ======  ===================================
 
 The status byte is 00h for success, 01h when a core register is accessed
 while the core is in reset, initializing or in BIST, and 02h for an
@@ -368,7 +380,7 @@ the status is not 00h.
 9.2 Register map
 ----------------
 
-Registers are 32 bits wide.  ID and STATUS are always readable; the
+Registers are 32 bits wide.  ID and STATUS can always be read.  The
 others are core registers.
 
 .. table:: Register map
@@ -382,18 +394,26 @@ others are core registers.
                                     [3] BIST done, [4] BIST fail
    02h        SCRUB_INTERVAL  RW    [31:0] core cycles between scrub reads
    03h        ECC_COUNT       RW    [15:0] corrected, [31:16] uncorrectable
-                                    array words, saturating; any write clears
+                                    array words, saturating, cleared by any
+                                    write
    04h        UPSET_COUNT     RW    [15:0] group-table bits corrected by
-                                    voting, saturating; any write clears
+                                    voting, saturating, cleared by any write
    10h..1Fh   MASTER0..15     RW    [3] enable, [2:0] group
    20h..27h   GROUP0..7       RW    [31] table mode (1 two-level table,
                                     0 protection vector), [19:0] base page
    =========  ==============  ====  =========================================
 
+Scrub reads are spaced by SCRUB_INTERVAL core cycles, each waiting for a
+free slot, and a value of 0 scrubs in every free slot.  ECC_COUNT counts
+the array words that scrub reads find correctable or uncorrectable.
+Lookups correct words on the fly and do not count them, so each upset is
+counted once.
+
 A core reset clears every MASTER and GROUP register, so every master is
-denied, and sets SCRUB_INTERVAL to its reset value.  A link reset keeps
-them.  After writing a GROUP register or moving a master to another
-group, the controller flushes the groups concerned.
+denied.  It sets SCRUB_INTERVAL to 0020_0000h (2,097,152, derived in the
+design specification, section 13) and ECC_COUNT and UPSET_COUNT to 0.  A
+link reset keeps them.  After writing a GROUP register or moving a master
+to another group, the controller flushes the groups concerned.
 
 10 Resets
 =========
@@ -403,13 +423,16 @@ through a synchronizer.  The clock-crossing queues and the register
 bridge are reset as a unit by either reset.  Within the other domain that
 reset is applied synchronously, and the outputs of the queue or bridge to
 logic that keeps running are blocked before any of their registers clear,
-so a transfer completes whole or not at all.
+so a transfer completes whole or not at all.  Each reset pin must be held
+low for at least 10 cycles of ``link_in_clk`` (100 ns) with both clocks
+running, so that the reset also reaches the queues and the bridge on the
+other clock.
 
 * A core reset clears the core, including the group table, and every
-  queued or outstanding request.  No answer is sent for them.
+  queued or outstanding Request and Flush.  No answer is sent for them.
 * A link reset clears the link domain.  The core drops queued and
-  outstanding requests and frees its miss entries without answers, and
-  keeps the group table and the other core registers.
+  outstanding Requests and Flushes and frees its miss entries without
+  answers, and keeps the group table and the other core registers.
 * After either reset the core writes every tag and IOTLB word invalid
   (256 core cycles) and then sends Ready.
 * While the core is in reset, initializing or in BIST, the receiver drops
