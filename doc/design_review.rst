@@ -13,9 +13,9 @@ reading, and R2-1 to R2-4 from a second reading of the fixed plan. Every
 fix is part of ``doc/specification.rst`` and ``doc/interface.rst``.
 
 The covering test is a run of the top-level testbench (``+test=NAME``), a
-protocol model of ``make model``, or a sign-off check. None of them has been run yet, so every row reads "not
-run". A result is entered here, with its run record in ``runs/``, when the
-run exists.
+protocol model of ``make model``, or a sign-off check. None of them has
+been run yet, so every row reads "not run". A result is entered here, with
+its run record in ``runs/``, when the run exists.
 
 1 Findings
 ==========

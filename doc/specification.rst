@@ -75,8 +75,8 @@ below.
                                             buffers, request table, walker,
                                             fill check, flush ordering
    Scrubber        scrubber        core     array sweep and write-back
-   Memory BIST     mbist           core     March test of all eleven macros
-                                            in parallel
+   Memory BIST     mbist           core     March C- test of all eleven
+                                            macros in parallel
    ECC             secded_*        core     encoders and decoders of the
                                             (72,64), (45,38) and (14,9) codes
    SRAM wrapper    sram_256        core     one macro, its read register and
@@ -418,24 +418,25 @@ the slow corner. The kit has no -40 C fast model of the macros, so their
 -------------
 
 ``core_clk`` and ``link_clk`` are asynchronous. Data crosses only through
-the three queues, which pass Gray-coded pointers through ``sync_cell``, and
-through the register bridge, which passes one request and one acknowledge
-by handshake. Each crossing path carries a maximum delay of 7.0 ns, the
-specification's limit for crossings and asynchronous inputs. This keeps
-the skew between the bits of one pointer below one period of the faster
-clock, so the receiving side never samples two changing bits. The same
-limit applies from the reset, SPI and test pads to their synchronizers.
+the three queues, which pass Gray-coded pointers through ``sync_cell``,
+and through the register bridge, which passes one request and one
+acknowledge by handshake. Each crossing path carries a maximum delay of
+7.0 ns, the specification's limit for crossings and asynchronous inputs.
+This keeps every bit of one pointer within one core period of the others,
+so the receiving synchronizers never see two bits of a Gray-coded pointer
+change at once. The same limit applies from the reset, SPI and test pads
+to their synchronizers.
 
 7.3 Forwarded clock
 -------------------
 
 The link clock enters on the north edge and must leave on the south edge
-in step with the outbound data. The transmit registers and the cell that
-forwards the clock sit together beside the south pads on one leaf of the
-``link_clk`` tree, and ``link_out_clk`` is defined as a generated copy of
-``link_clk`` at its pin. The insertion delay across the die is then common
-to clock and data, and only the difference between the two pad paths
-counts against the outbound window of 0 ns to 5.0 ns into 10 pF. The
+in step with the outbound data. The transmit registers and the input of
+the ``link_out_clk`` pad are fed from one branch of the ``link_clk`` tree
+beside the south pads, and ``link_out_clk`` is defined as a generated copy
+of ``link_clk`` at its pin. The insertion delay across the die is then
+common to clock and data, and only the difference between the two pad
+paths counts against the outbound window of 0 ns to 5.0 ns into 10 pF. The
 capture registers of the receiver sit beside the north pads, where the
 inbound window of 1.0 ns to 4.5 ns leaves about 5.5 ns for setup less the
 pad delay.
@@ -627,16 +628,17 @@ their derivation.
 
 The answer queue never holds more than 32 Answers, because at most 32
 Requests and Flushes are unanswered. Each entry has at most one Fetch
-waiting, 12 at most, and one Ready can be queued after a reset, which
-clears the queue. The 64 places therefore never fill, and hits never wait
-for the port.
+waiting, so there are 12 at most, and one Ready can be queued after a
+reset, which clears the queue. The 64 places therefore never fill, and
+hits never wait for the port.
 
-Fills take no credit and are always accepted, so the fill queue must
-drain faster than the link fills it. The shortest Fill takes 6 link cycles,
-60 ns. A place is written after the last beat and freed when the core has
-popped it and the read pointer has crossed back, about 3 core cycles and
-3 link cycles, or 51 ns. Two places would do, and 4 cover a short hold in
-the core.
+Fills take no credit and are always accepted, so the fill queue must drain
+faster than the link fills it. The shortest Fill takes 6 link cycles, 60
+ns. A place is written after the last beat and freed when the core has
+popped it and the read pointer has crossed back, about 3 core cycles and 3
+link cycles, or 51 ns. A single place would just keep up, and the 4 places
+let the core hold the queue for about three Fills (180 ns) without loss.
+The receiver cannot stall the link, so the core must never hold it longer.
 
 ``MISS_ENTRIES`` moves the size more than any other parameter, mainly
 through the 144-bit line buffers. It is set after the first trial
@@ -682,9 +684,8 @@ it.
 
 The mission is taken as 15 years in geostationary orbit, the longest case
 listed in "Microelectronics Radiation Mitigation" (section Mission
-Analysis).
-The references give SEU cross-sections but no per-bit upset rate for an
-SRAM in orbit, so the rate is an assumption. It is taken as
+Analysis). The references give SEU cross-sections but no per-bit upset
+rate for an SRAM in orbit, so the rate is an assumption. It is taken as
 
    lambda = 1e-5 upsets per bit per day = 1.157e-10 per bit per second,
 
@@ -731,14 +732,15 @@ The reset value is the power of two below it,
 which gives T = 1,792 x 2,097,152 x 7.142 ns = 26.84 s and an MTTF of
 23,560 years, 1,570 times the mission. MTTF_S falls with the square of
 lambda, so at ten times the assumed rate the MTTF is 236 years, still 15
-times the mission. A scrub read waits for a free slot, at most a few
-cycles behind a lookup or an install, which lengthens T by far less than
-0.01%.
+times the mission. A scrub read waits for a free slot, a few cycles behind
+lookups and installs and at most about 520 cycles behind a flush sweep,
+which lengthens T by less than 0.03%.
 
 An uncorrectable word in a cache is not lost data. The scrubber writes it
-invalid and the next lookup refetches it, so the MTTF above is a rate of
-refetches, not of wrong answers. SCRUB_INTERVAL can be written over SPI to
-scrub faster where the environment needs it.
+invalid and the next lookup refetches it, so the MTTF above is the mean
+time between refetches caused by upsets, not between wrong answers.
+SCRUB_INTERVAL can be written over SPI to scrub faster where the
+environment needs it.
 
 13.4 Group table
 ----------------
