@@ -7,7 +7,7 @@ Esino-IOMMU integration notes
 ==============================
 
 Esino-IOMMU is a flat chip on IHP SG13G2 with a ring of 68 pads and
-four corner cells. The die is planned at about 2,400 x 1,930 um
+four corner cells. The die is planned at about 2,700 x 2,230 um
 (``doc/specification.rst`` section 10.1). It connects to the board's
 system controller through an inbound and an outbound 16-bit
 source-synchronous link and an SPI port, and it needs a 140 MHz core clock.
@@ -22,28 +22,53 @@ measured ones are in ``runs/``.
 1.1 Pads by side
 ----------------
 
-The pads are grouped by side as listed below. The order of the pads
-within a side, and their instance names, are given by the top level
-``rtl/esino_iommu.sv`` and the pad placement script, and are handed over
-as the pad order (section 8).
+The pads are spread evenly along each side in the order listed below. The
+north and south sides are counted from their west end, and the west and
+east sides from their south end. Each pad instance in
+``rtl/esino_iommu.sv`` is named ``u_pad_`` with the side letter and the
+pin name, the bit index after an underscore (``u_pad_n_link_in_data_7``),
+and a supply pad carries its supply name and a number
+(``u_pad_s_iovdd_1``). The order is the one that the pad placement script
+sets, and the pad order view of the hand-off is written from the placed
+layout (section 8).
 
-.. table:: Pads by side
+.. table:: Pad order
 
-   ====== ===== ================================================================
-   Side   Pads  Contents
-   ====== ===== ================================================================
-   North  22    link_in_clk, link_in_valid, link_in_data[15:0], one VDD, one
-                VSS, one IOVDD and one IOVSS
-   South  24    link_out_clk, link_out_valid, link_out_data[15:0], one VDD,
-                one VSS, two IOVDD and two IOVSS
-   West   16    core_clk, core_rst_n, link_rst_n, spi_sck, spi_cs_n,
-                spi_mosi, spi_miso, test_mode, scan_en, mbist_en,
-                mbist_done, mbist_fail, two VDD and two VSS
-   East   6     mon_tid, mon_temp, two VDD and two VSS
-   ====== ===== ================================================================
+   ========= ========================== ========================== =====================
+   Position  North (22)                 South (24)                 West (16)
+   ========= ========================== ========================== =====================
+   1         IOVDD                      IOVDD                      VSS
+   2         VSS                        IOVSS                      VDD
+   3         link_in_data[0]            VSS                        mbist_done
+   4         link_in_data[1]            link_out_data[0]           mbist_en
+   5         link_in_data[2]            link_out_data[1]           mbist_fail
+   6         link_in_data[3]            link_out_data[2]           scan_en
+   7         link_in_data[4]            link_out_data[3]           test_mode
+   8         link_in_data[5]            link_out_data[4]           core_clk
+   9         link_in_data[6]            link_out_data[5]           core_rst_n
+   10        link_in_data[7]            link_out_data[6]           link_rst_n
+   11        link_in_clk                link_out_data[7]           spi_cs_n
+   12        link_in_valid              link_out_clk               spi_miso
+   13        link_in_data[8]            link_out_valid             spi_mosi
+   14        link_in_data[9]            link_out_data[8]           spi_sck
+   15        link_in_data[10]           link_out_data[9]           VDD
+   16        link_in_data[11]           link_out_data[10]          VSS
+   17        link_in_data[12]           link_out_data[11]
+   18        link_in_data[13]           link_out_data[12]
+   19        link_in_data[14]           link_out_data[13]
+   20        link_in_data[15]           link_out_data[14]
+   21        VDD                        link_out_data[15]
+   22        IOVSS                      VDD
+   23                                   IOVSS
+   24                                   IOVDD
+   ========= ========================== ========================== =====================
 
-The south side carries two pairs of ring supply pads because its 18
-outputs switch together into 10 pF each.
+The east side holds, from its south end, VSS, VDD, VSS, VDD, ``mon_temp``
+and ``mon_tid``, so the two monitor pads stand beside the keep-out.
+
+Each link clock pad sits in the middle of its data pads. The south side
+carries two pairs of ring supply pads, one pair at each end, because its
+18 outputs switch together into 10 pF each.
 
 1.2 Supplies
 ------------

@@ -511,26 +511,32 @@ about 1,900 x 1,430 um. The size is fixed at RTL freeze from the first
 placed cell count, and not changed after.
 
 The pad ring has 68 pads of 80 x 180 um and four corner cells of
-180 x 180 um. A clearance of 70 um between the core and the pads holds the
-core supply ring. The die is then the core plus 2 x (180 + 70) um on each
-axis, about 2,400 x 1,930 um. The fit of the pads on each side is checked
-below.
+180 x 180 um. The ring stands 140 um inside the die edge, which leaves room
+for the seal ring, and 80 um outside the core, which holds the core supply
+ring. The die is then the core plus 2 x (140 + 180 + 80) um on each axis,
+about 2,700 x 2,230 um, and the length between the corner cells of a side
+is the core's side plus 160 um. Neighbouring pads keep at least 5 um
+apart, because the kit's supply pads break spacing rules where they abut a
+neighbour, so every pad needs 85 um of its side. The fit of each side is
+checked below.
 
 .. table:: Pads per side
 
-   ====== ===== =========== ================ =========
-   Side   Pads  Pad length  Between corners  Spare
-   ====== ===== =========== ================ =========
-   North  22    1,760 um    2,040 um         280 um
-   South  24    1,920 um    2,040 um         120 um
-   West   16    1,280 um    1,570 um         290 um
-   East   6     480 um      1,570 um         1,090 um
-   ====== ===== =========== ================ =========
+   ====== ===== =============== ================ =========
+   Side   Pads  Length needed   Between corners  Spare
+   ====== ===== =============== ================ =========
+   North  22    1,870 um        2,060 um         190 um
+   South  24    2,040 um        2,060 um         20 um
+   West   16    1,360 um        1,590 um         230 um
+   East   6     510 um          1,590 um         1,080 um
+   ====== ===== =============== ================ =========
 
-The south side is the tightest. Its 24 pads fit with 120 um left for
-filler, so the die width is set by the core and not by the pads. The
-core width could fall to about 1,780 um before the south pads would set
-it.
+The south side is the tightest, and it fits. It also sets a lower bound of
+2,040 - 160 = 1,880 um on the core width. At 53% and 4:3 that bound is
+reached when the cells come to about 0.614 mm2, 5.5% below the estimate.
+If the first placed count gives a narrower core, the width is held at
+1,880 um and the height follows from the utilization, which keeps the
+core near 4:3.
 
 10.2 Macro placement
 --------------------
