@@ -444,10 +444,13 @@ other clock.
 11 Test modes
 =============
 
-With ``test_mode`` high every register is clocked by ``core_clk``.
-``scan_en`` then shifts eight chains, at 20 MHz, from
-``link_in_data[7:0]`` to ``link_out_data[7:0]``.  Memory BIST runs when
-``mbist_en`` is high as ``core_rst_n`` is released: every macro is
-tested at the core clock, ``mbist_done`` rises at the end and
-``mbist_fail`` then shows the result.  BIST ends only with another core
-reset.
+With ``test_mode`` high every register is clocked by ``core_clk``, and
+the reset pins act on the registers directly, without their
+synchronizers.  ``scan_en`` then shifts eight chains, whose lengths are
+within 5% of each other, at 20 MHz from ``link_in_data[7:0]`` to
+``link_out_data[7:0]``.
+
+Memory BIST runs when ``mbist_en`` is high as ``core_rst_n`` is released.
+Every macro is tested at the core clock, ``mbist_done`` rises at the end
+and ``mbist_fail`` then shows the result.  BIST ends only with another
+core reset.
