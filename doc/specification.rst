@@ -27,7 +27,7 @@ triplicated and rewrites itself from its vote in every cycle, and a
 scrubber sweeps the arrays.
 
 The chip has one physical level, ``esino_iommu``. Timing, power and IR
-drop are analysed flat, so the IR-drop limit is not shared between levels.
+drop are analysed flat, so the IR-drop limit is not divided between levels.
 At about 31,000 cells and eleven macros the whole chip places and routes
 in one run, and a separate core partition would only add a boundary across
 the forwarded clock and the IR budget.
