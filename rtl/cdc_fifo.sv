@@ -42,31 +42,35 @@ module cdc_fifo #(
   // -------------------------------------------------------------------------
   // Unit reset
   // -------------------------------------------------------------------------
-  // Each side holds itself after its own reset until the other side has
-  // answered with an acknowledge, and holds while it sees the other side
-  // hold. A held side blocks its outputs and clears its pointers at the
+  // After its own reset a side stays held until the other side has answered
+  // with an acknowledge, and it is also held while it sees the other side
+  // held. A held side blocks its outputs and clears its pointers at the
   // clock edge that ends the first blocked cycle, so a transfer is either
-  // whole or absent. The holder waits two cycles more after the echo,
+  // whole or absent. The release waits two cycles more after the echo,
   // because the peer's cleared Gray pointer crosses on a chain of its own.
-  logic write_hold;
+  // Each side publishes a released flag that resets to 0, so no register
+  // needs a set.
+  logic write_released;
   logic write_ack;
+  logic write_peer_released;
   logic write_peer_hold;
   logic write_echo;
   logic write_echo_last;
   logic write_block;
 
-  logic read_hold;
+  logic read_released;
   logic read_ack;
+  logic read_peer_released;
   logic read_peer_hold;
   logic read_echo;
   logic read_echo_last;
   logic read_block;
 
-  sync_cell u_sync_read_hold (
+  sync_cell u_sync_read_released (
     .clk   (write_clk),
     .rst_n (write_rst_n),
-    .d     (read_hold),
-    .q     (write_peer_hold)
+    .d     (read_released),
+    .q     (write_peer_released)
   );
 
   sync_cell u_sync_read_ack (
@@ -76,28 +80,30 @@ module cdc_fifo #(
     .q     (write_echo)
   );
 
+  assign write_peer_hold = !write_peer_released;
+
   always_ff @(posedge write_clk or negedge write_rst_n) begin
     if (!write_rst_n) begin
-      write_hold      <= 1'b1;
+      write_released  <= 1'b0;
       write_ack       <= 1'b0;
       write_echo_last <= 1'b0;
     end else begin
       write_ack       <= write_peer_hold;
       write_echo_last <= write_echo;
       if (write_echo && write_echo_last) begin
-        write_hold <= 1'b0;
+        write_released <= 1'b1;
       end
     end
   end
 
-  assign write_block      = write_hold | write_peer_hold;
+  assign write_block      = !write_released || write_peer_hold;
   assign write_peer_reset = write_peer_hold;
 
-  sync_cell u_sync_write_hold (
+  sync_cell u_sync_write_released (
     .clk   (read_clk),
     .rst_n (read_rst_n),
-    .d     (write_hold),
-    .q     (read_peer_hold)
+    .d     (write_released),
+    .q     (read_peer_released)
   );
 
   sync_cell u_sync_write_ack (
@@ -107,21 +113,23 @@ module cdc_fifo #(
     .q     (read_echo)
   );
 
+  assign read_peer_hold = !read_peer_released;
+
   always_ff @(posedge read_clk or negedge read_rst_n) begin
     if (!read_rst_n) begin
-      read_hold      <= 1'b1;
+      read_released  <= 1'b0;
       read_ack       <= 1'b0;
       read_echo_last <= 1'b0;
     end else begin
       read_ack       <= read_peer_hold;
       read_echo_last <= read_echo;
       if (read_echo && read_echo_last) begin
-        read_hold <= 1'b0;
+        read_released <= 1'b1;
       end
     end
   end
 
-  assign read_block      = read_hold | read_peer_hold;
+  assign read_block      = !read_released || read_peer_hold;
   assign read_peer_reset = read_peer_hold;
 
   // -------------------------------------------------------------------------

@@ -316,7 +316,6 @@ module esino_iommu (
   // Link
   // ===========================================================================
   logic        ready_sent;
-  logic        ready_epoch_valid;
   logic [7:0]  ready_epoch;
   logic        link_open;
   logic [15:0] transmit_data;
@@ -328,7 +327,6 @@ module esino_iommu (
     .in_data           (link_in_data_pad),
     .core_running      (core_running),
     .ready_sent        (ready_sent),
-    .ready_epoch_valid (ready_epoch_valid),
     .ready_epoch       (ready_epoch),
     .link_open         (link_open),
     .request_push      (request_push),
@@ -347,7 +345,6 @@ module esino_iommu (
     .out_valid         (link_out_valid_core),
     .out_data          (transmit_data),
     .ready_sent        (ready_sent),
-    .ready_epoch_valid (ready_epoch_valid),
     .ready_epoch       (ready_epoch)
   );
 

@@ -13,7 +13,6 @@ module link_rx (
   // state
   input  logic          core_running,
   input  logic          ready_sent,
-  input  logic          ready_epoch_valid,
   input  logic [7:0]    ready_epoch,
   output logic          link_open,
 
@@ -109,11 +108,31 @@ module link_rx (
   // -------------------------------------------------------------------------
   // Every Ready voids all that came before it, so the link closes when a
   // Ready leaves and opens again only on a Start with that Ready's epoch.
+  // The epoch is forgotten when the core leaves the running state, so a
+  // late Start for the Ready before a core reset is dropped. The core's
+  // first Ready may leave before the running state is seen here, which is
+  // why the epoch is forgotten on that edge and not while the state is low.
   logic [1:0] kind;
+  logic       core_running_last;
+  logic       epoch_current;
   logic       start_match;
 
   assign kind        = header[15:14];
-  assign start_match = complete && (kind == TYPE_START) && ready_epoch_valid && (header[7:0] == ready_epoch);
+  assign start_match = complete && (kind == TYPE_START) && epoch_current && (header[7:0] == ready_epoch);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      core_running_last <= 1'b0;
+      epoch_current     <= 1'b0;
+    end else begin
+      core_running_last <= core_running;
+      if (ready_sent) begin
+        epoch_current <= 1'b1;
+      end else if (core_running_last && !core_running) begin
+        epoch_current <= 1'b0;
+      end
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -18,7 +18,6 @@ module link_tx (
 
   // epoch for the receiver
   output logic         ready_sent,
-  output logic         ready_epoch_valid,
   output logic [7:0]   ready_epoch
 );
 
@@ -91,14 +90,12 @@ module link_tx (
   // epoch of the last Ready
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      ready_sent        <= 1'b0;
-      ready_epoch_valid <= 1'b0;
-      ready_epoch       <= '0;
+      ready_sent  <= 1'b0;
+      ready_epoch <= '0;
     end else begin
       ready_sent <= answer_pop && is_ready;
       if (answer_pop && is_ready) begin
-        ready_epoch_valid <= 1'b1;
-        ready_epoch       <= first[7:0];
+        ready_epoch <= first[7:0];
       end
     end
   end

@@ -19,7 +19,13 @@ module reset_sync (
   );
 
   // In test mode the pin drives the reset tree directly, so scan can
-  // control every asynchronous reset.
-  assign rst_n_out = test_mode ? rst_n_in : released;
+  // control every asynchronous reset. A single mux cell keeps the released
+  // reset free of glitches.
+  clock_mux u_test_mux (
+    .clock_0   (released),
+    .clock_1   (rst_n_in),
+    .select    (test_mode),
+    .clock_out (rst_n_out)
+  );
 
 endmodule
