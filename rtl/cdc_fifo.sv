@@ -20,7 +20,10 @@ module cdc_fifo #(
   output logic             read_valid,
   output logic [WIDTH-1:0] read_data,
   input  logic             pop,
-  output logic             read_peer_reset
+  output logic             read_peer_reset,
+
+  // scan shift
+  input  logic             test_enable
 );
 
   localparam int DEPTH = 1 << ADDR_BITS;
@@ -135,7 +138,7 @@ module cdc_fifo #(
   // -------------------------------------------------------------------------
   // Write side
   // -------------------------------------------------------------------------
-  logic [WIDTH-1:0]     store [DEPTH];
+  logic [WIDTH-1:0]     words [DEPTH];
   logic [ADDR_BITS:0]   write_count;
   logic [ADDR_BITS:0]   write_gray;
   logic [ADDR_BITS:0]   read_gray;
@@ -172,23 +175,47 @@ module cdc_fifo #(
   end
 
   // storage
-  always_ff @(posedge write_clk or negedge write_rst_n) begin
-    if (!write_rst_n) begin
-      for (int i = 0; i < DEPTH; i++) begin
-        store[i] <= '0;
+  // Each word has its own clock gate, because the kit has no flop with an
+  // enable and a mux in front of every storage bit would double the queue.
+  generate
+    for (genvar i = 0; i < DEPTH; i++) begin : store
+      logic             word_clk;
+      logic [WIDTH-1:0] word;
+
+      clock_gate u_clock_gate (
+        .clk         (write_clk),
+        .enable      (accept && (write_count[ADDR_BITS-1:0] == ADDR_BITS'(i))),
+        .test_enable (test_enable),
+        .gated_clk   (word_clk)
+      );
+
+      always_ff @(posedge word_clk or negedge write_rst_n) begin
+        if (!write_rst_n) begin
+          word <= '0;
+        end else begin
+          word <= write_data;
+        end
       end
-    end else if (accept) begin
-      store[write_count[ADDR_BITS-1:0]] <= write_data;
+
+      assign words[i] = word;
     end
-  end
+  endgenerate
 
   // -------------------------------------------------------------------------
   // Read side
   // -------------------------------------------------------------------------
+  // The head word is copied into a register of the read domain, so the
+  // reader sees a flop and the crossing ends at that register. A word
+  // leaves the store when it is copied, which frees its place one word
+  // early and leaves the queue one word deeper than its store.
   logic [ADDR_BITS:0] read_count;
   logic [ADDR_BITS:0] read_count_next;
   logic [ADDR_BITS:0] write_gray_seen;
+  logic               stored;
+  logic               head_valid;
+  logic [WIDTH-1:0]   head;
   logic               take;
+  logic               load;
 
   sync_cell #(
     .WIDTH (ADDR_BITS + 1)
@@ -199,21 +226,36 @@ module cdc_fifo #(
     .q     (write_gray_seen)
   );
 
-  assign read_valid      = !read_block && (read_gray != write_gray_seen);
-  assign read_data       = store[read_count[ADDR_BITS-1:0]];
+  assign stored          = (read_gray != write_gray_seen);
+  assign read_valid      = head_valid && !read_block;
+  assign read_data       = head;
   assign take            = pop && read_valid;
+  assign load            = stored && (!head_valid || take);
   assign read_count_next = read_count + 1'b1;
 
   always_ff @(posedge read_clk or negedge read_rst_n) begin
     if (!read_rst_n) begin
       read_count <= '0;
       read_gray  <= '0;
+      head_valid <= 1'b0;
     end else if (read_block) begin
       read_count <= '0;
       read_gray  <= '0;
-    end else if (take) begin
+      head_valid <= 1'b0;
+    end else if (load) begin
       read_count <= read_count_next;
       read_gray  <= to_gray(read_count_next);
+      head_valid <= 1'b1;
+    end else if (take) begin
+      head_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge read_clk or negedge read_rst_n) begin
+    if (!read_rst_n) begin
+      head <= '0;
+    end else if (load && !read_block) begin
+      head <= words[read_count[ADDR_BITS-1:0]];
     end
   end
 

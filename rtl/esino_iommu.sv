@@ -134,6 +134,11 @@ module esino_iommu (
   // ===========================================================================
   // Clocks
   // ===========================================================================
+  // scan shift select
+  logic scan_select;
+
+  assign scan_select = scan_en_pad && test_mode_pad;
+
   // With test_mode high the link domain runs on core_clk, so every flop
   // shifts on one clock in scan.
   logic link_clk;
@@ -272,7 +277,8 @@ module esino_iommu (
     .read_valid       (req_valid),
     .read_data        (req_data),
     .pop              (req_pop),
-    .read_peer_reset  (link_rst)
+    .read_peer_reset  (link_rst),
+    .test_enable      (scan_select)
   );
 
   cdc_fifo #(
@@ -290,7 +296,8 @@ module esino_iommu (
     .read_valid       (fill_valid),
     .read_data        (fill_entry),
     .pop              (fill_pop),
-    .read_peer_reset  ()
+    .read_peer_reset  (),
+    .test_enable      (scan_select)
   );
 
   cdc_fifo #(
@@ -308,7 +315,8 @@ module esino_iommu (
     .read_valid       (answer_valid),
     .read_data        (answer_data),
     .pop              (answer_pop),
-    .read_peer_reset  (core_in_reset)
+    .read_peer_reset  (core_in_reset),
+    .test_enable      (scan_select)
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
@@ -354,7 +362,6 @@ module esino_iommu (
   // The muxes put the chain ends on link_out_data[7:0] in scan shift. Their
   // scan inputs are tied low here, and the flow connects each one to the end
   // of its chain after stitching, so the instance names must stay.
-  logic scan_select;
   logic scan_out_0;
   logic scan_out_1;
   logic scan_out_2;
@@ -364,15 +371,14 @@ module esino_iommu (
   logic scan_out_6;
   logic scan_out_7;
 
-  assign scan_select = scan_en_pad && test_mode_pad;
-  assign scan_out_0  = 1'b0;
-  assign scan_out_1  = 1'b0;
-  assign scan_out_2  = 1'b0;
-  assign scan_out_3  = 1'b0;
-  assign scan_out_4  = 1'b0;
-  assign scan_out_5  = 1'b0;
-  assign scan_out_6  = 1'b0;
-  assign scan_out_7  = 1'b0;
+  assign scan_out_0 = 1'b0;
+  assign scan_out_1 = 1'b0;
+  assign scan_out_2 = 1'b0;
+  assign scan_out_3 = 1'b0;
+  assign scan_out_4 = 1'b0;
+  assign scan_out_5 = 1'b0;
+  assign scan_out_6 = 1'b0;
+  assign scan_out_7 = 1'b0;
 
   scan_out_mux u_scan_out_mux_0 (.functional (transmit_data[0]), .scan (scan_out_0), .select (scan_select), .out (link_out_data_core[0]));
   scan_out_mux u_scan_out_mux_1 (.functional (transmit_data[1]), .scan (scan_out_1), .select (scan_select), .out (link_out_data_core[1]));
@@ -434,7 +440,8 @@ module esino_iommu (
     .reg_wdata      (reg_wdata),
     .reg_ack        (reg_ack),
     .reg_rdata      (reg_rdata),
-    .reg_bad_addr   (reg_bad_addr)
+    .reg_bad_addr   (reg_bad_addr),
+    .scan_select    (scan_select)
   );
 
 endmodule

@@ -30,7 +30,10 @@ module reg_bridge (
   output logic [31:0]  reg_wdata,
   input  logic         reg_ack,
   input  logic [31:0]  reg_rdata,
-  input  logic         reg_bad_addr
+  input  logic         reg_bad_addr,
+
+  // scan shift
+  input  logic         scan_select
 );
 
   localparam logic [31:0] CHIP_ID        = 32'h4553_4E01;
@@ -67,7 +70,8 @@ module reg_bridge (
     .read_valid       (reg_req),
     .read_data        ({reg_write, reg_addr, reg_wdata}),
     .pop              (reg_ack),
-    .read_peer_reset  ()
+    .read_peer_reset  (),
+    .test_enable      (scan_select)
   );
 
   cdc_fifo #(
@@ -85,7 +89,8 @@ module reg_bridge (
     .read_valid       (response_valid),
     .read_data        (response),
     .pop              (response_valid),
-    .read_peer_reset  ()
+    .read_peer_reset  (),
+    .test_enable      (scan_select)
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
