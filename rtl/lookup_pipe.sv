@@ -1009,8 +1009,9 @@ module lookup_pipe
                            || (write_valid && write_flush);
 
   always_comb begin
+    // a rewind to the set being issued again needs no change
     sweep_next = sweep_index + 9'(slot_flush);
-    if (sweep_rewind && stage5.index < sweep_next) begin
+    if (sweep_rewind && stage5.index < sweep_index) begin
       sweep_next = stage5.index;
     end
   end

@@ -257,18 +257,38 @@ module miss_engine
 
   logic [19:0]         fill_page;
   logic [2:0]          fill_group;
+  logic [19:0]         entry_page2;
+  logic [2:0]          entry_group2;
 
   always_comb begin
     fill_match = 1'b0;
-    fill_page  = '0;
-    fill_group = '0;
     for (int e = 0; e < MISS_ENTRIES; e++) begin
       if (fill_entry == 4'(e)) begin
         fill_match = fill_stage3 && state[e] == ENTRY_WAIT && fetch_number[e] == fill_number
                      && table_kind[e] == fill_word;
-        fill_page  = page[e];
-        fill_group = group[e];
       end
+    end
+  end
+
+  // page and group of the entry, read one cycle ahead
+  always_comb begin
+    entry_page2  = '0;
+    entry_group2 = '0;
+    for (int e = 0; e < MISS_ENTRIES; e++) begin
+      if (fill_header2[12:9] == 4'(e)) begin
+        entry_page2  = page[e];
+        entry_group2 = group[e];
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fill_page  <= '0;
+      fill_group <= '0;
+    end else begin
+      fill_page  <= entry_page2;
+      fill_group <= entry_group2;
     end
   end
 
@@ -282,6 +302,45 @@ module miss_engine
     .data     (tlb_entry),
     .codeword (tlb_code)
   );
+
+  // outcome registered, applied in the next cycle if the entry still waits
+  logic                 apply_valid;
+  logic [3:0]           apply_entry;
+  logic                 apply_failed;
+  logic                 apply_bad;
+  logic                 apply_valid_word;
+  logic [LINE_CODE-1:0] apply_line;
+  logic [31:0]          apply_address;
+  logic                 apply_match;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      apply_valid      <= 1'b0;
+      apply_entry      <= '0;
+      apply_failed     <= 1'b0;
+      apply_bad        <= 1'b0;
+      apply_valid_word <= 1'b0;
+      apply_line       <= '0;
+      apply_address    <= '0;
+    end else begin
+      apply_valid      <= fill_match & ~clear;
+      apply_entry      <= fill_entry;
+      apply_failed     <= fill_failed;
+      apply_bad        <= fill_bad;
+      apply_valid_word <= table_valid;
+      apply_line       <= fill_word ? {{(LINE_CODE - TLB_CODE){1'b0}}, tlb_code} : fill_fixed3;
+      apply_address    <= {next_table, fill_page[8:0], 3'b0};
+    end
+  end
+
+  always_comb begin
+    apply_match = 1'b0;
+    for (int e = 0; e < MISS_ENTRIES; e++) begin
+      if (apply_entry == 4'(e) && state[e] == ENTRY_WAIT) begin
+        apply_match = apply_valid;
+      end
+    end
+  end
 
   // ===========================================================================
   // Fetch messages
@@ -339,17 +398,46 @@ module miss_engine
   logic [6:0]       form_page;
   logic             form_phase;
   logic             form_load;
-  logic [47:0]      form_message;
+  logic             read_valid;
+  logic             read_load;
+  logic [63:0]      read_word;
+  logic [21:0]      read_mapping;
+  logic             read_table;
+  logic [12:0]      read_line_page;
+  logic             read_deny;
+  logic [2:0]       read_reason;
+  logic [4:0]       read_tag;
+  logic             read_write;
+  logic [6:0]       read_page;
+  logic             read_phase;
 
+  logic [SLOTS-1:0] slot_ready_next;
+  logic [SLOTS-1:0] slot_ready_late;
+
+  // Readiness is registered to shorten the pick. A slot picked in the
+  // previous cycle is already invalid, so masking with the valid bits keeps
+  // it from being picked twice.
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
-      slot_ready[s] = 1'b0;
+      slot_ready_next[s] = 1'b0;
       for (int e = 0; e < MISS_ENTRIES; e++) begin
         if (slot_entry[s] == 4'(e) && state[e] == ENTRY_READY) begin
-          slot_ready[s] = slot_valid[s];
+          slot_ready_next[s] = slot_valid[s];
         end
       end
     end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_ready_late <= '0;
+    end else begin
+      slot_ready_late <= slot_ready_next;
+    end
+  end
+
+  always_comb begin
+    slot_ready = slot_ready_late & slot_valid;
     pick_valid = |slot_ready;
     pick_slot  = '0;
     for (int s = SLOTS - 1; s >= 0; s--) begin
@@ -359,7 +447,7 @@ module miss_engine
     end
   end
 
-  assign form_load = form_valid & (~answer_valid | answer_grant);
+  assign form_load = form_valid & (~read_valid | read_load);
   assign pick_load = pick_valid & (~form_valid | form_load) & ~clear;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -384,25 +472,25 @@ module miss_engine
     end
   end
 
-  logic [LINE_CODE-1:0] form_line;
+  // entry read: the data word that holds the bit, or the IOTLB mapping
+  logic [WORD_DATA-1:0] form_word;
+  logic [21:0]          form_mapping;
   logic                 form_table;
   logic [12:0]          form_line_page;
   logic                 form_deny;
   logic [2:0]           form_reason;
-  logic [21:0]          form_mapping;
-  logic                 form_bit;
-  logic                 form_allowed;
-  logic [19:0]          form_physical;
 
   always_comb begin
-    form_line      = '0;
+    form_word      = '0;
+    form_mapping   = '0;
     form_table     = 1'b0;
     form_line_page = '0;
     form_deny      = 1'b0;
     form_reason    = '0;
     for (int e = 0; e < MISS_ENTRIES; e++) begin
       if (form_entry == 4'(e)) begin
-        form_line      = line[e];
+        form_word      = form_page[6] ? line[e][WORD_CODE +: WORD_DATA] : line[e][WORD_DATA-1:0];
+        form_mapping   = line[e][TLB_PHYS +: 22];
         form_table     = table_kind[e];
         form_line_page = page[e][19:7];
         form_deny      = deny[e];
@@ -411,37 +499,92 @@ module miss_engine
     end
   end
 
-  // protection bit page[6:0] sits in the data bits of w0 or w1
-  assign form_mapping  = form_line[TLB_PHYS +: 22];
-  assign form_bit      = form_line[WORD_CODE * int'(form_page[6]) + int'(form_page[5:0])];
-  assign form_allowed  = form_table ? (form_write ? form_mapping[21] : form_mapping[20]) : form_bit;
-  assign form_physical = form_table ? form_mapping[19:0] : {form_line_page, form_page};
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_valid     <= 1'b0;
+      read_word      <= '0;
+      read_mapping   <= '0;
+      read_table     <= 1'b0;
+      read_line_page <= '0;
+      read_deny      <= 1'b0;
+      read_reason    <= '0;
+      read_tag       <= '0;
+      read_write     <= 1'b0;
+      read_page      <= '0;
+      read_phase     <= 1'b0;
+    end else if (clear) begin
+      read_valid <= 1'b0;
+    end else if (form_load) begin
+      read_valid     <= 1'b1;
+      read_word      <= form_word;
+      read_mapping   <= form_mapping;
+      read_table     <= form_table;
+      read_line_page <= form_line_page;
+      read_deny      <= form_deny;
+      read_reason    <= form_reason;
+      read_tag       <= form_tag;
+      read_write     <= form_write;
+      read_page      <= form_page;
+      read_phase     <= form_phase;
+    end else if (read_load) begin
+      read_valid <= 1'b0;
+    end
+  end
+
+  // answer
+  logic        read_allowed;
+  logic [19:0] read_physical;
+  logic [47:0] read_message;
+
+  // The two-entry answer queue takes a new answer whenever it is not full,
+  // so the grant of the answer port does not reach back into the entries.
+  logic [47:0] queue_message [2];
+  logic        queue_phase [2];
+  logic [1:0]  queue_count;
+  logic        queue_head;
+  logic        queue_tail;
+
+  assign read_load     = read_valid & (queue_count != 2'd2);
+  assign read_allowed  = read_table ? (read_write ? read_mapping[21] : read_mapping[20]) : read_word[read_page[5:0]];
+  assign read_physical = read_table ? read_mapping[19:0] : {read_line_page, read_page};
 
   always_comb begin
-    if (form_deny) begin
-      form_message = {TYPE_ANSWER, form_tag, RESULT_DENY, form_reason, 4'b0, 16'b0, 16'b0};
-    end else if (form_allowed) begin
-      form_message = {TYPE_ANSWER, form_tag, RESULT_GRANT, REASON_NONE, form_physical, 16'b0};
+    if (read_deny) begin
+      read_message = {TYPE_ANSWER, read_tag, RESULT_DENY, read_reason, 4'b0, 16'b0, 16'b0};
+    end else if (read_allowed) begin
+      read_message = {TYPE_ANSWER, read_tag, RESULT_GRANT, REASON_NONE, read_physical, 16'b0};
     end else begin
-      form_message = {TYPE_ANSWER, form_tag, RESULT_DENY, REASON_NONE, 4'b0, 16'b0, 16'b0};
+      read_message = {TYPE_ANSWER, read_tag, RESULT_DENY, REASON_NONE, 4'b0, 16'b0, 16'b0};
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      answer_valid <= 1'b0;
-      answer_data  <= '0;
-      answer_phase <= 1'b0;
+      queue_message <= '{default: '0};
+      queue_phase   <= '{default: 1'b0};
+      queue_count   <= '0;
+      queue_head    <= 1'b0;
+      queue_tail    <= 1'b0;
     end else if (clear) begin
-      answer_valid <= 1'b0;
-    end else if (form_load) begin
-      answer_valid <= 1'b1;
-      answer_data  <= form_message;
-      answer_phase <= form_phase;
-    end else if (answer_grant) begin
-      answer_valid <= 1'b0;
+      queue_count <= '0;
+      queue_head  <= 1'b0;
+      queue_tail  <= 1'b0;
+    end else begin
+      if (read_load) begin
+        queue_message[queue_tail] <= read_message;
+        queue_phase[queue_tail]   <= read_phase;
+        queue_tail                <= !queue_tail;
+      end
+      if (answer_grant) begin
+        queue_head <= !queue_head;
+      end
+      queue_count <= queue_count + 2'(read_load) - 2'(answer_grant);
     end
   end
+
+  assign answer_valid = queue_count != '0;
+  assign answer_data  = queue_message[queue_head];
+  assign answer_phase = queue_phase[queue_head];
 
   // ===========================================================================
   // Request slots
@@ -606,12 +749,12 @@ module miss_engine
         end
 
         // fill
-        if (fill_match && fill_entry == 4'(e)) begin
-          if (fill_failed) begin
+        if (apply_match && apply_entry == 4'(e)) begin
+          if (apply_failed) begin
             state[e]  <= ENTRY_READY;
             deny[e]   <= 1'b1;
             reason[e] <= REASON_ERROR;
-          end else if (fill_bad) begin
+          end else if (apply_bad) begin
             if (retries[e] < 2'(REFETCH_LIMIT)) begin
               state[e]   <= ENTRY_FETCH;
               retries[e] <= retries[e] + 2'd1;
@@ -622,9 +765,9 @@ module miss_engine
             end
           end else if (!table_kind[e]) begin
             state[e]           <= ENTRY_READY;
-            line[e]            <= fill_fixed3;
+            line[e]            <= apply_line;
             install_pending[e] <= 1'b1;
-          end else if (!table_valid) begin
+          end else if (!apply_valid_word) begin
             state[e]  <= ENTRY_READY;
             deny[e]   <= 1'b1;
             reason[e] <= REASON_INVALID;
@@ -632,10 +775,10 @@ module miss_engine
             state[e]   <= ENTRY_FETCH;
             level[e]   <= 1'b1;
             retries[e] <= '0;
-            address[e] <= {next_table, fill_page[8:0], 3'b0};
+            address[e] <= apply_address;
           end else begin
             state[e]           <= ENTRY_READY;
-            line[e]            <= {{(LINE_CODE - TLB_CODE){1'b0}}, tlb_code};
+            line[e]            <= apply_line;
             install_pending[e] <= 1'b1;
           end
         end

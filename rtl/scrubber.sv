@@ -23,18 +23,31 @@ module scrubber
   // Pacing
   // ===========================================================================
 
-  logic [31:0] elapsed;
+  // The wait counts down in two halves, so the borrow into the upper half
+  // comes from a register and no 32-bit carry chain is needed.
+  logic [15:0] remaining_low;
+  logic [15:0] remaining_high;
+  logic        low_zero;
+  logic        high_zero;
+
+  assign low_zero  = remaining_low == '0;
+  assign high_zero = remaining_high == '0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      elapsed <= '0;
-      request <= 1'b0;
-    end else if (grant) begin
-      elapsed <= '0;
-      request <= 1'b0;
-    end else if (enable && !request) begin
-      elapsed <= elapsed + 32'd1;
-      request <= elapsed >= interval;
+      remaining_low  <= '0;
+      remaining_high <= '0;
+      request        <= 1'b0;
+    end else if (grant || !enable) begin
+      remaining_low  <= interval[15:0];
+      remaining_high <= interval[31:16];
+      request        <= 1'b0;
+    end else if (!request) begin
+      remaining_low <= remaining_low - 16'd1;
+      if (low_zero) begin
+        remaining_high <= remaining_high - 16'd1;
+      end
+      request <= low_zero && high_zero;
     end
   end
 
