@@ -16,7 +16,7 @@ foreach lib $::env(SYNTH_LIBS) {
 
 # Pads, clock gates, scan flops, delay cells and physical cells are placed
 # by hand or by later steps, never inferred.
-set_dont_use {sg13g2_IOPad* sg13g2_Corner sg13g2_Filler* sg13g2_lgcp_1 sg13g2_slgcp_1
+set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1
               sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf* sg13g2_dlygate* sg13g2_antennanp
               sg13g2_decap_* sg13g2_fill_* sg13g2_ebufn_* sg13g2_einvn_*}
 
