@@ -10,12 +10,10 @@ foreach lef [list $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef $kit/sg13g2_io/lef/
 }
 read_def $::env(PICTURE_DEF)
 
-gui::set_display_controls "*" visible false
-gui::set_display_controls "Layers/*" visible true
-gui::set_display_controls "Instances/*" visible true
-gui::set_display_controls "Blockages/*" visible true
-gui::set_display_controls "Misc/Regions" visible true
-gui::set_display_controls "Nets/Signal" visible false
-gui::set_display_controls "Nets/Power" visible [expr {$::env(PICTURE_POWER) eq "1"}]
-gui::set_display_controls "Nets/Ground" visible [expr {$::env(PICTURE_POWER) eq "1"}]
-save_image -width $::env(PICTURE_WIDTH) $::env(PICTURE_PNG)
+# Supply nets hide the cells, so they are left out unless asked for.
+set supplies [expr {$::env(PICTURE_POWER) eq "1" ? "true" : "false"}]
+save_image -width $::env(PICTURE_WIDTH) \
+  -display_option [list Nets/Power $supplies] \
+  -display_option [list Nets/Ground $supplies] \
+  -display_option {Nets/Signal false} \
+  $::env(PICTURE_PNG)

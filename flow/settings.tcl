@@ -52,7 +52,7 @@ set macro_east          {*u_iotlb*u_way* *u_pvc*u_tag*}
 set macro_read_depth    30.0
 
 # ---------------------------------------------------------------- fences
-set fence_copies        {*u_group_table*copy*0* *u_group_table*copy*1* *u_group_table*copy*2*}
+set fence_copies        {*u_group_table.copy0_* *u_group_table.copy1_* *u_group_table.copy2_*}
 set fence_spacing       20.0
 set fence_density       0.55
 
@@ -65,9 +65,19 @@ set pdn_strap_pitch     100.0
 set pdn_macro_width     3.0
 set pdn_macro_pitch     20.0
 
+# ---------------------------------------------------------------- clock tree
+# The library's fanout limit of 8 binds the tree, so leaves hold 8 sinks.
+set cts_buffers         {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_root_buffer     sg13g2_buf_16
+set cts_cluster_size    8
+set cts_buffer_distance 100.0
+set cts_hold_margin     0.1
+
 # ---------------------------------------------------------------- routing
 set route_layers        Metal1-TopMetal2
 set route_clock_layers  Metal3-TopMetal2
+set route_adjustments   {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15 TopMetal2 0.15}
+set route_fillers       {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # ---------------------------------------------------------------- placement
 set place_density       0.60
