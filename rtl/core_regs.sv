@@ -27,6 +27,7 @@ module core_regs
 
   // scrubbing
   output logic [31:0] scrub_interval,
+  output logic        scrub_restart,
 
   // error events
   input  logic [1:0]  corrected_words,
@@ -77,6 +78,14 @@ module core_regs
   // ===========================================================================
   // Scrub interval
   // ===========================================================================
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      scrub_restart <= 1'b0;
+    end else begin
+      scrub_restart <= access & reg_write & select_scrub;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

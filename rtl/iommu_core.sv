@@ -121,6 +121,7 @@ module iommu_core
   logic [19:0] group_base;
   logic        upset;
   logic [31:0] scrub_interval;
+  logic        scrub_restart;
   logic [1:0]  corrected_words;
   logic [1:0]  failed_words;
 
@@ -159,6 +160,7 @@ module iommu_core
     .read_master     (read_master),
     .read_group      (read_group),
     .scrub_interval  (scrub_interval),
+    .scrub_restart   (scrub_restart),
     .corrected_words (corrected_words),
     .failed_words    (failed_words),
     .upset           (upset)
@@ -179,6 +181,7 @@ module iommu_core
     .rst_n    (rst_n),
     .enable   (running),
     .interval (scrub_interval),
+    .restart  (scrub_restart),
     .request  (scrub_request),
     .target   (scrub_target),
     .way      (scrub_way),

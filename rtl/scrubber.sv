@@ -10,6 +10,7 @@ module scrubber
 
   input  logic        enable,
   input  logic [31:0] interval,
+  input  logic        restart,
 
   // read slot request
   output logic        request,
@@ -38,7 +39,7 @@ module scrubber
       remaining_low  <= '0;
       remaining_high <= '0;
       request        <= 1'b0;
-    end else if (grant || !enable) begin
+    end else if (grant || restart || !enable) begin
       remaining_low  <= interval[15:0];
       remaining_high <= interval[31:16];
       request        <= 1'b0;
