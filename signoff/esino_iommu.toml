@@ -1,0 +1,114 @@
+# =============================================================================
+# esino_iommu.toml : sign-off configuration of the whole chip
+# =============================================================================
+
+include = "signoff/esino_iommu.limits.toml"
+design  = "design.json"
+
+# -----------------------------------------------------------------------------
+# Flow outputs
+# -----------------------------------------------------------------------------
+[files]
+synth = "build/esino_iommu/synth.v"
+def   = "build/esino_iommu/final.def"
+gds   = "build/esino_iommu/final.gds"
+
+# -----------------------------------------------------------------------------
+# Modes
+# -----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc  = ["constraints/scan_shift.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc  = ["constraints/mbist.sdc"]
+
+# -----------------------------------------------------------------------------
+# Pad views by corner
+# -----------------------------------------------------------------------------
+[[corner]]
+name      = "slow_1p08V_125C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+
+[[corner]]
+name      = "typ_1p20V_25C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+
+[[corner]]
+name      = "fast_1p32V_m40C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+# -----------------------------------------------------------------------------
+# SRAM macros
+# -----------------------------------------------------------------------------
+# The bench runs the project's own models, which can inject array errors.
+[[macro]]
+name  = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+model = ["tb/sram_models.sv"]
+
+[[macro]]
+name  = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+model = ["tb/sram_models.sv"]
+
+# -----------------------------------------------------------------------------
+# Pads
+# -----------------------------------------------------------------------------
+[[timing.analog_port]]
+name   = ["mon_tid", "mon_temp"]
+reason = "monitor pads, left open in the core for the analog block placed later"
+
+# Output pads drive the 10 pF board load, which lies inside their delay
+# tables but above the capacitance limit that their Liberty states.
+[[timing.macro_pin]]
+name   = ["u_pad_s_link_out_*.u_cell/pad", "u_pad_w_spi_miso.u_cell/pad",
+          "u_pad_w_mbist_done.u_cell/pad", "u_pad_w_mbist_fail.u_cell/pad"]
+reason = "board load of 10 pF on an output pad, within the pad's delay tables"
+
+# -----------------------------------------------------------------------------
+# Crossings and asynchronous pins
+# -----------------------------------------------------------------------------
+[[crossing]]
+scheme = "synchroniser"
+from   = ["spi_sck", "spi_cs_n", "spi_mosi"]
+reason = "register access pins, sampled on link_clk by two-flop synchronizers"
+
+# With test_mode high the reset pins drive the reset trees directly and are
+# timed against core_clk, so only func and mbist see them as asynchronous.
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "link_rst_n"]
+modes  = ["func", "mbist"]
+reason = "reset pins, asserted asynchronously and released through their own synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["*queue.write_gray", "*queue.read_gray"]
+reason = "queue pointers in Gray code, one synchronizer per bit"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["*queue.write_released", "*queue.read_released", "*queue.write_ack", "*queue.read_ack"]
+reason = "reset handshake of each queue, passed between its two sides"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core.core_state", "u_core.u_mbist.done", "u_core.u_mbist.fail"]
+reason = "core state and BIST result, read by the link domain for status and for the receiver"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["*queue.store*"]
+reason = "queue words, copied to the head register only after the Gray write pointer that follows them has crossed"
+
+# -----------------------------------------------------------------------------
+# Scan
+# -----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+stage  = "layout"
+reason = "scan flops and chains are inserted by the layout flow, and the chain ends reach link_out_data[7:0] through the scan output muxes"
