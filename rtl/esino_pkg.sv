@@ -82,6 +82,37 @@ package esino_pkg;
   localparam logic [1:0] SCRUB_TLB  = 2'd2;
 
   // ===========================================================================
+  // Miss engine records
+  // ===========================================================================
+
+  // miss decided in cycle 5: a new entry or a join
+  typedef struct packed {
+    logic        allocate;
+    logic        attach;
+    logic [3:0]  entry;
+    logic        table_mode;
+    logic [2:0]  group;
+    logic [19:0] page;
+    logic [31:0] address;
+    logic [4:0]  tag;
+    logic        write;
+    logic        phase;
+    logic        refill;
+    logic [1:0]  refill_way;
+  } miss_t;
+
+  // filled line or translation waiting for an install slot
+  typedef struct packed {
+    logic        request;
+    logic [3:0]  entry;
+    logic        table_mode;
+    logic [2:0]  group;
+    logic [19:0] page;
+    logic        refill;
+    logic [1:0]  refill_way;
+  } install_t;
+
+  // ===========================================================================
   // Memory BIST bus
   // ===========================================================================
 

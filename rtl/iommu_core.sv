@@ -315,26 +315,9 @@ module iommu_core
   logic                    entry_available;
   logic [3:0]              free_entry;
   logic                    slot_available;
-  logic                    miss_allocate;
-  logic                    miss_join;
-  logic [3:0]              miss_entry;
-  logic                    miss_table;
-  logic [2:0]              miss_group;
-  logic [19:0]             miss_page;
-  logic [31:0]             miss_address;
-  logic [4:0]              miss_tag;
-  logic                    miss_write;
-  logic                    miss_phase;
-  logic                    miss_refill;
-  logic [1:0]              miss_refill_way;
+  miss_t                   miss;
   logic                    flush_mark;
-  logic                    install_request;
-  logic [3:0]              install_entry;
-  logic                    install_table;
-  logic [2:0]              install_group;
-  logic [19:0]             install_page;
-  logic                    install_refill;
-  logic [1:0]              install_refill_way;
+  install_t                install;
   logic                    install_grant;
   logic                    install_done;
   logic                    install_retry;
@@ -415,26 +398,9 @@ module iommu_core
     .entry_available    (entry_available),
     .free_entry         (free_entry),
     .slot_available     (slot_available),
-    .miss_allocate      (miss_allocate),
-    .miss_join          (miss_join),
-    .miss_entry         (miss_entry),
-    .miss_table         (miss_table),
-    .miss_group         (miss_group),
-    .miss_page          (miss_page),
-    .miss_address       (miss_address),
-    .miss_tag           (miss_tag),
-    .miss_write         (miss_write),
-    .miss_phase         (miss_phase),
-    .miss_refill        (miss_refill),
-    .miss_refill_way    (miss_refill_way),
+    .miss               (miss),
     .flush_mark         (flush_mark),
-    .install_request    (install_request),
-    .install_entry      (install_entry),
-    .install_table      (install_table),
-    .install_group      (install_group),
-    .install_page       (install_page),
-    .install_refill     (install_refill),
-    .install_refill_way (install_refill_way),
+    .install            (install),
     .install_grant      (install_grant),
     .install_done       (install_done),
     .install_retry      (install_retry),
@@ -471,26 +437,9 @@ module iommu_core
     .entry_available    (entry_available),
     .free_entry         (free_entry),
     .slot_available     (slot_available),
-    .miss_allocate      (miss_allocate),
-    .miss_join          (miss_join),
-    .miss_entry         (miss_entry),
-    .miss_table         (miss_table),
-    .miss_group         (miss_group),
-    .miss_page          (miss_page),
-    .miss_address       (miss_address),
-    .miss_tag           (miss_tag),
-    .miss_write         (miss_write),
-    .miss_phase         (miss_phase),
-    .miss_refill        (miss_refill),
-    .miss_refill_way    (miss_refill_way),
+    .miss               (miss),
     .flush_mark         (flush_mark),
-    .install_request    (install_request),
-    .install_entry      (install_entry),
-    .install_table      (install_table),
-    .install_group      (install_group),
-    .install_page       (install_page),
-    .install_refill     (install_refill),
-    .install_refill_way (install_refill_way),
+    .install            (install),
     .install_grant      (install_grant),
     .install_done       (install_done),
     .install_retry      (install_retry),

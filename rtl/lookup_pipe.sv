@@ -82,26 +82,9 @@ module lookup_pipe
   input  logic                    entry_available,
   input  logic [3:0]              free_entry,
   input  logic                    slot_available,
-  output logic                    miss_allocate,
-  output logic                    miss_join,
-  output logic [3:0]              miss_entry,
-  output logic                    miss_table,
-  output logic [2:0]              miss_group,
-  output logic [19:0]             miss_page,
-  output logic [31:0]             miss_address,
-  output logic [4:0]              miss_tag,
-  output logic                    miss_write,
-  output logic                    miss_phase,
-  output logic                    miss_refill,
-  output logic [1:0]              miss_refill_way,
+  output miss_t                   miss,
   output logic                    flush_mark,
-  input  logic                    install_request,
-  input  logic [3:0]              install_entry,
-  input  logic                    install_table,
-  input  logic [2:0]              install_group,
-  input  logic [19:0]             install_page,
-  input  logic                    install_refill,
-  input  logic [1:0]              install_refill_way,
+  input  install_t                install,
   output logic                    install_grant,
   output logic                    install_done,
   output logic                    install_retry,
@@ -313,11 +296,11 @@ module lookup_pipe
   // install reads, flush reads, lookups, scrub reads
   assign slot_init    = initialize && !init_done && !clear;
   assign slot_write   = !slot_init && write_valid;
-  assign slot_install = running && !slot_write && install_request;
-  assign slot_flush   = running && !slot_write && !install_request && flush_issue;
-  assign slot_lookup  = running && !slot_write && !install_request && !flush_issue && lookup.valid
+  assign slot_install = running && !slot_write && install.request;
+  assign slot_flush   = running && !slot_write && !install.request && flush_issue;
+  assign slot_lookup  = running && !slot_write && !install.request && !flush_issue && lookup.valid
                         && skid_count == 0;
-  assign slot_scrub   = running && !slot_write && !install_request && !flush_issue && !slot_lookup
+  assign slot_scrub   = running && !slot_write && !install.request && !flush_issue && !slot_lookup
                         && scrub_request;
 
   assign lookup_grant  = slot_lookup && !clear;
@@ -360,10 +343,10 @@ module lookup_pipe
       tlb_way_enable  = write_tlb_enable;
       tlb_way_write   = 1'b1;
     end else if (slot_install) begin
-      pvc_set        = install_page[14:7];
-      tlb_set        = install_page[7:0];
-      pvc_tag_enable = !install_table;
-      tlb_way_enable = {4{install_table}};
+      pvc_set        = install.page[14:7];
+      tlb_set        = install.page[7:0];
+      pvc_tag_enable = !install.table_mode;
+      tlb_way_enable = {4{install.table_mode}};
     end else if (slot_flush) begin
       pvc_set        = (flush_scope == SCOPE_PAGE) ? flush_page[14:7] : sweep_index[7:0];
       tlb_set        = (flush_scope == SCOPE_PAGE) ? flush_page[7:0] : sweep_index[7:0];
@@ -396,12 +379,12 @@ module lookup_pipe
     issued.tlb_set = tlb_set;
     if (slot_install) begin
       issued.kind       = OP_INSTALL;
-      issued.page       = install_page;
-      issued.group      = install_group;
-      issued.table_mode = install_table;
-      issued.entry      = install_entry;
-      issued.refill     = install_refill;
-      issued.refill_way = install_refill_way;
+      issued.page       = install.page;
+      issued.group      = install.group;
+      issued.table_mode = install.table_mode;
+      issued.entry      = install.entry;
+      issued.refill     = install.refill;
+      issued.refill_way = install.refill_way;
     end else if (slot_flush) begin
       issued.kind  = OP_FLUSH;
       issued.scope = flush_scope;
@@ -555,6 +538,9 @@ module lookup_pipe
   logic [3:0]  tlb_failed;
   logic        join_found;
   logic [3:0]  join_entry;
+  logic        miss_allocate;
+  logic        miss_join;
+  logic [1:0]  miss_refill_way;
 
   always_comb begin
     pvc_good    = pvc_tag_hit & ~pvc_data_double;
@@ -836,16 +822,6 @@ module lookup_pipe
   end
 
   // miss record
-  assign miss_entry      = join_entry;
-  assign miss_table      = stage5.table_mode;
-  assign miss_group      = stage5.group;
-  assign miss_page       = stage5.page;
-  assign miss_address    = address5;
-  assign miss_tag        = stage5.tag;
-  assign miss_write      = stage5.write;
-  assign miss_phase      = stage5.phase;
-  assign miss_refill     = stage5.table_mode ? tlb_failed != '0 : pvc_failed != '0;
-
   always_comb begin
     miss_refill_way = '0;
     if (stage5.table_mode) begin
@@ -857,6 +833,22 @@ module lookup_pipe
     end else begin
       miss_refill_way = {1'b0, !pvc_failed[0]};
     end
+  end
+
+  always_comb begin
+    miss            = '0;
+    miss.allocate   = miss_allocate;
+    miss.attach     = miss_join;
+    miss.entry      = join_entry;
+    miss.table_mode = stage5.table_mode;
+    miss.group      = stage5.group;
+    miss.page       = stage5.page;
+    miss.address    = address5;
+    miss.tag        = stage5.tag;
+    miss.write      = stage5.write;
+    miss.phase      = stage5.phase;
+    miss.refill     = stage5.table_mode ? tlb_failed != '0 : pvc_failed != '0;
+    miss.refill_way = miss_refill_way;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -23,30 +23,13 @@ module miss_engine
   output logic                    slot_available,
 
   // miss from cycle 5
-  input  logic                    miss_allocate,
-  input  logic                    miss_join,
-  input  logic [3:0]              miss_entry,
-  input  logic                    miss_table,
-  input  logic [2:0]              miss_group,
-  input  logic [19:0]             miss_page,
-  input  logic [31:0]             miss_address,
-  input  logic [4:0]              miss_tag,
-  input  logic                    miss_write,
-  input  logic                    miss_phase,
-  input  logic                    miss_refill,
-  input  logic [1:0]              miss_refill_way,
+  input  miss_t                   miss,
 
   // flush
   input  logic                    flush_mark,
 
   // installs
-  output logic                    install_request,
-  output logic [3:0]              install_entry,
-  output logic                    install_table,
-  output logic [2:0]              install_group,
-  output logic [19:0]             install_page,
-  output logic                    install_refill,
-  output logic [1:0]              install_refill_way,
+  output install_t                install,
   input  logic                    install_grant,
   input  logic                    install_done,
   input  logic                    install_retry,
@@ -177,7 +160,7 @@ module miss_engine
   /* verilator lint_on UNUSEDSIGNAL */
   logic [1:0]             fill_double3;
 
-  // Fills are taken every cycle: an entry only fetches into its own buffer.
+  // Fills are always taken, because an entry only fetches into its own buffer.
   assign fill_pop = fill_valid & ~clear;
 
   for (genvar k = 0; k < 2; k++) begin : g_fill_word
@@ -593,8 +576,8 @@ module miss_engine
   logic       slot_take;
   logic [3:0] slot_take_entry;
 
-  assign slot_take       = miss_allocate | miss_join;
-  assign slot_take_entry = miss_allocate ? free_entry : miss_entry;
+  assign slot_take       = miss.allocate | miss.attach;
+  assign slot_take_entry = miss.allocate ? free_entry : miss.entry;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -613,10 +596,10 @@ module miss_engine
       if (slot_take) begin
         slot_valid[free_slot] <= 1'b1;
         slot_entry[free_slot] <= slot_take_entry;
-        slot_tag[free_slot]   <= miss_tag;
-        slot_write[free_slot] <= miss_write;
-        slot_page[free_slot]  <= miss_page[6:0];
-        slot_phase[free_slot] <= miss_phase;
+        slot_tag[free_slot]   <= miss.tag;
+        slot_write[free_slot] <= miss.write;
+        slot_page[free_slot]  <= miss.page[6:0];
+        slot_phase[free_slot] <= miss.phase;
       end
     end
   end
@@ -627,8 +610,6 @@ module miss_engine
 
   logic [MISS_ENTRIES-1:0] entry_waited;
   logic [MISS_ENTRIES-1:0] entry_release;
-  logic                    install_pick;
-  logic [3:0]              install_pick_entry;
 
   always_comb begin
     for (int e = 0; e < MISS_ENTRIES; e++) begin
@@ -640,34 +621,25 @@ module miss_engine
       end
       // a stale entry drops its install
       entry_release[e] = state[e] == ENTRY_READY && !(install_pending[e] && !stale[e]) && !install_busy[e]
-                         && !entry_waited[e] && !(miss_join && miss_entry == 4'(e))
+                         && !entry_waited[e] && !(miss.attach && miss.entry == 4'(e))
                          && !(form_valid && form_entry == 4'(e));
     end
   end
 
   always_comb begin
-    install_pick       = 1'b0;
-    install_pick_entry = '0;
-    install_table      = 1'b0;
-    install_group      = '0;
-    install_page       = '0;
-    install_refill     = 1'b0;
-    install_refill_way = '0;
+    install = '0;
     for (int e = MISS_ENTRIES - 1; e >= 0; e--) begin
       if (install_pending[e] && !install_busy[e] && !stale[e]) begin
-        install_pick       = 1'b1;
-        install_pick_entry = 4'(e);
-        install_table      = table_kind[e];
-        install_group      = group[e];
-        install_page       = page[e];
-        install_refill     = refill[e];
-        install_refill_way = refill_way[e];
+        install.request    = 1'b1;
+        install.entry      = 4'(e);
+        install.table_mode = table_kind[e];
+        install.group      = group[e];
+        install.page       = page[e];
+        install.refill     = refill[e];
+        install.refill_way = refill_way[e];
       end
     end
   end
-
-  assign install_request = install_pick;
-  assign install_entry   = install_pick_entry;
 
   always_comb begin
     line_data = '0;
@@ -721,7 +693,7 @@ module miss_engine
         end
 
         // install slot
-        if (install_grant && install_pick_entry == 4'(e)) begin
+        if (install_grant && install.entry == 4'(e)) begin
           install_busy[e] <= 1'b1;
         end
         if ((install_done || install_retry) && install_done_entry == 4'(e)) begin
@@ -732,19 +704,19 @@ module miss_engine
         end
 
         // allocation
-        if (miss_allocate && free_entry == 4'(e)) begin
-          state[e]      <= ENTRY_FETCH;
-          stale[e]      <= 1'b0;
-          table_kind[e] <= miss_table;
-          level[e]      <= 1'b0;
-          group[e]      <= miss_group;
-          page[e]       <= miss_page;
-          address[e]    <= miss_address;
-          retries[e]    <= '0;
-          refill[e]     <= miss_refill;
-          refill_way[e] <= miss_refill_way;
-          deny[e]       <= 1'b0;
-          reason[e]     <= REASON_NONE;
+        if (miss.allocate && free_entry == 4'(e)) begin
+          state[e]           <= ENTRY_FETCH;
+          stale[e]           <= 1'b0;
+          table_kind[e]      <= miss.table_mode;
+          level[e]           <= 1'b0;
+          group[e]           <= miss.group;
+          page[e]            <= miss.page;
+          address[e]         <= miss.address;
+          retries[e]         <= '0;
+          refill[e]          <= miss.refill;
+          refill_way[e]      <= miss.refill_way;
+          deny[e]            <= 1'b0;
+          reason[e]          <= REASON_NONE;
           install_pending[e] <= 1'b0;
         end
 
