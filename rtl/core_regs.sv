@@ -44,7 +44,6 @@ module core_regs
   localparam logic [6:0] ADDR_UPSET_COUNT    = 7'h04;
 
   logic access;
-  logic access_seen;
   logic select_scrub;
   logic select_ecc;
   logic select_upset;
@@ -52,8 +51,9 @@ module core_regs
   logic select_group;
   logic select_any;
 
-  // one access per rising edge of the request level
-  assign access = reg_req & ~access_seen;
+  // The acknowledge pops the request, so the cycle that carries it is
+  // skipped and a request waiting behind is taken in the cycle after.
+  assign access = reg_req & ~reg_ack;
 
   assign select_scrub  = reg_addr == ADDR_SCRUB_INTERVAL;
   assign select_ecc    = reg_addr == ADDR_ECC_COUNT;
@@ -66,14 +66,6 @@ module core_regs
   assign group_write  = access & reg_write & select_group;
   assign table_index  = reg_addr[3:0];
   assign table_wdata  = select_group ? {reg_wdata[31], reg_wdata[19:0]} : {17'b0, reg_wdata[3:0]};
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      access_seen <= 1'b0;
-    end else begin
-      access_seen <= reg_req;
-    end
-  end
 
   // ===========================================================================
   // Scrub interval
