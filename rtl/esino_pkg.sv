@@ -11,7 +11,8 @@ package esino_pkg;
   localparam int          CREDITS              = 32;
   localparam int          SLOTS                = 32;
   localparam int          REFETCH_LIMIT        = 2;
-  localparam logic [31:0] SCRUB_INTERVAL_RESET = 32'd1_000_000;
+  // 2^21 cycles between scrub reads, a 26.8 s sweep (specification, scrub interval)
+  localparam logic [31:0] SCRUB_INTERVAL_RESET = 32'h0020_0000;
 
   // ===========================================================================
   // Link messages
