@@ -48,7 +48,7 @@ EQUIV_CHECK = rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in && \
     > $(EQUIV_DIR)/ref.log 2>&1 && \
   cp $(BUILD)/place.v $(EQUIV_DIR)/in/net.v && \
   cp -r $(BUILD)/synth_stages $(EQUIV_DIR)/in/stages && \
-  sed -e 's|@TOP@|$(DESIGN)|g' -e 's|@LIBS@|$(subst $(space),$(comma) ,$(strip $(SYNTH_LIBS)))|' \
+  sed -e 's|@TOP@|$(DESIGN)|g' -e "s|@LIBS@|'$(subst $(space),'$(comma) ',$(strip $(SYNTH_LIBS)))'|" \
     tools/eqcheck.yaml > $(EQUIV_DIR)/job.yaml && \
   cd $(EQUIV_DIR) && eqcheck --config job.yaml > eqcheck.log 2>&1; \
   status=$$?; tail -5 $(EQUIV_DIR)/eqcheck.log; exit $$status
