@@ -44,7 +44,7 @@ $(eval $(call stamp,floorplan,$(FLOW) flow/floorplan.tcl flow/pads.tcl flow/macr
 $(eval $(call stamp,place,$(FLOW) flow/place.tcl $(SDCS) $(LAYOUT_FILES),$(BUILD)/floorplan.odb,$(LAYOUT_SETTINGS)))
 $(eval $(call stamp,cts,$(FLOW) flow/cts.tcl $(SDCS) $(LAYOUT_FILES),$(BUILD)/place.odb,$(LAYOUT_SETTINGS)))
 $(eval $(call stamp,route,$(FLOW) flow/route.tcl $(SDCS) $(LAYOUT_FILES),$(BUILD)/cts.odb,$(LAYOUT_SETTINGS)))
-$(eval $(call stamp,eqcheck,$(RTL) $(EQUIV_FILES),$(BUILD)/place.v,))
+$(eval $(call stamp,eqcheck,$(RTL) $(EQUIV_FILES) $(BUILD)/place.v,$(BUILD)/place.odb,))
 
 # ---------------------------------------------------------------- stages
 synth: $(BUILD)/synth.v

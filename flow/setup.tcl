@@ -69,10 +69,19 @@ proc check_constraints {} {
   utl::teeStringBegin
   check_setup -verbose
   set text [utl::teeStringEnd]
+
+  # A port that carries a clock definition is timed as that clock.
+  set free $::timing_free_ports
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend free [get_full_name $source]
+    }
+  }
+
   set faults {}
   foreach line [split $text "\n"] {
     if {[regexp {^\s+(\S+)$} $line -> name]} {
-      if {$name ni $::timing_free_ports} {
+      if {$name ni $free} {
         lappend faults "$heading $name"
       }
     } elseif {[string trim $line] ne ""} {
