@@ -1,0 +1,1244 @@
+// ===========================================================================
+// esino_tb.sv : self-checking top-level testbench of Esino-IOMMU
+// ===========================================================================
+
+`timescale 1ns / 1ps
+
+module esino_tb;
+
+  import ref_model::*;
+
+  // =========================================================================
+  // Clocks and pins
+  // =========================================================================
+
+  real core_period = 7.142;
+
+  logic        core_clk    = 1'b0;
+  logic        link_in_clk = 1'b0;
+  logic        test_mode   = 1'b0;
+  logic        scan_en     = 1'b0;
+  logic        mbist_en    = 1'b0;
+
+  wire         link_in_valid;
+  wire  [15:0] link_in_data;
+  wire         link_out_clk;
+  wire         link_out_valid;
+  wire  [15:0] link_out_data;
+  wire         core_rst_n;
+  wire         link_rst_n;
+  wire         spi_sck;
+  wire         spi_cs_n;
+  wire         spi_mosi;
+  wire         spi_miso;
+  wire         mbist_done;
+  wire         mbist_fail;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", core_period)) core_period = 7.142;
+    #1.3;
+    forever #(core_period / 2.0) core_clk = ~core_clk;
+  end
+
+  // link clock on a phase that drifts against the core clock
+  initial begin
+    #3.7;
+    forever #5.0 link_in_clk = ~link_in_clk;
+  end
+
+  // =========================================================================
+  // Design and controller
+  // =========================================================================
+
+  esino_iommu dut (
+    .link_in_clk    (link_in_clk),
+    .link_in_valid  (link_in_valid),
+    .link_in_data   (link_in_data),
+    .link_out_clk   (link_out_clk),
+    .link_out_valid (link_out_valid),
+    .link_out_data  (link_out_data),
+    .core_clk       (core_clk),
+    .core_rst_n     (core_rst_n),
+    .link_rst_n     (link_rst_n),
+    .spi_sck        (spi_sck),
+    .spi_cs_n       (spi_cs_n),
+    .spi_mosi       (spi_mosi),
+    .spi_miso       (spi_miso),
+    .test_mode      (test_mode),
+    .scan_en        (scan_en),
+    .mbist_en       (mbist_en),
+    .mbist_done     (mbist_done),
+    .mbist_fail     (mbist_fail)
+  );
+
+  esino_controller ctrl (
+    .link_in_clk    (link_in_clk),
+    .link_in_valid  (link_in_valid),
+    .link_in_data   (link_in_data),
+    .link_out_clk   (link_out_clk),
+    .link_out_valid (link_out_valid),
+    .link_out_data  (link_out_data),
+    .core_rst_n     (core_rst_n),
+    .link_rst_n     (link_rst_n),
+    .spi_sck        (spi_sck),
+    .spi_cs_n       (spi_cs_n),
+    .spi_mosi       (spi_mosi),
+    .spi_miso       (spi_miso)
+  );
+
+  // =========================================================================
+  // Run selection and watchdog
+  // =========================================================================
+
+  string test_name;
+  int    seed;
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if ($test$plusargs("verbose")) ctrl.verbose = 1'b1;
+    $timeformat(-9, 1, " ns", 0);
+    void'($urandom(seed));
+    $display("esino_tb: test %s, seed %0d, core period %0.3f ns", test_name, seed, core_period);
+    check_ecc_model();
+    case (test_name)
+      "workload":   run_workload();
+      "mixed":      run_mixed();
+      "hit_bound":  run_hit_bound();
+      "joins":      run_joins();
+      "flush":      run_flush();
+      "fill_ecc":   run_fill_ecc();
+      "array_ecc":  run_array_ecc();
+      "spi":        run_spi();
+      "core_reset": run_core_reset();
+      "link_reset": run_link_reset();
+      "mbist":      run_mbist();
+      default:      ctrl.fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+  real watchdog_us = 2000.0;
+
+  initial begin
+    #1;
+    #(watchdog_us * 1000.0);
+    ctrl.fail($sformatf("watchdog: %s still running after %0.0f us", test_name, watchdog_us));
+  end
+
+  task automatic finish_run();
+    #100;
+    if (!ctrl.failed) begin
+      $display("esino_tb: %0d answers, %0d fetches checked", ctrl.answers, ctrl.fetches);
+      $display("BENCH PASS");
+    end
+    $finish;
+  endtask
+
+  task automatic check_ecc_model();
+    string problem;
+    problem = secded_self_test();
+    if (problem != "") ctrl.fail({"SEC-DED model: ", problem});
+  endtask
+
+  task automatic link_cycles(int count);
+    repeat (count) @(posedge link_in_clk);
+  endtask
+
+  // =========================================================================
+  // Tables and group setup
+  // =========================================================================
+
+  // Masters m and m + 8 share group m % 8. Groups 0 to 3 check a protection
+  // vector, groups 4 to 7 walk a two-level table.
+  localparam logic [19:0] VECTOR_BASE = 20'h01000;
+  localparam logic [19:0] TABLE_BASE  = 20'h02000;
+  localparam logic [19:0] LEVEL2_BASE = 20'h10000;
+
+  function automatic logic [19:0] group_base(int group);
+    if (group < 4) return VECTOR_BASE + 20'(group * 'h40);
+    return TABLE_BASE + 20'((group - 4) * 'h10);
+  endfunction
+
+  function automatic logic [3:0] master_of(int group);
+    return 4'(group + 8 * $urandom_range(1, 0));
+  endfunction
+
+  function automatic logic [19:0] level2_table(int group, logic [19:0] page);
+    return LEVEL2_BASE + 20'(((group - 4) * 1024 + int'(page[19:10])) * 2);
+  endfunction
+
+  task automatic configure_groups();
+    for (int g = 0; g < 8; g++) ctrl.spi_write(7'h20 + 7'(g), {(g >= 4), 11'd0, group_base(g)}, SPI_OK);
+    for (int m = 0; m < 16; m++) ctrl.spi_write(7'h10 + 7'(m), {28'd0, 1'b1, 3'(m % 8)}, SPI_OK);
+  endtask
+
+  // Random protection line, mostly granting
+  task automatic fill_vector_line(int group, logic [19:0] page);
+    logic [127:0] line;
+    line = {$urandom, $urandom, $urandom, $urandom} | {$urandom, $urandom, $urandom, $urandom};
+    ctrl.store_line(line_address(group_base(group), page), line);
+  endtask
+
+  // Valid mapping with random permissions
+  task automatic map_page(int group, logic [19:0] page, logic [19:0] frame, logic [1:0] permissions);
+    logic [19:0] second;
+    second = level2_table(group, page);
+    ctrl.store_word(first_address(group_base(group), page), {32'd0, second, 12'h001});
+    ctrl.store_word({second, 12'd0} + {19'd0, page[9:0], 3'd0}, {32'd0, frame, 9'd0, permissions, 1'b1});
+  endtask
+
+  function automatic logic [31:0] second_of(int group, logic [19:0] page);
+    return {level2_table(group, page), 12'd0} + {19'd0, page[9:0], 3'd0};
+  endfunction
+
+  // =========================================================================
+  // Working set
+  // =========================================================================
+
+  // Each warm vector line owns one protection-vector set and each warm
+  // table page one IOTLB set, so no warm entry can be evicted.
+  logic [19:0] warm_lines[$];
+  int          warm_line_group[$];
+  logic [19:0] warm_pages[$];
+  int          warm_page_group[$];
+
+  task automatic build_working_set(int lines_per_group, int pages_per_group);
+    for (int g = 0; g < 4; g++) begin
+      for (int i = 0; i < lines_per_group; i++) begin
+        logic [19:0] page;
+        page = {5'($urandom), 8'(g * 16 + i), 7'd0};
+        fill_vector_line(g, page);
+        warm_lines.push_back(page);
+        warm_line_group.push_back(g);
+      end
+    end
+    for (int g = 4; g < 8; g++) begin
+      for (int i = 0; i < pages_per_group; i++) begin
+        logic [19:0] page;
+        page = {12'($urandom), 8'((g - 4) * 32 + i)};
+        map_page(g, page, 20'($urandom), 2'($urandom_range(3, 1)));
+        warm_pages.push_back(page);
+        warm_page_group.push_back(g);
+      end
+    end
+  endtask
+
+  task automatic send_warm_request(output int id);
+    int choice;
+    if ($urandom_range(1, 0) == 0) begin
+      choice = $urandom_range(warm_lines.size() - 1, 0);
+      ctrl.send_request(master_of(warm_line_group[choice]), warm_lines[choice] | 20'($urandom_range(127, 0)),
+                        1'($urandom), id);
+    end else begin
+      choice = $urandom_range(warm_pages.size() - 1, 0);
+      ctrl.send_request(master_of(warm_page_group[choice]), warm_pages[choice], 1'($urandom), id);
+    end
+  endtask
+
+  task automatic warm_caches();
+    int id;
+    foreach (warm_lines[i]) ctrl.send_request(master_of(warm_line_group[i]), warm_lines[i], 1'b0, id);
+    foreach (warm_pages[i]) ctrl.send_request(master_of(warm_page_group[i]), warm_pages[i], 1'b0, id);
+    ctrl.wait_idle(50000.0, "warm-up");
+  endtask
+
+  // =========================================================================
+  // Bring-up
+  // =========================================================================
+
+  task automatic power_up(bit with_bist);
+    mbist_en = with_bist;
+    #200;
+    ctrl.link_rst_n = 1'b1;
+    #37;
+    ctrl.core_rst_n = 1'b1;
+  endtask
+
+  task automatic bring_up();
+    power_up(1'b0);
+    ctrl.wait_ready(20000.0);
+    configure_groups();
+  endtask
+
+  // Link cycles per answer over the answers logged, from the first logged
+  // answer to the last
+  function automatic real cycles_per_answer(int skip);
+    longint first;
+    longint last;
+    int     count;
+    count = ctrl.answer_log.size() - skip;
+    if (count < 2) return 0.0;
+    first = ctrl.answer_log[skip];
+    last  = ctrl.answer_log[$];
+    return real'(last - first) / 10.0 / real'(count - 1);
+  endfunction
+
+  // =========================================================================
+  // workload: sustained hits at the full link rate
+  // =========================================================================
+
+  task automatic run_workload();
+    int  id;
+    int  fetches_before;
+    real figure;
+    watchdog_us = 600.0;
+    bring_up();
+    build_working_set(8, 32);
+    warm_caches();
+
+    fetches_before    = ctrl.fetches;
+    ctrl.measure      = 1'b1;
+    repeat (3000) send_warm_request(id);
+    ctrl.wait_idle(20000.0, "workload");
+    ctrl.measure = 1'b0;
+
+    if (ctrl.fetches != fetches_before)
+      ctrl.fail($sformatf("workload: %0d Fetches during a stream of hits", ctrl.fetches - fetches_before));
+    figure = cycles_per_answer(64);
+    $display("FIGURE link_cycles_per_request %0.3f", figure);
+  endtask
+
+  // =========================================================================
+  // mixed: misses, joins, flushes and table changes
+  // =========================================================================
+
+  task automatic run_mixed();
+    int          id;
+    int          choice;
+    int          group;
+    logic [19:0] cold_pages[$];
+    int          cold_groups[$];
+    logic [19:0] page;
+    real         figure;
+    watchdog_us = 1500.0;
+    bring_up();
+    build_working_set(8, 16);
+    warm_caches();
+
+    // cold pool, some unmapped or with an invalid second level
+    for (int i = 0; i < 48; i++) begin
+      group = $urandom_range(7, 0);
+      page  = 20'($urandom);
+      if (group < 4) begin
+        page[14:7] = 8'($urandom_range(255, 64));
+        fill_vector_line(group, page);
+      end else begin
+        page[7:0] = 8'($urandom_range(255, 128));
+        case ($urandom_range(5, 0))
+          0:       ctrl.store_word(second_of(group, page), 64'd0);
+          1:       ;
+          default: map_page(group, page, 20'($urandom), 2'($urandom));
+        endcase
+      end
+      cold_pages.push_back(page);
+      cold_groups.push_back(group);
+      if ($urandom_range(9, 0) == 0) begin
+        if (group < 4) ctrl.plan_faults(line_address(group_base(group), page), '{FILL_SINGLE});
+        else ctrl.plan_faults(first_address(group_base(group), page), '{FILL_SINGLE});
+      end
+    end
+    ctrl.fill_delay_min = 5;
+    ctrl.fill_delay_max = 60;
+
+    ctrl.measure = 1'b1;
+    for (int n = 0; n < 1500; n++) begin
+      choice = $urandom_range(99, 0);
+      if (choice < 70) begin
+        send_warm_request(id);
+      end else if (choice < 92) begin
+        choice = $urandom_range(cold_pages.size() - 1, 0);
+        page   = cold_pages[choice];
+        if (cold_groups[choice] < 4) page[6:0] = 7'($urandom);
+        ctrl.send_request(master_of(cold_groups[choice]), page, 1'($urandom), id);
+      end else if (choice < 97) begin
+        // a table change, flushed at once
+        choice = $urandom_range(cold_pages.size() - 1, 0);
+        group  = cold_groups[choice];
+        page   = cold_pages[choice];
+        if (group < 4) fill_vector_line(group, page);
+        else map_page(group, page, 20'($urandom), 2'($urandom));
+        ctrl.send_flush(2'b10, 3'(group), page, id);
+      end else if (choice < 99) begin
+        ctrl.send_flush(2'b01, 3'($urandom), 20'd0, id);
+      end else begin
+        ctrl.send_flush(2'($urandom_range(3, 0) == 0 ? 3 : 0), 3'd0, 20'd0, id);
+      end
+    end
+    ctrl.wait_idle(50000.0, "mixed");
+    ctrl.measure = 1'b0;
+
+    figure = cycles_per_answer(0);
+    $display("FIGURE mixed_link_cycles_per_request %0.3f", figure);
+  endtask
+
+  // =========================================================================
+  // hit_bound: hits while MISS_ENTRIES misses wait for their fills
+  // =========================================================================
+
+  localparam int MISS_ENTRIES = 8;
+
+  task automatic run_hit_bound();
+    int          id;
+    int          miss_ids[$];
+    logic [31:0] addresses[$];
+    logic [19:0] page;
+    int          group;
+    longint      limit;
+    real         figure;
+    watchdog_us = 600.0;
+    bring_up();
+    build_working_set(8, 32);
+    warm_caches();
+
+    // four vector and four table misses in sets the working set leaves free
+    for (int i = 0; i < MISS_ENTRIES; i++) begin
+      group = i;
+      page  = 20'($urandom);
+      if (group < 4) begin
+        page[14:7] = 8'(200 + i);
+        fill_vector_line(group, page);
+        addresses.push_back(line_address(group_base(group), page));
+      end else begin
+        page[7:0] = 8'(200 + i);
+        map_page(group, page, 20'($urandom), 2'b11);
+        addresses.push_back(first_address(group_base(group), page));
+      end
+      ctrl.hold(addresses[$]);
+      ctrl.send_request(master_of(group), page, 1'b0, id);
+      miss_ids.push_back(id);
+    end
+    limit = $time + 5000;
+    foreach (addresses[i]) begin
+      while (ctrl.fetch_total(addresses[i]) == 0) begin
+        if ($time > limit) ctrl.fail($sformatf("hit_bound: miss %0d of %0d never fetched", i, MISS_ENTRIES));
+        link_cycles(1);
+      end
+    end
+
+    // hit stream against the remaining credits
+    ctrl.measure = 1'b1;
+    repeat (600) send_warm_request(id);
+    limit = $time + 20000;
+    while (ctrl.outstanding.size() > MISS_ENTRIES || ctrl.request_queue.size() != 0) begin
+      if ($time > limit) ctrl.fail("hit_bound: hits not answered while misses wait");
+      link_cycles(1);
+    end
+    ctrl.measure = 1'b0;
+    foreach (miss_ids[i]) begin
+      if (ctrl.transactions[miss_ids[i]].answered)
+        ctrl.fail($sformatf("hit_bound: miss %0d answered before its fill", i));
+    end
+
+    figure = cycles_per_answer(32);
+    $display("FIGURE hit_bound_link_cycles_per_request %0.3f", figure);
+    if (figure > 2.05)
+      ctrl.fail($sformatf("hit_bound: %0.3f link cycles per hit with %0d misses waiting, limit 2.05",
+                          figure, MISS_ENTRIES));
+
+    foreach (addresses[i]) ctrl.release_hold(addresses[i]);
+    ctrl.wait_idle(20000.0, "hit_bound misses");
+  endtask
+
+  // =========================================================================
+  // joins: many requests on one waiting line or page
+  // =========================================================================
+
+  task automatic run_joins();
+    int          id;
+    int          hit_id;
+    int          vector_ids[$];
+    int          table_ids[$];
+    logic [19:0] line_page;
+    logic [19:0] table_page;
+    logic [31:0] line;
+    logic [31:0] first;
+    logic [31:0] second;
+    watchdog_us = 600.0;
+    bring_up();
+    build_working_set(4, 8);
+    warm_caches();
+
+    line_page  = {5'd3, 8'd190, 7'd0};
+    table_page = {12'h5a5, 8'd190};
+    fill_vector_line(1, line_page);
+    map_page(5, table_page, 20'h12345, 2'b01);
+    line   = line_address(group_base(1), line_page);
+    first  = first_address(group_base(5), table_page);
+    second = second_of(5, table_page);
+    ctrl.hold(line);
+    ctrl.hold(first);
+
+    // 20 requests into the line, 11 to the page, one hit
+    for (int i = 0; i < 20; i++) begin
+      ctrl.send_request(master_of(1), line_page | 20'($urandom_range(127, 0)), 1'($urandom), id);
+      vector_ids.push_back(id);
+    end
+    for (int i = 0; i < 11; i++) begin
+      ctrl.send_request(master_of(5), table_page, 1'($urandom), id);
+      table_ids.push_back(id);
+    end
+    link_cycles(100);
+    send_warm_request(hit_id);
+    ctrl.wait_answer(hit_id, 2000.0);
+
+    foreach (vector_ids[i]) if (ctrl.transactions[vector_ids[i]].answered)
+      ctrl.fail("joins: a request answered before the fill of its line");
+    foreach (table_ids[i]) if (ctrl.transactions[table_ids[i]].answered)
+      ctrl.fail("joins: a request answered before the fill of its page");
+
+    ctrl.release_hold(line);
+    ctrl.release_hold(first);
+    ctrl.wait_idle(20000.0, "joins");
+    if (ctrl.fetch_total(line) != 1)
+      ctrl.fail($sformatf("joins: %0d Fetches for one line, expected 1", ctrl.fetch_total(line)));
+    if (ctrl.fetch_total(first) != 1 || ctrl.fetch_total(second) != 1)
+      ctrl.fail($sformatf("joins: %0d and %0d Fetches for one page's two levels, expected 1 and 1",
+                          ctrl.fetch_total(first), ctrl.fetch_total(second)));
+
+    // the line and page are now cached
+    ctrl.send_request(master_of(1), line_page | 20'd77, 1'b0, id);
+    ctrl.send_request(master_of(5), table_page, 1'b0, id);
+    ctrl.wait_idle(5000.0, "joins after fill");
+    if (ctrl.fetch_total(line) != 1 || ctrl.fetch_total(second) != 1)
+      ctrl.fail("joins: the filled line or page missed again");
+  endtask
+
+  // =========================================================================
+  // flush: ordering, sweep coverage and stale entries
+  // =========================================================================
+
+  task automatic run_flush();
+    int           id;
+    int           flush_id;
+    int           waiting[$];
+    logic [19:0]  page;
+    logic [31:0]  line;
+    logic [127:0] value;
+    int           fetched;
+    watchdog_us = 800.0;
+    bring_up();
+    build_working_set(4, 8);
+    warm_caches();
+
+    // ordering behind a waiting miss
+    page = {5'd9, 8'd180, 7'd5};
+    fill_vector_line(2, page);
+    line = line_address(group_base(2), page);
+    ctrl.hold(line);
+    repeat (4) begin
+      ctrl.send_request(master_of(2), page, 1'b0, id);
+      waiting.push_back(id);
+    end
+    ctrl.send_flush(2'b10, 3'd6, 20'h00abc, flush_id);
+    repeat (4) send_warm_request(id);
+    ctrl.send_flush(2'b01, 3'd3, 20'd0, id);
+    link_cycles(150);
+    if (ctrl.transactions[flush_id].answered) ctrl.fail("flush: answered while an older request waits");
+    ctrl.release_hold(line);
+    ctrl.wait_idle(20000.0, "flush ordering");
+
+    // group flush, then at once a request to a covered page in set 255
+    page = {5'd21, 8'd255, 7'd64};
+    fill_vector_line(3, page);
+    line = line_address(group_base(3), page);
+    ctrl.send_request(master_of(3), page, 1'b0, id);
+    ctrl.wait_idle(5000.0, "flush set 255 warm-up");
+    value = ctrl.memory.line(line);
+    value[page[6:0]] = ~value[page[6:0]];
+    ctrl.store_line(line, value);
+    fetched = ctrl.fetch_total(line);
+    ctrl.send_flush(2'b01, 3'd3, 20'd0, id);
+    ctrl.send_request(master_of(3), page, 1'b1, id);
+    ctrl.wait_idle(10000.0, "flush set 255 vector");
+    if (ctrl.fetch_total(line) != fetched + 1)
+      ctrl.fail("flush: request after a group flush hit the flushed protection line in set 255");
+
+    page = {12'h3c3, 8'd255};
+    map_page(6, page, 20'h0beef, 2'b11);
+    ctrl.send_request(master_of(6), page, 1'b0, id);
+    ctrl.wait_idle(5000.0, "flush set 255 table warm-up");
+    map_page(6, page, 20'h0beef, 2'b01);
+    fetched = ctrl.fetch_total(second_of(6, page));
+    ctrl.send_flush(2'b01, 3'd6, 20'd0, id);
+    ctrl.send_request(master_of(6), page, 1'b1, id);
+    ctrl.wait_idle(10000.0, "flush set 255 table");
+    if (ctrl.fetch_total(second_of(6, page)) != fetched + 1)
+      ctrl.fail("flush: request after a group flush hit the flushed IOTLB entry in set 255");
+
+    // several flushes behind one waiting miss; its entry must not install
+    page = {5'd30, 8'd170, 7'd0};
+    fill_vector_line(1, page);
+    line = line_address(group_base(1), page);
+    ctrl.hold(line);
+    ctrl.send_request(master_of(1), page | 20'd3, 1'b0, id);
+    while (ctrl.fetch_total(line) == 0) link_cycles(1);
+    fill_vector_line(1, page);
+    ctrl.send_flush(2'b10, 3'd1, page, id);
+    ctrl.send_flush(2'b01, 3'd1, 20'd0, id);
+    ctrl.send_flush(2'b00, 3'd0, 20'd0, id);
+    ctrl.send_flush(2'b11, 3'd0, 20'd0, id);
+    link_cycles(300);
+    ctrl.release_hold(line);
+    ctrl.wait_idle(30000.0, "flushes behind a miss");
+    for (int i = 0; i < 8; i++) ctrl.send_request(master_of(1), page | 20'(i * 13), 1'($urandom), id);
+    ctrl.wait_idle(5000.0, "after flushes behind a miss");
+    if (ctrl.fetch_total(line) != 2)
+      ctrl.fail($sformatf("flush: line fetched %0d times, expected 2 (stale fill installed?)",
+                          ctrl.fetch_total(line)));
+  endtask
+
+  // =========================================================================
+  // fill_ecc: errors and failures in fill data
+  // =========================================================================
+
+  task automatic check_fetches(string what, logic [31:0] address, int low, int high);
+    int count;
+    count = ctrl.fetch_total(address);
+    if (count < low || count > high)
+      ctrl.fail($sformatf("fill_ecc: %s: %08h fetched %0d times, expected %0d to %0d", what, address, count,
+                          low, high));
+  endtask
+
+  task automatic run_fill_ecc();
+    int          id;
+    int          ids[$];
+    logic [19:0] page;
+    logic [31:0] line;
+    logic [31:0] first;
+    logic [31:0] second;
+    int          numbers[$];
+    watchdog_us = 600.0;
+    bring_up();
+
+    // single error in a line fill
+    page = {5'd1, 8'd10, 7'd0};
+    fill_vector_line(0, page);
+    line = line_address(group_base(0), page);
+    ctrl.plan_faults(line, '{FILL_SINGLE});
+    ctrl.send_request(master_of(0), page | 20'd9, 1'b0, id);
+    ctrl.wait_idle(5000.0, "line single error");
+    check_fetches("line single error", line, 1, 1);
+
+    // double error once, then clean
+    page = {5'd1, 8'd11, 7'd0};
+    fill_vector_line(0, page);
+    line = line_address(group_base(0), page);
+    ctrl.plan_faults(line, '{FILL_DOUBLE, FILL_CLEAN});
+    ctrl.send_request(master_of(0), page | 20'd100, 1'b1, id);
+    ctrl.wait_idle(5000.0, "line double error once");
+    check_fetches("line double error once", line, 2, 2);
+    foreach (ctrl.fetch_log[i]) if (ctrl.fetch_log[i].address == line) numbers.push_back(ctrl.fetch_log[i].number);
+    if (numbers[0] == numbers[1]) ctrl.fail("fill_ecc: refetch reuses its fetch number");
+
+    // double error three times: denied with reason 3, then a clean retry
+    page = {5'd1, 8'd12, 7'd0};
+    fill_vector_line(0, page);
+    line = line_address(group_base(0), page);
+    ctrl.plan_faults(line, '{FILL_DOUBLE, FILL_DOUBLE, FILL_DOUBLE});
+    for (int i = 0; i < 3; i++) begin
+      ctrl.send_request(master_of(0), page | 20'(i * 30), 1'b0, id);
+      ctrl.force_answer(id, deny(REASON_ERROR));
+    end
+    ctrl.wait_idle(10000.0, "line double error three times");
+    check_fetches("line double error three times", line, 3, 3);
+    ctrl.send_request(master_of(0), page | 20'd1, 1'b0, id);
+    ctrl.wait_idle(5000.0, "line after failed fills");
+    check_fetches("line after failed fills", line, 4, 4);
+
+    // memory read failure
+    page = {5'd1, 8'd13, 7'd0};
+    fill_vector_line(0, page);
+    line = line_address(group_base(0), page);
+    ctrl.plan_faults(line, '{FILL_STATUS, FILL_STATUS, FILL_STATUS});
+    ctrl.send_request(master_of(0), page, 1'b0, id);
+    ctrl.force_answer(id, deny(REASON_ERROR));
+    ctrl.wait_idle(10000.0, "line read failure");
+    check_fetches("line read failure", line, 1, 3);
+
+    // table words: single errors at both levels
+    page = 20'h12301;
+    map_page(4, page, 20'h0f00d, 2'b11);
+    first  = first_address(group_base(4), page);
+    second = second_of(4, page);
+    ctrl.plan_faults(first, '{FILL_SINGLE});
+    ctrl.plan_faults(second, '{FILL_SINGLE});
+    ctrl.send_request(master_of(4), page, 1'b1, id);
+    ctrl.wait_idle(5000.0, "word single errors");
+    check_fetches("first level single error", first, 1, 1);
+    check_fetches("second level single error", second, 1, 1);
+
+    // second level uncorrectable three times
+    page = 20'h12402;
+    map_page(4, page, 20'h0f00e, 2'b11);
+    second = second_of(4, page);
+    ctrl.plan_faults(second, '{FILL_DOUBLE, FILL_DOUBLE, FILL_DOUBLE});
+    ctrl.send_request(master_of(4), page, 1'b0, id);
+    ctrl.force_answer(id, deny(REASON_ERROR));
+    ctrl.send_request(master_of(4), page, 1'b1, id);
+    ctrl.force_answer(id, deny(REASON_ERROR));
+    ctrl.wait_idle(10000.0, "second level double errors");
+    check_fetches("second level double errors", second, 3, 3);
+
+    // first level uncorrectable once
+    page = 20'h56703;
+    map_page(7, page, 20'h0aaaa, 2'b10);
+    first = first_address(group_base(7), page);
+    ctrl.plan_faults(first, '{FILL_DOUBLE});
+    ctrl.send_request(master_of(7), page, 1'b1, id);
+    ctrl.wait_idle(5000.0, "first level double error once");
+    check_fetches("first level double error once", first, 2, 2);
+
+    // first level read failure
+    page = 20'h56804;
+    map_page(7, page, 20'h0aaab, 2'b11);
+    first = first_address(group_base(7), page);
+    ctrl.plan_faults(first, '{FILL_STATUS, FILL_STATUS, FILL_STATUS});
+    ctrl.send_request(master_of(7), page, 1'b0, id);
+    ctrl.force_answer(id, deny(REASON_ERROR));
+    ctrl.wait_idle(10000.0, "first level read failure");
+    check_fetches("first level read failure", first, 1, 3);
+    check_fetches("second level after a failed first level", second_of(7, page), 0, 0);
+
+    // single errors in a busy stream
+    build_working_set(4, 8);
+    foreach (warm_lines[i]) ctrl.plan_faults(line_address(group_base(warm_line_group[i]), warm_lines[i]),
+                                             '{FILL_SINGLE});
+    foreach (warm_pages[i]) ctrl.plan_faults(second_of(warm_page_group[i], warm_pages[i]), '{FILL_SINGLE});
+    warm_caches();
+    repeat (200) send_warm_request(id);
+    ctrl.wait_idle(20000.0, "stream with single errors");
+  endtask
+
+  // =========================================================================
+  // array_ecc: injected errors in the arrays and the scrubber
+  // =========================================================================
+
+  localparam int REGISTER_SCRUB = 7'h02;
+  localparam int REGISTER_ECC   = 7'h03;
+
+  string pvc_slices[6] = '{"u_pvc.u_data_w0_s0", "u_pvc.u_data_w0_s1", "u_pvc.u_data_w0_s2",
+                           "u_pvc.u_data_w1_s0", "u_pvc.u_data_w1_s1", "u_pvc.u_data_w1_s2"};
+  string iotlb_ways[4] = '{"u_iotlb.u_way0", "u_iotlb.u_way1", "u_iotlb.u_way2", "u_iotlb.u_way3"};
+
+  function automatic fault_pkg::macro_record model(string pattern);
+    fault_pkg::macro_record record;
+    record = fault_pkg::find(pattern);
+    if (record == null) ctrl.fail($sformatf("array_ecc: no single SRAM model instance matches %s", pattern));
+    return record;
+  endfunction
+
+  // The way written last at a set, among the given models
+  function automatic int last_written(fault_pkg::macro_record records[$], int address);
+    int best;
+    best = -1;
+    foreach (records[i]) begin
+      if (records[i].written[address] >= 0 &&
+          (best < 0 || records[i].written[address] > records[best].written[address])) best = i;
+    end
+    return best;
+  endfunction
+
+  // A written word at an address no other injection uses, so no codeword
+  // spanning slices takes two errors
+  function automatic int unused_written(fault_pkg::macro_record record, int used[$]);
+    for (int a = 0; a < 256; a++) begin
+      bit taken;
+      taken = 1'b0;
+      foreach (used[j]) if (used[j] == a) taken = 1'b1;
+      if (record.written[a] >= 0 && !taken) return a;
+    end
+    return -1;
+  endfunction
+
+  task automatic run_array_ecc();
+    fault_pkg::macro_record pvc_s0[$];
+    fault_pkg::macro_record iotlb[$];
+    fault_pkg::macro_record every[$];
+    fault_pkg::macro_record tag;
+    int                     id;
+    int                     way;
+    int                     other;
+    int                     fetched;
+    int                     set;
+    logic [19:0]            page;
+    logic [19:0]            page_b;
+    logic [31:0]            line;
+    longint                 injected_at;
+    int                     addresses[$];
+    logic [47:0]            originals[$];
+    logic [31:0]            count;
+    longint                 limit;
+    bit                     done;
+    watchdog_us = 1200.0;
+    bring_up();
+    build_working_set(6, 8);
+    warm_caches();
+
+    pvc_s0.push_back(model(pvc_slices[0]));
+    pvc_s0.push_back(model(pvc_slices[3]));
+    foreach (iotlb_ways[i]) iotlb.push_back(model(iotlb_ways[i]));
+    tag = model("u_pvc.u_tag");
+    foreach (pvc_slices[i]) every.push_back(model(pvc_slices[i]));
+    every.push_back(tag);
+    foreach (iotlb[i]) every.push_back(iotlb[i]);
+    if (ctrl.failed) return;
+
+    // double error in a protection line: refetched into the way that failed
+    page = warm_lines[0];
+    line = line_address(group_base(warm_line_group[0]), page);
+    set  = int'(page[14:7]);
+    way  = last_written(pvc_s0, set);
+    if (way < 0) ctrl.fail("array_ecc: no protection-vector way written for a warm line");
+    fault_pkg::inject(pvc_s0[way], set, 48'h3);
+    link_cycles(2);
+    injected_at = $time;
+    fetched = ctrl.fetch_total(line);
+    ctrl.send_request(master_of(warm_line_group[0]), page | 20'd5, 1'b0, id);
+    ctrl.wait_idle(5000.0, "vector double error");
+    if (ctrl.fetch_total(line) != fetched + 1)
+      ctrl.fail("array_ecc: uncorrectable protection-vector word not refetched");
+    if (last_written(pvc_s0, set) != way || pvc_s0[way].written[set] < injected_at)
+      ctrl.fail($sformatf("array_ecc: refetched protection line not installed into the failed way %0d", way));
+    ctrl.send_request(master_of(warm_line_group[0]), page | 20'd6, 1'b0, id);
+    ctrl.wait_idle(5000.0, "vector after refetch");
+    if (ctrl.fetch_total(line) != fetched + 1) ctrl.fail("array_ecc: refetched protection line missed");
+
+    // double error in an IOTLB word
+    page = warm_pages[0];
+    set  = int'(page[7:0]);
+    way  = last_written(iotlb, set);
+    fault_pkg::inject(iotlb[way], set, 48'h3);
+    link_cycles(2);
+    injected_at = $time;
+    fetched = ctrl.fetch_total(second_of(warm_page_group[0], page));
+    ctrl.send_request(master_of(warm_page_group[0]), page, 1'b0, id);
+    ctrl.wait_idle(5000.0, "IOTLB double error");
+    if (ctrl.fetch_total(second_of(warm_page_group[0], page)) != fetched + 1)
+      ctrl.fail("array_ecc: uncorrectable IOTLB word not refetched");
+    if (last_written(iotlb, set) != way || iotlb[way].written[set] < injected_at)
+      ctrl.fail($sformatf("array_ecc: refetched IOTLB entry not installed into the failed way %0d", way));
+
+    // one way uncorrectable, another way hits
+    page   = {5'd4, 8'd230, 7'd0};
+    page_b = {5'd9, 8'd230, 7'd0};
+    fill_vector_line(0, page);
+    fill_vector_line(0, page_b);
+    set = 230;
+    way = -1;
+    for (int attempt = 0; attempt < 8 && way < 0; attempt++) begin
+      int way_a;
+      ctrl.send_request(master_of(0), page, 1'b0, id);
+      ctrl.wait_idle(5000.0, "two ways, first line");
+      way_a = last_written(pvc_s0, set);
+      ctrl.send_request(master_of(0), page_b, 1'b0, id);
+      ctrl.wait_idle(5000.0, "two ways, second line");
+      fetched = ctrl.fetch_total(line_address(group_base(0), page));
+      ctrl.send_request(master_of(0), page, 1'b0, id);
+      ctrl.wait_idle(5000.0, "two ways, both resident");
+      if (ctrl.fetch_total(line_address(group_base(0), page)) == fetched) way = way_a;
+    end
+    if (way < 0) ctrl.fail("array_ecc: two lines of one set never held together in both ways");
+    fault_pkg::inject(pvc_s0[way], set, 48'h3);
+    link_cycles(2);
+    fetched = ctrl.fetch_total(line_address(group_base(0), page_b));
+    for (int i = 0; i < 4; i++) ctrl.send_request(master_of(0), page_b | 20'(i * 31), 1'b0, id);
+    ctrl.wait_idle(5000.0, "hit beside an uncorrectable way");
+    if (ctrl.fetch_total(line_address(group_base(0), page_b)) != fetched)
+      ctrl.fail("array_ecc: a hit beside an uncorrectable way was refetched");
+    ctrl.send_request(master_of(0), page, 1'b0, id);
+    ctrl.wait_idle(5000.0, "failed way after the hit");
+
+    // scrub pass with one single error in every array
+    ctrl.spi_write(REGISTER_ECC, 32'hffff_ffff, SPI_OK);
+    ctrl.spi_check(REGISTER_ECC, 32'hffff_ffff, 32'd0);
+    foreach (every[i]) begin
+      int chosen;
+      chosen = unused_written(every[i], addresses);
+      if (chosen < 0) ctrl.fail($sformatf("array_ecc: no written word in %s to inject into", every[i].path));
+      addresses.push_back(chosen);
+      originals.push_back(every[i].word[chosen]);
+      fault_pkg::inject(every[i], chosen, 48'h20);
+    end
+    ctrl.spi_write(REGISTER_SCRUB, 32'd2, SPI_OK);
+
+    limit = $time + 400000;
+    done  = 1'b0;
+    while (!done) begin
+      done = 1'b1;
+      foreach (every[i]) if (every[i].word[addresses[i]] != originals[i]) done = 1'b0;
+      if ($time > limit) begin
+        foreach (every[i]) if (every[i].word[addresses[i]] != originals[i])
+          $display("array_ecc: %s word %0d still %012h, was %012h", every[i].path, addresses[i],
+                   every[i].word[addresses[i]], originals[i]);
+        ctrl.fail("array_ecc: scrubbing left single errors uncorrected");
+      end
+      link_cycles(50);
+    end
+    ctrl.spi_read(REGISTER_ECC, count, SPI_OK);
+    $display("array_ecc: ECC_COUNT %0d corrected, %0d uncorrectable", count[15:0], count[31:16]);
+    if (count[15:0] < 16'(every.size()))
+      ctrl.fail($sformatf("array_ecc: ECC_COUNT shows %0d corrected words, %0d were injected", count[15:0],
+                          every.size()));
+    repeat (100) send_warm_request(id);
+    ctrl.wait_idle(10000.0, "after the scrub");
+  endtask
+
+  // =========================================================================
+  // spi: every register at the fastest SPI clock
+  // =========================================================================
+
+  task automatic run_spi();
+    logic [31:0] data;
+    logic [31:0] scrub_reset;
+    logic [31:0] unused;
+    logic [7:0]  status;
+    logic [63:0] miso;
+    int          id;
+    watchdog_us = 1500.0;
+    bring_up();
+    link_cycles(20);
+
+    // always readable
+    ctrl.spi_check(7'h00, 32'hffff_ffff, 32'h4553_4e01);
+    ctrl.spi_check(7'h01, 32'h0000_001f, 32'h0000_0007);
+
+    // core registers
+    ctrl.spi_read(REGISTER_SCRUB, scrub_reset, SPI_OK);
+    $display("spi: SCRUB_INTERVAL reset value %0d", scrub_reset);
+    ctrl.spi_write(REGISTER_SCRUB, 32'h00a5_5a3c, SPI_OK);
+    ctrl.spi_check(REGISTER_SCRUB, 32'hffff_ffff, 32'h00a5_5a3c);
+    ctrl.spi_write(REGISTER_SCRUB, 32'h8000_0001, SPI_OK);
+    ctrl.spi_check(REGISTER_SCRUB, 32'hffff_ffff, 32'h8000_0001);
+    ctrl.spi_write(REGISTER_ECC, 32'h1234_5678, SPI_OK);
+    ctrl.spi_check(REGISTER_ECC, 32'hffff_ffff, 32'd0);
+    ctrl.spi_write(7'h04, 32'hffff_ffff, SPI_OK);
+    ctrl.spi_check(7'h04, 32'h0000_ffff, 32'd0);
+    for (int m = 0; m < 16; m++) ctrl.spi_write(7'h10 + 7'(m), 32'hffff_fff0 | 32'(m ^ 5), SPI_OK);
+    for (int m = 0; m < 16; m++) ctrl.spi_check(7'h10 + 7'(m), 32'h0000_000f, 32'(m ^ 5));
+    for (int g = 0; g < 8; g++) ctrl.spi_write(7'h20 + 7'(g), {g[0], 11'h7ff, 20'h9c3a1 ^ 20'(g * 'h1111)}, SPI_OK);
+    for (int g = 0; g < 8; g++) ctrl.spi_check(7'h20 + 7'(g), 32'h800f_ffff, {g[0], 11'h0, 20'h9c3a1 ^ 20'(g * 'h1111)});
+
+    // addresses without a register
+    ctrl.spi_read(7'h05, data, SPI_BAD);
+    ctrl.spi_read(7'h0f, data, SPI_BAD);
+    ctrl.spi_read(7'h28, data, SPI_BAD);
+    ctrl.spi_read(7'h7f, data, SPI_BAD);
+    ctrl.spi_write(7'h06, 32'h1, SPI_BAD);
+    ctrl.spi_write(7'h2f, 32'h1, SPI_BAD);
+
+    // read-only registers keep their value
+    ctrl.spi_access(1'b0, 7'h00, 32'h0, unused, status);
+    if (!(status inside {SPI_OK, SPI_BAD})) ctrl.fail($sformatf("spi: write to ID gave status %02h", status));
+    ctrl.spi_check(7'h00, 32'hffff_ffff, 32'h4553_4e01);
+
+    // a frame cut short has no effect; one without its status byte does
+    ctrl.spi_select();
+    ctrl.spi_shift(64'({8'h15, 16'hffff}), 24, miso);
+    ctrl.spi_deselect();
+    ctrl.spi_check(7'h15, 32'h0000_000f, 32'(5 ^ 5));
+    ctrl.spi_select();
+    ctrl.spi_shift(64'({8'h15, 32'h0000_000b}), 40, miso);
+    ctrl.spi_deselect();
+    ctrl.spi_check(7'h15, 32'h0000_000f, 32'h0000_000b);
+
+    // the core in reset answers 01h, the link side still answers
+    configure_groups();
+    ctrl.auto_start = 1'b0;
+    ctrl.assert_core_reset();
+    #300;
+    ctrl.spi_check(7'h00, 32'hffff_ffff, 32'h4553_4e01);
+    ctrl.spi_check(7'h01, 32'h0000_0003, 32'h0000_0000);
+    ctrl.spi_read(7'h13, data, SPI_IN_RESET);
+    ctrl.spi_read(REGISTER_SCRUB, data, SPI_IN_RESET);
+    ctrl.spi_access(1'b0, 7'h22, 32'h0000_0123, unused, status);
+    if (status != SPI_IN_RESET) ctrl.fail($sformatf("spi: write to GROUP2 in core reset gave status %02h", status));
+    ctrl.spi_access(1'b1, 7'h7e, 32'h0, data, status);
+    if (!(status inside {SPI_IN_RESET, SPI_BAD}))
+      ctrl.fail($sformatf("spi: read of 7Eh in core reset gave status %02h", status));
+    ctrl.core_rst_n = 1'b1;
+    ctrl.wait_ready(20000.0);
+
+    // reset values, link closed until Start
+    ctrl.spi_check(7'h01, 32'h0000_0007, 32'h0000_0003);
+    ctrl.spi_check(7'h13, 32'hffff_ffff, 32'd0);
+    ctrl.spi_check(7'h22, 32'hffff_ffff, 32'd0);
+    ctrl.spi_check(REGISTER_SCRUB, 32'hffff_ffff, scrub_reset);
+    ctrl.open_link(ctrl.last_epoch);
+    link_cycles(20);
+    ctrl.spi_check(7'h01, 32'h0000_001f, 32'h0000_0007);
+
+    // cleared group table denies every master
+    for (int m = 0; m < 4; m++) ctrl.send_request(4'(m * 5), 20'($urandom), 1'b0, id);
+    ctrl.wait_idle(5000.0, "requests after core reset");
+  endtask
+
+  // =========================================================================
+  // core_reset: core reset alone in mid-traffic
+  // =========================================================================
+
+  // Fill for a Fetch from before the reset, carrying another line's data
+  task automatic send_stale_fill(logic [31:0] address);
+    controller_pkg::pending_fill stale;
+    controller_pkg::link_message message;
+    logic [127:0]                line;
+    logic [143:0]                field;
+    stale = null;
+    foreach (ctrl.voided_fills[i]) if (ctrl.voided_fills[i].address == address) stale = ctrl.voided_fills[i];
+    if (stale == null) begin
+      ctrl.fail($sformatf("bench: no Fetch of %08h from before the reset", address));
+      return;
+    end
+    line  = ~ctrl.memory.line(address);
+    field = {ecc72_encode(line[127:64]), ecc72_encode(line[63:0])};
+    message = new();
+    message.id    = -1;
+    message.beats.push_back(stale.beats[0]);
+    for (int k = 0; k < 9; k++) message.beats.push_back(field[16 * k +: 16]);
+    ctrl.start_queue.push_back(message);
+  endtask
+
+  task automatic run_core_reset();
+    int          id;
+    int          ids[$];
+    logic [19:0] page_l;
+    logic [19:0] page_m;
+    logic [31:0] line_l;
+    logic [31:0] line_m;
+    logic [7:0]  epoch;
+    int          fetched;
+    watchdog_us = 1200.0;
+    bring_up();
+    build_working_set(4, 8);
+    warm_caches();
+
+    // joins on one line, a stale miss and requests queued behind a sweep
+    page_l = {5'd7, 8'd150, 7'd0};
+    page_m = {5'd8, 8'd151, 7'd0};
+    fill_vector_line(0, page_l);
+    fill_vector_line(1, page_m);
+    line_l = line_address(group_base(0), page_l);
+    line_m = line_address(group_base(1), page_m);
+    ctrl.hold(line_l);
+    ctrl.hold(line_m);
+    for (int i = 0; i < 20; i++) ctrl.send_request(master_of(0), page_l | 20'(i * 6), 1'($urandom), id);
+    ctrl.send_request(master_of(1), page_m, 1'b0, id);
+    while (ctrl.fetch_total(line_l) == 0 || ctrl.fetch_total(line_m) == 0) link_cycles(1);
+    ctrl.send_flush(2'b01, 3'd2, 20'd0, id);
+    repeat (8) send_warm_request(id);
+    link_cycles(30);
+    ctrl.release_hold(line_l);
+    while (ctrl.waiting_fills(line_l) != 0 || ctrl.current.size() != 0) link_cycles(1);
+    link_cycles(6);
+
+    // reset, and an access in the first link cycle after it ends
+    epoch = ctrl.last_epoch;
+    ctrl.auto_start = 1'b0;
+    ctrl.transmit_enable = 1'b0;
+    ctrl.assert_core_reset();
+    #53;
+    @(posedge link_in_clk);
+    #1.0;
+    ctrl.raw_beats.push_back({1'b1, request_beat_of(5'd3, 4'd0, 20'h01234)});
+    ctrl.raw_beats.push_back({1'b1, 16'h1234});
+    #2.0;
+    ctrl.core_rst_n = 1'b1;
+    ctrl.transmit_enable = 1'b1;
+    ctrl.wait_ready(20000.0);
+    if (ctrl.last_epoch[7:4] != epoch[7:4] || ctrl.last_epoch[3:0] == epoch[3:0])
+      ctrl.fail($sformatf("core_reset: epoch went from %02h to %02h", epoch, ctrl.last_epoch));
+
+    // stale fill before Start, then a closed link for a while
+    send_stale_fill(line_m);
+    link_cycles(100);
+    ctrl.release_hold(line_m);
+    ctrl.open_link(ctrl.last_epoch);
+
+    // the group table was cleared
+    for (int i = 0; i < 4; i++) ctrl.send_request(4'($urandom), 20'($urandom), 1'b0, id);
+    ctrl.wait_idle(5000.0, "requests after core reset");
+    configure_groups();
+
+    fetched = ctrl.fetch_total(line_m);
+    ctrl.send_request(master_of(1), page_m, 1'b0, id);
+    ctrl.send_request(master_of(0), page_l, 1'b0, id);
+    ctrl.wait_idle(5000.0, "line with a stale fill");
+    if (ctrl.fetch_total(line_m) != fetched + 1) ctrl.fail("core_reset: line of the stale fill not fetched again");
+    repeat (300) send_warm_request(id);
+    ctrl.wait_idle(20000.0, "traffic after core reset");
+  endtask
+
+  function automatic logic [15:0] request_beat_of(logic [4:0] tag, logic [3:0] master, logic [19:0] page);
+    return {2'b00, 1'b0, tag, master, page[19:16]};
+  endfunction
+
+  // =========================================================================
+  // link_reset: link reset alone at awkward moments
+  // =========================================================================
+
+  task automatic link_reset_pulse(int cycles);
+    ctrl.assert_link_reset();
+    link_cycles(cycles);
+    #3.0;
+    ctrl.link_rst_n = 1'b1;
+  endtask
+
+  task automatic expect_link_epoch(logic [7:0] fetched, string what);
+    if (ctrl.last_epoch[7:4] == fetched[7:4] || ctrl.last_epoch[3:0] != fetched[3:0])
+      ctrl.fail($sformatf("link_reset: %s: epoch went from %02h to %02h", what, fetched, ctrl.last_epoch));
+  endtask
+
+  task automatic run_link_reset();
+    int           id;
+    logic [19:0]  page;
+    logic [31:0]  line;
+    logic [127:0] value;
+    logic [7:0]   epoch;
+    logic [7:0]   old_epoch;
+    logic [63:0]  miso;
+    logic [31:0]  data;
+    int           fetched;
+    controller_pkg::pending_fill fill;
+    watchdog_us = 1500.0;
+    bring_up();
+    build_working_set(4, 8);
+    warm_caches();
+
+    // during a fill whose payload looks like requests
+    page = {5'd2, 8'd140, 7'd0};
+    fill_vector_line(2, page);
+    line = line_address(group_base(2), page);
+    ctrl.hold(line);
+    ctrl.send_request(master_of(2), page, 1'b0, id);
+    while (ctrl.waiting_fills(line) == 0) link_cycles(1);
+    fill = null;
+    foreach (ctrl.fills[i]) if (ctrl.fills[i].address == line) fill = ctrl.fills[i];
+    ctrl.transmit_enable = 1'b0;
+    ctrl.fills.delete();
+    ctrl.release_hold(line);
+    @(posedge link_in_clk);
+    #1.0;
+    ctrl.raw_beats.push_back({1'b1, fill.beats[0]});
+    for (int k = 1; k < 10; k++) ctrl.raw_beats.push_back({1'b1, (k % 2) ? 16'h0e41 : 16'h2345});
+    epoch = ctrl.last_epoch;
+    link_cycles(4);
+    #3.0;
+    link_reset_pulse(3);
+    while (ctrl.raw_beats.size() != 0) link_cycles(1);
+    link_cycles(2);
+    ctrl.raw_beats.push_back({1'b1, request_beat_of(5'd9, 4'd1, 20'h00042)});
+    ctrl.raw_beats.push_back({1'b1, 16'h0042});
+    ctrl.transmit_enable = 1'b1;
+    ctrl.wait_ready(20000.0);
+    expect_link_epoch(epoch, "reset during a fill");
+    link_cycles(20);
+    fetched = ctrl.fetch_total(line);
+    ctrl.send_request(master_of(2), page | 20'd1, 1'b0, id);
+    ctrl.wait_idle(5000.0, "after reset during a fill");
+    if (ctrl.fetch_total(line) != fetched + 1) ctrl.fail("link_reset: line not fetched again after the reset");
+
+    // during a request, valid high through the reset and a request in the
+    // first cycle after it
+    ctrl.transmit_enable = 1'b0;
+    @(posedge link_in_clk);
+    #1.0;
+    ctrl.raw_beats.push_back({1'b1, request_beat_of(5'd4, 4'd0, 20'h01000)});
+    ctrl.raw_beats.push_back({1'b1, 16'h1000});
+    ctrl.raw_beats.push_back({1'b1, request_beat_of(5'd5, 4'd0, 20'h01001)});
+    ctrl.raw_beats.push_back({1'b1, request_beat_of(5'd6, 4'd0, 20'h01002)});
+    ctrl.raw_beats.push_back({1'b1, 16'h1002});
+    epoch = ctrl.last_epoch;
+    link_cycles(1);
+    #3.0;
+    link_reset_pulse(2);
+    while (ctrl.raw_beats.size() != 0) link_cycles(1);
+    ctrl.transmit_enable = 1'b1;
+    ctrl.wait_ready(20000.0);
+    expect_link_epoch(epoch, "reset during a request");
+    repeat (50) send_warm_request(id);
+    ctrl.wait_idle(10000.0, "after reset during a request");
+
+    // during an SPI frame, with sck going on right after it
+    ctrl.spi_check(7'h15, 32'h0000_000f, 32'h0000_000d);
+    ctrl.spi_select();
+    ctrl.spi_shift(64'({8'h15, 16'h0000}), 24, miso);
+    epoch = ctrl.last_epoch;
+    ctrl.assert_link_reset();
+    #100;
+    @(posedge link_in_clk);
+    #3.0;
+    ctrl.link_rst_n = 1'b1;
+    #5.0;
+    ctrl.spi_shift(64'({16'h0003, 8'h00}), 24, miso);
+    ctrl.spi_deselect();
+    ctrl.wait_ready(20000.0);
+    expect_link_epoch(epoch, "reset during an SPI frame");
+    ctrl.spi_check(7'h15, 32'h0000_000f, 32'h0000_000d);
+    repeat (20) send_warm_request(id);
+    ctrl.wait_idle(5000.0, "after reset during an SPI frame");
+
+    // a page flush queued when the reset hits
+    page = warm_lines[1] | 20'd33;
+    line = line_address(group_base(warm_line_group[1]), page);
+    ctrl.send_request(master_of(warm_line_group[1]), page, 1'b0, id);
+    ctrl.wait_idle(5000.0, "page flush warm-up");
+    value = ctrl.memory.line(line);
+    value[page[6:0]] = ~value[page[6:0]];
+    ctrl.store_line(line, value);
+    ctrl.send_flush(2'b10, 3'(warm_line_group[1]), page, id);
+    while (ctrl.transactions[id].sent_time < 0) link_cycles(1);
+    link_cycles(3);
+    epoch = ctrl.last_epoch;
+    link_reset_pulse(2);
+    ctrl.wait_ready(20000.0);
+    expect_link_epoch(epoch, "reset with a queued flush");
+    fetched = ctrl.fetch_total(line);
+    ctrl.send_request(master_of(warm_line_group[1]), page, 1'b0, id);
+    ctrl.wait_idle(5000.0, "after reset with a queued flush");
+    if (ctrl.fetch_total(line) != fetched + 1) ctrl.fail("link_reset: flushed page hit after the reset");
+
+    // two resets back to back, Start with the older epoch
+    ctrl.auto_start = 1'b0;
+    link_reset_pulse(3);
+    ctrl.wait_ready(20000.0);
+    old_epoch = ctrl.last_epoch;
+    link_reset_pulse(3);
+    ctrl.wait_ready(20000.0);
+    expect_link_epoch(old_epoch, "second of two resets");
+    ctrl.send_start(old_epoch);
+    for (int i = 0; i < 3; i++) ctrl.send_stray_request(5'(i), 4'(i), warm_lines[0]);
+    link_cycles(300);
+    ctrl.spi_check(7'h01, 32'h0000_0007, 32'h0000_0003);
+    ctrl.open_link(ctrl.last_epoch);
+    link_cycles(10);
+    repeat (100) send_warm_request(id);
+    ctrl.wait_idle(10000.0, "after two resets");
+  endtask
+
+  // =========================================================================
+  // mbist: memory BIST at the core clock
+  // =========================================================================
+
+  task automatic run_mbist();
+    longint limit;
+    logic [31:0] data;
+    watchdog_us = 400.0;
+    ctrl.forbid_ready = 1'b1;
+    power_up(1'b1);
+    limit = $time + 200000;
+    while (mbist_done !== 1'b1) begin
+      if (mbist_fail === 1'b1) ctrl.fail("mbist: mbist_fail rose fetched mbist_done");
+      if ($time > limit) ctrl.fail("mbist: mbist_done did not rise within 200 us");
+      @(posedge core_clk);
+    end
+    $display("mbist: done after %0d ns", $time);
+    if (mbist_fail !== 1'b0) ctrl.fail("mbist: mbist_fail is high on a fault-free array");
+    ctrl.spi_check(7'h01, 32'h0000_001b, 32'h0000_000a);
+    ctrl.spi_read(7'h10, data, SPI_IN_RESET);
+    repeat (200) begin
+      @(posedge core_clk);
+      if (mbist_done !== 1'b1 || mbist_fail !== 1'b0) ctrl.fail("mbist: done or fail changed after the end");
+    end
+  endtask
+
+endmodule
