@@ -9,7 +9,7 @@ CI_DIR  := build/ci
 RTL     := $(sort $(wildcard rtl/*.sv))
 SDC     := constraints/func.sdc
 SDCS    := $(sort $(wildcard constraints/*.sdc))
-FLOW    := flow/setup.tcl flow/settings.tcl
+FLOW    := flow/setup.tcl flow/settings.tcl flow/views.tcl
 
 export DESIGN
 export BUILD_DIR := $(abspath $(BUILD))

@@ -6,8 +6,11 @@
 # Supplies are joined first, so that the abutted ring pins take the nets
 # VDD, VSS, IOVDD and IOVSS.
 connect_supplies
+# The platform's pad LEF has no corner site, so one is made to the size of
+# the corner cell.
+make_fake_io_site -name pad_corner_site -width $pad_depth -height $pad_depth
 make_io_sites -horizontal_site sg13g2_ioSite -vertical_site sg13g2_ioSite \
-  -corner_site sg13g2_cornerSite -offset $fp_io_offset
+  -corner_site pad_corner_site -offset $fp_io_offset
 
 # ---------------------------------------------------------------- pads by side
 set pads {}

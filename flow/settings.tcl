@@ -18,7 +18,7 @@ set fp_tracks {
   Metal3    0.0  0.48  0.0  0.42
   Metal4    0.0  0.48  0.0  0.42
   Metal5    0.0  0.48  0.0  0.42
-  TopMetal1 1.64 3.28  1.64 3.28
+  TopMetal1 1.46 2.28  1.46 2.28
   TopMetal2 2.0  4.0   2.0  4.0
 }
 

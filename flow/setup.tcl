@@ -5,30 +5,15 @@
 set design     $::env(DESIGN)
 set build_dir  $::env(BUILD_DIR)
 set flow_dir   [file dirname [file normalize [info script]]]
-set kit        $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set platform   $::env(FLOW_HOME)/platforms/ihp-sg13g2
-
 source $flow_dir/settings.tcl
+source $flow_dir/views.tcl
 
 # ---------------------------------------------------------------- libraries
-set tech_lef   $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
-set cell_lefs  [list $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
-                     $kit/sg13g2_io/lef/sg13g2_io.lef \
-                     $kit/sg13g2_sram/lef/RM_IHPSG13_1P_256x48_c2_bm_bist.lef \
-                     $kit/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef]
-set slow_libs  [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-                     $kit/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
-                     $kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_slow_1p08V_125C.lib \
-                     $kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib]
-
 set dont_use_cells {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1
                     sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp sg13g2_decap_* sg13g2_fill_*}
 
 proc read_libraries {} {
-  read_lef $::tech_lef
-  foreach lef $::cell_lefs {
-    read_lef $lef
-  }
+  read_views
   foreach lib $::slow_libs {
     read_liberty $lib
   }
@@ -65,6 +50,8 @@ proc read_constraints {} {
   }
 }
 
+# A name that the setup check lists still passes when a timed path runs
+# from or to it, as for pins that only a set_max_delay bounds.
 proc check_constraints {} {
   utl::teeStringBegin
   check_setup -verbose
@@ -81,9 +68,10 @@ proc check_constraints {} {
   set faults {}
   foreach line [split $text "\n"] {
     if {[regexp {^\s+(\S+)$} $line -> name]} {
-      if {$name ni $free} {
-        lappend faults "$heading $name"
+      if {$name in $free || [is_timed $name]} {
+        continue
       }
+      lappend faults "$heading $name"
     } elseif {[string trim $line] ne ""} {
       set heading [string trim $line]
     }
@@ -91,6 +79,22 @@ proc check_constraints {} {
   if {[llength $faults] > 0} {
     utl::error FLW 2 "timing setup is incomplete:\n[join $faults \n]"
   }
+}
+
+proc is_timed {name} {
+  set objects [get_ports -quiet $name]
+  if {[llength $objects] == 0} {
+    set objects [get_pins -quiet $name]
+  }
+  if {[llength $objects] == 0} {
+    return 0
+  }
+  foreach direction {-from -to} {
+    if {[llength [find_timing_paths $direction $objects -path_delay max]] > 0} {
+      return 1
+    }
+  }
+  return 0
 }
 
 # ---------------------------------------------------------------- supplies

@@ -5,13 +5,8 @@
 set root [file dirname [file dirname [file normalize [info script]]]]
 source $root/flow/settings.tcl
 
-set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
-foreach lef [list $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef $kit/sg13g2_io/lef/sg13g2_io.lef \
-               $kit/sg13g2_sram/lef/RM_IHPSG13_1P_256x48_c2_bm_bist.lef \
-               $kit/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef] {
-  read_lef $lef
-}
+source $root/flow/views.tcl
+read_views
 read_def $::env(BUILD_DIR)/place.def
 
 if {[info exists ::env(FLOORPLAN_CASE)]} {
