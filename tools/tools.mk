@@ -22,7 +22,7 @@ $(BUILD)/lib/sg13g2_io_slow.lib: tools/strip_analog_arcs.awk | $(BUILD)
 $(BUILD)/synth.v: $(BUILD)/lib/sg13g2_io_slow.lib
 
 SYNTHESIZE = SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_RTL="$(abspath $(RTL))" \
-  TECH_LEF=$(KIT_REF)/sg13g2_stdcell/lef/sg13g2_tech.lef \
+  TECH_LEF=$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
   gatesyn --run-record $(BUILD)/synth.record.json tools/synth.tcl
 
 # ---------------------------------------------------------------- layout
