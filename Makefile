@@ -88,9 +88,13 @@ check-floorplan-bad: $(BUILD)/place.odb
 	  grep "^FAIL" $(BUILD)/check_floorplan_bad.log; \
 	fi
 
+# The picture is drawn large enough to show the cells, then cut down to a
+# small palette image for the documents.
 picture: $(BUILD)/place.odb
-	PICTURE_DEF=$(abspath $(BUILD)/place.def) PICTURE_PNG=$(abspath doc/images/placement.png) \
-	  PICTURE_WIDTH=700 PICTURE_POWER=0 QT_QPA_PLATFORM=offscreen $(OPEN_LAYOUT) flow/picture.tcl
+	PICTURE_DEF=$(abspath $(BUILD)/place.def) PICTURE_PNG=$(abspath $(BUILD)/place.png) \
+	  PICTURE_WIDTH=850 PICTURE_POWER=0 QT_QPA_PLATFORM=offscreen $(OPEN_LAYOUT) flow/picture.tcl
+	mkdir -p doc/images
+	convert $(BUILD)/place.png -resize 640x -colors 48 PNG8:doc/images/placement.png
 
 bench: | $(CI_DIR)
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench --out $(CI_DIR)/bench

@@ -41,11 +41,12 @@ set core_h    [um [$core dy]]
 set keepout   [expr {$fp_keepout_size * $fp_keepout_size}]
 set cell_area 0.0
 set macro_area 0.0
+set cells 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
   switch -glob [$master getType] {
-    CORE*  { set cell_area [expr {$cell_area + $area}] }
+    CORE*  { set cell_area [expr {$cell_area + $area}]; incr cells }
     BLOCK* { set macro_area [expr {$macro_area + $area}] }
   }
 }
@@ -55,6 +56,7 @@ result [expr {abs($utilization - $fp_utilization) <= 0.05}] utilization \
     [expr {100 * $utilization}] [expr {100 * $fp_utilization}]]
 result [expr {abs($core_h / $core_w - $fp_aspect) <= 0.02}] aspect \
   [format "core %.1f x %.1f um" $core_w $core_h]
+puts [format "NOTE cells        %d placed cells, %.0f um2, and %.0f um2 of macros" $cells $cell_area $macro_area]
 
 # ---------------------------------------------------------------- keep-out
 set kx1 [expr {[$core xMax] - round($fp_keepout_size * $scale)}]
