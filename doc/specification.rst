@@ -56,16 +56,20 @@ below.
    Link transmit   link_tx         link     message serializer, transmit
                                             registers at the south pads,
                                             forwarded clock, epoch
-   Request queue   cdc_fifo        both     32 places of 32 bits, link to core
-   Fill queue      cdc_fifo        both     4 places of 160 bits, link to core
-   Answer queue    cdc_fifo        both     64 places of 48 bits, core to link
+   Request queue   cdc_fifo        both     32 words of 32 bits and a head
+                                            register, link to core
+   Fill queue      cdc_fifo        both     4 words of 160 bits and a head
+                                            register, link to core
+   Answer queue    cdc_fifo        both     64 words of 48 bits and a head
+                                            register, core to link
    SPI target      spi_target      link     SPI frames sampled on the link
                                             clock, ID and STATUS
-   Register bridge reg_bridge      both     handshake of one register access
-                                            into the core
+   Register bridge reg_bridge      both     one register access at a time
+                                            through two small queues
    Core            iommu_core      core     the units below
    Lookup pipeline lookup_pipe     core     slot arbitration, stage control,
-                                            answer forming, replay
+                                            answer forming, replay, flush
+                                            sweep, assertions
    Group table     group_table     core     MASTER and GROUP registers in three
                                             copies with voters
    PVC             pvc             core     six data macros, one tag macro,
@@ -73,12 +77,12 @@ below.
    IOTLB           iotlb           core     four macros, ECC, compare
    Miss engine     miss_engine     core     MISS_ENTRIES entries with line
                                             buffers, request table, walker,
-                                            fill check, flush ordering
+                                            fill check
    Scrubber        scrubber        core     array sweep and write-back
    Memory BIST     mbist           core     March C- test of all eleven
                                             macros in parallel
    ECC             secded_*        core     encoders and decoders of the
-                                            (72,64), (45,38) and (14,9) codes
+                                            codes of section 3.2
    SRAM wrapper    sram_256        core     one macro, its read register and
                                             BIST compare
    Pad wrappers    pad_*           both     one pad cell each
@@ -87,9 +91,9 @@ below.
    Synchronizer    sync_cell       both     two-flop synchronizer
    =============== =============== ======== ====================================
 
-The miss engine carries the ordering and replay rules of the chip, so it
-is written after the protocol models of section 12. ``MISS_ENTRIES`` is the
-sizing parameter of the core (section 11).
+The ordering and replay rules of the chip lie in the lookup pipeline and
+the miss engine, and the protocol models of section 12 check them.
+``MISS_ENTRIES`` is the sizing parameter of the core (section 11).
 
 3 Memories
 ==========
@@ -126,8 +130,27 @@ to all ones, so a write always replaces the whole word.
 3.2 Words and codes
 -------------------
 
-All codes are the extended Hamming construction of ``doc/interface.rst``
-section 6.3. The array words are given below.
+Every array word, and every memory word that a Fill carries, is protected
+by an extended Hamming code of the construction in ``doc/interface.rst``
+section 6.3. The three codes are listed below.
+
+.. table:: SEC-DED codes
+
+   ======== ========= ========== ======== ====================================
+   Code     Data bits Check bits Codeword Protects
+   ======== ========= ========== ======== ====================================
+   (72,64)  64        7 + parity 72 bits  memory words of the controller, PVC
+                                          lines
+   (45,38)  38        6 + parity 45 bits  IOTLB entries
+   (14,9)   9         4 + parity 14 bits  PVC tags
+   ======== ========= ========== ======== ====================================
+
+A decoder reports odd parity as a single error only when the syndrome
+names a bit of the codeword. Odd parity with a syndrome beyond the
+codeword means three or more errors, and it is reported as uncorrectable,
+like a non-zero syndrome with even parity.
+
+The array words are given below.
 
 .. table:: Array words
 
@@ -145,27 +168,90 @@ section 6.3. The array words are given below.
 A PVC line holds 128 protection bits, one per page, so it covers 512 KiB
 of address space. The PVC set is page[14:7], the bit within the line is
 page[6:0], and a tag is the (14,9) codeword of the valid bit, the group
-and page[19:15]. An IOTLB word is the (45,38) codeword of the valid bit,
-the group, page[19:8], the physical page and the read and write
-permissions. The IOTLB set is page[7:0]. Both set indexes are plain page
-bits, so the address path into the macros is short.
+and page[19:15]. Each way has a tag codeword of its own, so an error in
+one way's tag leaves the other way usable. An IOTLB word is the (45,38)
+codeword of the valid bit, the group, page[19:8], the physical page and
+the read and write permissions. The IOTLB set is page[7:0]. Both set
+indexes are plain page bits, so the address path into the macros is
+short.
 
 3.3 Replacement and errors
 --------------------------
 
-An install writes a way chosen by a free-running pseudo-random counter,
-except that a line refetched after an uncorrectable array word is written
-into the way that failed. A hit never writes an array. A PVC install takes
-two slots because both ways' tags share one word. The first slot reads
-the tag word, and the second writes the three data slices and the tag word
-with the other way's tag unchanged.
+An install reads its set in one slot and writes it in a later one
+(section 4.2). The way written is the first of the following that
+applies.
+
+#. The way that already holds the line.
+#. The way that failed, when the line is refetched after an uncorrectable
+   array word.
+#. A way whose word is uncorrectable.
+#. An invalid way.
+#. A way picked by a free-running 16-bit LFSR.
+
+In the PVC, way 0 is taken before way 1 at every step, and an
+uncorrectable tag ranks ahead of an invalid one. In the IOTLB, steps 3 and
+4 are one step, which takes the lowest-numbered way that is invalid or
+uncorrectable. The LFSR has the polynomial x^16 + x^14 + x^13 + x^11 + 1,
+starts from ACE1h at a core reset and steps in every cycle. The PVC uses
+its bit 0 and the IOTLB its bits 2:1. A hit never writes an array.
+
+The PVC tag word holds the tags of both ways. A PVC install therefore
+reads the tag word first, and then writes the three data slices of the
+chosen way and the tag word, with the other way's tag as read and
+corrected. An IOTLB install reads the four ways and writes one.
 
 A correctable word on a lookup is used in its corrected form and left for
-the scrubber. An uncorrectable word on a lookup makes its way miss, and
-the rules of ``doc/interface.rst`` section 8 apply. If another way hits,
-the lookup is answered from it. Otherwise the line is refetched into the
-way that failed. An uncorrectable PVC tag word makes both ways miss, and
-the refetched line is installed into way 0 with way 1 written invalid.
+the scrubber. An uncorrectable word makes its way miss, and the rules of
+``doc/interface.rst`` section 8 apply. On a PVC lookup a way fails when
+its tag codeword is uncorrectable, or when it hits and the (72,64)
+codeword holding the requested bit is uncorrectable. The other codeword
+of the line is not considered. If another way hits, the lookup is
+answered from it. Otherwise the line is refetched into the way that
+failed, or into the lowest-numbered one when several have failed.
+
+3.4 Scrubbing
+-------------
+
+The scrubber sweeps the three arrays in a fixed order. It reads the PVC
+data of way 0 and then of way 1 over sets 0 to 255 (512 reads), then the
+256 PVC tag words, and then IOTLB ways 0 to 3 (1,024 reads). Each read
+takes one slot at the lowest priority (section 4.2). The next read is
+requested SCRUB_INTERVAL + 2 core cycles after the previous one was
+granted, so a value of 0 gives at most one scrub read in every second
+cycle. A write to SCRUB_INTERVAL restarts the wait with the new value.
+While the core is not running the scrubber waits, and it then resumes the
+sweep where it stopped. A core reset restarts the sweep at set 0 of PVC
+way 0.
+
+What a scrub read does with an error is given below. A write-back takes a
+write slot (section 4.2).
+
+.. table:: Scrub outcomes
+
+   ========== ================================ ===============================
+   Read       Correctable codeword             Uncorrectable codeword
+   ========== ================================ ===============================
+   PVC data   corrected line written back      tag of the way written invalid
+   PVC tag    corrected tag word written back  tag of that way written invalid
+   IOTLB way  corrected word written back      word written invalid
+   ========== ================================ ===============================
+
+The PVC data of a way whose tag is invalid or uncorrectable is not
+checked, because initialization writes only the tags. When one codeword
+of a PVC line is uncorrectable the way is invalidated, and a correctable
+error in the other codeword is neither counted nor written back. If the
+set is written between the scrub read and its cycle 5, the write-back is
+cancelled, nothing is counted, and the word is read again only in the
+next sweep.
+
+ECC_COUNT counts codewords. A PVC data read adds up to two, one for each
+(72,64) codeword of the line, a tag read up to two, one for each way's
+tag, and an IOTLB read one. Lookups count nothing. UPSET_COUNT counts the
+cycles in which the three copies of the group table disagree anywhere
+(section 13.4), not the bits. The vote repairs an upset in the next cycle,
+so a single upset is counted once, and upsets in two entries in the same
+cycle are counted once.
 
 4 Lookup pipeline
 =================
@@ -187,19 +273,21 @@ queue.
          address and enables, sampled by the macros at the end of the cycle
    2     macro read, data registered at the macro's pin edge
    3     data carried to the central column, syndromes
-   4     correction, tag and page compares
+   4     correction, tag and page compares, probe of the miss entries
    5     way select, protection bit or permission check, answer formed,
-         miss allocation or join
+         miss allocation or join, array write decided
    6     answer written into the answer queue
    ===== =======================================================================
 
 A hit is therefore answered within 7 core cycles of leaving the request
 queue whenever it wins the slot in cycle 1 at its first attempt, which is
-what the specification's bound assumes by "without contention". Hits take
-the answer queue's write port ahead of every other writer, and the answer
-queue cannot fill (section 11), so cycle 6 never waits. The bound holds
-with up to ``MISS_ENTRIES`` misses outstanding, because misses wait in the
-miss engine and not in the pipeline.
+what the specification's bound assumes by "without contention". Pipeline
+answers take the answer queue's write port ahead of every writer but
+Ready, which is sent before any lookup, and the answer queue cannot fill
+(section 11), so cycle 6 does not wait. The bound holds with up to
+``MISS_ENTRIES`` misses outstanding, because misses wait in the miss
+engine and not in the pipeline. The assertion ``hit_latency`` checks it
+(section 14.2).
 
 4.2 Slots
 ---------
@@ -208,11 +296,16 @@ A slot is one core cycle of access to the arrays. Each slot goes to the
 first requester in the order below.
 
 #. Array initialization after a reset (256 slots).
-#. Fill installs.
-#. Flush invalidations.
-#. Lookups.
-#. Scrub reads and scrub write-backs.
+#. The write of an install, a flush or a scrub, decided in cycle 5 of its
+   read.
+#. The read of an install.
+#. The read of a flush.
+#. A lookup, while the skid queue of section 4.4 is empty.
+#. A scrub read.
 
+A write decided in cycle 5 is issued in the next cycle and never waits
+behind a read. An install, a flush index or a scrub therefore costs one
+read slot and, when it writes, one write slot five cycles later.
 Requests arrive at most once per 20 ns against a 7.142 ns slot, so a
 stream of lookups uses at most one slot in 2.8, and the rest are free for
 installs, flushes and the scrubber.
@@ -220,23 +313,36 @@ installs, flushes and the scrubber.
 4.3 Replay and stalls
 ---------------------
 
-A lookup whose set is written between its read in cycle 2 and cycle 5, by
-an install, a flush invalidation or a scrub write-back, is replayed from
-cycle 1 instead of allocating or joining. This keeps one line from being
-installed into two ways of a set. A miss allocates an entry in cycle 5. A
-miss on a line that a waiting, not stale entry is already fetching joins
-that entry instead (section 5.2). When no entry is free the pipeline
-stalls at cycle 5 and the lookups behind it stall in place. Fills, installs
-and flush invalidations still proceed during such a stall, and a stalled
-lookup whose set they write is replayed.
+A lookup that misses, and whose set was written between its read in
+cycle 2 and cycle 5 by an install, a flush invalidation or a scrub
+write-back, is replayed instead of allocating or joining. This keeps one
+line from being installed into two ways of a set. A lookup that hits is
+answered from what it read.
+
+A miss allocates an entry in cycle 5, or joins an entry with the same key
+(section 5.2). When no entry is free, or no slot of the request table,
+the lookup is replayed too, marked as waiting for an entry. Replayed
+lookups wait in an 8-place replay queue, which feeds cycle 0 ahead of the
+request queue. A waiting lookup leaves it only when an entry is free.
+While the replay queue holds a lookup, no Request leaves the request
+queue until that lookup has been placed, so the replay queue never holds
+more than the lookups that were in the pipeline when the first one
+entered. A Flush at the head of the request queue can still leave it.
+Lookups already in cycles 1 to 5 go on, and those of them that miss are
+replayed as well. Fills, installs and flush invalidations go on during
+such a stall.
 
 4.4 Answer port
 ---------------
 
-The answer queue has one write port. It is given to, in order, hit
-answers from cycle 6, Fetches, answers from line buffers, flush answers
-and Ready. Hits use the port at most once in 2.8 cycles, so the lower
-writers are never held for long.
+The answer queue has one write port. It is given to, in order, Ready,
+answers from the pipeline, Fetches, flush answers and answers from the
+line buffers of filled entries. A pipeline answer that cannot be written
+in cycle 6 waits in an 8-place skid queue, and no lookup takes a slot
+while the skid queue holds one. The line-buffer answers pass a two-place
+queue of their own, so the grant of the port does not reach back into the
+entries. Pipeline answers use the port at most once in 2.8 cycles, so the
+lower writers are never held for long.
 
 5 Miss and walk engine
 ======================
@@ -247,64 +353,87 @@ writers are never held for long.
 The miss engine has ``MISS_ENTRIES`` entries. Each holds its state, the
 group, the line or page it fetches, a 144-bit line buffer, a 2-bit fetch
 number, a stale bit, a retry count and, after an uncorrectable array word,
-the way to refill. An entry has at most one Fetch outstanding.
+the way to refill. An entry has at most one Fetch outstanding. Fetches
+leave one at a time, the lowest-numbered entry first.
 
 A vector miss fetches one 16-byte line. A table miss fetches the
 first-level word and then the second-level word, each 8 bytes. The fetch
-number of an entry advances with every Fetch it sends, and a Fill is taken
-only if its entry is waiting and its fetch number equals the entry's
-current one. Every other Fill is dropped. Because Ready voids every Fetch
-before it (``doc/interface.rst`` section 5), a late Fill from before a
-reset is also dropped when the entry has been reused.
+number of an entry advances with every Fetch it sends, refetches
+included. A link reset keeps the fetch numbers, and only a core reset
+clears them. A Fill is taken only if its entry is waiting, its fetch
+number equals the entry's current one and its length is the one that the
+entry fetched. Every other Fill is dropped. Because Ready voids every
+Fetch before it (``doc/interface.rst`` section 5), a late Fill from before
+a reset is also dropped when the entry has been reused.
 
-Fill data is checked against its memory ECC before it is written anywhere.
-A correctable word is corrected. An uncorrectable word is fetched again
-with a new fetch number, twice at most, after which every request waiting
-on the entry is denied with reason 3. A Fill with status 1 denies them at
-once. The core pops every Fill from the fill queue into its entry's line
-buffer whatever the state of the answer queue, so the fill queue always
-drains (section 11).
+Fill data is checked against its memory ECC before it is written
+anywhere, in three core cycles after the pop. A line is checked in both
+codewords and a word in the codeword of its bits 71:0. A correctable word
+is corrected. An uncorrectable word is fetched again with a new fetch
+number, twice at most for each level of a walk, after which every request
+waiting on the entry is denied with reason 3. A Fill with status 1 denies
+them at once. An invalid first-level or second-level word denies them
+with reason 1, and only a valid second-level word is installed. The core
+pops a Fill in every cycle in which the fill queue shows one, whatever
+the state of the answer queue, so the fill queue always drains
+(section 11).
+
+An entry is released once all its requests have been answered and its
+install has been written or dropped.
 
 5.2 Request table
 -----------------
 
 Every request that waits on an entry, the first one or a joined one, holds
-one slot of a 32-slot request table. A slot holds the tag, master,
-read or write, page[6:0] and entry of its request. There is one slot per
-credit, so a join can never fail. When the entry's data is complete the
-slots are answered one per cycle from the line buffer on the answer port
-(section 4.4).
+one slot of a 32-slot request table. A slot holds the tag, read or write,
+page[6:0], flush phase and entry of its request. There is one slot per
+credit, so a join never fails for want of a slot. When the entry's data
+is complete, or its fetch has failed, the slots are answered one per cycle
+from the line buffer on the answer port (section 4.4).
 
-A vector request joins an entry fetching the same group and line
-(page[19:7]). A table request joins an entry walking the same group and
-page. A joined request is answered from the filled data, and the order
-among requests of one entry is free.
+A miss joins any entry that is not stale and not yet released and has the
+same key, even when the entry's data has already arrived or its fill has
+failed. The key of a vector request is its group and page[19:7], and that
+of a table request its group and page[19:0]. A joined request is answered
+from the entry's data or denial, and the order among requests of one
+entry is free. An entry allocated in the previous cycle is not yet seen
+by the probe in cycle 4, so a lookup right behind the allocating one is
+compared with it in cycle 5 instead.
 
 5.3 Flushes
 -----------
 
-A Flush leaves the request queue like a request and is handled as below.
+A Flush leaves the request queue like a request, also while lookups wait
+in the replay queue, and is handled as below.
 
-#. The stale bit of every waiting entry is set. A stale entry still
+#. The stale bit of every entry in use is set. A stale entry still
    fetches and answers its waiting requests, which are all older than the
    Flush, but installs nothing, and no request joins it.
 #. The caches are invalidated. A page flush reads the PVC tag word of set
-   page[14:7] and the four IOTLB words of set page[7:0] in one slot and
-   writes the matching ways invalid in the next. A group or full flush
-   does the same for all 256 sets, 2 slots per set, which is 512 slots or
-   3.66 us at 7.142 ns when no install takes a slot. A word that a flush
-   finds uncorrectable is written invalid.
-#. No request younger than the Flush leaves the request queue until the
-   invalidation is complete.
-#. The flush answer is written once every older Request and Flush has been
+   page[14:7] and the IOTLB words of set page[7:0]. It invalidates the PVC
+   ways whose tag matches the group and page[19:15] and the IOTLB ways
+   that match the group and page[19:8]. A group or full flush sweeps the
+   256 indexes and treats the PVC and IOTLB sets of each index in the same
+   way. Each index costs one read slot, and one write slot if any way
+   matches. Any word that the flush finds uncorrectable is invalidated. An
+   index whose set was written between its read and cycle 5 is read again.
+#. No Request younger than the Flush leaves the request queue until the
+   invalidation is complete. The younger Requests then leave before the
+   flush answer is written.
+#. The flush answer is written once every older Request has been
    answered.
+#. A second Flush is not taken from the request queue until the first has
+   been answered, and the Requests behind it wait with it.
+
+A sweep takes 256 read slots and at most 256 write slots, 512 slots or
+3.66 us at 7.142 ns when every index matches and no install takes a slot.
 
 A one-bit flush epoch would wrap after two flushes and let an old entry
 install data from before the second, so each entry has its own stale bit
 instead, set by every Flush.
 
-6 Links and credits
-===================
+6 Links, credits and registers
+==============================
 
 6.1 Credits
 -----------
@@ -380,10 +509,49 @@ The receiver captures ``link_in_data`` and ``link_in_valid`` in registers
 at the north pads, on ``link_in_clk``. It frames messages and writes
 Requests and Flushes into the request queue and Fills into the fill queue.
 Start is consumed in the link domain. The transmitter reads the answer
-queue, sends each entry as 2 or 3 beats, and keeps the epoch of the last
-Ready (``doc/interface.rst`` section 5). The core counts link resets in
-four bits and puts them into beat 0 bits 7:4 of Ready, and the transmitter
-fills bits 3:0 with its own count of core resets.
+queue, takes each entry whole at its first beat, sends it as 2 or 3
+beats, and keeps the epoch of the last Ready (``doc/interface.rst``
+section 5). Neither inbound queue has back pressure, so the sizes of
+section 11 are what keep them from overflowing.
+
+The core counts the rising edges of ``link_rst`` since its own last reset
+in four bits and puts the count into beat 0 bits 7:4 of Ready. A link
+reset already asserted when the core leaves reset is not counted. This
+keeps the few cycles in which the request queue shows the link side held
+after every core reset from being counted as a link reset. The transmitter
+replaces bits 3:0 with its own count of core resets, taken from the
+answer queue's view of the core side being held. A link reset clears this
+count, and the hold that the answer queue shows after the link reset is
+counted as the first core reset. The count is therefore 1 after power-up
+and after every link reset.
+
+6.4 SPI and register bridge
+---------------------------
+
+The SPI target samples ``spi_sck``, ``spi_cs_n`` and ``spi_mosi`` through
+equal two-flop synchronizers on the link clock and acts on every detected
+rising edge of ``spi_sck``. A read is started at the end of its command
+byte and a write at the end of its last data byte. ID and STATUS are
+answered in the link domain. A write to either is ignored and returns
+status 00h. An address that holds no register returns status 02h in every
+core state. An access to a core register is passed to the core only when
+the synchronized core state is 3 (running) and no earlier core access is
+outstanding, and it returns status 01h otherwise.
+
+The register bridge carries the access into the core through a clock-
+crossing queue of two words and a head register, and the answer back
+through another. The core takes an access in any cycle with ``reg_req``
+high and ``reg_ack`` low, and gives the acknowledge, the read data and the
+bad-address flag one cycle later. A write returns read data 0. A request
+withdrawn before the core takes it, as when a link reset drops
+``reg_req``, has no effect.
+
+The answer must be back by the last dummy bit of a read frame, where the
+read data and status are loaded, or by status bit 1 of a write frame.
+This leaves at least 64 link cycles for a read and 48 for a write at the
+fastest ``spi_sck``. A later answer is reported as status 01h and dropped
+when it arrives, and a late write still takes effect in the core. An
+access in flight at a core reset also returns status 01h.
 
 7 Clocks
 ========
@@ -418,31 +586,48 @@ the slow corner. The kit has no -40 C fast model of the macros, so their
 -------------
 
 ``core_clk`` and ``link_clk`` are asynchronous. Data crosses only through
-the three queues, which pass Gray-coded pointers through ``sync_cell``,
-and through the register bridge, which passes one request and one
-acknowledge by handshake. Each crossing path carries a maximum delay of
+the three queues and the two small queues of the register bridge, which
+pass Gray-coded pointers through ``sync_cell``, and through the
+synchronizers of the reset handshakes and of the status bits. Each
+crossing path carries a maximum delay of
 7.0 ns, the specification's limit for crossings and asynchronous inputs.
 This keeps every bit of one pointer within one core period of the others,
 so the receiving synchronizers never see two bits of a Gray-coded pointer
 change at once. The same limit applies from the reset, SPI and test pads
 to their synchronizers.
 
+The read side of each queue copies the head word into a register of its
+own domain, so the crossing ends at that register. The word leaves the
+store when it is copied, and every queue therefore holds one word more
+than its store.
+
 7.3 Forwarded clock
 -------------------
 
 The link clock enters on the north edge and must leave on the south edge
-in step with the outbound data. The transmit registers and the input of
-the ``link_out_clk`` pad are fed from one branch of the ``link_clk`` tree
-beside the south pads, and ``link_out_clk`` is defined as a generated copy
-of ``link_clk`` at its pin. The insertion delay across the die is then
-common to clock and data, and only the difference between the two pad
-paths counts against the outbound window of 0 ns to 5.0 ns into 10 pF. The
+in step with the outbound data. The muxed link clock ``link_clk`` leaves
+through a pad of its own, without inversion. The transmit
+registers and the input of the ``link_out_clk`` pad are fed from one
+branch of the ``link_clk`` tree beside the south pads, and
+``link_out_clk`` is defined as a generated copy of ``link_clk`` at its
+pin. The insertion delay across the die is then common to clock and data.
+
+Every output pad is the kit's ``sg13g2_IOPadOut30mA``. Into 10 pF it has an
+edge of about 2.5 ns at the slow corner, against 3.8 ns for the 16 mA pad,
+which keeps the eye of the 100 MHz link open. The ``link_out_clk`` pad is
+of the same type as the data pads, so the two pad delays cancel, and the
+data changes one clock-to-output after the ``link_out_clk`` edge. Only the
+difference between the two pad paths counts against the outbound window
+of 0 ns to 5.0 ns into 10 pF. The
 capture registers of the receiver sit beside the north pads, where the
 inbound window of 1.0 ns to 4.5 ns leaves about 5.5 ns for setup less the
 pad delay.
 
 8 Resets
 ========
+
+8.1 Reset of the queues
+-----------------------
 
 Each domain has its own reset pin, asserted asynchronously and released
 through a synchronizer in its own domain. What a reset of each domain
@@ -457,15 +642,53 @@ therefore completes whole or not at all, and no flop of the running domain
 sees a register change inside its setup window. This matters most for the
 group table, which a link reset keeps.
 
-The core receives the link reset as a synchronous level. While it is
-high, the core drops queued and outstanding requests, frees its entries
-without answers and keeps the group table and its registers. When it
-falls, the core counts the reset, writes every tag and IOTLB word invalid
-in 256 slots and then sends Ready. A core reset does the same
-initialization after clearing the core.
+After its own reset, a side of a queue stays held until the other side
+has answered with an acknowledge, and it is also held while it sees the
+other side held. The core sees the link side of the request queue held
+as the level ``link_rst``, which therefore lasts until the handshake is
+complete, however short the link reset was. While ``link_rst`` is high,
+the core drops queued and outstanding requests, frees its entries without
+answers and keeps the group table and its registers.
 
-With ``test_mode`` high the reset synchronizers are bypassed, so that the
-tester controls every reset directly during scan.
+With ``test_mode`` high each reset synchronizer is bypassed by a mux, so
+that the tester controls every reset directly during scan.
+
+8.2 Core states
+---------------
+
+The states of the core are listed below. STATUS bits 1:0 show them.
+
+.. table:: Core states
+
+   ===== ============ =======================================================
+   Code  State        Entered
+   ===== ============ =======================================================
+   0     reset        at a core reset, and held for one cycle after it
+   1     initializing from state 0, and from state 3 when ``link_rst`` rises
+   2     BIST         at the end of initialization, if ``mbist_en`` was high
+   3     running      at the end of initialization, if ``mbist_en`` was low
+   ===== ============ =======================================================
+
+The core samples ``mbist_en`` in its one cycle of state 0. Initialization
+writes every PVC tag word and every IOTLB word to zero, which is a clean
+invalid codeword, in 256 slots. It runs only while ``link_rst`` is low,
+and a link reset restarts it. After a core reset ``link_rst`` is high for
+a few cycles while the request queue completes its handshake, so
+initialization begins a few cycles after state 0. BIST follows
+initialization, so it does not start while a link reset is held. Ready is
+queued when the core enters state 3, and never in BIST. While
+``link_rst`` is high the core stays in, or returns to, state 1, except in
+BIST, which only a core reset ends.
+
+The state crosses into the link domain through a two-flop synchronizer
+per bit. The changes from 0 to 1, from 1 to 3 and from 3 to 1 change one
+bit, so the running state is not shown before it is reached. The change
+from 1 to 2 and the change from 3 to 0 at a core reset change both bits.
+One STATUS read at such a change can show a passing code, and at the
+change from 1 to 2 that code can be 3. The link domain then takes the
+core as running for one link cycle. The receiver stays closed in that
+cycle, because no Ready has been sent, but the register bridge can pass
+an access into the core.
 
 9 Modes
 =======
@@ -490,9 +713,11 @@ each other. Their inputs are ``link_in_data[7:0]`` and their outputs
 registers are, and the macros themselves are tested by BIST.
 
 In ``mbist`` a March C- test runs over the 256 words of all eleven macros
-in parallel through their BIST ports, at the core clock. March C- takes
-10 operations per word, about 2,600 core cycles for one data background.
-The result shows on ``mbist_done`` and ``mbist_fail`` and in STATUS. BIST
+in parallel through their BIST ports, at the core clock, after the
+initialization of section 8.2. Its six elements take 10 operations per
+word, 2,560 core cycles, and 4 more cycles drain the last compares. The
+background is solid, 0 and 1 only. The wrapper can also form stripe
+backgrounds, which the controller does not use. The result shows on ``mbist_done`` and ``mbist_fail`` and in STATUS. BIST
 ends only with another core reset. This mode draws the largest supply
 current and is the load of the IR-drop check (section 10.6).
 
@@ -571,7 +796,8 @@ Modular Redundancy in a 65nm Process" (section 3.1).
 The 250 x 250 um keep-out at the north-east corner of the core is left
 empty of cells, macros, supply straps and signal wires. The total-dose and
 temperature monitor is placed there after hand-off and connects to its two
-east pads.
+east pads. The monitor pins are inout ports of the top, each on a
+``sg13g2_IOPadAnalog`` pad whose core side is left open.
 
 10.4 Power grid
 ---------------
@@ -622,12 +848,16 @@ their derivation.
    ================ ======== ==================================================
    Credits          32       9 for the hit loop, 12 entries and 10 joins
                              (section 6.1)
-   Request queue    32       one place per credit, so it cannot overflow
+   Request queue    32 + 1   at least one place per credit, so it cannot
+                             overflow, and the head register
    Request table    32       one slot per credit, so a join cannot fail
-   Fill queue       4        see below
-   Answer queue     64       32 answers, 12 Fetches and 1 Ready, 45 places,
-                             rounded up to a power of two for Gray pointers
-   MISS_ENTRIES     8        planned, 4 to 12 accepted, see below
+   Fill queue       4 + 1    see below, and the head register
+   Answer queue     64 + 1   32 answers, 12 Fetches and 1 Ready, 45 places,
+                             rounded up to a power of two for Gray pointers,
+                             and the head register
+   Replay queue     8        more than the lookups in cycles 0 to 5
+   Skid queue       8        more than the lookups in cycles 0 to 5
+   MISS_ENTRIES     8        value in the RTL, 4 to 12 accepted, see below
    Fetch number     2 bits   one Fetch outstanding per entry
    Epoch            8 bits   4 bits of link resets, 4 of core resets
    ================ ======== ==================================================
@@ -640,11 +870,13 @@ hits never wait for the port.
 
 Fills take no credit and are always accepted, so the fill queue must drain
 faster than the link fills it. The shortest Fill takes 6 link cycles, 60
-ns. A place is written after the last beat and freed when the core has
-popped it and the read pointer has crossed back, about 3 core cycles and 3
-link cycles, or 51 ns. A single place would just keep up, and the 4 places
-let the core hold the queue for about three Fills (180 ns) without loss.
-The receiver cannot stall the link, so the core must never hold it longer.
+ns. A place is written one link cycle after the last beat and freed when
+the head register has copied the word and the read pointer has crossed
+back, about 3 core cycles and 3 link cycles, or 51 ns. A single place
+would just keep up. The core pops the head register in every cycle in
+which it holds a Fill (section 5.1), so the queue is never held, and the 4
+places and the head register cover the crossing delays with margin. The
+receiver cannot stall the link.
 
 ``MISS_ENTRIES`` moves the size more than any other parameter, mainly
 through the 144-bit line buffers. It is set after the first trial
@@ -726,8 +958,9 @@ The failure rates add, so the period that meets the target is
    T <= 2 / (lambda^2 x 7,482,368 x 15,000 years) = 42.2 s.
 
 A sweep is 512 PVC data reads, 256 tag reads and 1,024 IOTLB reads, 1,792
-reads in all, and SCRUB_INTERVAL is the number of core cycles between
-scrub reads. The interval that meets the target is therefore at most
+reads in all. A scrub read is requested SCRUB_INTERVAL + 2 core cycles
+after the previous one was granted (section 3.4), and the 2 cycles are
+neglected here. The interval that meets the target is therefore at most
 
    42.2 s / (1,792 x 7.142 ns) = 3,293,558 core cycles.
 
@@ -761,6 +994,9 @@ rare.
 14 Verification
 ===============
 
+14.1 Testbench runs
+-------------------
+
 The self-checking testbench drives the pins from this document and
 ``doc/interface.rst``. Its runs are selected with ``+test=NAME`` and are
 listed below.
@@ -791,6 +1027,29 @@ listed below.
    =========== ===============================================================
 
 The group table has its own unit testbench for upsets,
-``tb/group_table_tb.sv``. Every run checks that no set holds one line in
-two valid ways. Which runs have been run, and their results, are recorded
-in ``runs/``.
+``tb/group_table_tb.sv``. Which runs have been run, and their results, are
+recorded in ``runs/``.
+
+14.2 Assertions
+---------------
+
+The lookup pipeline carries three concurrent assertions, listed below.
+Each is sampled on the core clock and disabled while the core is in
+reset, so every simulation of the RTL checks them in every run.
+
+.. table:: Assertions in ``lookup_pipe``
+
+   ================== ========================================================
+   Assertion          Property
+   ================== ========================================================
+   hit_latency        A hit that waited neither for a slot nor in the replay
+                      queue, and found the skid queue empty, is written into
+                      the answer queue in cycle 6 after its pop.
+   single_way_lookup  A lookup in cycle 5 never hits in both PVC ways or in
+                      more than one IOTLB way.
+   single_way_install An install that writes never leaves the line in a way
+                      other than the one it writes.
+   ================== ========================================================
+
+The last two check in every run that no set holds one line in two valid
+ways.
