@@ -380,8 +380,10 @@ the status is not 00h.
 9.2 Register map
 ----------------
 
-Registers are 32 bits wide.  ID and STATUS can always be read.  The
-others are core registers.
+Registers are 32 bits wide.  ID and STATUS can always be read, and a
+write to either is ignored and returns status 00h.  The others are core
+registers.  An address that holds no register returns status 02h in every
+core state.
 
 .. table:: Register map
 
@@ -396,18 +398,21 @@ others are core registers.
    03h        ECC_COUNT       RW    [15:0] corrected, [31:16] uncorrectable
                                     array words, saturating, cleared by any
                                     write
-   04h        UPSET_COUNT     RW    [15:0] group-table bits corrected by
-                                    voting, saturating, cleared by any write
+   04h        UPSET_COUNT     RW    [15:0] core cycles in which the
+                                    group-table copies disagreed,
+                                    saturating, cleared by any write
    10h..1Fh   MASTER0..15     RW    [3] enable, [2:0] group
    20h..27h   GROUP0..7       RW    [31] table mode (1 two-level table,
                                     0 protection vector), [19:0] base page
    =========  ==============  ====  =========================================
 
 Scrub reads are spaced by SCRUB_INTERVAL core cycles, each waiting for a
-free slot, and a value of 0 scrubs in every free slot.  ECC_COUNT counts
+free slot, and a value of 0 scrubs in every free slot.  A write to
+SCRUB_INTERVAL restarts the wait with the new value.  ECC_COUNT counts
 the array words that scrub reads find correctable or uncorrectable.
 Lookups correct words on the fly and do not count them, so each upset is
-counted once.
+counted once.  A group-table upset is repaired by the vote in the cycle
+after it, so a single upset adds one to UPSET_COUNT.
 
 A core reset clears every MASTER and GROUP register, so every master is
 denied.  It sets SCRUB_INTERVAL to 0020_0000h (2,097,152, derived in the
