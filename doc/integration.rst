@@ -108,7 +108,8 @@ forwarded through the chip, so it has no fixed phase to ``link_in_clk`` at
 the board. The board routes each link's data and valid traces with its
 clock trace matched in length, because the windows hold at the pins only.
 The outbound window is met into 10 pF per pin, trace and receiver
-together.
+together. Every output, ``link_out_clk`` included, uses the kit's 30 mA
+output pad.
 
 2.2 Link start-up
 -----------------
@@ -132,7 +133,8 @@ any frame in progress. Frames, status bytes and the register map are in
 ===========================
 
 The two east pads ``mon_tid`` and ``mon_temp`` are analog pads for the
-total-dose and temperature monitor and are not connected in the core. The
+total-dose and temperature monitor. Each is a ``sg13g2_IOPadAnalog`` pad
+whose core side is left open. The
 monitor is placed after hand-off in the 250 x 250 um keep-out at the
 north-east corner of the core, next to these pads. The keep-out contains
 no cells, macros, supply straps or signal wires of the chip, so the
@@ -177,11 +179,13 @@ scan. The capture cycle is run at the shift rate, and no at-speed scan
 capture is constrained.
 
 Memory BIST runs when ``mbist_en`` is high as ``core_rst_n`` is released.
-All eleven macros are tested in parallel at the core clock by a March C-
-test of about 2,600 core cycles. ``mbist_done`` then rises and
-``mbist_fail`` shows the result, which is also in STATUS. During BIST the
-receiver drops inbound messages and core registers answer SPI with status
-01h. BIST ends only with another core reset, with ``mbist_en`` low.
+The core first initializes its arrays in 256 core cycles, which needs
+``link_rst_n`` high. All eleven macros are then tested in parallel at the
+core clock by a March C- test of 2,564 core cycles. ``mbist_done`` then
+rises and ``mbist_fail`` shows the result, which is also in STATUS. During
+BIST the receiver drops inbound messages and core registers answer SPI
+with status 01h. BIST ends only with another core reset, with
+``mbist_en`` low.
 
 7 Supply current
 ================
