@@ -76,8 +76,8 @@ The findings are listed below.
        reused it. The late fill from before the reset was installed as
        group 4's line.
      - serious
-     - Fetch and Fill carry a 2-bit fetch number. A Fill matching no
-       waiting entry and number is dropped.
+     - Fetch and Fill carry a 2-bit fetch number, which a link reset keeps.
+       A Fill matching no waiting entry, number and length is dropped.
      - runs ``core_reset`` and ``link_reset``
      - not run
    * - DR-6
@@ -115,8 +115,8 @@ The findings are listed below.
      - minor
      - A lookup whose set is written between its read and cycle 5 is
        replayed.
-     - check in every run that no set holds a line in two valid ways,
-       and ``model/pipeline.m``
+     - assertions ``single_way_lookup`` and ``single_way_install`` in
+       every run, and ``model/pipeline.m``
      - not run
    * - DR-10
      - A line refetched after an uncorrectable array word could be
