@@ -228,9 +228,9 @@ module esino_iommu (
   );
 
   // core state in the link domain
-  // The running state is decoded from the two synchronized state bits,
-  // which is safe because 3 is reached only from 1 by one bit changing.
   logic [1:0] core_state_seen;
+  logic [1:0] core_state_last;
+  logic [1:0] core_state_link;
   logic       bist_done_seen;
   logic       bist_fail_seen;
   logic       core_running;
@@ -244,7 +244,23 @@ module esino_iommu (
     .q     ({bist_fail_seen, bist_done_seen, core_state_seen})
   );
 
-  assign core_running = (core_state_seen == 2'd3);
+  // state filter
+  // The two state bits cross separately, so the move from initializing (1)
+  // to BIST (2) can show 3 for one link cycle. A state is taken only after
+  // two equal samples, which hides that cycle from STATUS and the bridge.
+  always_ff @(posedge link_clk or negedge link_reset_n) begin
+    if (!link_reset_n) begin
+      core_state_last <= 2'd0;
+      core_state_link <= 2'd0;
+    end else begin
+      core_state_last <= core_state_seen;
+      if (core_state_seen == core_state_last) begin
+        core_state_link <= core_state_seen;
+      end
+    end
+  end
+
+  assign core_running = (core_state_link == 2'd3);
 
   // ===========================================================================
   // Clock-crossing queues
@@ -430,7 +446,7 @@ module esino_iommu (
     .result_done    (result_done),
     .result_status  (result_status),
     .result_data    (result_data),
-    .core_state     (core_state_seen),
+    .core_state     (core_state_link),
     .link_open      (link_open),
     .bist_done      (bist_done_seen),
     .bist_fail      (bist_fail_seen),
