@@ -235,6 +235,12 @@ epoch equals that of the last Ready it sent, and drops a Start with any
 other epoch.  A Start that arrives after a reset and before the Ready
 that follows it is dropped too.
 
+The epoch of a Ready always differs from that of the Ready before it, but
+an epoch can recur after two resets of different domains.  A Start is in
+flight for no longer than the link's transit time, which is far shorter
+than the 256-cycle initialization that precedes every Ready, so only a
+Start for the previous Ready can arrive late, and it is dropped.
+
 Ready voids every Request, Flush and Fetch that the controller sent or
 received before it, and every credit.  After Ready the controller must
 not send a Fill for a Fetch received before that Ready, and it sends
@@ -289,7 +295,8 @@ codeword has c[6:0] in bits 70:64 and the overall parity in bit 71.
 A decoder recomputes the checks.  A zero syndrome with even overall parity
 is a clean word.  Odd parity is a single error at the position that the
 syndrome gives, which is corrected.  A non-zero syndrome with even parity
-is an uncorrectable double error.
+is an uncorrectable double error, and so is odd parity with a syndrome
+beyond the last position of the codeword.
 
 7 Lookup outcomes
 =================
@@ -372,7 +379,10 @@ read and after the data of a write.
 
 The status byte is 00h for success, 01h when a core register is accessed
 while the core is in reset, initializing or in BIST, and 02h for an
-address that holds no register.  A write takes effect at the end of its
+address that holds no register.  Status 01h is also returned when the
+core's answer has not arrived by the last dummy bit of a read or by bit 1
+of a write's status byte, which happens only when a reset falls inside the
+frame; such a write may still have taken effect.  A write takes effect at the end of its
 last data byte whether or not the status byte is clocked.  A frame cut
 short before its last data byte has no effect.  Read data is zero when
 the status is not 00h.
@@ -396,7 +406,7 @@ core state.
                                     [3] BIST done, [4] BIST fail
    02h        SCRUB_INTERVAL  RW    [31:0] core cycles between scrub reads
    03h        ECC_COUNT       RW    [15:0] corrected, [31:16] uncorrectable
-                                    array words, saturating, cleared by any
+                                    codewords, saturating, cleared by any
                                     write
    04h        UPSET_COUNT     RW    [15:0] core cycles in which the
                                     group-table copies disagreed,
@@ -406,10 +416,13 @@ core state.
                                     0 protection vector), [19:0] base page
    =========  ==============  ====  =========================================
 
-Scrub reads are spaced by SCRUB_INTERVAL core cycles, each waiting for a
-free slot, and a value of 0 scrubs in every free slot.  A write to
-SCRUB_INTERVAL restarts the wait with the new value.  ECC_COUNT counts
-the array words that scrub reads find correctable or uncorrectable.
+A scrub read is requested SCRUB_INTERVAL + 2 core cycles after the one
+before it was granted, and waits for a free slot, so a value of 0 gives
+one read every second cycle.  A write to SCRUB_INTERVAL restarts the
+wait with the new value.  ECC_COUNT counts the codewords that scrub reads
+find correctable or uncorrectable, up to two for a protection-vector line
+or a tag word and one for an IOTLB word.  When one codeword of a line is
+uncorrectable, a correctable error in the other is not counted.
 Lookups correct words on the fly and do not count them, so each upset is
 counted once.  A group-table upset is repaired by the vote in the cycle
 after it, so a single upset adds one to UPSET_COUNT.
@@ -439,7 +452,8 @@ other clock.
   outstanding Requests and Flushes and frees its miss entries without
   answers, and keeps the group table and the other core registers.
 * After either reset the core writes every tag and IOTLB word invalid
-  (256 core cycles) and then sends Ready.
+  (256 core cycles) and then sends Ready, unless BIST was selected, in
+  which case no Ready is sent until the next core reset.
 * While the core is in reset, initializing or in BIST, the receiver drops
   inbound messages and core registers answer SPI with status 01h.
 * After any reset the receiver drops beats until ``link_in_valid`` has
