@@ -12,6 +12,8 @@ SDCS    := $(sort $(wildcard constraints/*.sdc))
 FLOW    := flow/setup.tcl flow/settings.tcl flow/views.tcl
 
 export DESIGN
+export PDK_ROOT  ?= /opt/pdk
+export FLOW_HOME ?= /opt/orfs/flow
 export BUILD_DIR := $(abspath $(BUILD))
 export SDC_FILE  := $(abspath $(SDC))
 export TMPDIR    := /tmp
