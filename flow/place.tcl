@@ -15,6 +15,8 @@ repair_design
 detailed_placement
 check_placement -verbose
 check_macros
+global_connect
+check_supply_pins
 
 # ---------------------------------------------------------------- results
 save_stage place
