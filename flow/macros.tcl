@@ -77,7 +77,7 @@ foreach name $all_macros {
   set box [[$block findInst $name] getBBox]
   create_blockage -region [list \
     [expr {max($core_l, [um [$box xMin]] - $macro_halo)}] \
-    [expr {[um [$box yMin]] - $macro_halo / 2}] \
+    [expr {[um [$box yMin]] - $macro_halo}] \
     [expr {min($core_r, [um [$box xMax]] + $macro_halo)}] \
     [expr {min($core_t, [um [$box yMax]] + $macro_halo)}]]
 }
@@ -89,8 +89,8 @@ foreach channel $macro_channels {
   lassign $channel name x1 y1 x2 y2
   set wrapper [regsub {\.g_w[0-9]+\.u_macro$} $name {}]
   set region  [odb::dbRegion_create $block "read_[regsub -all {[^A-Za-z0-9]} $wrapper _]"]
-  odb::dbBox_create $region [dbu $x1] [dbu [expr {$y2 - $macro_halo / 2 - $macro_read_depth}]] \
-    [dbu $x2] [dbu [expr {$y2 - $macro_halo / 2}]]
+  odb::dbBox_create $region [dbu $x1] [dbu [expr {$y2 - $macro_halo - $macro_read_depth}]] \
+    [dbu $x2] [dbu [expr {$y2 - $macro_halo}]]
   $region setRegionType INCLUSIVE
   set count 0
   foreach inst [$block getInsts] {
