@@ -857,7 +857,7 @@ their derivation.
                              and the head register
    Replay queue     8        more than the lookups in cycles 0 to 5
    Skid queue       8        more than the lookups in cycles 0 to 5
-   MISS_ENTRIES     8        value in the RTL, 4 to 12 accepted, see below
+   MISS_ENTRIES     4        set from the trial synthesis, see below
    Fetch number     2 bits   one Fetch outstanding per entry
    Epoch            8 bits   4 bits of link resets, 4 of core resets
    ================ ======== ==================================================
@@ -881,8 +881,11 @@ receiver cannot stall the link.
 ``MISS_ENTRIES`` moves the size more than any other parameter, mainly
 through the 144-bit line buffers. It is set after the first trial
 synthesis to the value in 4 to 12 that brings the placed cell count
-nearest 31,000, and the outstanding-miss limit follows it. The value
-chosen and the cell count are recorded in ``runs/``.
+nearest 31,000, and the outstanding-miss limit follows it. Trial
+synthesis gave 40,081 cells with 4 entries, 45,491 with 8 and 51,500 with
+12, pads and macros included (run record 01 in ``runs/``). Every setting
+lies above 31,000, so the smallest, 4, is used, and at most four misses
+are outstanding.
 
 12 Protocol models
 ==================

@@ -5,7 +5,7 @@
 module iommu_core
   import esino_pkg::*;
 #(
-  parameter int MISS_ENTRIES = 8
+  parameter int MISS_ENTRIES = 4
 ) (
   input  logic         clk,
   input  logic         rst_n,

@@ -1,0 +1,5 @@
+run,record,stage,miss_entries,cells,core_um,wns_core_ns,tns_core_ns,wns_link_ns,wns_link_out_ns,hold_ns,overflow,drc,area_um2,note
+01,01_trial_synthesis.rst,synthesis,4,40081,,,,,,,,,2598664,trial synthesis of the whole chip
+01,01_trial_synthesis.rst,synthesis,8,45491,,,,,,,,,,trial synthesis of the whole chip
+01,01_trial_synthesis.rst,synthesis,12,51500,,,,,,,,,,trial synthesis of the whole chip
+02,02_first_placement.rst,global placement,8,52557,2091.36 x 1568.70,-1.577,-2.980,-0.046,-0.240,-0.69,0,,,ideal clocks; worst paths are pad outputs
