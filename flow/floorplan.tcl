@@ -5,6 +5,12 @@
 source [file dirname [info script]]/setup.tcl
 load_netlist $::env(NETLIST)
 
+# ---------------------------------------------------------------- scan flops
+# The swap comes ahead of the core size, which then counts the scan flops,
+# and ahead of the grid, which the swap cannot follow.
+source $flow_dir/scan.tcl
+swap_scan_flops
+
 # ---------------------------------------------------------------- core size
 # The core holds cells and macros at the starting utilization, plus the
 # keep-out, at 4:3.

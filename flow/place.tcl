@@ -10,6 +10,15 @@ run_hook place
 
 # ---------------------------------------------------------------- placement
 global_placement -timing_driven -density $place_density
+
+# ---------------------------------------------------------------- scan chains
+source $flow_dir/scan.tcl
+stitch_scan_chains
+
+# ---------------------------------------------------------------- spare cells (hook)
+if {[file exists flow/spares.tcl]} { source flow/spares.tcl }
+
+# ---------------------------------------------------------------- repair
 estimate_parasitics -placement
 repair_design
 detailed_placement
