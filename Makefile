@@ -9,7 +9,7 @@ CI_DIR  := build/ci
 RTL     := $(sort $(wildcard rtl/*.sv))
 SDC     := constraints/func.sdc
 SDCS    := $(sort $(wildcard constraints/*.sdc))
-FLOW    := flow/setup.tcl flow/settings.tcl flow/views.tcl
+FLOW    := flow/setup.tcl flow/settings.tcl flow/views.tcl flow/scan.tcl
 
 export DESIGN
 export PDK_ROOT  ?= /opt/pdk
