@@ -14,6 +14,15 @@ source $constraints_dir/clocks.sdc
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
+# Scan inputs
+# The library checks a scan flop's scan input whatever its enable, so the
+# chain paths are taken out while scan_en holds every flop on D. The
+# synthesized netlist has no scan flops yet.
+set scan_flops [get_cells -quiet -filter "ref_name =~ sg13g2_sdfrbp*" *]
+if {[llength $scan_flops] > 0} {
+  set_disable_timing -from CLK -to SCD $scan_flops
+}
+
 # BIST selected
 # mbist_en stays high through the core reset release that starts BIST, so
 # it is held here and gets no input delay.
