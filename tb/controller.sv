@@ -120,6 +120,7 @@ module esino_controller (
   bit           forbid_ready  = 1'b0;
   logic [7:0]   last_epoch    = '0;
   int           ready_count   = 0;
+  int           ready_count_at_reset = 0;
   longint       reset_time    = -1;
   longint       answer_log[$];
   bit           measure = 1'b0;
@@ -603,12 +604,12 @@ module esino_controller (
     voided.delete();
   endfunction
 
+  // Waits for the Ready that follows the last reset, which may have come
+  // already
   task automatic wait_ready(input real timeout_ns);
-    int     count;
     longint limit;
-    count = ready_count;
     limit = $time + longint'(timeout_ns);
-    while (ready_count == count) begin
+    while (ready_count <= ready_count_at_reset) begin
       if ($time > limit) fail($sformatf("no Ready within %0.0f ns", timeout_ns));
       @(posedge link_in_clk);
     end
@@ -626,6 +627,7 @@ module esino_controller (
   // Voids the controller's view: answers may still leave for a short grace
   // time while the queues are blocked, and none after it.
   function automatic void reset_begins();
+    ready_count_at_reset = ready_count;
     reset_time   = $time;
     expect_ready = 1'b1;
     link_open    = 1'b0;

@@ -376,7 +376,8 @@ module esino_tb;
   // hit_bound: hits while MISS_ENTRIES misses wait for their fills
   // =========================================================================
 
-  localparam int MISS_ENTRIES = 8;
+  // +misses=N holds another number of misses than the planned MISS_ENTRIES of 8
+  int miss_entries = 8;
 
   task automatic run_hit_bound();
     int          id;
@@ -387,13 +388,14 @@ module esino_tb;
     longint      limit;
     real         figure;
     watchdog_us = 600.0;
+    if (!$value$plusargs("misses=%d", miss_entries)) miss_entries = 8;
     bring_up();
     build_working_set(8, 32);
     warm_caches();
 
-    // four vector and four table misses in sets the working set leaves free
-    for (int i = 0; i < MISS_ENTRIES; i++) begin
-      group = i;
+    // vector and table misses in sets the working set leaves free
+    for (int i = 0; i < miss_entries; i++) begin
+      group = i % 8;
       page  = 20'($urandom);
       if (group < 4) begin
         page[14:7] = 8'(200 + i);
@@ -411,7 +413,8 @@ module esino_tb;
     limit = $time + 5000;
     foreach (addresses[i]) begin
       while (ctrl.fetch_total(addresses[i]) == 0) begin
-        if ($time > limit) ctrl.fail($sformatf("hit_bound: miss %0d of %0d never fetched", i, MISS_ENTRIES));
+        if ($time > limit)
+          ctrl.fail($sformatf("hit_bound: miss %0d of %0d not fetched while the others wait", i, miss_entries));
         link_cycles(1);
       end
     end
@@ -420,7 +423,7 @@ module esino_tb;
     ctrl.measure = 1'b1;
     repeat (600) send_warm_request(id);
     limit = $time + 20000;
-    while (ctrl.outstanding.size() > MISS_ENTRIES || ctrl.request_queue.size() != 0) begin
+    while (ctrl.outstanding.size() > miss_entries || ctrl.request_queue.size() != 0) begin
       if ($time > limit) ctrl.fail("hit_bound: hits not answered while misses wait");
       link_cycles(1);
     end
@@ -434,7 +437,7 @@ module esino_tb;
     $display("FIGURE hit_bound_link_cycles_per_request %0.3f", figure);
     if (figure > 2.05)
       ctrl.fail($sformatf("hit_bound: %0.3f link cycles per hit with %0d misses waiting, limit 2.05",
-                          figure, MISS_ENTRIES));
+                          figure, miss_entries));
 
     foreach (addresses[i]) ctrl.release_hold(addresses[i]);
     ctrl.wait_idle(20000.0, "hit_bound misses");
@@ -739,8 +742,8 @@ module esino_tb;
     return best;
   endfunction
 
-  // A written word at an address no other injection uses, so no codeword
-  // spanning slices takes two errors
+  // A written word at an address that the other slices of its way leave
+  // free, so no codeword spanning slices takes two errors
   function automatic int unused_written(fault_pkg::macro_record record, int used[$]);
     for (int a = 0; a < 256; a++) begin
       bit taken;
@@ -850,11 +853,23 @@ module esino_tb;
     ctrl.wait_idle(5000.0, "failed way after the hit");
 
     // scrub pass with one single error in every array
+    for (int i = 0; i < 8; i++) begin
+      page   = {5'd11, 8'(232 + i), 7'd0};
+      page_b = {5'd12, 8'(232 + i), 7'd0};
+      fill_vector_line(2, page);
+      fill_vector_line(3, page_b);
+      ctrl.send_request(master_of(2), page, 1'b0, id);
+      ctrl.send_request(master_of(3), page_b, 1'b0, id);
+    end
+    ctrl.wait_idle(10000.0, "second lines in eight sets");
     ctrl.spi_write(REGISTER_ECC, 32'hffff_ffff, SPI_OK);
     ctrl.spi_check(REGISTER_ECC, 32'hffff_ffff, 32'd0);
     foreach (every[i]) begin
       int chosen;
-      chosen = unused_written(every[i], addresses);
+      int used[$];
+      used.delete();
+      if (i < 6) foreach (addresses[j]) if (j / 3 == i / 3) used.push_back(addresses[j]);
+      chosen = unused_written(every[i], used);
       if (chosen < 0) ctrl.fail($sformatf("array_ecc: no written word in %s to inject into", every[i].path));
       addresses.push_back(chosen);
       originals.push_back(every[i].word[chosen]);
