@@ -224,18 +224,120 @@ for {set i 0} {$i < [llength $fences]} {incr i} {
 }
 
 # ---------------------------------------------------------------- scan
+# Each chain is traced from the core side of its input pad through scan
+# inputs and buffers to a scan output mux, whose output must reach the
+# matching output pad. Spare flops stand outside the chains.
+proc pad_net {port pin} {
+  foreach iterm [[[$::block findBTerm $port] getNet] getITerms] {
+    if {[string match PAD* [[[$iterm getInst] getMaster] getType]]} {
+      return [[[$iterm getInst] findITerm $pin] getNet]
+    }
+  }
+  return NULL
+}
+
+# Loads of a net behind buffers and inverters, with the inversion count.
+proc scan_loads {net {parity 0}} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst   [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    set pin    [[$iterm getMTerm] getName]
+    if {$pin eq "SCD" && [string match sg13g2_sdf* $master]} {
+      lappend loads [list $inst $parity]
+    } elseif {$pin eq "A1" && [string match u_scan_out_mux_*.u_cell [$inst getName]]} {
+      lappend loads [list $inst $parity]
+    } elseif {[string match sg13g2_buf_* $master]} {
+      lappend loads {*}[scan_loads [[$inst findITerm X] getNet] $parity]
+    } elseif {[string match sg13g2_inv_* $master]} {
+      lappend loads {*}[scan_loads [[$inst findITerm Y] getNet] [expr {1 - $parity}]]
+    }
+  }
+  return $loads
+}
+
+proc pad_reached {net port {parity 0}} {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_IOPad* $master]} {
+      if {$parity == 0 && [[[$inst findITerm pad] getNet] getName] eq [[[$::block findBTerm $port] getNet] getName]} {
+        return 1
+      }
+    } elseif {[string match sg13g2_buf_* $master]} {
+      if {[pad_reached [[$inst findITerm X] getNet] $port $parity]} {
+        return 1
+      }
+    } elseif {[string match sg13g2_inv_* $master]} {
+      if {[pad_reached [[$inst findITerm Y] getNet] $port [expr {1 - $parity}]]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
 set scan_flops 0
 foreach inst [$block getInsts] {
-  if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+  if {[string match sg13g2_sdf* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
     incr scan_flops
   }
 }
-if {$scan_flops == 0} {
-  puts "SKIP scan         no scan flops yet: chains are stitched after this stage"
-} else {
-  set chains [[$block getScanChains] size]
-  result 0 scan "$scan_flops scan flops; chain tracing is not written yet"
+
+set lengths {}
+set chained 0
+for {set chain 0} {$chain < 8} {incr chain} {
+  set net    [pad_net "link_in_data\[$chain\]" p2c]
+  set length 0
+  set fault  ""
+  set last   ""
+  while {$fault eq ""} {
+    set loads [scan_loads $net]
+    if {[llength $loads] != 1} {
+      set fault "[llength $loads] scan loads after [expr {$last eq "" ? "the input pad" : $last}]"
+      break
+    }
+    lassign [lindex $loads 0] inst parity
+    if {$parity} {
+      set fault "inverted after $last"
+      break
+    }
+    if {[string match u_scan_out_mux_*.u_cell [$inst getName]]} {
+      if {[$inst getName] ne "u_scan_out_mux_$chain.u_cell"} {
+        set fault "ends on [$inst getName]"
+      } elseif {![pad_reached [[$inst findITerm X] getNet] "link_out_data\[$chain\]"]} {
+        set fault "output mux does not reach link_out_data\[$chain\]"
+      }
+      break
+    }
+    if {[info exists seen([$inst getName])] || $length > $scan_flops} {
+      set fault "loops at [$inst getName]"
+      break
+    }
+    set seen([$inst getName]) $chain
+    set last [$inst getName]
+    set net  [[$inst findITerm Q] getNet]
+    incr length
+  }
+  result [expr {$fault eq ""}] scan-chain \
+    "chain $chain from link_in_data\[$chain\] to link_out_data\[$chain\]: $length flops $fault"
+  result [expr {![string match *u_stage_0 $last]}] scan-end "chain $chain ends on $last"
+  lappend lengths $length
+  incr chained $length
 }
+
+set shortest [tcl::mathfunc::min {*}$lengths]
+set longest  [tcl::mathfunc::max {*}$lengths]
+result [expr {$shortest > 0 && $longest <= 1.05 * $shortest}] scan-length \
+  "lengths $shortest to $longest flops (within 5%)"
+result [expr {$scan_flops > 0 && $chained == $scan_flops}] scan-flops \
+  "$chained of $scan_flops scan flops in the chains"
 
 # ---------------------------------------------------------------- routing layers
 result [expr {$route_layers eq "Metal1-TopMetal2"}] layers "signal layers $route_layers"

@@ -35,3 +35,11 @@ set height [expr {[$second yMax] - [$second yMin]}]
 set y1     [expr {[$first yMax] + 5000}]
 odb::dbBox_destroy $second
 odb::dbBox_create [lindex $regions 1] $x1 $y1 $x2 [expr {$y1 + $height}]
+
+# scan chain cut
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+    [$inst findITerm SCD] disconnect
+    break
+  }
+}
