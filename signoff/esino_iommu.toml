@@ -110,5 +110,9 @@ reason = "queue words, copied to the head register only after the Gray write poi
 # -----------------------------------------------------------------------------
 [[inserted]]
 hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["link_in_data[0]", "link_in_data[1]", "link_in_data[2]", "link_in_data[3]",
+          "link_in_data[4]", "link_in_data[5]", "link_in_data[6]", "link_in_data[7]",
+          "link_out_data[0]", "link_out_data[1]", "link_out_data[2]", "link_out_data[3]",
+          "link_out_data[4]", "link_out_data[5]", "link_out_data[6]", "link_out_data[7]"]
 stage  = "layout"
-reason = "scan flops and chains are inserted by the layout flow, and the chain ends reach link_out_data[7:0] through the scan output muxes"
+reason = "scan flops and chains are inserted by the layout flow: the chains enter on link_in_data[7:0] and their ends reach link_out_data[7:0] through the scan output muxes"
