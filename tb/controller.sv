@@ -644,6 +644,7 @@ module esino_controller (
   task automatic assert_link_reset();
     reset_begins();
     link_rst_n = 1'b0;
+    miso_early_valid = 1'b0;
   endtask
 
   // =========================================================================
@@ -656,8 +657,14 @@ module esino_controller (
     spi_mosi = 1'b0;
   end
 
+  // MISO must hold each bit from four link cycles after the rising edge
+  // that sampled the bit before it, so it is also read 45 ns after that edge.
+  logic miso_early;
+  bit   miso_early_valid = 1'b0;
+
   task automatic spi_select();
     spi_cs_n = 1'b0;
+    miso_early_valid = 1'b0;
     #(SPI_HALF);
   endtask
 
@@ -672,11 +679,16 @@ module esino_controller (
     in_bits = '0;
     for (int i = count - 1; i >= 0; i--) begin
       spi_mosi = out_bits[i];
-      #(SPI_HALF);
+      #(SPI_HALF - 5.0);
       spi_sck = 1'b1;
       in_bits[i] = spi_miso;
+      if (miso_early_valid && miso_early !== spi_miso)
+        fail($sformatf("SPI: MISO changed later than four link cycles after the previous rising sck"));
       #(SPI_HALF);
       spi_sck = 1'b0;
+      #5.0;
+      miso_early       = spi_miso;
+      miso_early_valid = 1'b1;
     end
     spi_mosi = 1'b0;
   endtask

@@ -897,6 +897,25 @@ module esino_tb;
                           every.size()));
     repeat (100) send_warm_request(id);
     ctrl.wait_idle(10000.0, "after the scrub");
+
+    // a double error found by the scrubber is counted and its line dropped
+    ctrl.spi_write(REGISTER_ECC, 32'd0, SPI_OK);
+    page = warm_lines[2];
+    line = line_address(group_base(warm_line_group[2]), page);
+    set  = int'(page[14:7]);
+    way  = last_written(pvc_s0, set);
+    fault_pkg::inject(pvc_s0[way], set, 48'h11);
+    limit = $time + 400000;
+    count = '0;
+    while (count[31:16] == 0) begin
+      if ($time > limit) ctrl.fail("array_ecc: scrubbing did not count an uncorrectable protection-vector word");
+      ctrl.spi_read(REGISTER_ECC, count, SPI_OK);
+    end
+    fetched = ctrl.fetch_total(line);
+    ctrl.send_request(master_of(warm_line_group[2]), page, 1'b0, id);
+    ctrl.wait_idle(5000.0, "line after an uncorrectable scrub read");
+    if (ctrl.fetch_total(line) != fetched + 1)
+      ctrl.fail("array_ecc: line with an uncorrectable word still hit after scrubbing");
   endtask
 
   // =========================================================================
