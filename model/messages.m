@@ -29,6 +29,7 @@ const
 --   7  refetch after an uncorrectable way installs into any way
 --   8  arrays not invalidated after a reset
 --   9  an uncorrectable way forces a miss even when another way hits
+--  10  fills queued behind requests in one inbound queue
 
 type
   Master   : scalarset(NumMasters);
@@ -217,7 +218,7 @@ end;
 
 procedure PopFillq();
 begin
-  for i : 0..NumEntries-2 do
+  for i : 0..NumEntries-1 do
     if i + 1 < fillq_len then
       fillq[i] := fillq[i+1];
     end;
@@ -542,7 +543,7 @@ end;
 
 ruleset w : Way do
 rule "fill"
-  core = CoreRun & fillq_len > 0 & (w = 0 | FillPicksWay())
+  core = CoreRun & fillq_len > 0 & (w = 0 | FillPicksWay()) & (Variant != 10 | reqq_len = 0)
 ==>
 var f : InMsg;
     e : Entry;
@@ -866,15 +867,11 @@ invariant "credits cover the outstanding messages"
   host_epoch_valid -> host_credits + Outstanding() = Credits;
 
 -- Draining stops new requests, flushes and resets, so every path from a
--- draining state is finite. A draining state with no rule enabled is then a
--- deadlock, reported by the checker, unless nothing is outstanding.
-function Drained() : boolean;
-begin
-  return draining & !host_flush & forall r : Master do !host_req[r].busy end;
-end;
-
-rule "drained"
-  Drained()
+-- draining state is finite. Traffic resumes only when nothing is
+-- outstanding, so a draining state that stops changing is a deadlock.
+rule "resume traffic"
+  draining & !host_flush & forall r : Master do !host_req[r].busy end
 ==>
 begin
+  draining := false;
 end;
