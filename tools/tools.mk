@@ -36,11 +36,23 @@ OPEN_LAYOUT = openroad -threads 8 -exit
 # ---------------------------------------------------------------- equivalence
 # eqcheck refuses inputs in its working folder and paths through links, so
 # it runs in the real build folder with its inputs one folder below.
-EQUIV_FILES := tools/eqcheck.yaml tools/tools.mk
+EQUIV_FILES := tools/eqcheck.yaml tools/tools.mk tools/input_pad_buffer.awk
 comma := ,
 empty :=
 space := $(empty) $(empty)
 EQUIV_DIR    = $(realpath $(BUILD))/eqcheck
+
+# eqcheck holds scan_en low at its port, but takes every pad cell for a box
+# and the pad's output for a free input, so the scan enables behind it would
+# be free. It reads a run-time copy of the pad library in which the input
+# pad is no pad cell, and so a buffer; the other pads stay boxes.
+EQUIV_IO_LIB := $(abspath $(BUILD))/lib/sg13g2_io_equiv.lib
+EQUIV_LIBS   := $(subst $(abspath $(BUILD))/lib/sg13g2_io_slow.lib,$(EQUIV_IO_LIB),$(SYNTH_LIBS))
+
+$(EQUIV_IO_LIB): tools/input_pad_buffer.awk $(BUILD)/lib/sg13g2_io_slow.lib
+	awk -f $< $(BUILD)/lib/sg13g2_io_slow.lib > $@
+
+$(BUILD)/eqcheck.pass: $(EQUIV_IO_LIB)
 
 EQUIV_CHECK = rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in && \
   gatesyn ref --top $(DESIGN) $(foreach lib,$(SYNTH_LIBS),--lib $(lib)) \
@@ -48,7 +60,7 @@ EQUIV_CHECK = rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in && \
     > $(EQUIV_DIR)/ref.log 2>&1 && \
   cp $(BUILD)/place.v $(EQUIV_DIR)/in/net.v && \
   cp -r $(BUILD)/synth_stages $(EQUIV_DIR)/in/stages && \
-  sed -e 's|@TOP@|$(DESIGN)|g' -e "s|@LIBS@|'$(subst $(space),'$(comma) ',$(strip $(SYNTH_LIBS)))'|" \
+  sed -e 's|@TOP@|$(DESIGN)|g' -e "s|@LIBS@|'$(subst $(space),'$(comma) ',$(strip $(EQUIV_LIBS)))'|" \
     tools/eqcheck.yaml > $(EQUIV_DIR)/job.yaml && \
   cd $(EQUIV_DIR) && eqcheck --config job.yaml > eqcheck.log 2>&1; \
   status=$$?; tail -5 $(EQUIV_DIR)/eqcheck.log; exit $$status
