@@ -90,6 +90,24 @@ check-floorplan-bad: $(BUILD)/place.odb
 	  grep "^FAIL" $(BUILD)/check_floorplan_bad.log; \
 	fi
 
+# ---------------------------------------------------------------- scan
+scan-sim: $(BUILD)/place.odb
+	tclsh scripts/scan_sim.tcl $(BUILD)/place.v $(BUILD)/scan_chains.txt $(BUILD)/scan_sim
+
+# The netlist with chain 3 cut must fail the simulation on that chain; the
+# target passes only then.
+scan-sim-bad: $(BUILD)/place.odb
+	mkdir -p $(BUILD)/scan_sim_bad
+	tclsh tests/cases/cut_chain.tcl $(BUILD)/place.v $(BUILD)/scan_chains.txt $(BUILD)/scan_sim_bad/cut.v
+	if tclsh scripts/scan_sim.tcl $(BUILD)/scan_sim_bad/cut.v $(BUILD)/scan_chains.txt \
+	     $(BUILD)/scan_sim_bad > $(BUILD)/scan_sim_bad.log 2>&1; then \
+	  echo "scan_sim passed a cut chain"; exit 1; \
+	fi
+	grep "^chain\|^FAIL" $(BUILD)/scan_sim_bad.log
+	grep -q "scan shift failed on chain 3" $(BUILD)/scan_sim_bad.log
+
+.PHONY: scan-sim scan-sim-bad
+
 # The picture is drawn large enough to show the cells, then cut down to a
 # small palette image for the documents.
 picture: $(BUILD)/place.odb
