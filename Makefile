@@ -44,7 +44,7 @@ $(eval $(call stamp,synth,$(RTL) $(SDCS) $(SYNTH_FILES),,$(SYNTH_SETTINGS)))
 $(eval $(call stamp,floorplan,$(FLOW) flow/floorplan.tcl flow/pads.tcl flow/macros.tcl \
   flow/pdn.tcl $(SDCS) $(LAYOUT_FILES),$(BUILD)/synth.v,$(LAYOUT_SETTINGS)))
 $(eval $(call stamp,place,$(FLOW) flow/place.tcl $(SDCS) $(LAYOUT_FILES),$(BUILD)/floorplan.odb,$(LAYOUT_SETTINGS)))
-$(eval $(call stamp,cts,$(FLOW) flow/cts.tcl $(SDCS) $(LAYOUT_FILES),$(BUILD)/place.odb,$(LAYOUT_SETTINGS)))
+$(eval $(call stamp,cts,$(FLOW) flow/corners.tcl flow/cts.tcl $(SDCS) $(LAYOUT_FILES),$(BUILD)/place.odb,$(LAYOUT_SETTINGS)))
 $(eval $(call stamp,route,$(FLOW) flow/route.tcl $(SDCS) $(LAYOUT_FILES),$(BUILD)/cts.odb,$(LAYOUT_SETTINGS)))
 $(eval $(call stamp,eqcheck,$(RTL) $(EQUIV_FILES) $(BUILD)/place.v,$(BUILD)/place.odb,))
 
@@ -67,6 +67,7 @@ $(BUILD)/place.odb: $(BUILD)/place.stamp
 cts: $(BUILD)/cts.odb
 $(BUILD)/cts.odb: $(BUILD)/cts.stamp
 	$(LAYOUT) flow/cts.tcl > $(BUILD)/cts.log 2>&1 || { tail -30 $(BUILD)/cts.log; exit 1; }
+	sed -n '/^cts clock trees/,$$p' $(BUILD)/cts.log | grep -v '^wrote\|^\[WARNING'
 
 route: $(BUILD)/route.odb
 $(BUILD)/route.odb: $(BUILD)/route.stamp

@@ -67,11 +67,23 @@ set pdn_macro_pitch     20.0
 
 # ---------------------------------------------------------------- clock tree
 # The library's fanout limit of 8 binds the tree, so leaves hold 8 sinks.
-set cts_buffers         {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-set cts_root_buffer     sg13g2_buf_16
-set cts_cluster_size    8
-set cts_buffer_distance 100.0
-set cts_hold_margin     0.1
+# No buffer distance is set: a distance of 151 um gave 36 levels and 4.9 ns
+# of latency, against 9 levels and 1.9 ns without one.
+set cts_buffers            {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_root_buffer        sg13g2_buf_16
+set cts_cluster_size       8
+set cts_max_skew           0.3
+
+set cts_link_mux           u_link_clock_mux.u_cell
+set cts_link_mux_link_pin  A0
+set cts_link_mux_scan_pin  A1
+set cts_forward_pad        u_pad_s_link_out_clk.u_cell
+set cts_transmit_registers {u_link_tx.out_*}
+
+# ---------------------------------------------------------------- repair
+set repair_slew_margin     10
+set repair_cap_margin      10
+set repair_hold_margin     0.1
 
 # ---------------------------------------------------------------- routing
 set route_layers        Metal1-TopMetal2

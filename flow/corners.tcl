@@ -1,0 +1,124 @@
+# ============================================================================
+# corners.tcl : every mode at the slow and fast corners
+# ============================================================================
+
+# The kit has no -40 C model of the macros, so their -55 C view stands in
+# at the fast corner, as in sign-off.
+set fast_libs [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                    $kit/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
+                    $kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_fast_1p32V_m55C.lib \
+                    $kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_fast_1p32V_m55C.lib]
+set modes     {func scan_shift mbist}
+
+# Each mode reads its own constraints file beside the functional one, and
+# gets a scene at each corner, so that every repair sees all six.
+proc load_scenes {name} {
+  read_views
+  foreach lib [concat $::slow_libs $::fast_libs] {
+    read_liberty $lib
+  }
+  read_db $::build_dir/$name.odb
+  read_parasitics_model
+  set functional $::env(SDC_FILE)
+  foreach mode $::modes {
+    set_mode $mode
+    set ::env(SDC_FILE) [file dirname $functional]/$mode.sdc
+    read_constraints
+    define_scene ${mode}_slow -mode $mode -liberty $::slow_libs
+    define_scene ${mode}_fast -mode $mode -liberty $::fast_libs
+  }
+  set ::env(SDC_FILE) $functional
+  set_mode func
+  set_dont_use $::dont_use_cells
+}
+
+proc propagate_clocks {} {
+  foreach mode $::modes {
+    set_mode $mode
+    set_propagated_clock [all_clocks]
+  }
+  set_mode func
+}
+
+# ---------------------------------------------------------------- reports
+# Latency is read at the slow corner, on registers and macros apart, since
+# the tree builder may clock the macros on a branch of their own.
+proc report_clock_trees {stage} {
+  puts "$stage clock trees, slow corner"
+  foreach clock {core_clk link_clk} {
+    set buffers 0
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[string match clkbuf* [$inst getName]]
+          && [get_clocks $clock] in [get_property [get_pins [$inst getName]/X] clocks]} {
+        incr buffers
+      }
+    }
+    set registers {}
+    set macros {}
+    foreach pin [all_registers -clock $clock -clock_pins] {
+      if {[get_clocks $clock] ni [get_property $pin clocks]} {
+        continue
+      }
+      if {[get_property [get_property $pin instance] is_macro]} {
+        lappend macros [get_property $pin arrival_max_rise]
+      } else {
+        lappend registers [get_property $pin arrival_max_rise]
+      }
+    }
+    puts [format "  %-9s %5d buffers" $clock $buffers]
+    foreach kind {registers macros} {
+      set arrivals [lsort -real [set $kind]]
+      if {[llength $arrivals] == 0} {
+        continue
+      }
+      set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+      puts [format "    %-9s %6d pins  latency %.3f to %.3f ns  mean %.3f ns  spread %.3f ns" \
+        $kind [llength $arrivals] [lindex $arrivals 0] [lindex $arrivals end] $mean \
+        [expr {[lindex $arrivals end] - [lindex $arrivals 0]}]]
+    }
+  }
+  report_clock_skew -scenes func_slow > $::build_dir/${stage}_skew.rpt
+  report_clock_skew -hold -scenes func_fast >> $::build_dir/${stage}_skew.rpt
+}
+
+proc report_corner_timing {stage} {
+  puts "$stage timing"
+  foreach mode $::modes {
+    set_mode $mode
+    foreach scene [list ${mode}_slow ${mode}_fast] {
+      foreach side {max min} {
+        foreach clock [all_clocks] {
+          report_group_slack $scene $side [get_name $clock]
+        }
+      }
+      report_checks -path_delay min_max -scenes $scene -group_path_count 5 \
+        -format full_clock_expanded -digits 3 > $::build_dir/${stage}_${scene}_paths.rpt
+      report_check_types -max_slew -max_capacitance -max_fanout -violators -scenes $scene \
+        > $::build_dir/${stage}_${scene}_limits.rpt
+    }
+  }
+  set_mode func
+  report_check_types -max_slew -max_capacitance -max_fanout -scenes func_slow
+}
+
+proc report_group_slack {scene side group} {
+  set worst ""
+  set total 0.0
+  set count 0
+  foreach path [find_timing_paths -path_group $group -path_delay $side -scenes $scene \
+                  -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    set slack [get_property $path slack]
+    if {$worst eq ""} {
+      set worst $slack
+      set end [get_full_name [get_property $path endpoint]]
+    }
+    if {$slack < 0} {
+      set total [expr {$total + $slack}]
+      incr count
+    }
+  }
+  if {$worst ne ""} {
+    puts [format "  %-16s %-5s %-13s WNS %8.3f  TNS %9.3f  %5d failing  %s" \
+      $scene [expr {$side eq "max" ? "setup" : "hold"}] $group $worst $total $count $end]
+  }
+}
