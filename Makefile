@@ -18,8 +18,8 @@ export BUILD_DIR := $(abspath $(BUILD))
 export SDC_FILE  := $(abspath $(SDC))
 export TMPDIR    := /tmp
 
-.PHONY: all synth floorplan place cts route signoff ci model eqcheck early bench fourstate \
-        check-floorplan check-floorplan-bad picture clean FORCE
+.PHONY: all synth floorplan place cts global_route route final final.gds signoff ci model eqcheck early bench \
+        fourstate check-floorplan check-floorplan-bad picture clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -45,7 +45,11 @@ $(eval $(call stamp,floorplan,$(FLOW) flow/floorplan.tcl flow/pads.tcl flow/macr
   flow/pdn.tcl $(SDCS) $(LAYOUT_FILES),$(BUILD)/synth.v,$(LAYOUT_SETTINGS)))
 $(eval $(call stamp,place,$(FLOW) flow/place.tcl $(SDCS) $(LAYOUT_FILES),$(BUILD)/floorplan.odb,$(LAYOUT_SETTINGS)))
 $(eval $(call stamp,cts,$(FLOW) flow/corners.tcl flow/cts.tcl $(SDCS) $(LAYOUT_FILES),$(BUILD)/place.odb,$(LAYOUT_SETTINGS)))
-$(eval $(call stamp,route,$(FLOW) flow/route.tcl $(SDCS) $(LAYOUT_FILES),$(BUILD)/cts.odb,$(LAYOUT_SETTINGS)))
+$(eval $(call stamp,global_route,$(FLOW) flow/corners.tcl flow/global_route.tcl $(wildcard flow/decap.tcl) \
+  $(SDCS) $(LAYOUT_FILES),$(BUILD)/cts.odb,$(LAYOUT_SETTINGS)))
+$(eval $(call stamp,route,$(FLOW) flow/corners.tcl flow/route.tcl $(wildcard flow/filler.tcl) $(SDCS) \
+  $(LAYOUT_FILES),$(BUILD)/global_route.odb,$(LAYOUT_SETTINGS)))
+$(eval $(call stamp,final,$(FLOW) flow/corners.tcl flow/final.tcl $(SDCS) $(LAYOUT_FILES),$(BUILD)/route.odb,$(LAYOUT_SETTINGS)))
 $(eval $(call stamp,eqcheck,$(RTL) $(EQUIV_FILES) $(BUILD)/place.v,$(BUILD)/place.odb,))
 
 # ---------------------------------------------------------------- stages
@@ -69,9 +73,28 @@ $(BUILD)/cts.odb: $(BUILD)/cts.stamp
 	$(LAYOUT) flow/cts.tcl > $(BUILD)/cts.log 2>&1 || { tail -30 $(BUILD)/cts.log; exit 1; }
 	sed -n '/^cts clock trees/,$$p' $(BUILD)/cts.log | grep -v '^wrote\|^\[WARNING'
 
+global_route: $(BUILD)/global_route.odb
+$(BUILD)/global_route.odb: $(BUILD)/global_route.stamp
+	$(LAYOUT) flow/global_route.tcl > $(BUILD)/global_route.log 2>&1 \
+	  || { tail -30 $(BUILD)/global_route.log; exit 1; }
+	sed -n '/^global_route clock trees/,$$p' $(BUILD)/global_route.log | grep -v '^wrote\|^\[WARNING'
+
 route: $(BUILD)/route.odb
 $(BUILD)/route.odb: $(BUILD)/route.stamp
 	$(LAYOUT) flow/route.tcl > $(BUILD)/route.log 2>&1 || { tail -30 $(BUILD)/route.log; exit 1; }
+
+final: $(BUILD)/final.def
+$(BUILD)/final.def: $(BUILD)/final.stamp
+	$(LAYOUT) flow/final.tcl > $(BUILD)/final.log 2>&1 || { tail -30 $(BUILD)/final.log; exit 1; }
+	sed -n '/^final clock trees/,$$p' $(BUILD)/final.log | grep -v '^wrote\|^\[WARNING'
+
+# The GDS script comes with the finishing step, and the target with it.
+ifneq ($(wildcard scripts/make_gds.sh),)
+final.gds: $(BUILD)/final.gds
+$(BUILD)/final.gds: $(BUILD)/final.def scripts/make_gds.sh $(wildcard scripts/*_gds.py)
+	sh scripts/make_gds.sh $(abspath $<) $(abspath $@) > $(BUILD)/final_gds.log 2>&1 \
+	  || { tail -20 $(BUILD)/final_gds.log; exit 1; }
+endif
 
 # ---------------------------------------------------------------- checks
 eqcheck: $(BUILD)/eqcheck.pass
@@ -128,7 +151,7 @@ fourstate: | $(CI_DIR)
 
 ci: bench place eqcheck early fourstate check-floorplan check-floorplan-bad
 
-signoff: route
+signoff: final
 	signoff run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN)
 
 clean:
