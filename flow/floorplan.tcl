@@ -6,14 +6,14 @@ source [file dirname [info script]]/setup.tcl
 load_netlist $::env(NETLIST)
 
 # ---------------------------------------------------------------- scan flops
-# The swap comes ahead of the core size, which then counts the scan flops,
-# and ahead of the grid, which the swap cannot follow.
+# The swap comes ahead of the outline, whose utilization then counts the
+# scan flops, and ahead of the grid, which the swap cannot follow.
 source $flow_dir/scan.tcl
 swap_scan_flops
 
-# ---------------------------------------------------------------- core size
-# The core holds cells and macros at the starting utilization, plus the
-# keep-out, at 4:3.
+# ---------------------------------------------------------------- outline
+# Core and die are fixed; the utilization that the netlist gives in them is
+# printed for the record.
 set cell_area  0.0
 set macro_area 0.0
 foreach inst [[ord::get_db_block] getInsts] {
@@ -28,24 +28,18 @@ foreach inst [[ord::get_db_block] getInsts] {
 set site       [[[ord::get_db] findLib sg13g2_stdcell] findSite $fp_site]
 set site_w     [um [$site getWidth]]
 set site_h     [um [$site getHeight]]
-set keepout    [expr {$fp_keepout_size * $fp_keepout_size}]
-set core_area  [expr {($cell_area + $macro_area) / $fp_utilization + $keepout}]
-set core_w     [expr {$site_w * round(sqrt($core_area / $fp_aspect) / $site_w)}]
-set core_h     [expr {$site_h * round($core_w * $fp_aspect / $site_h)}]
-
+lassign $fp_core_area core_x core_y core_right core_top
+lassign $fp_die_area die_x die_y die_w die_h
+set core_w     [expr {$core_right - $core_x}]
+set core_h     [expr {$core_top - $core_y}]
 set pad_depth  180.0
-set margin     [expr {$fp_io_offset + $pad_depth + $fp_ring_gap}]
-set core_x     [expr {$site_w * ceil($margin / $site_w)}]
-set core_y     [expr {$site_h * ceil($margin / $site_h)}]
-set die_w      [expr {2 * $core_x + $core_w}]
-set die_h      [expr {2 * $core_y + $core_h}]
+set free_area  [expr {$core_w * $core_h - $fp_keepout_size * $fp_keepout_size}]
 
-puts [format "cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um" \
-  $cell_area $macro_area $core_w $core_h $die_w $die_h]
+puts [format "cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um, utilization %.1f%%" \
+  $cell_area $macro_area $core_w $core_h $die_w $die_h \
+  [expr {100.0 * ($cell_area + $macro_area) / $free_area}]]
 
-initialize_floorplan -site $fp_site \
-  -die_area  [list 0 0 $die_w $die_h] \
-  -core_area [list $core_x $core_y [expr {$core_x + $core_w}] [expr {$core_y + $core_h}]]
+initialize_floorplan -site $fp_site -die_area $fp_die_area -core_area $fp_core_area
 
 # ---------------------------------------------------------------- tracks
 foreach {layer x_offset x_pitch y_offset y_pitch} $fp_tracks {

@@ -3,6 +3,10 @@
 # ============================================================================
 
 # ---------------------------------------------------------------- floorplan
+# Fixed at RTL freeze: 1.117 mm2 of placed cells with scan and 0.758 mm2 of macros at 53%, plus
+# the keep-out, need 3.600 mm2, or 2,190.72 x 1,644.30 um at 4:3; the die adds 400 um a side.
+set fp_core_area        {400.32 400.68 2591.04 2044.98}
+set fp_die_area         {0 0 2991.36 2445.66}
 set fp_utilization      0.53
 set fp_aspect           0.75
 set fp_keepout_size     250.0
