@@ -178,6 +178,24 @@ module esino_iommu (
     .rst_n_out (link_reset_n)
   );
 
+  // Power-on reset of the Ready count
+  // The count must survive a reset of either domain alone, so it has a
+  // reset of its own, asserted only while both pins are low. While either
+  // pin is high the gate holds its output high, so a glitch is possible
+  // only where the two pins cross, and it can only clear the count. It can
+  // never make an epoch repeat within a reset of one domain.
+  logic both_rst_n;
+  logic power_reset_n;
+
+  assign both_rst_n = core_rst_n_pad || link_rst_n_pad;
+
+  reset_sync u_reset_sync_power (
+    .clk       (link_clk),
+    .rst_n_in  (both_rst_n),
+    .test_mode (test_mode_pad),
+    .rst_n_out (power_reset_n)
+  );
+
   // ===========================================================================
   // Core
   // ===========================================================================
@@ -350,6 +368,7 @@ module esino_iommu (
     .in_valid          (link_in_valid_pad),
     .in_data           (link_in_data_pad),
     .core_running      (core_running),
+    .core_in_reset     (core_in_reset),
     .ready_sent        (ready_sent),
     .ready_epoch       (ready_epoch),
     .link_open         (link_open),
@@ -362,10 +381,10 @@ module esino_iommu (
   link_tx u_link_tx (
     .clk               (link_clk),
     .rst_n             (link_reset_n),
+    .power_rst_n       (power_reset_n),
     .answer_valid      (answer_valid),
     .answer_data       (answer_data),
     .answer_pop        (answer_pop),
-    .core_in_reset     (core_in_reset),
     .out_valid         (link_out_valid_core),
     .out_data          (transmit_data),
     .ready_sent        (ready_sent),

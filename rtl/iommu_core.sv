@@ -51,8 +51,6 @@ module iommu_core
   logic       init_done;
   logic       initialize;
   logic       running;
-  logic       link_rst_seen;
-  logic [3:0] link_resets;
   logic       ready_pending;
 
   assign initialize = core_state == STATE_INIT && !link_rst;
@@ -87,20 +85,6 @@ module iommu_core
           core_state <= STATE_BIST;
         end
       endcase
-    end
-  end
-
-  // Ready epoch: link resets seen since the last core reset. A link reset
-  // already asserted when the core leaves reset is not counted.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      link_rst_seen <= 1'b1;
-      link_resets   <= '0;
-    end else begin
-      link_rst_seen <= link_rst;
-      if (link_rst && !link_rst_seen) begin
-        link_resets <= link_resets + 4'd1;
-      end
     end
   end
 
@@ -466,7 +450,7 @@ module iommu_core
   logic        ready_grant;
   logic [47:0] ready_data;
 
-  assign ready_data         = {TYPE_READY, 6'(CREDITS), link_resets, 4'b0, 16'b0, 16'b0};
+  assign ready_data         = {TYPE_READY, 6'(CREDITS), 8'b0, 16'b0, 16'b0};
   assign ready_grant        = ans_ready && ready_pending;
   assign pipe_answer_grant  = ans_ready && !ready_pending && pipe_answer_valid;
   assign fetch_grant        = ans_ready && !ready_pending && !pipe_answer_valid && fetch_valid;

@@ -12,6 +12,7 @@ module link_rx (
 
   // state
   input  logic          core_running,
+  input  logic          core_in_reset,
   input  logic          ready_sent,
   input  logic [7:0]    ready_epoch,
   output logic          link_open,
@@ -108,12 +109,13 @@ module link_rx (
   // -------------------------------------------------------------------------
   // Every Ready voids all that came before it, so the link closes when a
   // Ready leaves and opens again only on a Start with that Ready's epoch.
-  // The epoch is forgotten when the core leaves the running state, so a
-  // late Start for the Ready before a core reset is dropped. The core's
-  // first Ready may leave before the running state is seen here, which is
-  // why the epoch is forgotten on that edge and not while the state is low.
+  // A reset of either domain forgets the epoch until the header of the
+  // next Ready has left, so a late Start for a Ready from before the reset
+  // is dropped. The core reset is seen as the answer queue's core side
+  // holding, which lasts through its handshake however short the reset.
+  // A Ready that leaves while that hold is seen was queued before the
+  // reset, so the hold wins.
   logic [1:0] kind;
-  logic       core_running_last;
   logic       epoch_current;
   logic       start_match;
 
@@ -122,22 +124,18 @@ module link_rx (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      core_running_last <= 1'b0;
-      epoch_current     <= 1'b0;
-    end else begin
-      core_running_last <= core_running;
-      if (ready_sent) begin
-        epoch_current <= 1'b1;
-      end else if (core_running_last && !core_running) begin
-        epoch_current <= 1'b0;
-      end
+      epoch_current <= 1'b0;
+    end else if (core_in_reset) begin
+      epoch_current <= 1'b0;
+    end else if (ready_sent) begin
+      epoch_current <= 1'b1;
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       link_open <= 1'b0;
-    end else if (ready_sent || !core_running) begin
+    end else if (ready_sent || core_in_reset || !core_running) begin
       link_open <= 1'b0;
     end else if (start_match) begin
       link_open <= 1'b1;

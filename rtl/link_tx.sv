@@ -5,12 +5,12 @@
 module link_tx (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         power_rst_n,
 
   // answer queue
   input  logic         answer_valid,
   input  logic [47:0]  answer_data,
   output logic         answer_pop,
-  input  logic         core_in_reset,
 
   // south pads
   output logic         out_valid,
@@ -23,25 +23,6 @@ module link_tx (
 
   localparam logic [1:0] TYPE_FETCH = 2'b01;
   localparam logic [1:0] TYPE_READY = 2'b10;
-
-  // core reset count
-  // A core reset is counted when the answer queue's link side sees the
-  // core side hold, which the queue's handshake makes last long enough to
-  // be seen. Only a link reset clears the count.
-  logic       core_in_reset_last;
-  logic [3:0] core_resets;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      core_in_reset_last <= 1'b0;
-      core_resets        <= '0;
-    end else begin
-      core_in_reset_last <= core_in_reset;
-      if (core_in_reset && !core_in_reset_last) begin
-        core_resets <= core_resets + 4'd1;
-      end
-    end
-  end
 
   // -------------------------------------------------------------------------
   // Serializer
@@ -61,7 +42,7 @@ module link_tx (
   always_comb begin
     first = answer_data[47:32];
     if (is_ready) begin
-      first[3:0] = core_resets;
+      first[7:0] = ready_epoch + 8'd1;
     end
   end
 
@@ -87,16 +68,23 @@ module link_tx (
     end
   end
 
-  // epoch of the last Ready
+  // Ready count
+  // The count of Readys sent is the epoch of the last one. Only a reset of
+  // both domains together clears it, so consecutive Readys always differ
+  // and an epoch comes back only after 256 Readys.
+  always_ff @(posedge clk or negedge power_rst_n) begin
+    if (!power_rst_n) begin
+      ready_epoch <= '0;
+    end else if (answer_pop && is_ready) begin
+      ready_epoch <= first[7:0];
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      ready_sent  <= 1'b0;
-      ready_epoch <= '0;
+      ready_sent <= 1'b0;
     end else begin
       ready_sent <= answer_pop && is_ready;
-      if (answer_pop && is_ready) begin
-        ready_epoch <= first[7:0];
-      end
     end
   end
 
