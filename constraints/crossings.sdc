@@ -22,12 +22,21 @@ set_false_path -hold -from $spi_pins -to $spi_first
 
 # Reset pins
 # Each reset pin asserts asynchronously and, with test_mode low, reaches
-# only the clear pins of its own reset synchronizer, whose two flops time
-# the release. Recovery is bounded and removal is not checked.
+# the clear pins of its own reset synchronizer, whose two flops time the
+# release. Recovery is bounded and removal is not checked.
 set reset_pins  [get_ports {core_rst_n link_rst_n}]
-set reset_first [get_pins {u_reset_sync_*.u_sync.g_bit*.u_stage_*/RESET_B}]
+set reset_first [get_pins {u_reset_sync_core.u_sync.g_bit*.u_stage_*/RESET_B
+                           u_reset_sync_link.u_sync.g_bit*.u_stage_*/RESET_B}]
 set_max_delay $crossing_bound -ignore_clock_latency -from $reset_pins -to $reset_first
 set_false_path -hold -from $reset_pins -to $reset_first
+
+# Power-on reset
+# Both reset pins also reach, through one gate that is low only while both
+# are, the clear pins of the synchronizer that releases the Ready count on
+# link_clk. Recovery is bounded as above and removal is not checked.
+set power_first [get_pins {u_reset_sync_power.u_sync.g_bit*.u_stage_*/RESET_B}]
+set_max_delay $crossing_bound -ignore_clock_latency -from $reset_pins -to $power_first
+set_false_path -hold -from $reset_pins -to $power_first
 
 # -----------------------------------------------------------------------------
 # Synchronizers between core_clk and link_clk

@@ -79,6 +79,15 @@ reason = "register access pins, sampled on link_clk by two-flop synchronizers"
 
 # With test_mode high the reset pins drive the reset trees directly and are
 # timed against core_clk, so only func and mbist see them as asynchronous.
+# The Ready count has a reset of its own, low only while both pins are, so
+# both pins also reach its synchronizer through one gate.
+[[crossing]]
+scheme = "reset"
+from   = ["link_rst_n", "core_rst_n"]
+to     = ["u_reset_sync_power.*"]
+modes  = ["func", "mbist"]
+reason = "both reset pins through one gate, asserted only while both are low and released on link_clk by the synchronizer of the Ready count"
+
 [[crossing]]
 scheme = "reset"
 from   = ["core_rst_n", "link_rst_n"]
