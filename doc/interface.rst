@@ -226,20 +226,24 @@ Fills may return in any order.
 ===========================
 
 After both domains have left reset and the arrays are initialized, the
-chip sends Ready.  Each Ready carries a new epoch: the high four bits
-count link resets seen by the core and the low four bits count core
-resets seen by the link domain, so every reset of one domain alone
-changes it.  The controller answers with Start carrying the same epoch.
+chip sends Ready.  The epoch of a Ready is the number of Readys that the
+chip has sent since power-on, this one included, modulo 256.  The first
+Ready after power-on therefore carries epoch 1, and each later Ready
+carries the epoch of the one before it plus 1.  A reset of either domain
+alone keeps the count.  Only a reset with both reset pins low at the same
+time clears it, for however short an overlap, and the chip then starts
+as at power-on.  The controller answers each Ready with a Start carrying
+the same epoch.
+
 The chip drops every inbound message until it receives a Start whose
 epoch equals that of the last Ready it sent, and drops a Start with any
-other epoch.  A Start that arrives after a reset and before the Ready
-that follows it is dropped too.
-
-The epoch of a Ready always differs from that of the Ready before it, but
-an epoch can recur after two resets of different domains.  A Start is in
-flight for no longer than the link's transit time, which is far shorter
-than the 256-cycle initialization that precedes every Ready, so only a
-Start for the previous Ready can arrive late, and it is dropped.
+other epoch.  From a reset of either domain until the chip has sent the
+next Ready, it drops every Start.  A Start that the controller has held
+back, for any length of time, is therefore dropped once a later Ready has
+been sent, unless 256 Readys have been sent since the one it answers.
+When the controller resets both domains together, it discards every
+Start that it has not yet sent and takes the next Ready as the first
+after power-on.
 
 Ready voids every Request, Flush and Fetch that the controller sent or
 received before it, and every credit.  After Ready the controller must
@@ -458,6 +462,8 @@ other clock.
   inbound messages and core registers answer SPI with status 01h.
 * After any reset the receiver drops beats until ``link_in_valid`` has
   been low for one cycle, and then drops messages until Start.
+* Both reset pins low at the same time also clear the count of Readys
+  that gives the epoch (section 5).
 * The SPI target ignores ``spi_sck`` until it has seen ``spi_cs_n`` high.
 
 11 Test modes

@@ -163,14 +163,17 @@ not modelled.
 ============================
 
 The plan and doc/interface.rst leave the points below open.  Each was
-decided as stated and is checked by the models.  The two epoch rules
-change doc/interface.rst section 5.
+decided as stated and is checked by the models.  The two epoch rules are
+now those of doc/interface.rst section 5.
 
-1. Each epoch count is kept through a reset of its own domain alone and is
-   cleared only while both reset pins are asserted together.  The epoch
-   then changes with every reset of one domain and repeats only after 16
-   resets of one domain.  The controller drops any Start it has not sent
-   when it resets both domains.
+1. The epoch is one 8-bit count of Readys sent, kept through a reset of
+   either domain alone and cleared only while both reset pins are
+   asserted together.  Consecutive Readys therefore differ, and an epoch
+   repeats only after 256 Readys.  The controller drops any Start it has
+   not sent when it resets both domains.  The message model was run with
+   the earlier form of this rule, two 4-bit counts of resets, each kept
+   through a reset of its own domain and cleared only by a reset of both,
+   and has not yet been run with the single count.
 2. From any reset until the header of the next Ready has been sent, the
    receiver holds no epoch and drops every Start.
 3. A lookup is replayed if its set was written in its cycle 3, 4 or 5,

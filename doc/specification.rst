@@ -514,16 +514,22 @@ beats, and keeps the epoch of the last Ready (``doc/interface.rst``
 section 5). Neither inbound queue has back pressure, so the sizes of
 section 11 are what keep them from overflowing.
 
-The core counts the rising edges of ``link_rst`` since its own last reset
-in four bits and puts the count into beat 0 bits 7:4 of Ready. A link
-reset already asserted when the core leaves reset is not counted. This
-keeps the few cycles in which the request queue shows the link side held
-after every core reset from being counted as a link reset. The transmitter
-replaces bits 3:0 with its own count of core resets, taken from the
-answer queue's view of the core side being held. A link reset clears this
-count, and the hold that the answer queue shows after the link reset is
-counted as the first core reset. The count is therefore 1 after power-up
-and after every link reset.
+That epoch is a count of the Readys that the transmitter has sent.
+The core leaves beat 0 bits 7:0 of Ready at zero, and the transmitter
+writes the count plus one there and stores that value as the count when
+the header leaves. The count has a reset of its own, the OR of the two
+active-low reset pins released on the link clock through the
+synchronizer ``u_reset_sync_power``, so a reset of one domain alone never
+clears it. While either pin is high the gate holds its output high, so a
+glitch can arise only where the two pins cross, and it can only clear the
+count.
+
+From a reset of either domain the receiver holds no epoch until the
+header of the next Ready has left. It sees a core reset as the answer
+queue's core side being held, which lasts through the queue's handshake
+however short the reset. A Ready header that leaves while that hold is
+seen was queued before the reset, so the receiver still holds no epoch
+after it.
 
 6.4 SPI and register bridge
 ---------------------------
@@ -649,6 +655,9 @@ as the level ``link_rst``, which therefore lasts until the handshake is
 complete, however short the link reset was. While ``link_rst`` is high,
 the core drops queued and outstanding requests, frees its entries without
 answers and keeps the group table and its registers.
+
+A third synchronizer, ``u_reset_sync_power``, applies a reset of both
+domains to the transmitter's count of Readys (section 6.3).
 
 With ``test_mode`` high each reset synchronizer is bypassed by a mux, so
 that the tester controls every reset directly during scan.
@@ -859,7 +868,7 @@ their derivation.
    Skid queue       8        more than the lookups in cycles 0 to 5
    MISS_ENTRIES     4        set from the trial synthesis, see below
    Fetch number     2 bits   one Fetch outstanding per entry
-   Epoch            8 bits   4 bits of link resets, 4 of core resets
+   Epoch            8 bits   count of Readys, repeats after 256 Readys
    ================ ======== ==================================================
 
 The answer queue never holds more than 32 Answers, because at most 32
