@@ -20,8 +20,8 @@ const
 
 -- Variant 0 checks the rules as proposed in doc/protocol_models.rst. Every
 -- other variant weakens one rule and must fail.
---   1  epoch counts cleared by their own domain's reset
---   2  receiver keeps the old epoch until the new Ready is sent
+--   1  count of Readys cleared by a reset of one domain
+--   2  receiver keeps the old epoch until the next Ready is sent
 --   3  Start accepted with any epoch
 --   4  requests may join a stale entry
 --   5  stale entries install their fill
@@ -38,13 +38,8 @@ type
   Way      : 0..NumWays-1;
   FetchNum : 0..3;
   Version  : 0..MaxWrites;
-  Count    : 0..MaxResets;
+  Epoch    : 0..MaxResets+1;
   Ghost    : 0..MaxResets+1;
-
-  Epoch : record
-    links : Count;
-    cores : Count;
-  end;
 
   InKind  : enum { InRequest, InFlush, InStart, InFill };
   OutKind : enum { OutGrant, OutDeny, OutFlushDone, OutFetch, OutReady };
@@ -146,14 +141,13 @@ var
   upsets    : 0..MaxUpsets;
 
   -- chip, link domain
-  core_resets  : Count;
+  readys       : Epoch;
   rx_open      : boolean;
   rx_valid     : boolean;
   rx_epoch     : Epoch;
 
   -- chip, core domain
   core         : CoreState;
-  link_resets  : Count;
   ready_queued : boolean;
   reqq         : array [0..Credits-1] of InMsg;
   reqq_len     : 0..Credits;
@@ -303,45 +297,38 @@ begin
   ways[w].valid := false;
 end;
 
--- core reset: clears the core; the link domain counts it
-rule "core reset"
-  resets < MaxResets & !draining
-==>
+-- The count of Readys is cleared only at power-on, and the receiver holds
+-- no epoch from either reset until the next Ready leaves.
+procedure ResetOneDomain();
 begin
   resets := resets + 1;
   ClearCore();
   if Variant = 1 then
-    link_resets := 0;
+    readys := 0;
   end;
-  core_resets := core_resets + 1;
   if Variant != 2 then
     rx_valid := false;
     undefine rx_epoch;
   end;
+end;
+
+-- core reset: clears the core
+rule "core reset"
+  resets < MaxResets & !draining
+==>
+begin
+  ResetOneDomain();
   for e : Entry do
     entry[e].num := 0;
   end;
 end;
 
--- link reset: clears the link domain; the core counts it and drops its work
+-- link reset: clears the link domain, the core drops its work
 rule "link reset"
   resets < MaxResets & !draining
 ==>
 begin
-  resets := resets + 1;
-  ClearCore();
-  link_resets := link_resets + 1;
-  if Variant = 1 then
-    core_resets := 0;
-  end;
-  if Variant = 2 then
-    rx_valid := true;
-    rx_epoch.links := 0;
-    rx_epoch.cores := 0;
-  else
-    rx_valid := false;
-    undefine rx_epoch;
-  end;
+  ResetOneDomain();
 end;
 
 rule "array initialization done"
@@ -363,9 +350,9 @@ rule "send Ready"
 var m : OutMsg;
 begin
   undefine m;
+  readys := readys + 1;
   m.kind := OutReady;
-  m.epoch.links := link_resets;
-  m.epoch.cores := core_resets;
+  m.epoch := readys;
   SendOut(m);
   rx_valid := true;
   rx_epoch := m.epoch;
@@ -818,8 +805,7 @@ begin
   bad_fills := 0;
   upsets := 0;
 
-  core_resets := 0;
-  link_resets := 0;
+  readys := 0;
   rx_valid := false;
   undefine rx_epoch;
 

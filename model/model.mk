@@ -58,7 +58,7 @@ $(eval $(call model_check,pipeline,pipeline,Variant=0,4,))
 # ---------------------------------------------------------------------------
 # seeded checks
 # ---------------------------------------------------------------------------
-$(eval $(call model_check,messages-v1,messages,$(MODEL_RESETS) Variant=1,1,second Start for one Ready))
+$(eval $(call model_check,messages-v1,messages,Variant=1,1,second Start for one Ready))
 $(eval $(call model_check,messages-v2,messages,Variant=2,1,second Start for one Ready))
 $(eval $(call model_check,messages-v3,messages,Variant=3,1,second Start for one Ready))
 $(eval $(call model_check,messages-v4,messages,Variant=4,1,answer older than a preceding flush))
