@@ -76,6 +76,7 @@ $(eval $(call model_check,pipeline-v5,pipeline,Variant=5,1,younger request answe
 $(eval $(call model_check,pipeline-v6,pipeline,Variant=6,1,one line in one way))
 $(eval $(call model_check,pipeline-v7,pipeline,Variant=7,1,one line in one way))
 $(eval $(call model_check,pipeline-v8,pipeline,Variant=8 NumEntries=1,1,deadlock))
+$(eval $(call model_check,pipeline-v9,pipeline,Variant=9,1,younger request answered from a line read before the flush))
 
 .PHONY: model model-tool
 model-tool:

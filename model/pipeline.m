@@ -23,6 +23,7 @@ const
 --   6  refetch after an uncorrectable way installs into any way
 --   7  stale entries install their fill
 --   8  installs wait while cycle 5 is stalled
+--   9  no entry marked stale by a flush
 
 type
   Id    : scalarset(NumIds);
@@ -52,6 +53,7 @@ type
     state  : EntryState;
     page   : Page;
     stale  : boolean;
+    early  : boolean;
     refill : boolean;
     way    : Way;
   end;
@@ -191,6 +193,14 @@ begin
   req[i].state := Idle;
 end;
 
+-- A Fetch that left before the Flush arrived may read the old table, so
+-- its fill counts as read before the flush.
+procedure AnswerFromEntry(i : Id; e : Entry);
+begin
+  assert !(req[i].young & entry[e].early) "younger request answered from a line read before the flush";
+  Answer(i);
+end;
+
 -- ===========================================================================
 -- One core clock
 -- ===========================================================================
@@ -208,6 +218,7 @@ var
   join_entry  : Entry;
   free        : boolean;
   free_entry  : Entry;
+  allocated   : boolean;
   n3          : Stage;
   n4          : Stage;
   n5          : Stage;
@@ -235,6 +246,7 @@ begin
   -- cycle 5: answer, replay, join, allocate or stall
   hold5 := false;
   replay5 := false;
+  allocated := false;
   if s5.valid then
     id := s5.id;
     if s5.hit then
@@ -275,12 +287,14 @@ begin
         entry[free_entry].state  := Wait;
         entry[free_entry].page   := req[id].page;
         entry[free_entry].stale  := false;
+        entry[free_entry].early  := !flush_sent;
         entry[free_entry].refill := s5.failed;
         if s5.failed then
           entry[free_entry].way := s5.way;
         end;
         req[id].state := Waiting;
         req[id].entry := free_entry;
+        allocated := true;
       else
         hold5 := true;
       end;
@@ -334,7 +348,7 @@ begin
     ways[s2.way].valid := true;
     ways[s2.way].bad   := false;
     ways[s2.way].page  := entry[s2.entry].page;
-    ways[s2.way].old   := entry[s2.entry].stale;
+    ways[s2.way].old   := entry[s2.entry].early;
     entry[s2.entry].state := Answering;
   case InvalidateAccess:
     for w : Way do
@@ -354,22 +368,23 @@ begin
     ReplayPush(id);
   end;
 
-  -- filled entries answer one slot per cycle when the port is free
+  -- filled entries answer one slot per cycle when the port is free, and are
+  -- released only after the install write
   answered := s6.valid;
   for e : Entry do
-    if entry[e].state = Answering then
+    if entry[e].state != Free & entry[e].state != Wait then
       if had_waiters[e] then
         if !answered then
           found := false;
           for i : Id do
             if !found & req[i].state = Waiting & req[i].entry = e then
               found := true;
-              Answer(i);
+              AnswerFromEntry(i, e);
             end;
           end;
           answered := true;
         end;
-      else
+      elsif entry[e].state = Answering & !EntryHasWaiters(e) then
         FreeEntry(e);
       end;
     end;
@@ -422,8 +437,10 @@ begin
   if queue_len > 0 & (Variant = 5 | !inval_due) then
     if queue[0].flush then
       if !flush_busy then
+        -- The entry allocated in this cycle sends its Fetch after the
+        -- Flush arrived, so it reads the new table and stays fresh.
         for e : Entry do
-          if entry[e].state != Free then
+          if entry[e].state != Free & !(allocated & e = free_entry) & Variant != 9 then
             entry[e].stale := true;
           end;
         end;
