@@ -571,7 +571,8 @@ module esino_controller (
     if (forbid_ready) fail($sformatf("Ready (epoch %02h) while memory BIST runs", epoch));
     if (!expect_ready) fail($sformatf("Ready (epoch %02h) without a reset before it", epoch));
     if (header[13:8] != 6'(CREDITS)) fail($sformatf("Ready grants %0d credits, not %0d", header[13:8], CREDITS));
-    if (ready_seen && epoch == last_epoch) fail($sformatf("Ready repeats the epoch %02h", epoch));
+    if (epoch != (both_in_reset ? 8'd1 : last_epoch + 8'd1))
+      fail($sformatf("Ready has epoch %02h, expected %02h", epoch, both_in_reset ? 8'd1 : last_epoch + 8'd1));
 
     // everything sent before it is void
     foreach (outstanding[i]) begin
@@ -589,6 +590,7 @@ module esino_controller (
     link_open    = 1'b0;
     ready_seen   = 1'b1;
     expect_ready = 1'b0;
+    both_in_reset = 1'b0;
     last_epoch   = epoch;
     ready_count++;
     if (auto_start) open_link(epoch);
@@ -619,10 +621,15 @@ module esino_controller (
   // Resets
   // =========================================================================
 
+  // Both reset pins low together restart the epoch count at 1
+  bit both_in_reset = 1'b1;
+
   initial begin
     core_rst_n = 1'b0;
     link_rst_n = 1'b0;
   end
+
+  always @(core_rst_n or link_rst_n) if (!core_rst_n && !link_rst_n) both_in_reset = 1'b1;
 
   // Voids the controller's view: answers may still leave for a short grace
   // time while the queues are blocked, and none after it.
@@ -707,8 +714,8 @@ module esino_controller (
       spi_shift({16'd0, read, address, wdata, 8'd0}, 48, in_bits);
       rdata  = '0;
       status = in_bits[7:0];
-      if (in_bits[47:40] != 0) fail($sformatf("SPI write %02h: MISO not 0 in command byte (%02h)",
-                                               address, in_bits[47:40]));
+      if (in_bits[47:8] != 0) fail($sformatf("SPI write %02h: MISO not 0 in command or data bytes (%010h)",
+                                              address, in_bits[47:8]));
     end
     spi_deselect();
     note($sformatf("SPI %s %02h data %08h status %02h", read ? "read" : "write", address,

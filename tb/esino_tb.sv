@@ -14,6 +14,9 @@ module esino_tb;
 
   real core_period = 7.142;
 
+  // Resets are held for 12 link cycles, above the 10 that the pins need
+  localparam real RESET_NS = 120.0;
+
   logic        core_clk    = 1'b0;
   logic        link_in_clk = 1'b0;
   logic        test_mode   = 1'b0;
@@ -605,7 +608,6 @@ module esino_tb;
 
   task automatic run_fill_ecc();
     int          id;
-    int          ids[$];
     logic [19:0] page;
     logic [31:0] line;
     logic [31:0] first;
@@ -754,6 +756,61 @@ module esino_tb;
     return -1;
   endfunction
 
+  // Address whose Fetch count shows a miss of the page
+  function automatic logic [31:0] miss_address(int group, logic [19:0] page);
+    return (group < 4) ? line_address(group_base(group), page) : second_of(group, page);
+  endfunction
+
+  // Two entries of one set in two ways, one of them made uncorrectable: the
+  // other still hits, and the failed one is refetched into its own way.
+  task automatic hit_beside_failed_way(fault_pkg::macro_record ways[$], int group, logic [19:0] page,
+                                       logic [19:0] page_b, int set, string what);
+    int id;
+    int way;
+    int fetched;
+    if (group < 4) begin
+      fill_vector_line(group, page);
+      fill_vector_line(group, page_b);
+    end else begin
+      map_page(group, page, 20'h0c0de, 2'b11);
+      map_page(group, page_b, 20'h0c0df, 2'b01);
+    end
+    way = -1;
+    for (int attempt = 0; attempt < 8 && way < 0; attempt++) begin
+      int way_a;
+      ctrl.send_request(master_of(group), page, 1'b0, id);
+      ctrl.wait_idle(5000.0, "two ways, first entry");
+      way_a = last_written(ways, set);
+      ctrl.send_request(master_of(group), page_b, 1'b0, id);
+      ctrl.wait_idle(5000.0, "two ways, second entry");
+      fetched = ctrl.fetch_total(miss_address(group, page));
+      ctrl.send_request(master_of(group), page, 1'b0, id);
+      ctrl.wait_idle(5000.0, "two ways, both resident");
+      if (ctrl.fetch_total(miss_address(group, page)) == fetched) way = way_a;
+    end
+    if (way < 0) begin
+      ctrl.fail($sformatf("array_ecc: two %s entries of one set never held together", what));
+      return;
+    end
+
+    fault_pkg::inject(ways[way], set, 48'h3);
+    link_cycles(2);
+    fetched = ctrl.fetch_total(miss_address(group, page_b));
+    for (int i = 0; i < 4; i++) ctrl.send_request(master_of(group), page_b | ((group < 4) ? 20'(i * 31) : 20'd0),
+                                                  1'($urandom), id);
+    ctrl.wait_idle(5000.0, "hit beside an uncorrectable way");
+    if (ctrl.fetch_total(miss_address(group, page_b)) != fetched)
+      ctrl.fail($sformatf("array_ecc: a %s hit beside an uncorrectable way was refetched", what));
+
+    fetched = ctrl.fetch_total(miss_address(group, page));
+    ctrl.send_request(master_of(group), page, 1'b0, id);
+    ctrl.wait_idle(5000.0, "failed way after the hit");
+    if (ctrl.fetch_total(miss_address(group, page)) != fetched + 1)
+      ctrl.fail($sformatf("array_ecc: uncorrectable %s entry not refetched", what));
+    if (last_written(ways, set) != way)
+      ctrl.fail($sformatf("array_ecc: refetched %s entry not installed into the failed way %0d", what, way));
+  endtask
+
   task automatic run_array_ecc();
     fault_pkg::macro_record pvc_s0[$];
     fault_pkg::macro_record iotlb[$];
@@ -761,7 +818,6 @@ module esino_tb;
     fault_pkg::macro_record tag;
     int                     id;
     int                     way;
-    int                     other;
     int                     fetched;
     int                     set;
     logic [19:0]            page;
@@ -823,34 +879,8 @@ module esino_tb;
       ctrl.fail($sformatf("array_ecc: refetched IOTLB entry not installed into the failed way %0d", way));
 
     // one way uncorrectable, another way hits
-    page   = {5'd4, 8'd230, 7'd0};
-    page_b = {5'd9, 8'd230, 7'd0};
-    fill_vector_line(0, page);
-    fill_vector_line(0, page_b);
-    set = 230;
-    way = -1;
-    for (int attempt = 0; attempt < 8 && way < 0; attempt++) begin
-      int way_a;
-      ctrl.send_request(master_of(0), page, 1'b0, id);
-      ctrl.wait_idle(5000.0, "two ways, first line");
-      way_a = last_written(pvc_s0, set);
-      ctrl.send_request(master_of(0), page_b, 1'b0, id);
-      ctrl.wait_idle(5000.0, "two ways, second line");
-      fetched = ctrl.fetch_total(line_address(group_base(0), page));
-      ctrl.send_request(master_of(0), page, 1'b0, id);
-      ctrl.wait_idle(5000.0, "two ways, both resident");
-      if (ctrl.fetch_total(line_address(group_base(0), page)) == fetched) way = way_a;
-    end
-    if (way < 0) ctrl.fail("array_ecc: two lines of one set never held together in both ways");
-    fault_pkg::inject(pvc_s0[way], set, 48'h3);
-    link_cycles(2);
-    fetched = ctrl.fetch_total(line_address(group_base(0), page_b));
-    for (int i = 0; i < 4; i++) ctrl.send_request(master_of(0), page_b | 20'(i * 31), 1'b0, id);
-    ctrl.wait_idle(5000.0, "hit beside an uncorrectable way");
-    if (ctrl.fetch_total(line_address(group_base(0), page_b)) != fetched)
-      ctrl.fail("array_ecc: a hit beside an uncorrectable way was refetched");
-    ctrl.send_request(master_of(0), page, 1'b0, id);
-    ctrl.wait_idle(5000.0, "failed way after the hit");
+    hit_beside_failed_way(pvc_s0, 0, {5'd4, 8'd230, 7'd0}, {5'd9, 8'd230, 7'd0}, 230, "protection-vector");
+    hit_beside_failed_way(iotlb, 5, {12'h3a1, 8'd240}, {12'h5c2, 8'd240}, 240, "IOTLB");
 
     // scrub pass with one single error in every array
     for (int i = 0; i < 8; i++) begin
@@ -924,7 +954,6 @@ module esino_tb;
 
   task automatic run_spi();
     logic [31:0] data;
-    logic [31:0] scrub_reset;
     logic [31:0] unused;
     logic [7:0]  status;
     logic [63:0] miso;
@@ -938,8 +967,7 @@ module esino_tb;
     ctrl.spi_check(7'h01, 32'h0000_001f, 32'h0000_0007);
 
     // core registers
-    ctrl.spi_read(REGISTER_SCRUB, scrub_reset, SPI_OK);
-    $display("spi: SCRUB_INTERVAL reset value %0d", scrub_reset);
+    ctrl.spi_check(REGISTER_SCRUB, 32'hffff_ffff, 32'h0020_0000);
     ctrl.spi_write(REGISTER_SCRUB, 32'h00a5_5a3c, SPI_OK);
     ctrl.spi_check(REGISTER_SCRUB, 32'hffff_ffff, 32'h00a5_5a3c);
     ctrl.spi_write(REGISTER_SCRUB, 32'h8000_0001, SPI_OK);
@@ -961,10 +989,11 @@ module esino_tb;
     ctrl.spi_write(7'h06, 32'h1, SPI_BAD);
     ctrl.spi_write(7'h2f, 32'h1, SPI_BAD);
 
-    // read-only registers keep their value
-    ctrl.spi_access(1'b0, 7'h00, 32'h0, unused, status);
-    if (!(status inside {SPI_OK, SPI_BAD})) ctrl.fail($sformatf("spi: write to ID gave status %02h", status));
+    // writes to ID and STATUS are ignored
+    ctrl.spi_write(7'h00, 32'h0, SPI_OK);
+    ctrl.spi_write(7'h01, 32'hffff_ffff, SPI_OK);
     ctrl.spi_check(7'h00, 32'hffff_ffff, 32'h4553_4e01);
+    ctrl.spi_check(7'h01, 32'h0000_001f, 32'h0000_0007);
 
     // a frame cut short has no effect; one without its status byte does
     ctrl.spi_select();
@@ -987,9 +1016,8 @@ module esino_tb;
     ctrl.spi_read(REGISTER_SCRUB, data, SPI_IN_RESET);
     ctrl.spi_access(1'b0, 7'h22, 32'h0000_0123, unused, status);
     if (status != SPI_IN_RESET) ctrl.fail($sformatf("spi: write to GROUP2 in core reset gave status %02h", status));
-    ctrl.spi_access(1'b1, 7'h7e, 32'h0, data, status);
-    if (!(status inside {SPI_IN_RESET, SPI_BAD}))
-      ctrl.fail($sformatf("spi: read of 7Eh in core reset gave status %02h", status));
+    ctrl.spi_read(7'h7e, data, SPI_BAD);
+    ctrl.spi_write(7'h08, 32'h1, SPI_BAD);
     ctrl.core_rst_n = 1'b1;
     ctrl.wait_ready(20000.0);
 
@@ -997,7 +1025,9 @@ module esino_tb;
     ctrl.spi_check(7'h01, 32'h0000_0007, 32'h0000_0003);
     ctrl.spi_check(7'h13, 32'hffff_ffff, 32'd0);
     ctrl.spi_check(7'h22, 32'hffff_ffff, 32'd0);
-    ctrl.spi_check(REGISTER_SCRUB, 32'hffff_ffff, scrub_reset);
+    ctrl.spi_check(REGISTER_SCRUB, 32'hffff_ffff, 32'h0020_0000);
+    ctrl.spi_check(REGISTER_ECC, 32'hffff_ffff, 32'd0);
+    ctrl.spi_check(7'h04, 32'hffff_ffff, 32'd0);
     ctrl.open_link(ctrl.last_epoch);
     link_cycles(20);
     ctrl.spi_check(7'h01, 32'h0000_001f, 32'h0000_0007);
@@ -1039,7 +1069,6 @@ module esino_tb;
     logic [19:0] page_m;
     logic [31:0] line_l;
     logic [31:0] line_m;
-    logic [7:0]  epoch;
     int          fetched;
     watchdog_us = 1200.0;
     bring_up();
@@ -1066,11 +1095,10 @@ module esino_tb;
     link_cycles(6);
 
     // reset, and an access in the first link cycle after it ends
-    epoch = ctrl.last_epoch;
     ctrl.auto_start = 1'b0;
     ctrl.transmit_enable = 1'b0;
     ctrl.assert_core_reset();
-    #53;
+    #(RESET_NS);
     @(posedge link_in_clk);
     #1.0;
     ctrl.raw_beats.push_back({1'b1, request_beat_of(5'd3, 4'd0, 20'h01234)});
@@ -1079,8 +1107,6 @@ module esino_tb;
     ctrl.core_rst_n = 1'b1;
     ctrl.transmit_enable = 1'b1;
     ctrl.wait_ready(20000.0);
-    if (ctrl.last_epoch[7:4] != epoch[7:4] || ctrl.last_epoch[3:0] == epoch[3:0])
-      ctrl.fail($sformatf("core_reset: epoch went from %02h to %02h", epoch, ctrl.last_epoch));
 
     // stale fill before Start, then a closed link for a while
     send_stale_fill(line_m);
@@ -1110,16 +1136,12 @@ module esino_tb;
   // link_reset: link reset alone at awkward moments
   // =========================================================================
 
-  task automatic link_reset_pulse(int cycles);
+  task automatic link_reset_pulse();
     ctrl.assert_link_reset();
-    link_cycles(cycles);
+    #(RESET_NS);
+    @(posedge link_in_clk);
     #3.0;
     ctrl.link_rst_n = 1'b1;
-  endtask
-
-  task automatic expect_link_epoch(logic [7:0] fetched, string what);
-    if (ctrl.last_epoch[7:4] == fetched[7:4] || ctrl.last_epoch[3:0] != fetched[3:0])
-      ctrl.fail($sformatf("link_reset: %s: epoch went from %02h to %02h", what, fetched, ctrl.last_epoch));
   endtask
 
   task automatic run_link_reset();
@@ -1127,18 +1149,19 @@ module esino_tb;
     logic [19:0]  page;
     logic [31:0]  line;
     logic [127:0] value;
-    logic [7:0]   epoch;
     logic [7:0]   old_epoch;
     logic [63:0]  miso;
-    logic [31:0]  data;
     int           fetched;
+    logic [19:0]  stale_page;
+    logic [31:0]  stale_line;
     controller_pkg::pending_fill fill;
     watchdog_us = 1500.0;
     bring_up();
     build_working_set(4, 8);
     warm_caches();
 
-    // during a fill whose payload looks like requests
+    // during a fill whose payload looks like requests, valid high through
+    // the reset and beyond it
     page = {5'd2, 8'd140, 7'd0};
     fill_vector_line(2, page);
     line = line_address(group_base(2), page);
@@ -1152,43 +1175,36 @@ module esino_tb;
     ctrl.release_hold(line);
     @(posedge link_in_clk);
     #1.0;
-    ctrl.raw_beats.push_back({1'b1, fill.beats[0]});
-    for (int k = 1; k < 10; k++) ctrl.raw_beats.push_back({1'b1, (k % 2) ? 16'h0e41 : 16'h2345});
-    epoch = ctrl.last_epoch;
+    for (int k = 0; k < 30; k++) ctrl.raw_beats.push_back({1'b1, (k % 10 == 0) ? fill.beats[0] :
+                                                                 (k % 2) ? 16'h0e41 : 16'h2345});
     link_cycles(4);
     #3.0;
-    link_reset_pulse(3);
+    link_reset_pulse();
     while (ctrl.raw_beats.size() != 0) link_cycles(1);
     link_cycles(2);
     ctrl.raw_beats.push_back({1'b1, request_beat_of(5'd9, 4'd1, 20'h00042)});
     ctrl.raw_beats.push_back({1'b1, 16'h0042});
     ctrl.transmit_enable = 1'b1;
     ctrl.wait_ready(20000.0);
-    expect_link_epoch(epoch, "reset during a fill");
     link_cycles(20);
     fetched = ctrl.fetch_total(line);
     ctrl.send_request(master_of(2), page | 20'd1, 1'b0, id);
     ctrl.wait_idle(5000.0, "after reset during a fill");
     if (ctrl.fetch_total(line) != fetched + 1) ctrl.fail("link_reset: line not fetched again after the reset");
 
-    // during a request, valid high through the reset and a request in the
-    // first cycle after it
+    // during a request, valid high through the reset and requests from
+    // the first cycle after it
     ctrl.transmit_enable = 1'b0;
     @(posedge link_in_clk);
     #1.0;
-    ctrl.raw_beats.push_back({1'b1, request_beat_of(5'd4, 4'd0, 20'h01000)});
-    ctrl.raw_beats.push_back({1'b1, 16'h1000});
-    ctrl.raw_beats.push_back({1'b1, request_beat_of(5'd5, 4'd0, 20'h01001)});
-    ctrl.raw_beats.push_back({1'b1, request_beat_of(5'd6, 4'd0, 20'h01002)});
-    ctrl.raw_beats.push_back({1'b1, 16'h1002});
-    epoch = ctrl.last_epoch;
+    for (int k = 0; k < 24; k++)
+      ctrl.raw_beats.push_back({1'b1, (k % 2) ? 16'h1000 : request_beat_of(5'(k), 4'd0, 20'h01000)});
     link_cycles(1);
     #3.0;
-    link_reset_pulse(2);
+    link_reset_pulse();
     while (ctrl.raw_beats.size() != 0) link_cycles(1);
     ctrl.transmit_enable = 1'b1;
     ctrl.wait_ready(20000.0);
-    expect_link_epoch(epoch, "reset during a request");
     repeat (50) send_warm_request(id);
     ctrl.wait_idle(10000.0, "after reset during a request");
 
@@ -1196,9 +1212,8 @@ module esino_tb;
     ctrl.spi_check(7'h15, 32'h0000_000f, 32'h0000_000d);
     ctrl.spi_select();
     ctrl.spi_shift(64'({8'h15, 16'h0000}), 24, miso);
-    epoch = ctrl.last_epoch;
     ctrl.assert_link_reset();
-    #100;
+    #(RESET_NS);
     @(posedge link_in_clk);
     #3.0;
     ctrl.link_rst_n = 1'b1;
@@ -1206,39 +1221,51 @@ module esino_tb;
     ctrl.spi_shift(64'({16'h0003, 8'h00}), 24, miso);
     ctrl.spi_deselect();
     ctrl.wait_ready(20000.0);
-    expect_link_epoch(epoch, "reset during an SPI frame");
     ctrl.spi_check(7'h15, 32'h0000_000f, 32'h0000_000d);
     repeat (20) send_warm_request(id);
     ctrl.wait_idle(5000.0, "after reset during an SPI frame");
 
-    // a page flush queued when the reset hits
+    // a page flush queued when the reset hits, beside a miss whose Fill
+    // only comes back after Ready
+    stale_page = {5'd6, 8'd141, 7'd0};
+    fill_vector_line(3, stale_page);
+    stale_line = line_address(group_base(3), stale_page);
+    ctrl.hold(stale_line);
+    ctrl.send_request(master_of(3), stale_page, 1'b0, id);
+    while (ctrl.fetch_total(stale_line) == 0) link_cycles(1);
     page = warm_lines[1] | 20'd33;
     line = line_address(group_base(warm_line_group[1]), page);
     ctrl.send_request(master_of(warm_line_group[1]), page, 1'b0, id);
-    ctrl.wait_idle(5000.0, "page flush warm-up");
+    while (!ctrl.transactions[id].answered) link_cycles(1);
     value = ctrl.memory.line(line);
     value[page[6:0]] = ~value[page[6:0]];
     ctrl.store_line(line, value);
     ctrl.send_flush(2'b10, 3'(warm_line_group[1]), page, id);
     while (ctrl.transactions[id].sent_time < 0) link_cycles(1);
     link_cycles(3);
-    epoch = ctrl.last_epoch;
-    link_reset_pulse(2);
+    ctrl.auto_start = 1'b0;
+    link_reset_pulse();
     ctrl.wait_ready(20000.0);
-    expect_link_epoch(epoch, "reset with a queued flush");
+    send_stale_fill(stale_line);
+    ctrl.release_hold(stale_line);
+    link_cycles(20);
+    ctrl.open_link(ctrl.last_epoch);
     fetched = ctrl.fetch_total(line);
     ctrl.send_request(master_of(warm_line_group[1]), page, 1'b0, id);
     ctrl.wait_idle(5000.0, "after reset with a queued flush");
     if (ctrl.fetch_total(line) != fetched + 1) ctrl.fail("link_reset: flushed page hit after the reset");
+    fetched = ctrl.fetch_total(stale_line);
+    ctrl.send_request(master_of(3), stale_page | 20'd17, 1'b0, id);
+    ctrl.wait_idle(5000.0, "after a stale fill");
+    if (ctrl.fetch_total(stale_line) != fetched + 1) ctrl.fail("link_reset: line of the stale fill not fetched again");
 
     // two resets back to back, Start with the older epoch
     ctrl.auto_start = 1'b0;
-    link_reset_pulse(3);
+    link_reset_pulse();
     ctrl.wait_ready(20000.0);
     old_epoch = ctrl.last_epoch;
-    link_reset_pulse(3);
+    link_reset_pulse();
     ctrl.wait_ready(20000.0);
-    expect_link_epoch(old_epoch, "second of two resets");
     ctrl.send_start(old_epoch);
     for (int i = 0; i < 3; i++) ctrl.send_stray_request(5'(i), 4'(i), warm_lines[0]);
     link_cycles(300);

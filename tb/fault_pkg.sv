@@ -71,19 +71,6 @@ package fault_pkg;
     return (found.size() == 1) ? found[0] : null;
   endfunction
 
-  // Among the models matching the pattern, the one written last at the address
-  function automatic macro_record latest_writer(string pattern, int address);
-    macro_record found[$];
-    macro_record best;
-    find_all(pattern, found);
-    best = null;
-    foreach (found[i]) begin
-      if (found[i].written[address] >= 0 && (best == null || found[i].written[address] > best.written[address]))
-        best = found[i];
-    end
-    return best;
-  endfunction
-
   // Applied by the model at its next clock edge
   function automatic void inject(macro_record record, int address, logic [47:0] mask);
     record.flip[address] ^= mask;
