@@ -1,0 +1,271 @@
+# ============================================================================
+# fill_gds.py : density fill of the sealed GDS in tiles
+# ============================================================================
+
+import argparse
+import multiprocessing
+import re
+import sys
+import time
+
+import klayout.db as db
+
+parser = argparse.ArgumentParser()
+parser.add_argument("--gds", required=True)
+parser.add_argument("--def", dest="def_file", required=True)
+parser.add_argument("--out", required=True)
+parser.add_argument("--threads", type=int, default=4)
+args = parser.parse_args()
+
+# ---------------------------------------------------------------- layers
+# GDS layer of each routing layer, and the fill datatype of the kit.
+METALS = {
+    "Metal1":    8,
+    "Metal2":    10,
+    "Metal3":    30,
+    "Metal4":    50,
+    "Metal5":    67,
+    "TopMetal1": 126,
+    "TopMetal2": 134,
+}
+ACTIV         = 1
+GATPOLY       = 5
+TRANS         = 26
+EDGESEAL      = 39
+DFPAD         = 41
+NO_METAL_FILL = 160
+FILL          = 22
+NO_FILL       = 23
+
+# ---------------------------------------------------------------- patterns
+# Sizes and spaces in um, inside the kit's filler rules. The front-end tile
+# holds one Activ block and one GatPoly bar 1.1 um from it on both sides,
+# sized so that both layers reach their global minimum with some margin.
+FRONT_PITCH = (8.6, 5.0)
+FRONT_SHAPES = [(ACTIV, (0.0, 0.0, 3.4, 4.4)), (GATPOLY, (4.5, 0.0, 7.5, 4.2))]
+
+# Metal fill comes in large squares first and small ones in what is left,
+# each pass given as size and pitch. Metal2 carries the least drawn metal
+# outside the core, so it takes the denser squares. Metal3 to Metal5 take
+# sparser ones to stay clear of their 60% maximum.
+PASSES = {
+    "Metal1": [(4.0, 5.0), (1.0, 1.5)],
+    "Metal2": [(4.0, 5.0), (1.0, 1.5)],
+    "Metal3": [(3.6, 5.0), (1.0, 1.5)],
+    "Metal4": [(3.6, 5.0), (1.0, 1.5)],
+    "Metal5": [(3.6, 5.0), (1.0, 1.5)],
+    "TopMetal1": [(6.0, 9.0)],
+    "TopMetal2": [(6.0, 9.0)],
+}
+
+# Keep-out distances in um.
+SEAL_MARGIN = 10.0
+CELL_MARGIN = 3.0
+PAD_MARGIN  = 11.2
+METAL_SPACE = 0.5
+TOP_SPACE   = 3.0
+SMALL_SPACE = 0.5
+TRANS_SPACE = {"metal": 1.0, "top": 4.9}
+
+TILE = 400.0
+
+# ---------------------------------------------------------------- keep-outs from the DEF
+# Routing blockages mark the north-east keep-out on every layer, so they
+# take no fill of any kind.
+def def_blockages(path):
+    blockages = {}
+    scale = None
+    with open(path) as handle:
+        inside = False
+        for line in handle:
+            if scale is None:
+                match = re.match(r"\s*UNITS DISTANCE MICRONS (\d+)", line)
+                if match:
+                    scale = int(match.group(1))
+            if line.startswith("BLOCKAGES"):
+                inside = True
+            elif line.startswith("END BLOCKAGES"):
+                break
+            elif inside:
+                match = re.match(r"\s*- LAYER (\S+).*RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", line)
+                if match:
+                    box = [int(value) * 1000 // scale for value in match.groups()[1:]]
+                    blockages.setdefault(match.group(1), []).append(box)
+    return blockages
+
+
+def tiles_of(box, size):
+    tiles = []
+    x = box.left
+    while x < box.right:
+        y = box.bottom
+        while y < box.top:
+            tiles.append((x, y, min(x + size, box.right), min(y + size, box.top)))
+            y += size
+        x += size
+    return tiles
+
+
+# ---------------------------------------------------------------- worker
+# Each worker reads the layout once and fills whole tiles. A fill shape
+# lies entirely inside its tile, so tiles never meet in one shape.
+state = {}
+
+
+def start_worker(gds, blockages, inside_polygons):
+    layout = db.Layout()
+    layout.read(gds)
+    top = layout.top_cell()
+    units = round(1.0 / layout.dbu)
+
+    def um(value):
+        return round(value * units)
+
+    blocked = db.Region()
+    for boxes in blockages.values():
+        for box in boxes:
+            blocked.insert(db.Box(*box))
+    inside = db.Region([db.Polygon.from_s(text) for text in inside_polygons]) - blocked
+
+    # Outlines of placed cells, with pads and macros apart.
+    cells, pads, macros = db.Region(), db.Region(), db.Region()
+    for instance in top.each_inst():
+        name = instance.cell.name
+        if name.startswith("VIA") or name.startswith("sealring"):
+            continue
+        box = instance.bbox()
+        if name.startswith("RM_IHPSG13"):
+            macros.insert(box)
+        elif name.startswith(("sg13g2_IOPad", "sg13g2_Corner", "sg13g2_Filler")):
+            pads.insert(box)
+        cells.insert(box)
+    state.update(layout=layout, top=top, um=um, inside=inside,
+                 cells=cells.merged().sized(um(CELL_MARGIN)),
+                 pads={space: pads.merged().sized(um(space)) for space in (METAL_SPACE, TOP_SPACE)},
+                 macros=macros.merged().sized(um(METAL_SPACE)))
+
+    # A scratch layout holds the fill patterns.
+    scratch = db.Layout()
+    scratch.dbu = layout.dbu
+    scratch_top = scratch.create_cell("scratch")
+    patterns = {}
+    front = scratch.create_cell("front")
+    for layer, (x1, y1, x2, y2) in FRONT_SHAPES:
+        front.shapes(scratch.layer(layer, FILL)).insert(db.Box(um(x1), um(y1), um(x2), um(y2)))
+    patterns["front"] = (front, db.Box(0, 0, um(FRONT_PITCH[0]), um(FRONT_PITCH[1])))
+    for name, number in METALS.items():
+        for index, (size, pitch) in enumerate(PASSES[name]):
+            cell = scratch.create_cell(f"{name}_{index}")
+            cell.shapes(scratch.layer(number, FILL)).insert(db.Box(0, 0, um(size), um(size)))
+            patterns[(name, index)] = (cell, db.Box(0, 0, um(pitch), um(pitch)))
+    state.update(scratch=scratch, scratch_top=scratch_top, patterns=patterns)
+
+
+def shapes_near(layer, datatype, box):
+    layout, top = state["layout"], state["top"]
+    index = layout.find_layer(layer, datatype)
+    if index is None:
+        return db.Region()
+    return db.Region(top.begin_shapes_rec_overlapping(index, box))
+
+
+def fill(region, pattern, margin):
+    cell, footprint = state["patterns"][pattern]
+    remaining = db.Region()
+    state["scratch_top"].fill_region(region, cell.cell_index(), footprint, db.Point(0, 0),
+                                     remaining, db.Vector(margin, margin))
+    return remaining
+
+
+def collect(layers, result):
+    scratch, scratch_top = state["scratch"], state["scratch_top"]
+    for layer in layers:
+        index = scratch.find_layer(layer, FILL)
+        if index is None:
+            continue
+        boxes = result.setdefault(layer, [])
+        for polygon in db.Region(scratch_top.begin_shapes_rec(index)).each():
+            box = polygon.bbox()
+            boxes.append((box.left, box.bottom, box.right, box.top))
+    scratch_top.clear()
+
+
+# Tiles are shrunk by half the widest fill space, so that fill shapes of
+# neighbouring tiles keep their distance.
+def fill_tile(tile):
+    um = state["um"]
+    tile_box = db.Box(*tile)
+    halo = tile_box.enlarged(um(PAD_MARGIN), um(PAD_MARGIN))
+    base = state["inside"] & db.Region(tile_box.enlarged(-um(TOP_SPACE / 2), -um(TOP_SPACE / 2)))
+    result = {}
+    if base.is_empty():
+        return result
+    trans = shapes_near(TRANS, 0, halo)
+
+    # Front end: clear of every cell, pad opening and transistor.
+    front = base - state["cells"]
+    front -= shapes_near(DFPAD, 0, halo).sized(um(PAD_MARGIN))
+    front -= trans.sized(um(CELL_MARGIN))
+    for layer in (ACTIV, GATPOLY):
+        front -= shapes_near(layer, NO_FILL, halo)
+    fill(front, "front", 0)
+    collect((ACTIV, GATPOLY), result)
+
+    # Metals: clear of the drawn metal of the same layer, of pads, and of
+    # the macros on the layers that these block.
+    for name, number in METALS.items():
+        top_metal = name.startswith("Top")
+        space = TOP_SPACE if top_metal else METAL_SPACE
+        area = base - state["pads"][space]
+        if name in ("Metal1", "Metal2", "Metal3", "Metal4"):
+            area -= state["macros"]
+        drawn = shapes_near(number, 0, halo) + shapes_near(number, 2, halo)
+        area -= drawn.sized(um(space))
+        area -= trans.sized(um(TRANS_SPACE["top" if top_metal else "metal"]))
+        area -= shapes_near(number, NO_FILL, halo) + shapes_near(NO_METAL_FILL, 0, halo)
+        for index in range(len(PASSES[name])):
+            area = fill(area, (name, index), um(SMALL_SPACE))
+        collect((number,), result)
+    return result
+
+
+# ---------------------------------------------------------------- main
+def main():
+    started = time.time()
+    layout = db.Layout()
+    layout.read(args.gds)
+    top = layout.top_cell()
+
+    # The seal ring must be in place: fill stays inside its inner edge.
+    seal = db.Region(top.begin_shapes_rec(layout.layer(EDGESEAL, 0))).merged()
+    holes = seal.holes()
+    if holes.is_empty():
+        sys.exit("FAIL fill: no seal ring (EdgeSeal) in the layout; add it before fill")
+    inside = holes.sized(-round(SEAL_MARGIN / layout.dbu))
+
+    blockages = def_blockages(args.def_file)
+    tiles = tiles_of(inside.bbox(), round(TILE / layout.dbu))
+    print(f"fill: {len(tiles)} tiles of {TILE:.0f} um on {args.threads} processes")
+
+    with multiprocessing.Pool(args.threads, start_worker,
+                              (args.gds, blockages, [polygon.to_s() for polygon in inside.each()])) as pool:
+        results = pool.map(fill_tile, tiles, chunksize=1)
+
+    counts = {}
+    for result in results:
+        for layer, boxes in result.items():
+            shapes = top.shapes(layout.layer(layer, FILL))
+            for box in boxes:
+                shapes.insert(db.Box(*box))
+            counts[layer] = counts.get(layer, 0) + len(boxes)
+    for layer, count in sorted(counts.items()):
+        print(f"fill: layer {layer}/{FILL}: {count} shapes")
+
+    options = db.SaveLayoutOptions()
+    options.write_context_info = False
+    layout.write(args.out, options)
+    print(f"fill: written to {args.out} in {time.time() - started:.0f} s")
+
+
+if __name__ == "__main__":
+    main()
