@@ -64,15 +64,19 @@ lookup, a fill, a flush invalidation and a reset are each one atomic step.
 A core reset clears the core, the queues and the fetch numbers, and a link
 reset clears the link domain and the queues and frees the entries.  Either
 reset is followed by array initialization, then the core queues a Ready and
-the link domain sends it as a separate step.  An array upset makes one way
+the link domain sends it as a separate step.  The link domain counts the
+Readys it sends, and the count gives the epoch.  Neither reset changes the
+count, which is cleared only in the start state.  Either reset leaves the
+receiver without an epoch until the next Ready has been sent, and the
+receiver drops every Start in that time.  An array upset makes one way
 uncorrectable with its tag unknown, and the scrubber may invalidate it.
 
 2.2 Sizes and results
 ---------------------
 
 The message model is run in three configurations, so that each run stays
-well inside the time limit.  The sizes and the results of ``make model``
-(4 threads, this machine) are given below.
+well inside the time limit.  The sizes and the results of one ``make
+model`` run (4 threads, this machine, every check passed) are given below.
 
 .. table:: Message model runs
 
@@ -80,9 +84,9 @@ well inside the time limit.  The sizes and the results of ``make model``
    Run       Credits  Resets  Writes  Flushes  Failed  Upsets  States      Time
                                                fills
    ========  =======  ======  ======  =======  ======  ======  ==========  =====
-   traffic   3        1       1       1        1       0       11,707,521  53 s
-   resets    2        3       1       1        0       0       22,065,556  106 s
-   errors    2        0       1       1        3       1       10,220,674  48 s
+   traffic   3        1       1       1        1       0       8,314,984   40 s
+   resets    2        3       1       1        0       0       8,086,744   36 s
+   errors    2        0       1       1        3       1       10,220,674  54 s
    ========  =======  ======  ======  =======  ======  ======  ==========  =====
 
 Every run has two masters (one outstanding Request each), two pages mapping
@@ -99,8 +103,16 @@ Table walks (two fetches per miss), the group table, master enables and
 SPI are not modelled, and a miss always fetches one line.  Flush scopes are
 full and page only.  The answer queue is part of the outbound link, so
 answers queued at a reset are delivered rather than dropped, which only
-adds behaviour.  Both domains are never reset together, and a
-correctable word is not modelled.  Two credits do not allow a Request to
+adds behaviour.  A correctable word is not modelled.
+
+A reset of both domains is modelled only as the start state.  The links
+have no bound on their delay in the model, so a Start sent before such a
+reset could arrive after the first Ready that follows it.  In the chip
+that Start arrives while the receiver is still in reset, which the model
+cannot express, and the controller's discarding of unsent Starts is
+therefore not checked.  The count of Readys never wraps in the model,
+because its range holds one more value than the number of Readys a run
+can send.  Two credits do not allow a Request to
 join a stale entry (its first Request, the Flush and the joiner are three
 messages), so the traffic run uses three.
 
@@ -120,35 +132,49 @@ entry moves through the states below.
 
 .. table:: Miss entry states
 
-   ==========  ===========================================  ============
-   State       Meaning                                      Takes joins
-   ==========  ===========================================  ============
-   Free        unused                                       no
-   Wait        Fetch outstanding                            yes
-   Filled      fill held, install slot requested            yes
-   Installing  install write in cycle 2 of its slot         yes
-   Answering   one waiting slot answered per free cycle     no
-   ==========  ===========================================  ============
+   ==========  ===========================================  ===========  =======
+   State       Meaning                                      Takes joins  Answers
+   ==========  ===========================================  ===========  =======
+   Free        unused                                       no           no
+   Wait        Fetch outstanding                            yes          no
+   Filled      fill held, install slot requested            yes          yes
+   Installing  install write in cycle 2 of its slot         yes          yes
+   Answering   install written, released when no slot       no           yes
+               waits
+   ==========  ===========================================  ===========  =======
 
-A stale entry goes from Filled straight to Answering.  Hit answers take
-the answer port first.  A Flush at the queue head marks every busy entry
+A filled entry answers one waiting slot per free cycle from the cycle
+after its fill arrives, so a request can be answered before the install
+write.  The entry is released only after that write, so a second entry
+for the line is never allocated.  A stale entry goes from Filled straight
+to Answering.  Hit answers take the answer port first.  A Flush at the queue head marks every busy entry
 stale, marks every request in flight as older, and needs one invalidation
 write.  Younger requests stay in the queue until that write is done, and
-the flush answer waits for the older requests.  Fills and upsets happen
-between clocks at any time.
+the flush answer waits for the older requests.  The entry allocated in the
+cycle in which the Flush leaves the queue is not marked stale.  Fills and
+upsets happen between clocks at any time.
+
+The model has no table data.  Each entry records instead whether its
+Fetch left before the Flush arrived in the queue, in which case its fill
+may have been read before the flush.  Such a fill marks the line it
+installs as read before the flush, and a younger request answered from it
+is an error.  An entry allocated after the Flush arrived is taken to read
+the table as the controller left it when it sent the Flush, because the
+controller reads the table when it receives the Fetch.
 
 3.2 Sizes and results
 ---------------------
 
 The run below has four request tags, two pages in one set of two ways,
-two entries, one Flush and one upset.
+two entries, one Flush and one upset.  Its figures are from the same
+``make model`` run.
 
 .. table:: Pipeline model run
 
    ========  ==========  =====  ========
    Run       States      Time   Result
    ========  ==========  =====  ========
-   pipeline  9,213,076   38 s   no error
+   pipeline  14,097,374  69 s   no error
    ========  ==========  =====  ========
 
 3.3 Left out
@@ -170,27 +196,29 @@ now those of doc/interface.rst section 5.
    either domain alone and cleared only while both reset pins are
    asserted together.  Consecutive Readys therefore differ, and an epoch
    repeats only after 256 Readys.  The controller drops any Start it has
-   not sent when it resets both domains.  The message model was run with
-   the earlier form of this rule, two 4-bit counts of resets, each kept
-   through a reset of its own domain and cleared only by a reset of both,
-   and has not yet been run with the single count.
+   not sent when it resets both domains.  The message model checks the
+   count over resets of one domain (section 2.3).
 2. From any reset until the header of the next Ready has been sent, the
    receiver holds no epoch and drops every Start.
 3. A lookup is replayed if its set was written in its cycle 3, 4 or 5,
    counting a write in the same cycle as its cycle 5.
 4. An entry takes joins from its allocation until the end of its install
    write, not only while its Fetch is outstanding.  It answers its slots
-   only after the install write.
+   from the cycle after its fill arrives and is released only after the
+   install write.
 5. A lookup behind a stall at cycle 5 that has no stage to move into is
    dropped and replayed, and replays take the slot ahead of new lookups.
 6. Fill installs keep their slot while cycle 5 is stalled.
 7. An entry allocated in the cycle in which a Flush leaves the queue is
-   marked stale with the others.
+   not marked stale, because its Fetch leaves after the Flush arrived.
+   Every entry allocated earlier is marked stale.
 
-With rule 4, a join during Answering was found to be unreachable: a run
-with joins allowed in that state (four tags, 9,213,076 states, 36 s) found
-no error, because a lookup that reaches cycle 5 after the install write
-either read the set after the write and hits, or is replayed.
+With rule 4, a join during Answering was found to be unreachable.  A run
+of the pipeline model with joins allowed in that state (four tags, 4
+threads, 14,097,374 states, 64 s) found no error and reached no more
+states than the clean run, because a lookup that reaches cycle 5 after
+the install write either read the set after the write and hits, or is
+replayed.
 
 5 Seeded checks
 ===============
@@ -204,8 +232,10 @@ one thread, so every trace is a shortest one.
    ============  ===============================================  ====================================
    Check         Rule weakened                                    Error reported
    ============  ===============================================  ====================================
-   messages-v1   epoch counts cleared by their own domain reset   second Start for one Ready
-   messages-v2   receiver keeps the old epoch over a reset        second Start for one Ready
+   messages-v1   count of Readys cleared by a reset of one        second Start for one Ready
+                 domain
+   messages-v2   receiver keeps the old epoch until the next      second Start for one Ready
+                 Ready
    messages-v3   Start accepted with any epoch                    second Start for one Ready
    messages-v4   Requests may join a stale entry                  answer older than a preceding flush
    messages-v5   stale entries install their fill                 answer older than a preceding flush
@@ -223,54 +253,55 @@ one thread, so every trace is a shortest one.
    pipeline-v6   refetch installs into any way                    one line in one way
    pipeline-v7   stale entries install their fill                 one line in one way
    pipeline-v8   installs wait while cycle 5 stalls (one entry)   deadlock
+   pipeline-v9   no entry marked stale by a Flush                 younger request answered from a line
+                                                                  read before the flush
    ============  ===============================================  ====================================
 
 6 Counterexamples
 =================
 
-Every counterexample below is a test case for the testbench.  Epochs are
-written (link resets, core resets).  In the pipeline cases, T is the cycle
-in which the first request leaves the request queue.
+Every counterexample below is a test case for the testbench.  An epoch is
+written as the count of Readys it carries.  In the pipeline cases, T is
+the cycle in which the first request leaves the request queue.
 
-6.1 Epoch repeated after two resets
------------------------------------
+6.1 Epoch repeated after a reset
+--------------------------------
 
-This case breaks doc/interface.rst section 5 as written.
+This case comes from messages-v1, in which a reset of one domain clears
+the count of Readys.
 
-1. A core reset during power-up initialization.  The chip sends Ready
-   (0,1).
-2. A link reset, then a core reset before the next Ready.  The core
-   clears its link count and the link domain clears its core count, so the
-   next Ready again carries (0,1).
-3. The controller answers the first Ready with Start (0,1).  It reaches the
+1. The chip sends Ready 1.
+2. A core reset clears the count, so the next Ready again carries 1.
+3. The controller answers the first Ready with Start 1.  It reaches the
    chip after the second Ready has left and opens the link.
-4. Requests sent on the first Ready's credits are accepted and answered,
-   although the controller voided them on the second Ready, and the
-   controller's second Start (0,1) arrives on an open link.
+4. The controller's Start for the second Ready arrives on an open link.
+   Requests sent on the first Ready's credits are accepted, although the
+   second Ready voided them.
 
-Rule 1 of section 4 fixes it.  The test: after a Ready, reset the link,
-then the core before the next Ready, hold back the Start for the first
-Ready until the second has been sent, and check that the old Start and the
-Requests behind it are dropped.
+Rule 1 of section 4 gives the second Ready epoch 2.  The test: after a
+Ready, reset the core alone, hold back the Start for the first Ready until
+the second has been sent, and check that the second Ready carries the next
+epoch and that the old Start and the Requests behind it are dropped.
 
 6.2 Old Start accepted before the new Ready leaves
 --------------------------------------------------
 
-This case also breaks doc/interface.rst section 5 as written.
+This case comes from messages-v2, in which the receiver keeps its epoch
+over a reset.
 
-1. The chip sends Ready (0,0).
-2. A core reset.  The core initializes and queues Ready (0,1), which has
-   not yet left the chip.
-3. The controller's Start (0,0) arrives.  The core is running and the
-   receiver still holds epoch (0,0), so the link opens.
-4. Ready (0,1) leaves, and the controller's Start (0,1) later arrives on
-   an open link.  Requests sent after Start (0,0) are answered although
-   Ready (0,1) voided them.
+1. The chip sends Ready 1.
+2. A core reset.  The core initializes and queues Ready 2, which has not
+   yet left the chip.
+3. The controller's Start 1 arrives.  The core is running and the
+   receiver still holds epoch 1, so the link opens.
+4. Ready 2 leaves, and the controller's Start 2 later arrives on an open
+   link.  Requests sent after Start 1 are answered although Ready 2
+   voided them.
 
 Rule 2 of section 4 fixes it.  The test: a core reset alone, with the
 Start for the previous Ready sent in the first cycle after initialization
-ends, then Requests, and a check that no answer arrives before Ready
-(0,1) is answered.
+ends, then Requests, and a check that no answer arrives before Ready 2 is
+answered.
 
 6.3 Cases for rules that hold
 -----------------------------
@@ -311,8 +342,11 @@ confirm.  Each is a test whose outcome is given.
                    Flush and C to P at T+6                                 invalidation
    pipeline-v6     A to P at T, Fill at T+6 into way 0; upset of way 0     refetch into way 0 only
                    at T+8; B to P at T+6; B's Fill at T+12
-   pipeline-v7     A to P at T, B to P at T+1; Flush at T+5; A's Fill at   A's line not installed, P
-                   T+6, B's Fill at T+7                                    in one way
+   pipeline-v7     A to P at T, B to P at T+2; Flush at T+6; A's Fill at   A's line not installed, P
+                   T+7, B's Fill at T+8                                    in one way
    pipeline-v8     one entry; A to P misses; B to Q stalls at cycle 5;     install proceeds, both
                    A's Fill                                                answered
+   pipeline-v9     A to P at T; Flush at T+6; C to P at T+8; A's Fill at   C misses and fetches
+                   T+13                                                    again, A's fill not
+                                                                           installed
    ==============  ======================================================  =========================
