@@ -146,13 +146,11 @@ puts "clock nets mended with a buffer: $mended"
 # read and need no second reading now that the tree is built.
 estimate_parasitics -placement
 
-# The SRAM inputs have the tightest slew limit, so drivers near them are
-# repaired with margin.
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 
 # Hold into the SRAMs needs margin, because their input windows are
 # modelled coarsely at the fast corner.
-repair_timing -setup
+repair_timing -setup -setup_margin $repair_setup_margin
 repair_timing -hold -hold_margin $repair_hold_margin
 detailed_placement
 check_placement -verbose

@@ -24,7 +24,7 @@ report_corner_timing global_route_before_repair
 # ---------------------------------------------------------------- repair
 global_route -start_incremental
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
-repair_timing -setup
+repair_timing -setup -setup_margin $repair_setup_margin
 repair_timing -hold -hold_margin $repair_hold_margin
 detailed_placement
 global_route -end_incremental
@@ -35,9 +35,40 @@ repair_antennas $route_diode -ratio_margin $route_antenna_margin
 check_antennas
 
 # ---------------------------------------------------------------- decap
+# Decap that lands in a region or under a placement blockage is taken out
+# again, because the legalizer keeps every cell outside a group out of the
+# regions, and later legalization, after routing and in ECOs, fails on any
+# cell that stands where it may not.
 if {[file exists $flow_dir/decap.tcl]} {
   source $flow_dir/decap.tcl
 }
+set block  [ord::get_db_block]
+set closed {}
+foreach region [$block getRegions] {
+  lappend closed {*}[$region getBoundaries]
+}
+foreach blockage [$block getBlockages] {
+  if {![$blockage isSoft]} {
+    lappend closed [$blockage getBBox]
+  }
+}
+set removed 0
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_decap_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach area $closed {
+    if {[$box xMin] < [$area xMax] && [$box xMax] > [$area xMin]
+        && [$box yMin] < [$area yMax] && [$box yMax] > [$area yMin]} {
+      odb::dbInst_destroy $inst
+      incr removed
+      break
+    }
+  }
+}
+puts "decap cells taken out of regions and blockages: $removed"
+detailed_placement
 global_connect
 check_placement -verbose
 check_supply_pins
