@@ -41,13 +41,13 @@ proc mean_register_arrival {clock} {
 # The test clock mux passes core_clk to the link domain only in scan. Its
 # scan input is taken off the core net while the trees are built, so that
 # core_clk gets a tree of its own sinks and link_clk one from the mux
-# output down.
+# output down. The mux must not be copied: a copy keeps the open scan
+# input, and 1,268 link registers then had no clock in scan shift.
 set mux_scan_pin [$block findITerm $cts_link_mux/$cts_link_mux_scan_pin]
 $mux_scan_pin disconnect
 
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
-  -sink_clustering_size $cts_cluster_size \
-  -max_skew $cts_max_skew
+  -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew -no_gate_clones
 propagate_clocks
 estimate_parasitics -placement
 
