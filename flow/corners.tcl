@@ -88,9 +88,9 @@ proc report_corner_timing {stage} {
     foreach scene [list ${mode}_slow ${mode}_fast] {
       foreach side {max min} {
         foreach clock [all_clocks] {
-          report_group_slack $scene $side [get_name $clock] -path_group [get_name $clock]
+          report_group_slack $scene $side [get_name $clock]
         }
-        report_group_slack $scene $side internal -to [all_registers -data_pins]
+        report_internal_slack $scene $side
       }
       report_checks -path_delay min_max -scenes $scene -group_path_count 5 \
         -format full_clock_expanded -digits 3 > $::build_dir/${stage}_${scene}_paths.rpt
@@ -102,12 +102,35 @@ proc report_corner_timing {stage} {
   report_check_types -max_slew -max_capacitance -max_fanout -scenes func_slow
 }
 
-# The row "internal" holds the paths that end at registers and macros.
-proc report_group_slack {scene side label args} {
+# The row "internal" holds the worst path that ends at a register or a
+# macro, leaving out the port paths.
+proc report_internal_slack {scene side} {
+  set worst ""
+  foreach clock [all_clocks] {
+    foreach path [find_timing_paths -path_group [get_name $clock] -path_delay $side -scenes $scene \
+                    -group_path_count 1000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+      set end [get_property $path endpoint]
+      if {[get_ports -quiet [get_full_name $end]] ne ""} {
+        continue
+      }
+      if {$worst eq "" || [get_property $path slack] < $worst} {
+        set worst [get_property $path slack]
+        set name  [get_full_name $end]
+      }
+      break
+    }
+  }
+  if {$worst ne ""} {
+    puts [format "  %-16s %-5s %-13s WNS %8.3f  %s" \
+      $scene [expr {$side eq "max" ? "setup" : "hold"}] internal $worst $name]
+  }
+}
+
+proc report_group_slack {scene side group} {
   set worst ""
   set total 0.0
   set count 0
-  foreach path [find_timing_paths {*}$args -path_delay $side -scenes $scene \
+  foreach path [find_timing_paths -path_group $group -path_delay $side -scenes $scene \
                   -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
     set slack [get_property $path slack]
     if {$worst eq ""} {
@@ -121,6 +144,6 @@ proc report_group_slack {scene side label args} {
   }
   if {$worst ne ""} {
     puts [format "  %-16s %-5s %-13s WNS %8.3f  TNS %9.3f  %5d failing  %s" \
-      $scene [expr {$side eq "max" ? "setup" : "hold"}] $label $worst $total $count $end]
+      $scene [expr {$side eq "max" ? "setup" : "hold"}] $group $worst $total $count $end]
   }
 }
