@@ -151,7 +151,7 @@ fourstate: | $(CI_DIR)
 
 ci: bench place eqcheck early fourstate check-floorplan check-floorplan-bad
 
-signoff: final
+signoff: final $(if $(wildcard scripts/make_gds.sh),final.gds)
 	signoff run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN)
 
 clean:
