@@ -1070,6 +1070,8 @@ module esino_tb;
     logic [31:0] line_l;
     logic [31:0] line_m;
     int          fetched;
+    int          waiting;
+    int          answered;
     watchdog_us = 1200.0;
     bring_up();
     build_working_set(4, 8);
@@ -1092,11 +1094,15 @@ module esino_tb;
     link_cycles(30);
     ctrl.release_hold(line_l);
     while (ctrl.waiting_fills(line_l) != 0 || ctrl.current.size() != 0) link_cycles(1);
-    link_cycles(6);
+    answered = ctrl.answers;
+    link_cycles(16);
 
     // reset, and an access in the first link cycle after it ends
     ctrl.auto_start = 1'b0;
     ctrl.transmit_enable = 1'b0;
+    waiting = ctrl.outstanding.size();
+    $display("core_reset: %0d answers from the line's fill before the reset", ctrl.answers - answered);
+    answered = ctrl.answers;
     ctrl.assert_core_reset();
     #(RESET_NS);
     @(posedge link_in_clk);
@@ -1107,6 +1113,8 @@ module esino_tb;
     ctrl.core_rst_n = 1'b1;
     ctrl.transmit_enable = 1'b1;
     ctrl.wait_ready(20000.0);
+    $display("core_reset: %0d requests and flushes outstanding at the reset, %0d answered after it",
+             waiting, ctrl.answers - answered);
 
     // stale fill before Start, then a closed link for a while
     send_stale_fill(line_m);
