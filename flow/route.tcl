@@ -26,6 +26,36 @@ repair_timing -setup -setup_margin $repair_setup_margin
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $build_dir/route_drc.rpt -verbose 1
+
+# ---------------------------------------------------------------- antennas
+# Decap fills the rows round a gate, so the router finds no place for a
+# diode there. Decap beside each input of a net that still breaks the rule
+# is taken out, and the net gets its diode and is routed again.
+set reach [dbu $route_diode_reach]
+if {[check_antennas -report_file $build_dir/route_antennas.rpt] > 0} {
+  set report [open $build_dir/route_antennas.rpt]
+  set names  [regexp -all -inline -line {^Net: (\S+)} [read $report]]
+  close $report
+  foreach {line name} $names {
+    foreach iterm [[[ord::get_db_block] findNet $name] getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set box [[$iterm getInst] getBBox]
+      foreach inst [[ord::get_db_block] getInsts] {
+        set other [$inst getBBox]
+        if {[string match sg13g2_decap_* [[$inst getMaster] getName]]
+            && [$other xMax] > [$box xMin] - $reach && [$other xMin] < [$box xMax] + $reach
+            && [$other yMax] > [$box yMin] - $reach && [$other yMin] < [$box yMax] + $reach} {
+          odb::dbInst_destroy $inst
+        }
+      }
+    }
+  }
+  repair_antennas $route_diode -ratio_margin $route_antenna_margin
+  detailed_placement
+  detailed_route -output_drc $build_dir/route_drc.rpt -verbose 1
+}
 check_antennas
 
 # ---------------------------------------------------------------- fill

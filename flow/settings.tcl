@@ -98,8 +98,11 @@ set route_layers           Metal1-TopMetal2
 set route_clock_layers     Metal3-TopMetal2
 set route_adjustments      {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15 TopMetal2 0.15}
 set route_fillers          {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+# Diodes go in on the global routes with 30% in hand, because the detailed
+# routes run longer: 10% left a macro input at 211 against a limit of 200.
 set route_diode            sg13g2_antennanp
-set route_antenna_margin   10
+set route_antenna_margin   30
+set route_diode_reach      5.0
 
 # ---------------------------------------------------------------- placement
 set place_density       0.60
