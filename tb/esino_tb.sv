@@ -508,6 +508,28 @@ module esino_tb;
     ctrl.wait_idle(5000.0, "joins after fill");
     if (ctrl.fetch_total(line) != 1 || ctrl.fetch_total(second) != 1)
       ctrl.fail("joins: the filled line or page missed again");
+
+    // lookups of one set while its line installs, with hits beside them
+    for (int round = 0; round < 6; round++) begin
+      logic [19:0] held_page;
+      logic [19:0] other_page;
+      held_page  = {5'(round), 8'(200 + round), 7'd0};
+      other_page = {5'(round + 16), 8'(200 + round), 7'd0};
+      fill_vector_line(2, held_page);
+      fill_vector_line(2, other_page);
+      line = line_address(group_base(2), held_page);
+      ctrl.hold(line);
+      ctrl.send_request(master_of(2), held_page, 1'b0, id);
+      while (ctrl.fetch_total(line) == 0) link_cycles(1);
+      ctrl.release_hold(line);
+      link_cycles(round);
+      for (int i = 0; i < 8; i++) begin
+        ctrl.send_request(master_of(2), ((i % 2) ? other_page : held_page) | 20'($urandom_range(127, 0)),
+                          1'($urandom), id);
+        send_warm_request(id);
+      end
+      ctrl.wait_idle(5000.0, "lookups beside an install");
+    end
   endtask
 
   // =========================================================================
@@ -571,6 +593,24 @@ module esino_tb;
     ctrl.wait_idle(10000.0, "flush set 255 table");
     if (ctrl.fetch_total(second_of(6, page)) != fetched + 1)
       ctrl.fail("flush: request after a group flush hit the flushed IOTLB entry in set 255");
+
+    // a table change flushed just as a fill arrives: requests after the
+    // flush must see the new line however the install and flush meet
+    for (int delay = 0; delay < 8; delay++) begin
+      page = {5'(delay), 8'd160, 7'd0};
+      fill_vector_line(1, page);
+      line = line_address(group_base(1), page);
+      ctrl.hold(line);
+      ctrl.send_request(master_of(1), page | 20'd9, 1'b0, id);
+      while (ctrl.fetch_total(line) == 0) link_cycles(1);
+      ctrl.release_hold(line);
+      while (ctrl.waiting_fills(line) != 0 || ctrl.current.size() != 0) link_cycles(1);
+      link_cycles(delay);
+      fill_vector_line(1, page);
+      ctrl.send_flush(2'b10, 3'd1, page, id);
+      for (int i = 0; i < 4; i++) ctrl.send_request(master_of(1), page | 20'(i * 33), 1'($urandom), id);
+      ctrl.wait_idle(10000.0, "flush beside an install");
+    end
 
     // several flushes behind one waiting miss; its entry must not install
     page = {5'd30, 8'd170, 7'd0};
@@ -928,6 +968,14 @@ module esino_tb;
     repeat (100) send_warm_request(id);
     ctrl.wait_idle(10000.0, "after the scrub");
 
+    // double errors in both halves of a tag word: answered from a refetch
+    page = warm_lines[3];
+    set  = int'(page[14:7]);
+    fault_pkg::inject(tag, set, 48'h0000_c003);
+    link_cycles(2);
+    for (int i = 0; i < 3; i++) ctrl.send_request(master_of(warm_line_group[3]), page | 20'(i * 40), 1'b0, id);
+    ctrl.wait_idle(5000.0, "tag double error");
+
     // a double error found by the scrubber is counted and its line dropped
     ctrl.spi_write(REGISTER_ECC, 32'd0, SPI_OK);
     page = warm_lines[2];
@@ -1031,6 +1079,21 @@ module esino_tb;
     ctrl.open_link(ctrl.last_epoch);
     link_cycles(20);
     ctrl.spi_check(7'h01, 32'h0000_001f, 32'h0000_0007);
+
+    // a core reset inside a read of a core register
+    ctrl.spi_select();
+    ctrl.spi_shift(64'(8'h93), 8, miso);
+    ctrl.assert_core_reset();
+    ctrl.spi_shift(64'd0, 48, miso);
+    ctrl.spi_deselect();
+    if (!(miso[7:0] inside {SPI_OK, SPI_IN_RESET}))
+      ctrl.fail($sformatf("spi: read cut by a core reset gave status %02h", miso[7:0]));
+    if (miso[7:0] != SPI_OK && miso[39:8] != 0)
+      ctrl.fail($sformatf("spi: read cut by a core reset gave data %08h with status %02h", miso[39:8], miso[7:0]));
+    #(RESET_NS);
+    ctrl.core_rst_n = 1'b1;
+    ctrl.wait_ready(20000.0);
+    ctrl.open_link(ctrl.last_epoch);
 
     // cleared group table denies every master
     for (int m = 0; m < 4; m++) ctrl.send_request(4'(m * 5), 20'($urandom), 1'b0, id);
