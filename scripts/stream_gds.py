@@ -72,28 +72,24 @@ if strays:
 
 # ---------------------------------------------------------------- bond pads
 # The I/O cells carry no pad opening. Each gets the platform's 70 um bond
-# pad, abutting the 3 um pad pin on the cell's outer edge, and flattened
-# into the top cell as extra shapes.
+# pad, 7 um outside the 3 um pad pin on the cell's outer edge, joined to it
+# by exit metal on every layer of the bond pad. Abutted, the pad breaks the
+# kit's exit length rule Pad.fR on the I/O cell's short pin strip.
 bondpad_layout = db.Layout()
 bondpad_layout.read(bondpad_gds)
-bondpad = bondpad_layout.cell("bondpad_70x70")
-bondpad_shapes = {}
-for index in bondpad_layout.layer_indexes():
-    region = db.Region(bondpad.begin_shapes_rec(index))
-    if not region.is_empty():
-        bondpad_shapes[layout.layer(bondpad_layout.get_info(index))] = region
+bondpad = layout.create_cell("bondpad_70x70")
+bondpad.copy_tree(bondpad_layout.cell("bondpad_70x70"))
+exit_layers = [layout.layer(number, 0) for number in (10, 30, 50, 67, 126, 134)]
 
 scale = round(1.0 / layout.dbu)
-offset = db.Trans(db.Vector(5 * scale, -70 * scale))
-pads = 0
-for instance in top.each_inst():
-    if not instance.cell.name.startswith("sg13g2_IOPad"):
-        continue
-    trans = instance.trans * offset
-    for layer, region in bondpad_shapes.items():
-        top.shapes(layer).insert(region.transformed(trans))
-    pads += 1
-print(f"bond pads: {pads}")
+bondpad_offset = db.Trans(db.Vector(5 * scale, -77 * scale))
+exit_metal = db.Box(5 * scale, -7 * scale, 75 * scale, 0)
+pads = [instance.trans for instance in top.each_inst() if instance.cell.name.startswith("sg13g2_IOPad")]
+for trans in pads:
+    top.insert(db.CellInstArray(bondpad.cell_index(), trans * bondpad_offset))
+    for layer in exit_layers:
+        top.shapes(layer).insert(exit_metal.transformed(trans))
+print(f"bond pads: {len(pads)}")
 
 layout.write(args.out)
 box = top.dbbox()
