@@ -379,8 +379,8 @@ module esino_tb;
   // hit_bound: hits while MISS_ENTRIES misses wait for their fills
   // =========================================================================
 
-  // +misses=N holds another number of misses than the planned MISS_ENTRIES of 8
-  int miss_entries = 8;
+  // MISS_ENTRIES is 4 (specification, sizes); +misses=N holds another number
+  int miss_entries = 4;
 
   task automatic run_hit_bound();
     int          id;
@@ -391,7 +391,7 @@ module esino_tb;
     longint      limit;
     real         figure;
     watchdog_us = 600.0;
-    if (!$value$plusargs("misses=%d", miss_entries)) miss_entries = 8;
+    if (!$value$plusargs("misses=%d", miss_entries)) miss_entries = 4;
     bring_up();
     build_working_set(8, 32);
     warm_caches();
