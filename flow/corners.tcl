@@ -40,6 +40,36 @@ proc propagate_clocks {} {
   set_mode func
 }
 
+proc macro_clock_pins {} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
+        if {[get_property $pin is_register_clock]} {
+          lappend pins $pin
+        }
+      }
+    }
+  }
+  return $pins
+}
+
+# Hold into the SRAMs loses about 0.1 ns in routing, so the hold repair
+# before routing sees more hold uncertainty at the macro clock pins than
+# the constraints give, in every mode. Nothing else gets the extra margin.
+proc macro_hold_margin {uncertainty} {
+  foreach mode $::modes {
+    set_mode $mode
+    set pins [macro_clock_pins]
+    if {$uncertainty eq ""} {
+      unset_clock_uncertainty -hold $pins
+    } else {
+      set_clock_uncertainty -hold $uncertainty $pins
+    }
+  }
+  set_mode func
+}
+
 # ---------------------------------------------------------------- reports
 # Latency is read at the slow corner, on registers and macros apart, since
 # the tree builder may clock the macros on a branch of their own.
@@ -54,15 +84,15 @@ proc report_clock_trees {stage} {
       }
     }
     set registers {}
-    set macros {}
     foreach pin [all_registers -clock $clock -clock_pins] {
-      if {[get_clocks $clock] ni [get_property $pin clocks]} {
-        continue
-      }
-      if {[get_property [get_property $pin instance] is_macro]} {
-        lappend macros [get_property $pin arrival_max_rise]
-      } else {
+      if {[get_clocks $clock] in [get_property $pin clocks]} {
         lappend registers [get_property $pin arrival_max_rise]
+      }
+    }
+    set macros {}
+    foreach pin [macro_clock_pins] {
+      if {[get_clocks $clock] in [get_property $pin clocks]} {
+        lappend macros [get_property $pin arrival_max_rise]
       }
     }
     puts [format "  %-9s %5d buffers" $clock $buffers]

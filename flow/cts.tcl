@@ -148,10 +148,10 @@ estimate_parasitics -placement
 
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 
-# Hold into the SRAMs needs margin, because their input windows are
-# modelled coarsely at the fast corner.
 repair_timing -setup -setup_margin $repair_setup_margin
+macro_hold_margin $repair_macro_hold
 repair_timing -hold -hold_margin $repair_hold_margin
+macro_hold_margin ""
 detailed_placement
 check_placement -verbose
 check_macros

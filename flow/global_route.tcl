@@ -25,7 +25,9 @@ report_corner_timing global_route_before_repair
 global_route -start_incremental
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_timing -setup -setup_margin $repair_setup_margin
+macro_hold_margin $repair_macro_hold
 repair_timing -hold -hold_margin $repair_hold_margin
+macro_hold_margin ""
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing

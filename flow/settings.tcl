@@ -85,13 +85,17 @@ set cts_forward_pad        u_pad_s_link_out_clk.u_cell
 set cts_transmit_registers {u_link_tx.out_*}
 
 # ---------------------------------------------------------------- repair
-# Sign-off extracts the slow corner at maximum RC, with about 11% more
-# resistance and capacitance than the flow's extraction, which read 25%
-# more slew on a long net. Setup, slew and load are repaired with margin.
+# Sign-off extracts the slow corner at maximum RC, with 12% more wire
+# capacitance than the flow's extraction, and read 25% more slew on a long
+# net. Setup, slew and load are repaired with margin.
 set repair_setup_margin    0.2
 set repair_slew_margin     25
 set repair_cap_margin      15
 set repair_hold_margin     0.1
+
+# Hold uncertainty at the macro clock pins while hold is repaired: the
+# specification's 0.05 ns and 0.1 ns for what routing takes.
+set repair_macro_hold      0.15
 
 # ---------------------------------------------------------------- routing
 set route_layers           Metal1-TopMetal2
