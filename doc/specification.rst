@@ -175,6 +175,46 @@ the read and write permissions. The IOTLB set is page[7:0]. Both set
 indexes are plain page bits, so the address path into the macros is
 short.
 
+Every codeword is stored as ``{parity, checks, data}``, with the data in
+its low bits (``doc/interface.rst`` section 6.3). The bits of each
+macro word are given below. The scrub and error-injection tests address
+single codeword bits through this layout.
+
+.. table:: Codeword bits in the macro words
+
+   ================= ======= ==================================================
+   Macro word        Bits    Contents
+   ================= ======= ==================================================
+   PVC data slice 0  47:0    w0 data bits 47:0
+   PVC data slice 1  15:0    w0 data bits 63:48
+   \                 22:16   w0 check bits c[6:0]
+   \                 23      w0 overall parity
+   \                 47:24   w1 data bits 23:0
+   PVC data slice 2  39:0    w1 data bits 63:24
+   \                 46:40   w1 check bits c[6:0]
+   \                 47      w1 overall parity
+   PVC tag           8:0     way 0 tag data: valid (0), group (3:1),
+                             page[19:15] (8:4)
+   \                 12:9    way 0 check bits c[3:0]
+   \                 13      way 0 overall parity
+   \                 22:14   way 1 tag data, in the order of way 0
+   \                 26:23   way 1 check bits c[3:0]
+   \                 27      way 1 overall parity
+   \                 31:28   zero
+   IOTLB way         37:0    data: valid (0), group (3:1), page[19:8]
+                             (15:4), physical page (35:16), read (36),
+                             write (37)
+   \                 43:38   check bits c[5:0]
+   \                 44      overall parity
+   \                 47:45   zero
+   ================= ======= ==================================================
+
+Codeword w0 spans slices 0 and 1 and codeword w1 slices 1 and 2, so
+slice 1 holds parts of both. A PVC line is written as the corrected line
+of its Fill. An IOTLB word is encoded in the core from the corrected
+second-level word and the request, so its check bits are not taken from
+memory.
+
 3.3 Replacement and errors
 --------------------------
 
@@ -192,7 +232,10 @@ applies.
 In the PVC, way 0 is taken before way 1 at every step, and an
 uncorrectable tag ranks ahead of an invalid one. In the IOTLB, steps 3 and
 4 are one step, which takes the lowest-numbered way that is invalid or
-uncorrectable. The LFSR has the polynomial x^16 + x^14 + x^13 + x^11 + 1,
+uncorrectable. An invalid way is therefore filled before any way that
+holds a correct word of another line, and such a way is replaced only
+when no way of the set is invalid or uncorrectable. Only then does the
+LFSR choose. The LFSR has the polynomial x^16 + x^14 + x^13 + x^11 + 1,
 starts from ACE1h at a core reset and steps in every cycle. The PVC uses
 its bit 0 and the IOTLB its bits 2:1. A hit never writes an array.
 
@@ -237,8 +280,11 @@ write slot (section 4.2).
    IOTLB way  corrected word written back      word written invalid
    ========== ================================ ===============================
 
-The PVC data of a way whose tag is invalid or uncorrectable is not
-checked, because initialization writes only the tags. When one codeword
+A PVC data read is made for every way and set, with the tag word in the
+same slot, whether or not the line is valid. When the way's tag is
+invalid or uncorrectable the data is not checked, and nothing is counted
+or written, because initialization writes only the tags and such a way
+holds no codeword. When one codeword
 of a PVC line is uncorrectable the way is invalidated, and a correctable
 error in the other codeword is neither counted nor written back. If the
 set is written between the scrub read and its cycle 5, the write-back is
@@ -371,8 +417,11 @@ anywhere, in three core cycles after the pop. A line is checked in both
 codewords and a word in the codeword of its bits 71:0. A correctable word
 is corrected. An uncorrectable word is fetched again with a new fetch
 number, twice at most for each level of a walk, after which every request
-waiting on the entry is denied with reason 3. A Fill with status 1 denies
-them at once. An invalid first-level or second-level word denies them
+waiting on the entry is denied with reason 3. A level therefore sends at
+most three Fetches, and the count starts again at the second level. A
+Fill with status 1 is never fetched again. It denies the waiting requests
+with reason 3 at once, whatever its data beats hold, also when it answers
+a refetch. An invalid first-level or second-level word denies them
 with reason 1, and only a valid second-level word is installed. The core
 pops a Fill in every cycle in which the fill queue shows one, whatever
 the state of the answer queue, so the fill queue always drains
@@ -531,6 +580,22 @@ however short the reset. A Ready header that leaves while that hold is
 seen was queued before the reset, so the receiver still holds no epoch
 after it.
 
+After a link reset the receiver frames no beat until it has captured
+``link_in_valid`` low at a rising edge of the link clock after the
+release. The low value that the capture register holds during the reset
+does not count, because the controller may release the reset in the
+middle of a message. A core reset does not reset the receiver, and its
+framing is kept.
+
+The link is open while the receiver passes Requests, Flushes and Fills
+to their queues, and STATUS bit 2 shows this state. The link opens at the
+link clock edge after the one that captures the last beat of a Start
+whose epoch equals that of the last Ready, so a Request that follows the
+Start without a gap is taken. It closes at the edge that launches the
+second beat of every Ready, at once at a link reset, and at the edge
+after the link domain sees a core reset through the answer queue's hold
+or sees the core leave state 3.
+
 6.4 SPI and register bridge
 ---------------------------
 
@@ -656,6 +721,31 @@ complete, however short the link reset was. While ``link_rst`` is high,
 the core drops queued and outstanding requests, frees its entries without
 answers and keeps the group table and its registers.
 
+A link reset clears the transmitter at once, so the outbound link stops
+at the reset and a message on the wire can be cut short. At a core reset
+the link side of the answer queue stops only when the core side's
+released flag has crossed its synchronizer. Until then the transmitter
+takes whole messages from the queue as before, and the last one is sent
+to its end. The edges of the link clock are counted below from the first
+rising edge at or after the fall of ``core_rst_n``. The latest case allows
+one link period for the reset to reach the queue and one more sample in
+the synchronizer when the flag changes inside the setup window of its
+first stage.
+
+.. table:: Answer queue at a core reset
+
+   ================================================= ========== ==========
+   Event                                             Earliest   Latest
+   ================================================= ========== ==========
+   core reset reaches the queue                      before E1  before E2
+   hold seen by the link side, last message taken    E2         E4
+   last beat of a Fetch taken then                   E4         E6
+   ``link_out_valid`` low                            from E5    from E7
+   ================================================= ========== ==========
+
+At most six beats therefore leave after the fall of ``core_rst_n``, and
+none after the seventh edge until the next Ready.
+
 A third synchronizer, ``u_reset_sync_power``, applies a reset of both
 domains to the transmitter's count of Readys (section 6.3).
 
@@ -691,16 +781,18 @@ BIST, which only a core reset ends.
 
 The state crosses into the link domain through a two-flop synchronizer
 per bit. The changes from 0 to 1, from 1 to 3 and from 3 to 1 change one
-bit, so the running state is not shown before it is reached. The change
-from 1 to 2 and the change from 3 to 0 at a core reset change both bits.
-One STATUS read at such a change can show a passing code, and at the
-change from 1 to 2 that code can be 3. The link domain then takes the
-core as running for one link cycle. The receiver stays closed in that
-cycle, because no Ready has been sent, but the register bridge can pass
-an access into the core.
+bit. The change from 1 to 2 and the change from 3 to 0 at a core reset
+change both bits, which can arrive one link cycle apart and show a
+passing code, 3 at the change from 1 to 2. The link domain therefore
+takes a state only when two consecutive samples agree. This hides the
+passing code from STATUS, the receiver and the register bridge, and
+delays every change by one link cycle.
 
 9 Modes
 =======
+
+9.1 Mode selection
+------------------
 
 The chip has three modes, each with its own constraints.
 
@@ -716,19 +808,77 @@ The chip has three modes, each with its own constraints.
               release
    ========== ================================ ============================
 
-In ``scan_shift`` the flops form 8 chains whose lengths are within 5% of
-each other. Their inputs are ``link_in_data[7:0]`` and their outputs
-``link_out_data[7:0]``. The macros are not in the chains. Their read
-registers are, and the macros themselves are tested by BIST.
+9.2 Scan
+--------
+
+Every flop of the chip is a scan flop. The layout flow swaps each flop
+for the kit's scan flop of the same function and drive under the same
+instance name, right after the netlist is read and before the outline and
+the power grid are made, so the utilization of section 10.1 counts the
+scan flops. Until the chains are stitched, each scan input takes the
+flop's own output. Run 03 swapped 12,151 flops.
+
+The chains are stitched after global placement. The flops are ordered
+along a Hilbert curve over the core, those of the link tree ahead of those
+of the core tree, and the order is cut into 8 chains of equal length.
+Chain i runs from the ``link_in_data[i]`` pad to the scan input of the
+output mux of ``link_out_data[i]``. The two stages of every synchronizer
+stand next to each other in a chain, first stage ahead, so no chain ends
+on a first stage, and the output of a first stage reaches no cell but its
+own second stage. The flow stops if a chain would end on one. The chains
+of run 03 are listed below, from the chain list that the flow writes with
+the placed design.
+
+.. table:: Scan chains, run 03
+
+   ========== ======= =======================================
+   Chain      Flops   Clock tree in scan shift
+   ========== ======= =======================================
+   0          1,519   link
+   1          1,519   link (822), then core (697)
+   2, 3       1,519   core
+   4          1,518   core
+   5, 6, 7    1,519   core
+   ========== ======= =======================================
+
+The lengths differ by one flop, well inside the 5% of
+``doc/interface.rst`` section 11.
+
+The shift select ``scan_select`` is ``scan_en`` AND ``test_mode``, so
+``test_mode`` low alone keeps every flop functional. It drives the scan
+enable of every flop through a buffer tree of its own, which the flow
+builds at stitching with at most eight sinks per buffer, 1,736 buffers in
+4 levels in run 03. It also switches the eight output muxes to the chain
+outputs and is the test enable of every clock gate, so each storage word
+of the clock-crossing queues and the register bridge shifts like any
+other flop.
+
+With ``test_mode`` high the test clock mux ``u_link_clock_mux`` clocks
+the link domain from ``core_clk``, and every reset synchronizer is
+bypassed (section 8.1). The link tree then hangs below a buffer of the
+core tree, whose arrival is chosen so that the link flops are clocked
+level with the core flops (section 10.7). Chain 1 alone passes from the
+link tree to the core tree, and it has no lockup latch. That crossing is
+a hold path like any other in ``scan_shift``, and run 03 closed hold in
+``scan_shift`` with +0.094 ns at the fast corner and +0.344 ns at the
+slow corner at sign-off. No other chain changes tree.
+
+The macros are not in the chains. Their read registers are, and the
+macros themselves are tested by BIST. A shift simulation through every
+chain of the run 03 netlist has no record yet.
+
+9.3 Memory BIST
+---------------
 
 In ``mbist`` a March C- test runs over the 256 words of all eleven macros
 in parallel through their BIST ports, at the core clock, after the
 initialization of section 8.2. Its six elements take 10 operations per
 word, 2,560 core cycles, and 4 more cycles drain the last compares. The
 background is solid, 0 and 1 only. The wrapper can also form stripe
-backgrounds, which the controller does not use. The result shows on ``mbist_done`` and ``mbist_fail`` and in STATUS. BIST
-ends only with another core reset. This mode draws the largest supply
-current and is the load of the IR-drop check (section 10.6).
+backgrounds, which the controller does not use. The result shows on
+``mbist_done`` and ``mbist_fail`` and in STATUS. BIST ends only with
+another core reset. This mode draws the largest supply current and is the
+load of the IR-drop check (section 10.6).
 
 10 Floorplan
 ============
@@ -736,20 +886,23 @@ current and is the load of the IR-drop check (section 10.6).
 10.1 Core and die
 -----------------
 
-The core is about 4:3 at 53% starting utilization, counting cells and
-macros over the core area less the 250 x 250 um keep-out at the north-east
-corner. An estimated 0.65 mm2 of cells and 0.758 mm2 of macros need
-2.657 mm2 at 53%, and with the keep-out's 0.0625 mm2 the core is
-2.720 mm2. At 4:3 this is 1,904 x 1,428 um, so the core is planned at
-about 1,900 x 1,430 um. The size is fixed at RTL freeze from the first
-placed cell count, and not changed after.
+The outline is fixed at RTL freeze (section 15). The core is 4:3 at 53%
+starting utilization, counting cells and macros over the core area less
+the 250 x 250 um keep-out at the north-east corner. The first placement
+with ``MISS_ENTRIES`` at 4 and the scan flops held 1.117 mm2 of cells,
+a figure that has no run record of its own. With the 0.758 mm2 of macros
+this needs 3.538 mm2 at 53%, and with the keep-out's 0.0625 mm2 the core
+is 3.600 mm2, or 2,191 x 1,643 um at 4:3. On the cell grid the core is
+2,190.72 x 1,644.30 um (3.602 mm2), with its lower-left corner at
+(400.32, 400.68) um. The synthesized netlist of run 03 fills 50.8% of it
+at the floorplan step.
 
 The pad ring has 68 pads of 80 x 180 um and four corner cells of
 180 x 180 um. The ring stands 140 um inside the die edge, which leaves room
 for the seal ring, and 80 um outside the core, which holds the core supply
 ring. The die is then the core plus 2 x (140 + 180 + 80) um on each axis,
-about 2,700 x 2,230 um, and the length between the corner cells of a side
-is the core's side plus 160 um. Neighbouring pads keep at least 5 um
+rounded up to the cell grid, 2,991.36 x 2,445.66 um. The length between
+the corner cells of a side is the core's side plus 160 um. Neighbouring pads keep at least 5 um
 apart, because the kit's supply pads break spacing rules where they abut a
 neighbour, so every pad needs 85 um of its side. The fit of each side is
 checked below.
@@ -759,18 +912,15 @@ checked below.
    ====== ===== =============== ================ =========
    Side   Pads  Length needed   Between corners  Spare
    ====== ===== =============== ================ =========
-   North  22    1,870 um        2,060 um         190 um
-   South  24    2,040 um        2,060 um         20 um
-   West   16    1,360 um        1,590 um         230 um
-   East   6     510 um          1,590 um         1,080 um
+   North  22    1,870 um        2,351 um         481 um
+   South  24    2,040 um        2,351 um         311 um
+   West   16    1,360 um        1,804 um         444 um
+   East   6     510 um          1,804 um         1,294 um
    ====== ===== =============== ================ =========
 
-The south side is the tightest, and it fits. It also sets a lower bound of
-2,040 - 160 = 1,880 um on the core width. At 53% and 4:3 that bound is
-reached when the cells come to about 0.614 mm2, 5.5% below the estimate.
-If the first placed count gives a narrower core, the width is held at
-1,880 um and the height follows from the utilization, which keeps the
-core near 4:3.
+The south side is the tightest, and it fits. It sets a lower bound of
+2,040 - 160 = 1,880 um on the core width, which the fixed core clears by
+311 um.
 
 10.2 Macro placement
 --------------------
@@ -786,10 +936,10 @@ The tag macro and the four IOTLB macros stand in a column against the east
 core edge below the keep-out, the tag macro at the top. Every macro is
 placed R0 with its pins facing a channel of its own below it. The channel
 holds the macro's read register and address registers and carries only
-that macro's buses, about 110 nets, to the central column. With six
-macros in 1,430 um the west rows have a pitch of about 238 um and channels
-of about 119 um. The east column has 1,180 um below the keep-out for five
-macros, a pitch of about 236 um. The central column is about 707 um wide
+that macro's buses, about 110 nets, to the central column. In run 03 the
+west macros stand at a pitch of 272 to 276 um, which leaves channels of
+153 to 157 um, and the east macros at a pitch of 276 to 280 um, the tag
+macro right below the keep-out. The central column is 998 um wide
 between the two macro columns.
 
 The three copies of the group table lie in three fenced regions of the
@@ -843,6 +993,37 @@ all-macro BIST load. Static drop is linear in load, so the limit is 1.6%
 per rail at the BIST load itself, which is the load that the sign-off
 power check simulates from the ``mbist`` bench run. The chip is one level,
 so the whole budget belongs to it.
+
+10.7 Clock trees
+----------------
+
+The clock trees are built after placement. ``core_clk`` has a tree of
+its own sinks from its west pad. ``link_clk`` has a tree from the output
+of the test clock mux down, and the ``link_out_clk`` pad hangs on a leaf
+of that tree that also clocks transmit registers beside the south pads,
+so clock and data leave the tree together (section 7.3). The flow checks
+that leaf and moves the pad onto one if the tree builder has not put it
+there. The scan input of the test clock mux is left off the core net
+while the trees are built. It is then joined to the core tree buffer
+whose arrival puts the link flops level with the core flops in
+``scan_shift``. The tree builder may copy neither the mux nor a clock
+gate, because a copy of the mux keeps the open scan input.
+
+The trees of run 03 after detailed routing are listed below, at the slow
+corner on the flow's own extraction.
+
+.. table:: Clock trees, run 03
+
+   ========  =======  ==========  ================  ========  ========
+   Clock     Buffers  Registers   Latency (ns)      Mean      Spread
+   ========  =======  ==========  ================  ========  ========
+   core_clk  1,602    10,013      1.784 to 2.000    1.899 ns  0.216 ns
+   link_clk  497      2,341       2.071 to 2.193    2.143 ns  0.122 ns
+   ========  =======  ==========  ================  ========  ========
+
+The eleven macro clock pins arrive at 1.808 to 1.951 ns in run 03,
+inside the range of the core registers, so no macro has a branch of its
+own.
 
 11 Sizes and margins
 ====================
@@ -906,10 +1087,10 @@ can be uncorrectable, a reset of either domain with the epoch, and a late
 fill from before a reset. A message that a state does not expect is an
 error. ``model/pipeline.m`` models the lookup pipeline cycle by cycle with
 its tables, the stalls of section 4.3 and the joins. Both check
-ownership, data, order and deadlock, and ``make model`` runs them. What
-the models find, what they leave out, and every counterexample with the
-test made from it, are recorded in ``runs/`` and added here when the
-models have run.
+ownership, data, order and deadlock, and ``make model`` runs them. Their
+sizes, results, omissions and counterexamples are given in
+``doc/protocol_models.rst``. Every check passed there, and every seeded
+weakening of a rule failed with its named error.
 
 13 Scrub interval
 =================
@@ -1065,3 +1246,11 @@ reset, so every simulation of the RTL checks them in every run.
 
 The last two check in every run that no set holds one line in two valid
 ways.
+
+15 RTL freeze
+=============
+
+The RTL in ``rtl/`` and the outline of section 10.1 are frozen as of
+run 03, which was built from them. A later change of the RTL needs a
+reason from a run record, a review finding or a failing test, and the
+change is recorded with that reason. The outline is not changed.
