@@ -326,8 +326,10 @@ A vector grant returns the requested page as the physical page, a table
 grant the physical page of the second-level word.  Only valid
 second-level words are cached, and a denial for an invalid level caches
 nothing.  Fill data is corrected before use.  An uncorrectable fill word
-is fetched again, at most twice, with a new fetch number each time, and
-the requests waiting on it are then denied with reason 3.
+is fetched again, at most twice for each level of a table walk, with a new
+fetch number each time, and the requests waiting on it are then denied
+with reason 3.  A Fill with status 1 is never fetched again, and the
+requests waiting on it are denied with reason 3 at once.
 
 8 Ordering
 ==========
@@ -342,8 +344,10 @@ Answers may leave in any order, but for the rules below.
 * Requests to the same page, or to the same vector line, that miss
   together share one fetch; each is answered from the filled data.  Their
   order among themselves is free.
-* A Request that hits a cached line or entry is answered from it, even if
-  an older Request to the same line is still waiting for a fill.
+* A Request that hits a cached line or entry is answered from it without
+  waiting for older Requests that missed.  These include older Requests
+  to the same line or entry that are still to be answered from its fill
+  after the fill has been installed.
 * When one way of a set holds an uncorrectable word and another way hits,
   the Request is answered from the way that hits, and the failed word is
   left to the scrubber.  A refetch happens only when no good way hits, and
@@ -420,6 +424,13 @@ core state.
                                     0 protection vector), [19:0] base page
    =========  ==============  ====  =========================================
 
+STATUS bit 2 is 1 while the chip takes Requests, Flushes and Fills.  It
+is set in the ``link_in_clk`` cycle after the one that captures the last
+beat of a Start with the epoch of the last Ready.  It is cleared as the
+second beat of each Ready is sent, at once by a link reset, and by the
+fifth rising edge of ``link_in_clk`` at or after the fall of
+``core_rst_n``.
+
 A scrub read is requested SCRUB_INTERVAL + 2 core cycles after the one
 before it was granted, and waits for a free slot, so a value of 0 gives
 one read every second cycle.  A write to SCRUB_INTERVAL restarts the
@@ -460,8 +471,16 @@ other clock.
   which case no Ready is sent until the next core reset.
 * While the core is in reset, initializing or in BIST, the receiver drops
   inbound messages and core registers answer SPI with status 01h.
-* After any reset the receiver drops beats until ``link_in_valid`` has
-  been low for one cycle, and then drops messages until Start.
+* After a core reset, messages already in the answer queue can still
+  leave for a few cycles.  ``link_out_valid`` is low from the seventh
+  rising edge of ``link_in_clk`` at or after the fall of ``core_rst_n`` at
+  the latest, so at most six beats leave after the fall.  A link reset
+  stops the outbound link at once and can cut a message short.
+* After a link reset the receiver drops beats until it has captured
+  ``link_in_valid`` low at a rising edge of ``link_in_clk`` after the
+  release.  A low level during the reset does not count.  A core reset
+  keeps the receiver's framing.  After either reset the receiver drops
+  messages until Start.
 * Both reset pins low at the same time also clear the count of Readys
   that gives the epoch (section 5).
 * The SPI target ignores ``spi_sck`` until it has seen ``spi_cs_n`` high.
