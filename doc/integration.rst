@@ -7,14 +7,14 @@ Esino-IOMMU integration notes
 ==============================
 
 Esino-IOMMU is a flat chip on IHP SG13G2 with a ring of 68 pads and
-four corner cells. The die is planned at about 2,700 x 2,230 um
-(``doc/specification.rst`` section 10.1). It connects to the board's
+four corner cells. The die is 2,991.36 x 2,445.66 um, fixed at RTL
+freeze and built in run 03 (``doc/specification.rst`` section 10.1). It connects to the board's
 system controller through an inbound and an outbound 16-bit
 source-synchronous link and an SPI port, and it needs a 140 MHz core clock.
 Messages, registers and reset behaviour are defined in
 ``doc/interface.rst``. This document gives what the board and the chip's
-integration need beyond that. Every figure here is a plan figure, and the
-measured ones are in ``runs/``.
+integration need beyond that. A figure here is a plan figure unless it
+names its run, and the measured ones are in ``runs/``.
 
 1 Pads
 ======
@@ -173,8 +173,8 @@ again after Start where it still needs them.
 In scan, ``test_mode`` is held high, which clocks every flop from
 ``core_clk`` and lets the reset pads act on the flops directly. With
 ``scan_en`` high, eight chains shift at 20 MHz from ``link_in_data[7:0]``
-to ``link_out_data[7:0]``. The chain lengths are within 5% of each other
-and are listed with the hand-off views. ``link_in_clk`` is not used in
+to ``link_out_data[7:0]``. In run 03 seven chains hold 1,519 flops and
+one holds 1,518 (``doc/specification.rst`` section 9.2). ``link_in_clk`` is not used in
 scan. The capture cycle is run at the shift rate, and no at-speed scan
 capture is constrained.
 
