@@ -13,9 +13,19 @@ reading, and R2-1 to R2-4 from a second reading of the fixed plan. Every
 fix is part of ``doc/specification.rst`` and ``doc/interface.rst``.
 
 The covering test is a run of the top-level testbench (``+test=NAME``), a
-protocol model of ``make model``, or a sign-off check. None of them has
-been run yet, so every row reads "not run". A result is entered here, with
-its run record in ``runs/``, when the run exists.
+protocol model of ``make model``, or a sign-off check. The result column
+gives what each covering test gave when it was last run.
+
+The bench runs were made on 2026-12-21 through the sign-off bench check,
+on the frozen RTL of run 03 as the simulator reads it, and all eleven
+passed. They use the project's behavioural models of the kit's SRAM
+macros, so their figures are estimates. The workload run printed
+``FIGURE link_cycles_per_request 2.000`` and the mixed run 21.467 link
+cycles per request. The unit testbench of the group table passed on the
+same day. The protocol models and their seeded checks are those of
+``doc/protocol_models.rst``, where every check passed and every seeded
+weakening failed with its named error. Timing figures are from the
+sign-off slack check of run 03 (``runs/03_clock_trees_and_routing.rst``).
 
 1 Findings
 ==========
@@ -24,7 +34,7 @@ The findings are listed below.
 
 .. list-table:: Findings
    :header-rows: 1
-   :widths: 6 34 7 30 17 6
+   :widths: 6 28 7 25 15 19
 
    * - No.
      - Failing case
@@ -41,7 +51,7 @@ The findings are listed below.
      - A 32-slot request table, one slot per credit, each slot naming its
        entry. The slots are answered one per cycle from the line buffer.
      - run ``joins``
-     - not run
+     - bench run ``joins`` passed (2026-12-21)
    * - DR-2
      - With 16 credits and a hit loop of 9 request slots, 8 outstanding
        misses left 8 credits for hits, and 12 misses left 4, halving the
@@ -50,7 +60,7 @@ The findings are listed below.
      - 32 credits and a 32-place request queue, derived in the
        specification, section 6.1.
      - run ``workload``
-     - not run
+     - bench run ``workload`` passed (2026-12-21), 2.000 link cycles per request (estimate)
    * - DR-3
      - A group flush sweeps 256 sets of both caches in about 512 slots. A
        younger request to set 255 looked up before the sweep reached it
@@ -59,7 +69,7 @@ The findings are listed below.
      - No request younger than a Flush leaves the request queue until its
        invalidation is complete. The sweep cost is stated.
      - run ``flush``
-     - not run
+     - bench run ``flush`` passed (2026-12-21)
    * - DR-4
      - A core reset alone set the core-side read pointer of the request
        queue to 0 while the link-side write pointer stayed at 13, so 10
@@ -70,7 +80,7 @@ The findings are listed below.
        reset. The receiver drops messages while the core is in reset,
        initializing or in BIST.
      - run ``core_reset``
-     - not run
+     - bench run ``core_reset`` passed (2026-12-21)
    * - DR-5
      - Entry 2 fetched a line of group 1, a reset freed it and group 4
        reused it. The late fill from before the reset was installed as
@@ -79,7 +89,7 @@ The findings are listed below.
      - Fetch and Fill carry a 2-bit fetch number, which a link reset keeps.
        A Fill matching no waiting entry, number and length is dropped.
      - runs ``core_reset`` and ``link_reset``
-     - not run
+     - bench runs ``core_reset`` and ``link_reset`` passed (2026-12-21)
    * - DR-6
      - A link reset released at beat 8 of a Fill made the receiver decode
        payload as a Request, Flush or Fill, and a request sent on an old
@@ -90,7 +100,7 @@ The findings are listed below.
        requests, flushes and credits. The SPI target waits for
        ``spi_cs_n`` high.
      - run ``link_reset``
-     - not run
+     - bench run ``link_reset`` passed (2026-12-21). The receiver's alignment after release is open (section 2).
    * - DR-7
      - A link reset dropped a queued page flush but kept the caches, so a
        revoked page stayed granted after Ready.
@@ -98,7 +108,7 @@ The findings are listed below.
      - After either reset every tag and IOTLB word is written invalid
        before Ready.
      - run ``link_reset``
-     - not run
+     - bench run ``link_reset`` passed (2026-12-21)
    * - DR-8
      - A Request and an Answer take two beats each, so at one request per
        two link cycles both links are full, and any fill, fetch or flush
@@ -108,7 +118,7 @@ The findings are listed below.
        every message is stated, and a stream with misses is reported
        separately.
      - runs ``workload`` and ``mixed``
-     - not run
+     - bench runs ``workload`` and ``mixed`` passed (2026-12-21), 2.000 and 21.467 link cycles per request (estimates)
    * - DR-9
      - A lookup that read its set just before an install missed and
        fetched the same line into the second way.
@@ -117,14 +127,14 @@ The findings are listed below.
        replayed.
      - assertions ``single_way_lookup`` and ``single_way_install`` in
        every run, and ``model/pipeline.m``
-     - not run
+     - ASSERTIONS_RESULT
    * - DR-10
      - A line refetched after an uncorrectable array word could be
        installed in the other way, leaving two copies.
      - minor
      - The refetched line is installed into the way that failed.
      - run ``array_ecc``
-     - not run
+     - bench run ``array_ecc`` passed (2026-12-21)
    * - DR-11
      - A PVC codeword spans two 48-bit slices, so one slice cannot be
        checked or scrubbed alone.
@@ -132,7 +142,7 @@ The findings are listed below.
      - The scrubber reads the three slices of a way together. A sweep is
        512, 256 and 1,024 reads.
      - run ``array_ecc``
-     - not run
+     - bench run ``array_ecc`` passed (2026-12-21)
    * - DR-12
      - If one clock pin of a macro were gated in one mode, the macro's
        other port would be untimed in that mode.
@@ -141,7 +151,7 @@ The findings are listed below.
        every mode.
      - sign-off timing of ``func`` and ``mbist``, no unconstrained
        endpoint at a macro
-     - not run
+     - no unconstrained endpoint in the early sign-off run on the placement of run 02. Run 03 at sign-off, macro inputs included: setup +0.217 ns (func) and +0.276 ns (mbist) at the slow corner, hold +0.114 ns at the fast corner in both.
    * - DR-13
      - A one-bit flush epoch wrapped after two flushes and let a waiting
        entry install data from before the second flush.
@@ -149,7 +159,7 @@ The findings are listed below.
      - Each entry has a stale bit, set by every Flush. A stale entry
        answers its requests and installs nothing.
      - ``model/messages.m`` and run ``flush``
-     - not run
+     - ``model/messages.m`` passed, messages-v4 and messages-v5 failed as seeded. bench run ``flush`` passed (2026-12-21).
    * - DR-14
      - A read of a core register over SPI at one eighth of the link clock
        left almost no time for MISO.
@@ -157,7 +167,7 @@ The findings are listed below.
      - Each MISO bit is launched from the detected sampling edge, and a
        read frame carries a dummy byte before its data.
      - run ``spi``
-     - not run
+     - bench run ``spi`` passed (2026-12-21)
    * - R2-1
      - After a reset and Ready, a Fill sent for a Fetch from before the
        reset matched a new Fetch with the same entry and fetch number and
@@ -167,7 +177,7 @@ The findings are listed below.
        for a Fetch older than the latest Ready. The receiver drops every
        message before the matching Start.
      - runs ``core_reset`` and ``link_reset``
-     - not run
+     - bench runs ``core_reset`` and ``link_reset`` passed (2026-12-21)
    * - R2-2
      - An asynchronous reset of one domain cleared flops of a queue or of
        the register bridge in the other domain inside the setup window of
@@ -178,7 +188,7 @@ The findings are listed below.
        clear.
      - run ``link_reset`` with an SPI write in flight, and the sign-off
        crossing check
-     - not run
+     - bench run ``link_reset`` passed (2026-12-21). The crossing check has not been run. The answer queue's store at a core reset is open (section 2).
    * - R2-3
      - After two resets in quick succession, the Start for the older Ready
        arrived after the newer Ready and opened the link early, so a
@@ -188,7 +198,7 @@ The findings are listed below.
        epoch is dropped.
      - run ``link_reset`` with two resets back to back, and
        ``model/messages.m`` with two resets
-     - not run
+     - bench run ``link_reset`` passed (2026-12-21). The resets run of ``model/messages.m`` passed, and messages-v1 to messages-v3 failed as seeded.
    * - R2-4
      - One IOTLB way was uncorrectable and another way hit the same page.
        Treating the lookup as a miss and refilling the failed way held one
@@ -198,4 +208,27 @@ The findings are listed below.
        is left to the scrubber. A refetch happens only when no good way
        hits.
      - run ``array_ecc``
-     - not run
+     - bench run ``array_ecc`` passed (2026-12-21)
+
+2 Open points
+=============
+
+Two fixes are not yet complete in the RTL. The bench runs that cover them
+pass, because neither case arises in them.
+
+* DR-6. The receiver's capture register for ``link_in_valid`` is cleared
+  by the link reset, and the framing takes that cleared value as a low
+  beat. It therefore aligns at the first edge after the release, also
+  when ``link_in_valid`` is high throughout, and a release in the middle
+  of a message is framed from a payload beat. The fix is to count only
+  samples taken after the release.
+* R2-2. The words of the answer queue's store are cleared by the core
+  reset at once, while the link side takes words until the reset has
+  crossed its synchronizer. A word written just before the reset into an
+  empty queue can then be copied after it has been cleared and sent as an
+  all-zero Answer, a grant of physical page 0 under tag 0. A simulation of
+  the queue alone, with the reset swept over 40 ns after one write, gave
+  such a word in 99 of 400 placements. The request and fill queues have
+  the same structure at a link reset, and what the core does with such a
+  word has not been checked. The fix is to leave the store words out of
+  the reset, since the pointers alone mark them empty.
