@@ -60,7 +60,8 @@ The findings are listed below.
      - 32 credits and a 32-place request queue, derived in the
        specification, section 6.1.
      - run ``workload``
-     - bench run ``workload`` passed (2026-12-21), 2.000 link cycles per request (estimate)
+     - bench run ``workload`` passed (2026-12-21), 2.000 link cycles
+       per request (estimate)
    * - DR-3
      - A group flush sweeps 256 sets of both caches in about 512 slots. A
        younger request to set 255 looked up before the sweep reached it
@@ -100,7 +101,8 @@ The findings are listed below.
        requests, flushes and credits. The SPI target waits for
        ``spi_cs_n`` high.
      - run ``link_reset``
-     - bench run ``link_reset`` passed (2026-12-21). The receiver's alignment after release is open (section 2).
+     - bench run ``link_reset`` passed (2026-12-21). The receiver's
+       alignment after release is open (section 2).
    * - DR-7
      - A link reset dropped a queued page flush but kept the caches, so a
        revoked page stayed granted after Ready.
@@ -118,7 +120,8 @@ The findings are listed below.
        every message is stated, and a stream with misses is reported
        separately.
      - runs ``workload`` and ``mixed``
-     - bench runs ``workload`` and ``mixed`` passed (2026-12-21), 2.000 and 21.467 link cycles per request (estimates)
+     - bench runs ``workload`` and ``mixed`` passed (2026-12-21),
+       2.000 and 21.467 link cycles per request (estimates)
    * - DR-9
      - A lookup that read its set just before an install missed and
        fetched the same line into the second way.
@@ -127,7 +130,9 @@ The findings are listed below.
        replayed.
      - assertions ``single_way_lookup`` and ``single_way_install`` in
        every run, and ``model/pipeline.m``
-     - ASSERTIONS_RESULT
+     - both assertions held in all eleven bench runs (2026-12-21).
+       ``model/pipeline.m`` passed, and pipeline-v1 and pipeline-v2
+       failed as seeded.
    * - DR-10
      - A line refetched after an uncorrectable array word could be
        installed in the other way, leaving two copies.
@@ -151,7 +156,10 @@ The findings are listed below.
        every mode.
      - sign-off timing of ``func`` and ``mbist``, no unconstrained
        endpoint at a macro
-     - no unconstrained endpoint in the early sign-off run on the placement of run 02. Run 03 at sign-off, macro inputs included: setup +0.217 ns (func) and +0.276 ns (mbist) at the slow corner, hold +0.114 ns at the fast corner in both.
+     - no unconstrained endpoint in the early sign-off run on the
+       placement of run 02. Run 03 at sign-off, macro inputs
+       included: setup +0.217 ns (func) and +0.276 ns (mbist) at the
+       slow corner, hold +0.114 ns at the fast corner in both.
    * - DR-13
      - A one-bit flush epoch wrapped after two flushes and let a waiting
        entry install data from before the second flush.
@@ -159,7 +167,8 @@ The findings are listed below.
      - Each entry has a stale bit, set by every Flush. A stale entry
        answers its requests and installs nothing.
      - ``model/messages.m`` and run ``flush``
-     - ``model/messages.m`` passed, messages-v4 and messages-v5 failed as seeded. bench run ``flush`` passed (2026-12-21).
+     - ``model/messages.m`` passed, messages-v4 and messages-v5
+       failed as seeded. bench run ``flush`` passed (2026-12-21).
    * - DR-14
      - A read of a core register over SPI at one eighth of the link clock
        left almost no time for MISO.
@@ -188,7 +197,9 @@ The findings are listed below.
        clear.
      - run ``link_reset`` with an SPI write in flight, and the sign-off
        crossing check
-     - bench run ``link_reset`` passed (2026-12-21). The crossing check has not been run. The answer queue's store at a core reset is open (section 2).
+     - bench run ``link_reset`` passed (2026-12-21). The crossing
+       check has not been run. The answer queue's store at a core
+       reset is open (section 2).
    * - R2-3
      - After two resets in quick succession, the Start for the older Ready
        arrived after the newer Ready and opened the link early, so a
@@ -198,7 +209,9 @@ The findings are listed below.
        epoch is dropped.
      - run ``link_reset`` with two resets back to back, and
        ``model/messages.m`` with two resets
-     - bench run ``link_reset`` passed (2026-12-21). The resets run of ``model/messages.m`` passed, and messages-v1 to messages-v3 failed as seeded.
+     - bench run ``link_reset`` passed (2026-12-21). The resets run
+       of ``model/messages.m`` passed, and messages-v1 to messages-v3
+       failed as seeded.
    * - R2-4
      - One IOTLB way was uncorrectable and another way hit the same page.
        Treating the lookup as a miss and refilling the failed way held one
