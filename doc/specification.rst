@@ -87,7 +87,8 @@ below.
                                             BIST compare
    Pad wrappers    pad_*           both     one pad cell each
    Clock mux       clock_mux       both     test clock selection
-   Clock gate      clock_gate      core     integrated clock gating cell
+   Clock gate      clock_gate      both     integrated clock gating cell of
+                                            one queue word
    Synchronizer    sync_cell       both     two-flop synchronizer
    =============== =============== ======== ====================================
 
@@ -902,10 +903,10 @@ The pad ring has 68 pads of 80 x 180 um and four corner cells of
 for the seal ring, and 80 um outside the core, which holds the core supply
 ring. The die is then the core plus 2 x (140 + 180 + 80) um on each axis,
 rounded up to the cell grid, 2,991.36 x 2,445.66 um. The length between
-the corner cells of a side is the core's side plus 160 um. Neighbouring pads keep at least 5 um
-apart, because the kit's supply pads break spacing rules where they abut a
-neighbour, so every pad needs 85 um of its side. The fit of each side is
-checked below.
+the corner cells of a side is the core's side plus 160 um. Neighbouring
+pads keep at least 5 um apart, because the kit's supply pads break
+spacing rules where they abut a neighbour, so every pad needs 85 um of
+its side. The fit of each side is checked below.
 
 .. table:: Pads per side
 
@@ -1220,8 +1221,8 @@ listed below.
    =========== ===============================================================
 
 The group table has its own unit testbench for upsets,
-``tb/group_table_tb.sv``. Which runs have been run, and their results, are
-recorded in ``runs/``.
+``tb/group_table_tb.sv``. The results of the runs are given with the
+findings that they cover in ``doc/design_review.rst``.
 
 14.2 Assertions
 ---------------
