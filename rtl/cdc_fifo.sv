@@ -177,6 +177,9 @@ module cdc_fifo #(
   // storage
   // Each word has its own clock gate, because the kit has no flop with an
   // enable and a mux in front of every storage bit would double the queue.
+  // The words have no reset, because the read side can still copy one for
+  // a cycle or two after this side's reset, and it must copy the word that
+  // was written. The pointers alone mark the words empty.
   generate
     for (genvar i = 0; i < DEPTH; i++) begin : store
       logic             word_clk;
@@ -189,12 +192,8 @@ module cdc_fifo #(
         .gated_clk   (word_clk)
       );
 
-      always_ff @(posedge word_clk or negedge write_rst_n) begin
-        if (!write_rst_n) begin
-          word <= '0;
-        end else begin
-          word <= write_data;
-        end
+      always_ff @(posedge word_clk) begin
+        word <= write_data;
       end
 
       assign words[i] = word;
