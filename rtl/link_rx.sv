@@ -34,14 +34,17 @@ module link_rx (
   // capture registers
   logic        valid_q;
   logic [15:0] data_q;
+  logic        sampled;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       valid_q <= 1'b0;
       data_q  <= '0;
+      sampled <= 1'b0;
     end else begin
       valid_q <= in_valid;
       data_q  <= in_data;
+      sampled <= 1'b1;
     end
   end
 
@@ -49,7 +52,9 @@ module link_rx (
   // Framing
   // -------------------------------------------------------------------------
   // After reset no beat is taken until valid has been low, because the
-  // link may have been released in the middle of a message.
+  // link may have been released in the middle of a message. The cleared
+  // valid_q is no sample, so only a low level captured after the release
+  // aligns the framing.
   logic          aligned;
   logic [3:0]    beat;
   logic [3:0]    last_beat;
@@ -77,7 +82,7 @@ module link_rx (
       last_beat <= '0;
       header    <= '0;
     end else if (!aligned || !valid_q) begin
-      aligned <= !valid_q;
+      aligned <= !valid_q && sampled;
       beat    <= '0;
     end else if (beat == 4'd0) begin
       beat      <= 4'd1;
