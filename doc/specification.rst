@@ -706,13 +706,16 @@ through a synchronizer in its own domain. What a reset of each domain
 alone does at the pins is defined in ``doc/interface.rst`` section 10.
 
 The three queues and the register bridge are reset as a unit by either
-reset. Within the domain of the reset they are cleared asynchronously.
-Within the other domain the reset arrives through a ``sync_cell`` and is
-applied synchronously, and the outputs of the queue or bridge towards logic
-that keeps running are blocked before any register clears. A transfer
-therefore completes whole or not at all, and no flop of the running domain
-sees a register change inside its setup window. This matters most for the
-group table, which a link reset keeps.
+reset. Within the domain of the reset their pointers and flags are
+cleared asynchronously. The stored words have no reset, because the other
+side can still copy a word until the reset has crossed its synchronizer,
+and that copy must be the word that was written. The pointers alone mark
+the words empty. Within the other domain the reset arrives through a
+``sync_cell`` and is applied synchronously, and the outputs of the queue
+or bridge towards logic that keeps running are blocked before any
+register clears. A transfer therefore completes whole or not at all, and
+no flop of the running domain sees a register change inside its setup
+window. This matters most for the group table, which a link reset keeps.
 
 After its own reset, a side of a queue stays held until the other side
 has answered with an acknowledge, and it is also held while it sees the
