@@ -68,6 +68,10 @@ set pdn_strap_width     10.0
 set pdn_strap_pitch     100.0
 set pdn_macro_width     3.0
 set pdn_macro_pitch     20.0
+set pdn_macro_halo      2.0
+set pdn_offset_step     0.5
+set pdn_pad_strap_width 18.0
+set pdn_pad_strap_space 5.0
 
 # ---------------------------------------------------------------- clock tree
 # The library's fanout limit of 8 binds the tree, so leaves hold 8 sinks.
