@@ -2,34 +2,94 @@
 # decap.tcl : decap cells before detailed routing
 # ============================================================================
 
-# Capacitance of each cell in pF: the gate area of its netlist (2.84 and
-# 1.42 um2) at the model's oxide thickness of 2.24 nm.
-set decap_cells {sg13g2_decap_8 0.0438 sg13g2_decap_4 0.0219}
+set decap_masters {sg13g2_decap_8 sg13g2_decap_4}
 
-# ---------------------------------------------------------------- target
-# The target is what the rows would hold with no other cell in them, so
-# insertion ends only when no gap takes another decap cell.
-set block     [ord::get_db_block]
-set row_area  0.0
-foreach row [$block getRows] {
-  set site [$row getSite]
-  set row_area [expr {$row_area + double([$row getSiteCount]) * [$site getWidth] * [$site getHeight]}]
-}
-set decap_8      [[ord::get_db] findMaster sg13g2_decap_8]
-set decap_target [expr {[lindex $decap_cells 1] * $row_area / ([$decap_8 getWidth] * [$decap_8 getHeight])}]
+# Sites left free at the start of every gap, for buffers and diodes that
+# repair after routing places next to the cells they serve.
+set decap_room 3
 
-# ---------------------------------------------------------------- IR hot spots
-# Decaps go first where the static drop is largest. Gaps of one to three
-# sites are left for the filler cells after detailed routing.
-analyze_power_grid -net VDD
-insert_decap -target_cap $decap_target -cells $decap_cells -net VDD
-global_connect
-check_placement -verbose
+set block [ord::get_db_block]
 
-set decap_count 0
-foreach inst [$block getInsts] {
-  if {[string match sg13g2_decap_* [[$inst getMaster] getName]]} {
-    incr decap_count
+# ---------------------------------------------------------------- closed areas
+# The legalizer keeps every cell outside a group out of the regions, and a
+# cell under a hard blockage stops every later legalization, so neither
+# takes decap.
+set closed {}
+foreach region [$block getRegions] {
+  foreach box [$region getBoundaries] {
+    lappend closed [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
 }
-puts [format "decap: %d cells, target %.0f pF" $decap_count $decap_target]
+foreach blockage [$block getBlockages] {
+  if {![$blockage isSoft]} {
+    set box [$blockage getBBox]
+    lappend closed [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
+# ---------------------------------------------------------------- taken sites
+set rows {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  dict lappend rows [$box yMin] $row
+  set row_h [$box dy]
+}
+foreach inst [$block getInsts] {
+  if {![$inst isPlaced]} {
+    continue
+  }
+  set box [$inst getBBox]
+  lappend taken([$box yMin]) [list [$box xMin] [$box xMax]]
+  if {[$box dy] > $row_h} {
+    foreach y [dict keys $rows] {
+      if {$y > [$box yMin] - $row_h && $y < [$box yMax] && $y != [$box yMin]} {
+        lappend taken($y) [list [$box xMin] [$box xMax]]
+      }
+    }
+  }
+}
+
+# ---------------------------------------------------------------- fill the gaps
+set widths {}
+foreach name $decap_masters {
+  set master [[ord::get_db] findMaster $name]
+  lappend widths [list $master [$master getWidth]]
+}
+
+set decap_count 0
+dict for {y row_list} $rows {
+  foreach row $row_list {
+    set box     [$row getBBox]
+    set site_w  [[$row getSite] getWidth]
+    set orient  [$row getOrient]
+    set blocked [expr {[info exists taken($y)] ? $taken($y) : {}}]
+    foreach area $closed {
+      lassign $area x1 y1 x2 y2
+      if {$y < $y2 && $y + $row_h > $y1} {
+        lappend blocked [list $x1 $x2]
+      }
+    }
+    set edge [$box xMin]
+    foreach interval [concat [lsort -integer -index 0 $blocked] [list [list [$box xMax] [$box xMax]]]] {
+      lassign $interval start end
+      set start [expr {min($start, [$box xMax])}]
+      if {$start > $edge} {
+        set x [expr {[$box xMin] + $site_w * (($edge - [$box xMin] + $site_w - 1) / $site_w + $decap_room)}]
+        foreach entry $widths {
+          lassign $entry master width
+          while {$x + $width <= $start} {
+            set inst [odb::dbInst_create $block $master decap_[incr decap_count]]
+            $inst setOrient $orient
+            $inst setLocation $x $y
+            $inst setPlacementStatus PLACED
+            set x [expr {$x + $width}]
+          }
+        }
+      }
+      set edge [expr {max($edge, $end)}]
+    }
+  }
+}
+global_connect
+check_placement -verbose
+puts [format "decap: %d cells, none in regions, under blockages or in macro halos" $decap_count]

@@ -9,6 +9,58 @@ propagate_clocks
 set_routing_layers -signal $route_layers -clock $route_clock_layers
 run_hook global_route
 
+# ---------------------------------------------------------------- macro input diodes
+# The SRAM abstracts give each input pin a gate area and the metal inside
+# the macro, which sign-off counts against the outside wire differently
+# from the router's own check: one BIST address net read 220 against 200
+# there and 48.6 here. Each macro input but the clocks therefore gets a
+# diode below its pin, in the macro's read-register region, before any
+# wire is drawn.
+set block  [ord::get_db_block]
+set diode  [[ord::get_db] findMaster $route_diode]
+foreach mterm [$diode getMTerms] {
+  if {[$mterm getSigType] eq "SIGNAL"} {
+    set diode_pin [$mterm getName]
+  }
+}
+set diodes 0
+set clock_pins {}
+foreach pin [macro_clock_pins] {
+  dict set clock_pins [get_full_name $pin] 1
+}
+foreach region [$block getRegions] {
+  foreach box [$region getBoundaries] {
+    set region_box([$region getName]) $box
+  }
+}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set region [$block findRegion read_[regsub -all {[^A-Za-z0-9]} [regsub {\.g_w[0-9]+\.u_macro$} \
+                [$inst getName] {}] _]]
+  if {$region eq "NULL"} {
+    utl::error FLW 60 "no read-register region below [$inst getName]"
+  }
+  set row_y [expr {[$region_box([$region getName]) yMax] - [$diode getHeight]}]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL"
+        || [dict exists $clock_pins [$inst getName]/[[$iterm getMTerm] getName]]} {
+      continue
+    }
+    set cell [odb::dbInst_create $block $diode macro_diode_[incr diodes]]
+    $cell setLocation [expr {[[$iterm getBBox] xMin] - [$diode getWidth] / 2}] $row_y
+    $cell setPlacementStatus PLACED
+    $region addInst $cell
+    [$cell findITerm $diode_pin] connect $net
+  }
+}
+global_connect
+detailed_placement
+check_placement -verbose
+puts "macro input diodes: $diodes"
+
 # ---------------------------------------------------------------- global route
 # Metal2 and Metal3 are kept lighter than the rest, because the cell pins
 # crowd them and detailed routing slows there. The route stops with an
@@ -37,42 +89,9 @@ repair_antennas $route_diode -ratio_margin $route_antenna_margin
 check_antennas
 
 # ---------------------------------------------------------------- decap
-# Decap that lands in a region or under a placement blockage is taken out
-# again, because the legalizer keeps every cell outside a group out of the
-# regions, and later legalization, after routing and in ECOs, fails on any
-# cell that stands where it may not.
 if {[file exists $flow_dir/decap.tcl]} {
   source $flow_dir/decap.tcl
 }
-set block  [ord::get_db_block]
-set closed {}
-foreach region [$block getRegions] {
-  lappend closed {*}[$region getBoundaries]
-}
-foreach blockage [$block getBlockages] {
-  if {![$blockage isSoft]} {
-    lappend closed [$blockage getBBox]
-  }
-}
-set removed 0
-foreach inst [$block getInsts] {
-  if {![string match sg13g2_decap_* [[$inst getMaster] getName]]} {
-    continue
-  }
-  set box [$inst getBBox]
-  foreach area $closed {
-    if {[$box xMin] < [$area xMax] && [$box xMax] > [$area xMin]
-        && [$box yMin] < [$area yMax] && [$box yMax] > [$area yMin]} {
-      odb::dbInst_destroy $inst
-      incr removed
-      break
-    }
-  }
-}
-puts "decap cells taken out of regions and blockages: $removed"
-detailed_placement
-global_connect
-check_placement -verbose
 check_supply_pins
 
 # ---------------------------------------------------------------- results
