@@ -114,9 +114,44 @@ check-floorplan-bad: $(BUILD)/place.odb
 	  grep "^FAIL" $(BUILD)/check_floorplan_bad.log; \
 	fi
 
+# ---------------------------------------------------------------- finishing checks
+# Spare groups are held to their targets after placement and again on the
+# final database, decap and filler on the final database alone.
+check-spares: $(BUILD)/place.def $(BUILD)/final.def
+	CHECK_DEF=$(abspath $(BUILD)/place.def) $(OPEN_LAYOUT) scripts/check_spares.tcl
+	CHECK_DEF=$(abspath $(BUILD)/final.def) $(OPEN_LAYOUT) scripts/check_spares.tcl
+
+check-fill: $(BUILD)/final.def
+	CHECK_DEF=$(abspath $(BUILD)/final.def) $(OPEN_LAYOUT) scripts/check_fill.tcl
+
+# Each bad case must make its check fail; the target passes only then.
+define bad_case
+$(1)-bad: $(BUILD)/final.def
+	if CHECK_DEF=$(abspath $(BUILD)/final.def) CHECK_CASE=$(abspath tests/cases/$(2).tcl) \
+	   $(OPEN_LAYOUT) scripts/$(3).tcl > $(BUILD)/$(3)_bad.log 2>&1; then \
+	  echo "$(3) passed a bad case"; exit 1; \
+	else \
+	  grep "^FAIL" $(BUILD)/$(3)_bad.log; \
+	fi
+endef
+$(eval $(call bad_case,check-spares,bad_spares,check_spares))
+$(eval $(call bad_case,check-fill,bad_fill,check_fill))
+
+.PHONY: check-spares check-fill check-spares-bad check-fill-bad
+
+# Supply feed points for the drop analysis, printed for the sign-off
+# configuration.
+power-sources: $(BUILD)/final.def
+	CHECK_DEF=$(abspath $(BUILD)/final.def) $(OPEN_LAYOUT) scripts/power_sources.tcl | grep -v '^\['
+
+.PHONY: power-sources
+
 # ---------------------------------------------------------------- scan
 scan-sim: $(BUILD)/place.odb
 	tclsh scripts/scan_sim.tcl $(BUILD)/place.v $(BUILD)/scan_chains.txt $(BUILD)/scan_sim
+
+scan-sim-final: $(BUILD)/final.def
+	tclsh scripts/scan_sim.tcl $(BUILD)/final.v $(BUILD)/scan_chains.txt $(BUILD)/scan_sim_final
 
 # The netlist with chain 3 cut must fail the simulation on that chain; the
 # target passes only then.
@@ -130,7 +165,7 @@ scan-sim-bad: $(BUILD)/place.odb
 	grep "^chain\|^FAIL" $(BUILD)/scan_sim_bad.log
 	grep -q "scan shift failed on chain 3" $(BUILD)/scan_sim_bad.log
 
-.PHONY: scan-sim scan-sim-bad
+.PHONY: scan-sim scan-sim-final scan-sim-bad
 
 # The picture is drawn large enough to show the cells, then cut down to a
 # small palette image for the documents.
@@ -151,8 +186,15 @@ fourstate: | $(CI_DIR)
 
 ci: bench place eqcheck early fourstate check-floorplan check-floorplan-bad
 
+# The project's own checks run after the sign-off command, whatever its
+# verdict, and the target fails if either fails.
+OWN_CHECKS := check-spares check-fill scan-sim-final check-spares-bad check-fill-bad
+
 signoff: final $(if $(wildcard scripts/make_gds.sh),final.gds)
-	signoff run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN)
+	status=0; \
+	signoff run signoff/$(DESIGN).toml -j 8 --out build/signoff/$(DESIGN) || status=1; \
+	$(MAKE) -k $(OWN_CHECKS) || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD) $(CI_DIR)

@@ -1,0 +1,64 @@
+# ============================================================================
+# power_sources.tcl : supply feed points at the core supply pads
+# ============================================================================
+
+set check_liberty 0
+source [file dirname [file normalize [info script]]]/check_common.tcl
+
+set block [ord::get_db_block]
+set core  [$block getCoreArea]
+set pad_nets {sg13g2_IOPadVdd VDD sg13g2_IOPadVss VSS}
+
+# The ring's straps on the east and west sides join the pad ring's supply
+# bus beside the supply pads, not on them. The bus carries a pad's current
+# along the edge to the straps within this reach.
+set reach 80.0
+set grow  [expr {round($reach * [$block getDbUnitsPerMicron])}]
+
+proc um {value} {
+  format %.2f [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+# ---------------------------------------------------------------- feed points
+# One point on each strap that joins the ring to a supply pad or to the bus
+# beside it, in the middle of the part over the pad row.
+dict for {master net_name} $pad_nets {
+  set points {}
+  set pads 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $master} {
+      continue
+    }
+    incr pads
+    set outline [$inst getBBox]
+    lassign [list [$outline xMin] [$outline yMin] [$outline xMax] [$outline yMax]] pad_x1 pad_y1 pad_x2 pad_y2
+    if {$pad_y1 >= [$core yMax] || $pad_y2 <= [$core yMin]} {
+      set pad_x1 [expr {$pad_x1 - $grow}]
+      set pad_x2 [expr {$pad_x2 + $grow}]
+    } else {
+      set pad_y1 [expr {$pad_y1 - $grow}]
+      set pad_y2 [expr {$pad_y2 + $grow}]
+    }
+    set found 0
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [$box getWireShapeType] ne "STRIPE"
+            || [$box xMax] <= $pad_x1 || [$box xMin] >= $pad_x2
+            || [$box yMax] <= $pad_y1 || [$box yMin] >= $pad_y2} {
+          continue
+        }
+        set x [expr {(max([$box xMin], $pad_x1) + min([$box xMax], $pad_x2)) / 2}]
+        set y [expr {(max([$box yMin], $pad_y1) + min([$box yMax], $pad_y2)) / 2}]
+        lappend points "  \[\"[[$box getTechLayer] getName]\", [um $x], [um $y]\],   # [$inst getName]"
+        incr found
+      }
+    }
+    result [expr {$found > 0}] $net_name-pad "[$inst getName]: $found straps"
+  }
+  result [expr {$pads == 6}] $net_name-pads "$pads pads of $master"
+  puts "sources.$net_name = \["
+  puts [join $points "\n"]
+  puts "\]"
+}
+
+finish power_sources
