@@ -58,6 +58,79 @@ model = ["tb/sram_models.sv"]
 # -----------------------------------------------------------------------------
 # Pads
 # -----------------------------------------------------------------------------
+# The kit's pad cells, with the LEF that the layout reads and the GDS that the
+# stream takes. The decks keep them black boxes, as the kit's own cells.
+
+[[macro]]
+name = "sg13g2_Corner"
+lef  = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
+gds  = "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds"
+
+[[macro]]
+name = "sg13g2_Filler200"
+lef  = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
+gds  = "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds"
+
+[[macro]]
+name = "sg13g2_Filler400"
+lef  = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
+gds  = "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds"
+
+[[macro]]
+name = "sg13g2_Filler1000"
+lef  = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
+gds  = "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds"
+
+[[macro]]
+name = "sg13g2_Filler2000"
+lef  = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
+gds  = "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds"
+
+[[macro]]
+name = "sg13g2_Filler4000"
+lef  = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
+gds  = "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds"
+
+[[macro]]
+name = "sg13g2_Filler10000"
+lef  = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
+gds  = "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds"
+
+[[macro]]
+name = "sg13g2_IOPadIn"
+lef  = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
+gds  = "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds"
+
+[[macro]]
+name = "sg13g2_IOPadOut30mA"
+lef  = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
+gds  = "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds"
+
+[[macro]]
+name = "sg13g2_IOPadAnalog"
+lef  = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
+gds  = "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds"
+
+[[macro]]
+name = "sg13g2_IOPadVdd"
+lef  = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
+gds  = "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds"
+
+[[macro]]
+name = "sg13g2_IOPadVss"
+lef  = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
+gds  = "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds"
+
+[[macro]]
+name = "sg13g2_IOPadIOVdd"
+lef  = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
+gds  = "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds"
+
+[[macro]]
+name = "sg13g2_IOPadIOVss"
+lef  = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
+gds  = "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds"
+
 [[timing.analog_port]]
 name   = ["mon_tid", "mon_temp"]
 reason = "monitor pads, left open in the core for the analog block placed later"
@@ -68,6 +141,51 @@ reason = "monitor pads, left open in the core for the analog block placed later"
 name   = ["u_pad_s_link_out_*.u_cell/pad", "u_pad_w_spi_miso.u_cell/pad",
           "u_pad_w_mbist_done.u_cell/pad", "u_pad_w_mbist_fail.u_cell/pad"]
 reason = "board load of 10 pF on an output pad, within the pad's delay tables"
+
+# -----------------------------------------------------------------------------
+# Supply feed points
+# -----------------------------------------------------------------------------
+# The twelve core supply pads feed the ring through its straps, so the drop
+# is judged from the pad end of each strap on or beside a supply pad. The
+# points are those that make power-sources prints for the final DEF.
+[power]
+sources.VDD = [
+  ["TopMetal2", 2691.00, 873.50],  # u_pad_e_vdd_0.g_vdd.u_cell
+  ["TopMetal2", 2691.00, 823.50],  # u_pad_e_vdd_0.g_vdd.u_cell
+  ["TopMetal2", 2691.00, 715.00],  # u_pad_e_vdd_0.g_vdd.u_cell
+  ["TopMetal2", 2691.00, 672.50],  # u_pad_e_vdd_0.g_vdd.u_cell
+  ["TopMetal2", 2691.00, 1475.49],  # u_pad_e_vdd_1.g_vdd.u_cell
+  ["TopMetal2", 2691.00, 1425.49],  # u_pad_e_vdd_1.g_vdd.u_cell
+  ["TopMetal2", 2691.00, 1316.99],  # u_pad_e_vdd_1.g_vdd.u_cell
+  ["TopMetal2", 2691.00, 1274.49],  # u_pad_e_vdd_1.g_vdd.u_cell
+  ["TopMetal2", 2511.00, 2144.25],  # u_pad_n_vdd_0.g_vdd.u_cell
+  ["TopMetal2", 2426.00, 300.75],  # u_pad_s_vdd_0.g_vdd.u_cell
+  ["TopMetal2", 300.00, 534.00],  # u_pad_w_vdd_0.g_vdd.u_cell
+  ["TopMetal2", 300.00, 421.00],  # u_pad_w_vdd_0.g_vdd.u_cell
+  ["TopMetal2", 300.00, 377.74],  # u_pad_w_vdd_0.g_vdd.u_cell
+  ["TopMetal2", 300.00, 582.00],  # u_pad_w_vdd_0.g_vdd.u_cell
+  ["TopMetal2", 300.00, 2000.99],  # u_pad_w_vdd_1.g_vdd.u_cell
+  ["TopMetal2", 300.00, 1887.99],  # u_pad_w_vdd_1.g_vdd.u_cell
+  ["TopMetal2", 300.00, 2048.99],  # u_pad_w_vdd_1.g_vdd.u_cell
+]
+sources.VSS = [
+  ["TopMetal2", 2681.00, 587.50],  # u_pad_e_vss_0.g_vss.u_cell
+  ["TopMetal2", 2681.00, 539.15],  # u_pad_e_vss_0.g_vss.u_cell
+  ["TopMetal2", 2681.00, 399.15],  # u_pad_e_vss_0.g_vss.u_cell
+  ["TopMetal2", 2681.00, 476.65],  # u_pad_e_vss_0.g_vss.u_cell
+  ["TopMetal2", 2681.00, 1189.49],  # u_pad_e_vss_1.g_vss.u_cell
+  ["TopMetal2", 2681.00, 1141.15],  # u_pad_e_vss_1.g_vss.u_cell
+  ["TopMetal2", 2681.00, 1023.59],  # u_pad_e_vss_1.g_vss.u_cell
+  ["TopMetal2", 2681.00, 990.15],  # u_pad_e_vss_1.g_vss.u_cell
+  ["TopMetal2", 2681.00, 1078.65],  # u_pad_e_vss_1.g_vss.u_cell
+  ["TopMetal1", 486.00, 2135.00],  # u_pad_n_vss_0.g_vss.u_cell
+  ["TopMetal1", 586.00, 310.00],  # u_pad_s_vss_0.g_vss.u_cell
+  ["TopMetal2", 310.00, 428.58],  # u_pad_w_vss_0.g_vss.u_cell
+  ["TopMetal2", 310.00, 402.79],  # u_pad_w_vss_0.g_vss.u_cell
+  ["TopMetal2", 310.00, 479.00],  # u_pad_w_vss_0.g_vss.u_cell
+  ["TopMetal2", 310.00, 2008.59],  # u_pad_w_vss_1.g_vss.u_cell
+  ["TopMetal2", 310.00, 1952.50],  # u_pad_w_vss_1.g_vss.u_cell
+]
 
 # -----------------------------------------------------------------------------
 # Crossings and asynchronous pins
