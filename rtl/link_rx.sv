@@ -96,7 +96,9 @@ module link_rx (
   end
 
   // Data beat k fills bits 16k-1 to 16k-16, and the header clears the
-  // field, so a word fill leaves bits 143:80 at zero.
+  // field, so a word fill leaves bits 143:80 at zero. Each beat has its own
+  // constant select, because Yosys writes a variable select back with a
+  // negative base that the simulator reads as out of range.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       payload <= '0;
@@ -104,7 +106,11 @@ module link_rx (
       if (beat == 4'd0) begin
         payload <= '0;
       end else begin
-        payload[16*beat-16 +: 16] <= data_q;
+        for (int k = 1; k <= 9; k++) begin
+          if (beat == 4'(k)) begin
+            payload[16*k-16 +: 16] <= data_q;
+          end
+        end
       end
     end
   end
