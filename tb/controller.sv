@@ -276,6 +276,56 @@ module esino_controller (
     request_queue.push_back(message);
   endtask
 
+  // A Request or Flush whose beats the test places itself, for exact link
+  // timing. Its credit and tag are taken as if it had been sent now.
+  task automatic claim_request(input logic [3:0] master, input logic [19:0] page, input logic write,
+                               output int id, output logic [31:0] beats);
+    wait_credit();
+    id = open_transaction(1'b0);
+    transactions[id].master    = master;
+    transactions[id].page      = page;
+    transactions[id].write     = write;
+    transactions[id].sent_time = $time;
+    beats = {request_beat(write, transactions[id].tag, master, page), page[15:0]};
+  endtask
+
+  task automatic claim_flush(input logic [1:0] scope, input logic [2:0] group, input logic [19:0] page,
+                             output int id, output logic [31:0] beats);
+    wait_credit();
+    id = open_transaction(1'b1);
+    transactions[id].scope     = scope;
+    transactions[id].group     = group;
+    transactions[id].page      = page;
+    transactions[id].sent_time = $time;
+    beats = {2'b01, scope, transactions[id].tag, group, page[19:16], page[15:0]};
+  endtask
+
+  function automatic void place_beats(logic [15:0] beats[$]);
+    foreach (beats[i]) raw_beats.push_back({1'b1, beats[i]});
+  endfunction
+
+  function automatic void place_pair(logic [31:0] beats);
+    raw_beats.push_back({1'b1, beats[31:16]});
+    raw_beats.push_back({1'b1, beats[15:0]});
+  endfunction
+
+  function automatic void place_idle(int count);
+    repeat (count) raw_beats.push_back({1'b0, 16'($urandom)});
+  endfunction
+
+  // The waiting Fill of an address, taken out of the controller's queue
+  function automatic pending_fill take_fill(logic [31:0] address);
+    pending_fill fill;
+    foreach (fills[i]) begin
+      if (fills[i].address == address) begin
+        fill = fills[i];
+        fills.delete(i);
+        return fill;
+      end
+    end
+    return null;
+  endfunction
+
   // A request the chip must drop: no credit, no record
   task automatic send_stray_request(logic [4:0] tag, logic [3:0] master, logic [19:0] page);
     link_message message;

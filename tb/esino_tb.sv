@@ -247,6 +247,58 @@ module esino_tb;
   endtask
 
   // =========================================================================
+  // Placed beats and array checks
+  // =========================================================================
+
+  // Stops the controller's own sending once the message on the wire ends,
+  // so that a test can place beats at exact link cycles
+  task automatic wait_quiet();
+    ctrl.transmit_enable = 1'b0;
+    while (ctrl.current.size() != 0 || ctrl.raw_beats.size() != 0) link_cycles(1);
+  endtask
+
+  task automatic wait_placed();
+    while (ctrl.raw_beats.size() != 0) link_cycles(1);
+  endtask
+
+  // The Fill of a held address, once its Fetch has been answered
+  task automatic take_held_fill(logic [31:0] address, output controller_pkg::pending_fill fill);
+    longint limit;
+    limit = $time + 5000;
+    while (ctrl.waiting_fills(address) == 0) begin
+      if ($time > limit) ctrl.fail($sformatf("bench: no Fetch of %08h within 5000 ns", address));
+      link_cycles(1);
+    end
+    fill = ctrl.take_fill(address);
+  endtask
+
+  // No line in two valid ways of a set, read from the SRAM models
+  task automatic check_pvc_single_way(int set, string what);
+    fault_pkg::macro_record tag;
+    logic [47:0]            word;
+    tag = model("u_pvc.u_tag");
+    if (tag == null) return;
+    word = tag.word[set];
+    if (word[0] && word[14] && word[8:1] == word[22:15])
+      ctrl.fail($sformatf("%s: protection-vector set %0d holds one line in both ways (tag word %07h)",
+                          what, set, word[27:0]));
+  endtask
+
+  task automatic check_tlb_single_way(int set, string what);
+    fault_pkg::macro_record ways[4];
+    foreach (ways[i]) begin
+      ways[i] = model($sformatf("u_iotlb.u_way%0d", i));
+      if (ways[i] == null) return;
+    end
+    for (int i = 0; i < 4; i++) begin
+      for (int j = i + 1; j < 4; j++) begin
+        if (ways[i].word[set][0] && ways[j].word[set][0] && ways[i].word[set][15:1] == ways[j].word[set][15:1])
+          ctrl.fail($sformatf("%s: IOTLB set %0d holds one page in ways %0d and %0d", what, set, i, j));
+      end
+    end
+  endtask
+
+  // =========================================================================
   // Bring-up
   // =========================================================================
 
@@ -769,7 +821,7 @@ module esino_tb;
   function automatic fault_pkg::macro_record model(string pattern);
     fault_pkg::macro_record record;
     record = fault_pkg::find(pattern);
-    if (record == null) ctrl.fail($sformatf("array_ecc: no single SRAM model instance matches %s", pattern));
+    if (record == null) ctrl.fail($sformatf("bench: no single SRAM model instance matches %s", pattern));
     return record;
   endfunction
 
@@ -1197,6 +1249,155 @@ module esino_tb;
     if (ctrl.fetch_total(line_m) != fetched + 1) ctrl.fail("core_reset: line of the stale fill not fetched again");
     repeat (300) send_warm_request(id);
     ctrl.wait_idle(20000.0, "traffic after core reset");
+
+    flush_queued_at_core_reset();
+    old_start_after_core_reset();
+    answer_queue_reset_sweep();
+  endtask
+
+  task automatic core_reset_pulse();
+    ctrl.assert_core_reset();
+    #(RESET_NS);
+    ctrl.core_rst_n = 1'b1;
+  endtask
+
+  // The outbound link must be quiet from the seventh link clock edge at or
+  // after the fall of core_rst_n until the next Ready
+  task automatic check_outbound_quiet(int cycles);
+    @(posedge link_in_clk);
+    repeat (6) @(posedge link_in_clk);
+    repeat (cycles) begin
+      #(8.0);
+      if (link_out_valid === 1'b1 && ctrl.expect_ready)
+        ctrl.fail("core_reset: link_out_valid high from the seventh link clock edge after the core reset");
+      @(posedge link_in_clk);
+    end
+  endtask
+
+  // A page flush still queued behind an unanswered flush when the core is
+  // reset, after the line it revokes was installed (messages-v8)
+  task automatic flush_queued_at_core_reset();
+    int           id;
+    int           first_flush;
+    int           later_flush;
+    int           fetched;
+    logic [19:0]  page;
+    logic [19:0]  blocker;
+    logic [31:0]  line;
+    logic [31:0]  blocker_line;
+    logic [127:0] value;
+    blocker = {5'd3, 8'd152, 7'd0};
+    page    = {5'd4, 8'd153, 7'd17};
+    fill_vector_line(0, blocker);
+    fill_vector_line(1, page);
+    blocker_line = line_address(group_base(0), blocker);
+    line         = line_address(group_base(1), page);
+    ctrl.hold(blocker_line);
+    ctrl.send_request(master_of(0), blocker, 1'b0, id);
+    ctrl.send_flush(2'b01, 3'd3, 20'd0, first_flush);
+    ctrl.send_request(4'd1, page, 1'b0, id);
+    ctrl.wait_answer(id, 10000.0);
+    fetched = ctrl.fetch_total(line);
+
+    value = ctrl.memory.line(line);
+    value[page[6:0]] = ~value[page[6:0]];
+    ctrl.store_line(line, value);
+    ctrl.send_flush(2'b10, 3'd1, page, later_flush);
+    while (ctrl.transactions[later_flush].sent_time < 0) link_cycles(1);
+    link_cycles(20);
+    if (ctrl.transactions[first_flush].answered)
+      ctrl.fail("core_reset: group flush answered before an older request");
+
+    ctrl.auto_start = 1'b1;
+    core_reset_pulse();
+    ctrl.wait_ready(20000.0);
+    ctrl.release_hold(blocker_line);
+    ctrl.spi_write(7'h21, {12'd0, group_base(1)}, SPI_OK);
+    ctrl.spi_write(7'h11, 32'h9, SPI_OK);
+    ctrl.send_request(4'd1, page, 1'b0, id);
+    ctrl.wait_idle(5000.0, "request after a flush queued at the reset");
+    if (ctrl.fetch_total(line) != fetched + 1)
+      ctrl.fail("core_reset: line revoked by a flush queued at the reset hit after Ready");
+  endtask
+
+  // Start for the Ready before a core reset, sent all through the
+  // initialization and again after the next Ready (messages-v1 to v3). The
+  // bench cannot see where initialization ends, so the Start is repeated.
+  task automatic old_start_after_core_reset();
+    logic [7:0]  old_epoch;
+    logic [15:0] start;
+    int          answers;
+    int          id;
+    ctrl.auto_start = 1'b0;
+    old_epoch = ctrl.last_epoch;
+    start     = {2'b10, 6'd0, old_epoch};
+    wait_quiet();
+    answers = ctrl.answers;
+    core_reset_pulse();
+    while (ctrl.ready_count <= ctrl.ready_count_at_reset) begin
+      ctrl.place_beats('{start, 16'd0, request_beat_of(5'd1, 4'd1, 20'h01000), 16'h1000});
+      ctrl.place_idle(1);
+      wait_placed();
+    end
+    ctrl.place_beats('{start, 16'd0});
+    for (int i = 0; i < 4; i++) ctrl.place_beats('{request_beat_of(5'(i), 4'(i), 20'h01000), 16'h1000});
+    ctrl.place_idle(2);
+    wait_placed();
+    link_cycles(100);
+    if (ctrl.answers != answers)
+      ctrl.fail("core_reset: requests behind a Start for the Ready before the reset were answered");
+    ctrl.spi_check(7'h01, 32'h0000_0007, 32'h0000_0003);
+
+    ctrl.open_link(ctrl.last_epoch);
+    ctrl.transmit_enable = 1'b1;
+    ctrl.auto_start      = 1'b1;
+    for (int i = 0; i < 4; i++) ctrl.send_request(4'(i), 20'h01000, 1'b0, id);
+    ctrl.wait_idle(5000.0, "requests after the new Start");
+  endtask
+
+  // Core reset swept across the write of one answer into the empty answer
+  // queue. Only genuine answers with their expected result may leave before
+  // the next Ready. Most placements use a denial of a disabled master, which
+  // leaves the pipeline in the cycle of a hit, and some use a granting hit.
+  task automatic answer_queue_reset_sweep();
+    int          id;
+    longint      latency;
+    real         offset;
+    logic [19:0] page;
+    bit          hit;
+    real         delay;
+    int          delivered = 0;
+    page = {5'd9, 8'd3, 7'd77};
+    fill_vector_line(0, page);
+    ctrl.send_request(4'd3, page, 1'b0, id);
+    ctrl.wait_idle(2000.0, "answer latency");
+    latency = ctrl.transactions[id].answer_time - ctrl.transactions[id].sent_time;
+    $display("core_reset: %0d ns from a Request's first beat to its Answer", latency);
+
+    for (int trial = 0; trial < 60; trial++) begin
+      hit    = trial >= 48;
+      offset = hit ? real'(latency) - 90.0 + 6.0 * real'(trial - 48) : real'(latency) - 90.0 + 1.5 * real'(trial);
+      if (hit) begin
+        ctrl.spi_write(7'h20, {12'd0, group_base(0)}, SPI_OK);
+        ctrl.spi_write(7'h13, 32'h8, SPI_OK);
+        ctrl.send_request(4'd3, page, 1'b0, id);
+        ctrl.wait_idle(5000.0, "hit before a reset");
+      end
+      ctrl.send_request(4'd3, page | 20'(trial), 1'b0, id);
+      while (ctrl.transactions[id].sent_time < 0) @(posedge link_in_clk);
+      delay = real'(ctrl.transactions[id].sent_time) + offset - real'($time);
+      if (delay > 0.0) #(delay);
+      ctrl.assert_core_reset();
+      fork
+        check_outbound_quiet(20);
+      join_none
+      #(RESET_NS);
+      ctrl.core_rst_n = 1'b1;
+      ctrl.wait_ready(20000.0);
+      if (ctrl.transactions[id].answered) delivered++;
+      link_cycles(4);
+    end
+    $display("core_reset: %0d of 60 swept requests answered before their reset took effect", delivered);
   endtask
 
   function automatic logic [15:0] request_beat_of(logic [4:0] tag, logic [3:0] master, logic [19:0] page);
