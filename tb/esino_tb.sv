@@ -1546,6 +1546,71 @@ module esino_tb;
     link_cycles(10);
     repeat (100) send_warm_request(id);
     ctrl.wait_idle(10000.0, "after two resets");
+
+    link_reset_under_answers();
+    phantom_after_release();
+  endtask
+
+  // Link resets swept over a stream of denials, so that answers are formed
+  // while the answer queue is blocked for the reset
+  task automatic link_reset_under_answers();
+    int id;
+    ctrl.auto_start = 1'b1;
+    ctrl.spi_write(7'h1f, 32'h0, SPI_OK);
+    for (int trial = 0; trial < 12; trial++) begin
+      repeat (24) ctrl.send_request(4'd15, 20'($urandom), 1'($urandom), id);
+      link_cycles(20 + trial / 2);
+      #(real'(trial % 2) * 4.3);
+      link_reset_pulse();
+      ctrl.wait_ready(20000.0);
+      link_cycles(4);
+    end
+    ctrl.spi_write(7'h1f, 32'hf, SPI_OK);
+  endtask
+
+  // A link reset released inside a Fill with link_in_valid high through
+  // the reset and long after it. Its payload beats, and the beats that
+  // follow up to and beyond the next Ready, look like Requests, Flushes and
+  // a Start with that Ready's epoch. The receiver must frame none of them
+  // until it has seen link_in_valid low after the release.
+  task automatic phantom_after_release();
+    logic [15:0] payload[$];
+    logic [7:0]  epoch;
+    logic [15:0] start;
+    int          answers;
+    int          id;
+    epoch = ctrl.last_epoch + 8'd1;
+    start = {2'b10, 6'd0, epoch};
+    payload = '{{2'b11, 1'b0, 4'd1, 2'd2, 1'b0, 6'd0}, request_beat_of(5'd4, 4'd1, 20'h11000), 16'h0a00,
+                {2'b01, 2'b00, 5'd5, 3'd0, 4'd0}, 16'h0000, start, 16'h0000, request_beat_of(5'd6, 4'd2, 20'h2200),
+                16'h2200, start};
+    ctrl.auto_start = 1'b0;
+    wait_quiet();
+    answers = ctrl.answers;
+    repeat (4) ctrl.place_beats(payload);
+    link_cycles(5);
+    #3.0;
+    link_reset_pulse();
+    while (ctrl.ready_count <= ctrl.ready_count_at_reset) begin
+      if (ctrl.raw_beats.size() < 8) ctrl.place_beats('{start, request_beat_of(5'd7, 4'd3, 20'h00300)});
+      link_cycles(1);
+    end
+    repeat (4) ctrl.place_beats('{start, start});
+    for (int i = 0; i < 8; i++) begin
+      ctrl.place_beats('{request_beat_of(5'(i), 4'(i), 20'h00500), request_beat_of(5'(i + 8), 4'(i), 20'h00500)});
+      ctrl.place_beats('{{2'b01, 2'b00, 5'(i + 16), 3'd0, 4'd0}, {2'b01, 2'b00, 5'(i + 24), 3'd0, 4'd0}});
+    end
+    wait_placed();
+    link_cycles(100);
+    if (ctrl.answers != answers)
+      ctrl.fail("link_reset: beats framed before link_in_valid was low after the release were answered");
+    ctrl.spi_check(7'h01, 32'h0000_0007, 32'h0000_0003);
+
+    ctrl.open_link(ctrl.last_epoch);
+    ctrl.transmit_enable = 1'b1;
+    ctrl.auto_start      = 1'b1;
+    repeat (40) send_warm_request(id);
+    ctrl.wait_idle(5000.0, "after a release inside a held-high stream");
   endtask
 
   // =========================================================================
