@@ -187,13 +187,13 @@ fourstate: | $(CI_DIR)
 ci: bench place eqcheck early fourstate check-floorplan check-floorplan-bad
 
 # The project's own checks run after the sign-off command, whatever its
-# verdict, and the target fails if either fails.
+# verdict, on the same database, and the target fails if either fails.
 OWN_CHECKS := check-spares check-fill scan-sim-final check-spares-bad check-fill-bad
 
 signoff: final $(if $(wildcard scripts/make_gds.sh),final.gds)
 	status=0; \
 	signoff run signoff/$(DESIGN).toml -j 8 --out build/signoff/$(DESIGN) || status=1; \
-	$(MAKE) -k $(OWN_CHECKS) || status=1; \
+	$(MAKE) -k -o $(BUILD)/final.def $(OWN_CHECKS) || status=1; \
 	exit $$status
 
 clean:

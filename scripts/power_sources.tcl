@@ -61,4 +61,47 @@ dict for {master net_name} $pad_nets {
   puts "\]"
 }
 
+# ---------------------------------------------------------------- pad ring supplies
+# The I/O supplies have no wire outside the pad cells, which join them by
+# abutment, so each is fed on its pin in every pad that brings it in: the
+# middle of the widest TopMetal1 part of the pin.
+proc pin_point {inst pin layer_name} {
+  set master [$inst getMaster]
+  set widest ""
+  foreach mpin [[$master findMTerm $pin] getMPins] {
+    foreach box [$mpin getGeometry] {
+      if {[[$box getTechLayer] getName] eq $layer_name
+          && ($widest eq "" || [$box getDX] * [$box getDY] > $area)} {
+        set widest $box
+        set area [expr {[$box getDX] * [$box getDY]}]
+      }
+    }
+  }
+  set x [expr {([$widest xMin] + [$widest xMax]) / 2}]
+  set y [expr {([$widest yMin] + [$widest yMax]) / 2}]
+  set outline [$inst getBBox]
+  set height [$master getHeight]
+  switch [$inst getOrient] {
+    R0     { list [expr {[$outline xMin] + $x}] [expr {[$outline yMin] + $y}] }
+    MX     { list [expr {[$outline xMin] + $x}] [expr {[$outline yMin] + $height - $y}] }
+    R90    { list [expr {[$outline xMin] + $height - $y}] [expr {[$outline yMin] + $x}] }
+    MXR90  { list [expr {[$outline xMin] + $y}] [expr {[$outline yMin] + $x}] }
+    default { utl::error FLW 70 "pad [$inst getName] in orientation [$inst getOrient]" }
+  }
+}
+
+dict for {master net_name} {sg13g2_IOPadIOVdd IOVDD sg13g2_IOPadIOVss IOVSS} {
+  set points {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $master} {
+      lassign [pin_point $inst [string tolower $net_name] TopMetal1] x y
+      lappend points "  \[\"TopMetal1\", [um $x], [um $y]\],  # [$inst getName]"
+    }
+  }
+  result [expr {[llength $points] > 0}] $net_name-pads "[llength $points] pads of $master"
+  puts "sources.$net_name = \["
+  puts [join $points "\n"]
+  puts "\]"
+}
+
 finish power_sources

@@ -58,78 +58,13 @@ model = ["tb/sram_models.sv"]
 # -----------------------------------------------------------------------------
 # Pads
 # -----------------------------------------------------------------------------
-# The kit's pad cells, with the LEF that the layout reads and the GDS that the
-# stream takes. The decks keep them black boxes, as the kit's own cells.
-
-[[macro]]
-name = "sg13g2_Corner"
-lef  = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
-gds  = "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds"
-
-[[macro]]
-name = "sg13g2_Filler200"
-lef  = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
-gds  = "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds"
-
-[[macro]]
-name = "sg13g2_Filler400"
-lef  = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
-gds  = "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds"
-
-[[macro]]
-name = "sg13g2_Filler1000"
-lef  = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
-gds  = "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds"
-
-[[macro]]
-name = "sg13g2_Filler2000"
-lef  = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
-gds  = "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds"
-
-[[macro]]
-name = "sg13g2_Filler4000"
-lef  = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
-gds  = "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds"
-
-[[macro]]
-name = "sg13g2_Filler10000"
-lef  = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
-gds  = "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds"
-
-[[macro]]
-name = "sg13g2_IOPadIn"
-lef  = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
-gds  = "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds"
-
-[[macro]]
-name = "sg13g2_IOPadOut30mA"
-lef  = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
-gds  = "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds"
-
-[[macro]]
-name = "sg13g2_IOPadAnalog"
-lef  = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
-gds  = "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds"
-
-[[macro]]
-name = "sg13g2_IOPadVdd"
-lef  = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
-gds  = "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds"
-
-[[macro]]
-name = "sg13g2_IOPadVss"
-lef  = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
-gds  = "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds"
-
-[[macro]]
-name = "sg13g2_IOPadIOVdd"
-lef  = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
-gds  = "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds"
-
-[[macro]]
-name = "sg13g2_IOPadIOVss"
-lef  = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
-gds  = "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds"
+# The kit's list of LEF views has no pad cells, so the pad LEF that the
+# layout reads is added to it. The decks keep the pads black boxes, as the
+# kit's own cells.
+[platform]
+lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef",
+       "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef",
+       "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"]
 
 [[timing.analog_port]]
 name   = ["mon_tid", "mon_temp"]
@@ -147,7 +82,9 @@ reason = "board load of 10 pF on an output pad, within the pad's delay tables"
 # -----------------------------------------------------------------------------
 # The twelve core supply pads feed the ring through its straps, so the drop
 # is judged from the pad end of each strap on or beside a supply pad. The
-# points are those that make power-sources prints for the final DEF.
+# I/O supplies have no wires outside the pads and are fed on the pins of
+# their own pads. The points are those that make power-sources prints for
+# the final DEF.
 [power]
 sources.VDD = [
   ["TopMetal2", 2691.00, 873.50],  # u_pad_e_vdd_0.g_vdd.u_cell
@@ -185,6 +122,16 @@ sources.VSS = [
   ["TopMetal2", 310.00, 479.00],  # u_pad_w_vss_0.g_vss.u_cell
   ["TopMetal2", 310.00, 2008.59],  # u_pad_w_vss_1.g_vss.u_cell
   ["TopMetal2", 310.00, 1952.50],  # u_pad_w_vss_1.g_vss.u_cell
+]
+sources.IOVDD = [
+  ["TopMetal1", 373.00, 2198.75],  # u_pad_n_iovdd_0.g_iovdd.u_cell
+  ["TopMetal1", 368.00, 246.25],  # u_pad_s_iovdd_0.g_iovdd.u_cell
+  ["TopMetal1", 2622.00, 246.25],  # u_pad_s_iovdd_1.g_iovdd.u_cell
+]
+sources.IOVSS = [
+  ["TopMetal1", 2617.00, 2285.25],  # u_pad_n_iovss_0.g_iovss.u_cell
+  ["TopMetal1", 466.00, 159.75],  # u_pad_s_iovss_0.g_iovss.u_cell
+  ["TopMetal1", 2524.00, 159.75],  # u_pad_s_iovss_1.g_iovss.u_cell
 ]
 
 # -----------------------------------------------------------------------------
