@@ -494,8 +494,29 @@ module esino_tb;
       ctrl.fail($sformatf("hit_bound: %0.3f link cycles per hit with %0d misses waiting, limit 2.05",
                           figure, miss_entries));
 
-    foreach (addresses[i]) ctrl.release_hold(addresses[i]);
+    stalled_miss(addresses);
     ctrl.wait_idle(20000.0, "hit_bound misses");
+  endtask
+
+  // With every entry waiting, one more miss and two hits wait for an entry.
+  // Releasing one Fill must let its install and the stalled miss go on
+  // (messages-v10, pipeline-v8).
+  task automatic stalled_miss(logic [31:0] addresses[$]);
+    int          id;
+    int          stalled;
+    logic [19:0] page;
+    logic [31:0] line;
+    page = {5'd17, 8'd210, 7'd9};
+    fill_vector_line(1, page);
+    line = line_address(group_base(1), page);
+    ctrl.send_request(master_of(1), page, 1'b0, stalled);
+    repeat (2) send_warm_request(id);
+    link_cycles(100);
+    if (addresses.size() >= 4 && ctrl.fetch_total(line) != 0)
+      ctrl.fail("hit_bound: a miss was fetched while every entry was waiting");
+    ctrl.release_hold(addresses[0]);
+    ctrl.wait_answer(stalled, 5000.0);
+    foreach (addresses[i]) ctrl.release_hold(addresses[i]);
   endtask
 
   // =========================================================================
@@ -582,6 +603,47 @@ module esino_tb;
       end
       ctrl.wait_idle(5000.0, "lookups beside an install");
     end
+
+    for (int offset = -4; offset <= 12; offset++) request_beside_install(offset, 8'(100 + offset + 4));
+  endtask
+
+  // B to the line of A's waiting Fill, placed at a link cycle offset from
+  // the end of that Fill (pipeline-v1 to v3). Offsets below zero send B
+  // first, so it joins A's entry, and larger ones meet the install write
+  // around B's cycle 5. The models count from A's pop in core cycles, the
+  // bench sweeps link cycles from the Fill. B must never fetch the line.
+  task automatic request_beside_install(int offset, logic [7:0] set);
+    int                          id;
+    logic [19:0]                 page;
+    logic [31:0]                 line;
+    logic [31:0]                 beats;
+    controller_pkg::pending_fill fill;
+    page = {5'(offset + 4), set, 7'd0};
+    fill_vector_line(2, page);
+    line = line_address(group_base(2), page);
+    ctrl.hold(line);
+    ctrl.send_request(master_of(2), page | 20'd1, 1'b0, id);
+    take_held_fill(line, fill);
+    ctrl.release_hold(line);
+    wait_quiet();
+    ctrl.claim_request(master_of(2), page | 20'(offset + 40), 1'($urandom), id, beats);
+    if (offset < 0) begin
+      ctrl.place_pair(beats);
+      ctrl.place_idle(-offset - 1);
+      ctrl.place_beats(fill.beats);
+    end else begin
+      ctrl.place_beats(fill.beats);
+      ctrl.place_idle(offset);
+      ctrl.place_pair(beats);
+    end
+    ctrl.transmit_enable = 1'b1;
+    ctrl.wait_idle(5000.0, "request beside an install");
+    ctrl.send_request(master_of(2), page | 20'd2, 1'b0, id);
+    ctrl.wait_idle(5000.0, "request after an install");
+    if (ctrl.fetch_total(line) != 1)
+      ctrl.fail($sformatf("joins: line fetched %0d times with a request %0d link cycles from its Fill",
+                          ctrl.fetch_total(line), offset));
+    check_pvc_single_way(set, "joins");
   endtask
 
   // =========================================================================
@@ -684,6 +746,119 @@ module esino_tb;
     if (ctrl.fetch_total(line) != 2)
       ctrl.fail($sformatf("flush: line fetched %0d times, expected 2 (stale fill installed?)",
                           ctrl.fetch_total(line)));
+
+    for (int variant = 0; variant < 2; variant++) request_behind_flush_on_miss(variant, 8'(171 + variant));
+    request_after_stale_answer(8'd173);
+    joined_pair_before_flush(8'd174);
+  endtask
+
+  // Flips the protection bit of a page in the controller's table
+  task automatic rewrite_bit(int group, logic [19:0] page);
+    logic [31:0]  line;
+    logic [127:0] value;
+    line  = line_address(group_base(group), page);
+    value = ctrl.memory.line(line);
+    value[page[6:0]] = ~value[page[6:0]];
+    ctrl.store_line(line, value);
+  endtask
+
+  // A misses, the table is rewritten and flushed, and C follows the flush
+  // while A's Fill is held (messages-v4, pipeline-v9). Variant 1 sends the
+  // Flush once A's Fetch has left, so A's entry is stale and C must fetch
+  // again. C's Fill is sent before A's, so a stale install of A's would
+  // show in D. Variant 0 sends A, the Flush and C back to back (A at T, the
+  // others about 3 and 6 core cycles later, pipeline-v5). A's entry may
+  // then be allocated after the Flush left the queue and take C, and A's
+  // Fetch reads the rewritten table.
+  task automatic request_behind_flush_on_miss(int variant, logic [7:0] set);
+    int                          id;
+    logic [19:0]                 page;
+    logic [31:0]                 line;
+    controller_pkg::pending_fill first_fill;
+    controller_pkg::pending_fill later_fill;
+    int                          fetched;
+    page = {5'd13, set, 7'd40};
+    fill_vector_line(1, page);
+    line = line_address(group_base(1), page);
+    ctrl.hold(line);
+    ctrl.send_request(master_of(1), page, 1'b0, id);
+    if (variant == 1) while (ctrl.fetch_total(line) == 0) link_cycles(1);
+    rewrite_bit(1, page);
+    ctrl.send_flush(2'b10, 3'd1, page, id);
+    ctrl.send_request(master_of(1), page, 1'b1, id);
+    take_held_fill(line, first_fill);
+    link_cycles(60);
+    if (variant == 1 && ctrl.fetch_total(line) != 2)
+      ctrl.fail($sformatf("flush: request behind a flush on a stale miss fetched the line %0d times, expected 2",
+                          ctrl.fetch_total(line)));
+    later_fill = ctrl.take_fill(line);
+    ctrl.release_hold(line);
+    wait_quiet();
+    if (later_fill != null) begin
+      ctrl.place_beats(later_fill.beats);
+      ctrl.place_idle(3);
+    end
+    ctrl.place_beats(first_fill.beats);
+    ctrl.transmit_enable = 1'b1;
+    ctrl.wait_idle(5000.0, "request behind a flush on a waiting miss");
+    fetched = ctrl.fetch_total(line);
+    ctrl.send_request(master_of(1), page, 1'b0, id);
+    ctrl.wait_idle(5000.0, "request after both fills");
+    if (ctrl.fetch_total(line) != fetched) ctrl.fail("flush: line not held after the fill of the request behind the flush");
+    check_pvc_single_way(set, "flush");
+  endtask
+
+  // As above, but B is sent once A and the flush are answered (messages-v5)
+  task automatic request_after_stale_answer(logic [7:0] set);
+    int          id;
+    logic [19:0] page;
+    logic [31:0] line;
+    page = {5'd14, set, 7'd41};
+    fill_vector_line(1, page);
+    line = line_address(group_base(1), page);
+    ctrl.hold(line);
+    ctrl.send_request(master_of(1), page, 1'b0, id);
+    while (ctrl.fetch_total(line) == 0) link_cycles(1);
+    rewrite_bit(1, page);
+    ctrl.send_flush(2'b10, 3'd1, page, id);
+    link_cycles(20);
+    ctrl.release_hold(line);
+    ctrl.wait_idle(5000.0, "miss and flush");
+    ctrl.send_request(master_of(1), page, 1'b1, id);
+    ctrl.wait_idle(5000.0, "request after a stale answer");
+    if (ctrl.fetch_total(line) != 2) ctrl.fail("flush: a stale entry installed its line");
+  endtask
+
+  // A and B to one line back to back, the Flush right behind them, then
+  // the Fills (pipeline-v7). B reaches cycle 5 after the Flush has marked
+  // A's entry stale, so it may fetch the line into an entry of its own.
+  // Only such an entry installs, so C fetches the line only when B joined
+  // A, and the line stays in one way.
+  task automatic joined_pair_before_flush(logic [7:0] set);
+    int          id;
+    int          fetched;
+    logic [19:0] page;
+    logic [31:0] line;
+    page = {5'd15, set, 7'd0};
+    fill_vector_line(1, page);
+    line = line_address(group_base(1), page);
+    ctrl.hold(line);
+    ctrl.send_request(master_of(1), page | 20'd3, 1'b0, id);
+    ctrl.send_request(master_of(1), page | 20'd4, 1'b1, id);
+    rewrite_bit(1, page | 20'd5);
+    ctrl.send_flush(2'b10, 3'd1, page, id);
+    link_cycles(60);
+    fetched = ctrl.fetch_total(line);
+    if (!(fetched inside {1, 2}))
+      ctrl.fail($sformatf("flush: two requests to one line back to back fetched it %0d times", fetched));
+    ctrl.release_hold(line);
+    ctrl.wait_idle(5000.0, "pair before a flush");
+    ctrl.send_request(master_of(1), page | 20'd5, 1'b0, id);
+    ctrl.wait_idle(5000.0, "request after a stale pair");
+    if (ctrl.fetch_total(line) != 2)
+      ctrl.fail($sformatf("flush: line fetched %0d times after a pair fetched it %0d times (stale install?)",
+                          ctrl.fetch_total(line), fetched));
+    check_pvc_single_way(set, "flush");
   endtask
 
   // =========================================================================
