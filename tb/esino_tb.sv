@@ -1148,6 +1148,7 @@ module esino_tb;
     // one way uncorrectable, another way hits
     hit_beside_failed_way(pvc_s0, 0, {5'd4, 8'd230, 7'd0}, {5'd9, 8'd230, 7'd0}, 230, "protection-vector");
     hit_beside_failed_way(iotlb, 5, {12'h3a1, 8'd240}, {12'h5c2, 8'd240}, 240, "IOTLB");
+    upset_after_install(pvc_s0, {5'd5, 8'd245, 7'd0}, 245);
 
     // scrub pass with one single error in every array
     for (int i = 0; i < 8; i++) begin
@@ -1221,6 +1222,89 @@ module esino_tb;
     ctrl.wait_idle(5000.0, "line after an uncorrectable scrub read");
     if (ctrl.fetch_total(line) != fetched + 1)
       ctrl.fail("array_ecc: line with an uncorrectable word still hit after scrubbing");
+
+    scrub_finds_doubles(pvc_s0, iotlb, tag, warm_pages[5]);
+  endtask
+
+  // The way a line was just installed into turns uncorrectable while B to
+  // the line is in flight (pipeline-v6). The line is fetched once more, back
+  // into that way, and stays in one way.
+  task automatic upset_after_install(fault_pkg::macro_record ways[$], logic [19:0] page, int set);
+    int                          id;
+    int                          way;
+    logic [31:0]                 line;
+    logic [31:0]                 beats;
+    longint                      start;
+    controller_pkg::pending_fill fill;
+    fill_vector_line(0, page);
+    line = line_address(group_base(0), page);
+    ctrl.hold(line);
+    ctrl.send_request(master_of(0), page, 1'b0, id);
+    take_held_fill(line, fill);
+    ctrl.release_hold(line);
+    wait_quiet();
+    ctrl.claim_request(master_of(0), page | 20'd21, 1'b0, id, beats);
+    start = $time;
+    ctrl.place_beats(fill.beats);
+    ctrl.place_idle(2);
+    ctrl.place_pair(beats);
+    way = -1;
+    while (way < 0) begin
+      foreach (ways[i]) if (ways[i].written[set] > start) way = i;
+      if ($time > start + 3000) begin
+        ctrl.fail("array_ecc: line not installed within 3000 ns of its Fill");
+        return;
+      end
+      @(posedge core_clk);
+    end
+    fault_pkg::inject(ways[way], set, 48'h3);
+    ctrl.transmit_enable = 1'b1;
+    ctrl.wait_idle(5000.0, "request beside an upset install");
+    ctrl.send_request(master_of(0), page | 20'd22, 1'b0, id);
+    ctrl.wait_idle(5000.0, "request after an upset install");
+    if (ctrl.fetch_total(line) != 2)
+      ctrl.fail($sformatf("array_ecc: line upset after its install fetched %0d times, expected 2",
+                          ctrl.fetch_total(line)));
+    if (last_written(ways, set) != way)
+      ctrl.fail($sformatf("array_ecc: line upset after its install refetched into another way than %0d", way));
+    check_pvc_single_way(set, "array_ecc");
+  endtask
+
+  // Double errors that only the scrubber finds, in a line of each
+  // protection-vector way and in an IOTLB word: each way is written invalid
+  // and counted.
+  task automatic scrub_finds_doubles(fault_pkg::macro_record pvc_s0[$], fault_pkg::macro_record iotlb[$],
+                                     fault_pkg::macro_record tag, logic [19:0] table_page);
+    int          sets[2];
+    int          tlb_set;
+    int          tlb_way;
+    logic [31:0] first_count;
+    logic [31:0] last_count;
+    longint      limit;
+    sets    = '{236, 237};
+    tlb_set = int'(table_page[7:0]);
+    tlb_way = last_written(iotlb, tlb_set);
+    foreach (sets[w]) if (!tag.word[sets[w]][14 * w])
+      ctrl.fail($sformatf("array_ecc: protection-vector way %0d of set %0d not valid before the scrub test", w, sets[w]));
+    if (tlb_way < 0 || !iotlb[tlb_way].word[tlb_set][0])
+      ctrl.fail($sformatf("array_ecc: no valid IOTLB way in set %0d before the scrub test", tlb_set));
+    if (ctrl.failed) return;
+    ctrl.spi_read(REGISTER_ECC, first_count, SPI_OK);
+    foreach (sets[w]) fault_pkg::inject(pvc_s0[w], sets[w], 48'h11);
+    fault_pkg::inject(iotlb[tlb_way], tlb_set, 48'h6);
+    limit = $time + 400000;
+    while (tag.word[sets[0]][0] || tag.word[sets[1]][14] || iotlb[tlb_way].word[tlb_set][0] ||
+           iotlb[tlb_way].written[tlb_set] < limit - 400000) begin
+      if ($time > limit) begin
+        ctrl.fail("array_ecc: scrubbing left a way with a double error valid");
+        return;
+      end
+      link_cycles(50);
+    end
+    ctrl.spi_read(REGISTER_ECC, last_count, SPI_OK);
+    if (last_count[31:16] < first_count[31:16] + 16'd3)
+      ctrl.fail($sformatf("array_ecc: ECC_COUNT counted %0d uncorrectable words for 3 found by scrubbing",
+                          last_count[31:16] - first_count[31:16]));
   endtask
 
   // =========================================================================
@@ -1279,6 +1363,13 @@ module esino_tb;
     ctrl.spi_shift(64'({8'h15, 32'h0000_000b}), 40, miso);
     ctrl.spi_deselect();
     ctrl.spi_check(7'h15, 32'h0000_000f, 32'h0000_000b);
+
+    // a write frame twice its length, with the status byte ignored
+    ctrl.spi_select();
+    ctrl.spi_shift({8'h16, 32'h0000_0006, 24'hffffff}, 64, miso);
+    ctrl.spi_shift(64'hffff_ffff, 32, miso);
+    ctrl.spi_deselect();
+    ctrl.spi_check(7'h16, 32'h0000_000f, 32'h0000_0006);
 
     // the core in reset answers 01h, the link side still answers
     configure_groups();
@@ -1812,6 +1903,21 @@ module esino_tb;
       @(posedge core_clk);
       if (mbist_done !== 1'b1 || mbist_fail !== 1'b0) ctrl.fail("mbist: done or fail changed after the end");
     end
+
+    // a cell flipped in the middle of a second BIST
+    ctrl.assert_core_reset();
+    #(RESET_NS);
+    ctrl.core_rst_n = 1'b1;
+    #(core_period * 1500.0);
+    if (mbist_done !== 1'b0) ctrl.fail("mbist: mbist_done still high in a second BIST");
+    fault_pkg::inject(model("u_pvc.u_tag"), 100, 48'h1);
+    limit = $time + 200000;
+    while (mbist_done !== 1'b1) begin
+      if ($time > limit) ctrl.fail("mbist: second BIST did not finish within 200 us");
+      @(posedge core_clk);
+    end
+    if (mbist_fail !== 1'b1) ctrl.fail("mbist: mbist_fail low after a cell flipped during BIST");
+    ctrl.spi_check(7'h01, 32'h0000_001b, 32'h0000_001a);
   endtask
 
 endmodule
