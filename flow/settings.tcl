@@ -102,9 +102,12 @@ set repair_hold_margin     0.1
 set repair_macro_hold      0.15
 
 # ---------------------------------------------------------------- routing
-set route_layers           Metal1-TopMetal2
-set route_clock_layers     Metal3-TopMetal2
-set route_adjustments      {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15 TopMetal2 0.15}
+# Signals and clocks stay off TopMetal2. Beside the grid's 10 um straps
+# there a wire needs 5 um of space over a parallel run of 50 um (TM2.bR),
+# which the router's rules do not hold; 21 wires broke it.
+set route_layers           Metal1-TopMetal1
+set route_clock_layers     Metal3-TopMetal1
+set route_adjustments      {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
 set route_fillers          {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 # Diodes go in on the global routes with 30% in hand, because the detailed
 # routes run longer: 10% left a macro input at 211 against a limit of 200.

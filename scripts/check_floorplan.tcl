@@ -340,7 +340,7 @@ result [expr {$scan_flops > 0 && $chained == $scan_flops}] scan-flops \
   "$chained of $scan_flops scan flops in the chains"
 
 # ---------------------------------------------------------------- routing layers
-result [expr {$route_layers eq "Metal1-TopMetal2"}] layers "signal layers $route_layers"
+result [regexp {^Metal1-(TopMetal1|TopMetal2)$} $route_layers] layers "signal layers $route_layers, none above TopMetal2"
 set high {}
 foreach net [$block getNets] {
   set wire [$net getWire]
