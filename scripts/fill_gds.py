@@ -44,15 +44,15 @@ NO_FILL       = 23
 FRONT_PITCH = (8.6, 5.0)
 FRONT_SHAPES = [(ACTIV, (0.0, 0.0, 3.4, 4.4)), (GATPOLY, (4.5, 0.0, 7.5, 4.2))]
 
-# Metal fill comes in large squares first and small ones in what is left,
+# Metal fill comes in large squares first and smaller ones in what is left,
 # each pass given as size and pitch. Metal2 carries the least drawn metal
 # outside the core, so it takes the denser squares. Metal3 to Metal5 take
 # sparser ones to stay clear of their 60% maximum.
 PASSES = {
     "Metal1": [(4.0, 5.0), (1.0, 1.5)],
-    "Metal2": [(4.0, 5.0), (1.0, 1.5)],
-    "Metal3": [(3.6, 5.0), (1.0, 1.5)],
-    "Metal4": [(3.6, 5.0), (1.0, 1.5)],
+    "Metal2": [(4.5, 5.0), (2.0, 2.5), (1.0, 1.5)],
+    "Metal3": [(3.6, 5.0), (2.0, 2.5), (1.0, 1.5)],
+    "Metal4": [(3.6, 5.0), (2.0, 2.5), (1.0, 1.5)],
     "Metal5": [(3.6, 5.0), (1.0, 1.5)],
     "TopMetal1": [(6.0, 9.0)],
     "TopMetal2": [(6.0, 9.0)],
@@ -64,7 +64,6 @@ CELL_MARGIN = 3.0
 PAD_MARGIN  = 11.2
 METAL_SPACE = 0.5
 TOP_SPACE   = 3.0
-SMALL_SPACE = 0.5
 TRANS_SPACE = {"metal": 1.0, "top": 4.9}
 
 TILE = 400.0
@@ -157,7 +156,7 @@ def start_worker(gds, blockages, inside_polygons):
         for index, (size, pitch) in enumerate(PASSES[name]):
             cell = scratch.create_cell(f"{name}_{index}")
             cell.shapes(scratch.layer(number, FILL)).insert(db.Box(0, 0, um(size), um(size)))
-            patterns[(name, index)] = (cell, db.Box(0, 0, um(pitch), um(pitch)))
+            patterns[(name, index)] = (cell, um(size), um(pitch))
     state.update(scratch=scratch, scratch_top=scratch_top, patterns=patterns)
 
 
@@ -173,6 +172,20 @@ def fill(region, pattern, margin):
     cell, footprint = state["patterns"][pattern]
     remaining = db.Region()
     state["scratch_top"].fill_region(region, cell.cell_index(), footprint, db.Point(0, 0),
+                                     remaining, db.Vector(margin, margin))
+    return remaining
+
+
+# The region has its spaces to drawn metal taken off already, so a metal
+# square needs only its own outline inside it, and the pitch gives the
+# space to the next square. Asked to hold the whole pitch box, the routed
+# core took a quarter of the fill that it can hold, and Metal2 missed its
+# minimum density.
+def fill_metal(region, pattern, margin):
+    cell, size, pitch = state["patterns"][pattern]
+    remaining = db.Region()
+    state["scratch_top"].fill_region(region, cell.cell_index(), db.Box(0, 0, size, size),
+                                     db.Vector(pitch, 0), db.Vector(0, pitch), db.Point(0, 0),
                                      remaining, db.Vector(margin, margin))
     return remaining
 
@@ -224,7 +237,7 @@ def fill_tile(tile):
         area -= trans.sized(um(TRANS_SPACE["top" if top_metal else "metal"]))
         area -= shapes_near(number, NO_FILL, halo) + shapes_near(NO_METAL_FILL, 0, halo)
         for index in range(len(PASSES[name])):
-            area = fill(area, (name, index), um(SMALL_SPACE))
+            area = fill_metal(area, (name, index), um(space))
         collect((number,), result)
     return result
 
