@@ -201,3 +201,16 @@ reason = "scan flops and chains are inserted by the layout flow: the chains ente
 top      = "esino_extra_tb"
 files    = ["tb/fault_pkg.sv", "tb/ref_model.sv", "tb/controller.sv", "tb/esino_extra_tb.sv"]
 plusargs = ["+test=codes", "+test=entries", "+test=states"]
+
+# -----------------------------------------------------------------------------
+# Coverage
+# -----------------------------------------------------------------------------
+[[coverage.exclude]]
+module = "core_regs"
+text   = ["end else if (upset && upset_count != 16'hffff) begin"]
+reason = "the three group-table copies disagree only after an upset, which no pin can cause; the group table's unit testbench raises it"
+
+[[coverage.exclude]]
+module = "reg_bridge"
+text   = ["result_status <= response[32] ? STATUS_BAD : STATUS_OK;"]
+reason = "the link side forwards only the addresses of core registers and answers every other address with 02h itself, so the core's bad-address flag is never set"
