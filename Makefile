@@ -19,7 +19,7 @@ export SDC_FILE  := $(abspath $(SDC))
 export TMPDIR    := /tmp
 
 .PHONY: all synth floorplan place cts global_route route final final.gds signoff ci model eqcheck early bench \
-        fourstate check-floorplan check-floorplan-bad picture clean FORCE
+        fourstate check-floorplan check-floorplan-bad picture clean group-table-bench FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -176,7 +176,16 @@ picture: $(BUILD)/place.odb
 	convert $(BUILD)/place.png -resize 640x -colors 48 PNG8:doc/images/placement.png
 
 bench: | $(CI_DIR)
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench --out $(CI_DIR)/bench
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/bench
+
+# The group table's own bench forces upsets into one copy, which the chip
+# bench cannot do from the pins. It passes only on a closing BENCH PASS.
+group-table-bench: | $(CI_DIR)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	  --top-module group_table_tb -Mdir $(CI_DIR)/group_table rtl/esino_pkg.sv rtl/group_table.sv \
+	  tb/group_table_tb.sv > $(CI_DIR)/group_table_build.log 2>&1 || { tail -20 $(CI_DIR)/group_table_build.log; exit 1; }
+	$(CI_DIR)/group_table/Vgroup_table_tb > $(CI_DIR)/group_table.log 2>&1; tail -3 $(CI_DIR)/group_table.log
+	grep -q "^BENCH PASS" $(CI_DIR)/group_table.log && ! grep -q "BENCH FAIL" $(CI_DIR)/group_table.log
 
 early: $(BUILD)/place.odb | $(CI_DIR)
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/place.def --out $(CI_DIR)/early
@@ -184,7 +193,7 @@ early: $(BUILD)/place.odb | $(CI_DIR)
 fourstate: | $(CI_DIR)
 	$(FOUR_STATE)
 
-ci: bench place eqcheck early fourstate check-floorplan check-floorplan-bad
+ci: bench group-table-bench place eqcheck early fourstate check-floorplan check-floorplan-bad
 
 # The project's own checks run after the sign-off command, whatever its
 # verdict, on the same database, and the target fails if either fails.
