@@ -16,16 +16,18 @@ The covering test is a run of the top-level testbench (``+test=NAME``), a
 protocol model of ``make model``, or a sign-off check. The result column
 gives what each covering test gave when it was last run.
 
-The bench runs were made on 2026-12-21 through the sign-off bench check,
-on the frozen RTL of run 03 as the simulator reads it, and all eleven
-passed. They use the project's behavioural models of the kit's SRAM
-macros, so their figures are estimates. The workload run printed
-``FIGURE link_cycles_per_request 2.000`` and the mixed run 21.467 link
-cycles per request. The unit testbench of the group table passed on the
-same day. The protocol models and their seeded checks are those of
-``doc/protocol_models.rst``, where every check passed and every seeded
-weakening failed with its named error. Timing figures are from the
-sign-off slack check of run 03 (``runs/03_clock_trees_and_routing.rst``).
+The bench runs are those of run 05 (``runs/05_bench_coverage_mutants.rst``),
+made on 2026-12-21 through the sign-off bench check on the RTL with the
+fixes recorded there, and all eleven passed. They use the project's
+behavioural models of the kit's SRAM macros, so their figures are
+estimates. The workload run printed ``FIGURE link_cycles_per_request
+2.000`` and the mixed run 21.467 link cycles per request. The unit
+testbench of the group table passed in the same run with 401 upsets
+flagged and corrected. The protocol models and their seeded checks are
+those of ``doc/protocol_models.rst``, where every check passed and every
+seeded weakening failed with its named error. Timing figures are from the
+sign-off slack check of run 03 (``runs/03_clock_trees_and_routing.rst``),
+whose database was built before the fixes of run 05.
 
 1 Findings
 ==========
@@ -100,9 +102,11 @@ The findings are listed below.
        been low, then drops messages until Start. Ready voids older
        requests, flushes and credits. The SPI target waits for
        ``spi_cs_n`` high.
-     - run ``link_reset``
-     - bench run ``link_reset`` passed (2026-12-21). The receiver's
-       alignment after release is open (section 2).
+     - run ``link_reset``, release inside a Fill with
+       ``link_in_valid`` held high past the next Ready
+     - bench run ``link_reset`` passed (2026-12-21). The release case
+       failed on the RTL before the receiver was fixed to align only on
+       a low sampled after the release (run 05).
    * - DR-7
      - A link reset dropped a queued page flush but kept the caches, so a
        revoked page stayed granted after Ready.
@@ -195,11 +199,13 @@ The findings are listed below.
      - In the other domain the reset is applied synchronously, and the
        outputs of the queue or bridge are blocked before its registers
        clear.
-     - run ``link_reset`` with an SPI write in flight, and the sign-off
-       crossing check
-     - bench run ``link_reset`` passed (2026-12-21). The crossing
-       check has not been run. The answer queue's store at a core
-       reset is open (section 2).
+     - run ``link_reset`` with an SPI write in flight, run
+       ``core_reset`` with a core reset swept over 60 placements across
+       the write of one answer, and the sign-off crossing check
+     - bench runs ``link_reset`` and ``core_reset`` passed
+       (2026-12-21). The sweep failed on the RTL before the queues'
+       stored words lost their reset (run 05). The crossing check has
+       not been run.
    * - R2-3
      - After two resets in quick succession, the Start for the older Ready
        arrived after the newer Ready and opened the link early, so a
@@ -223,25 +229,56 @@ The findings are listed below.
      - run ``array_ecc``
      - bench run ``array_ecc`` passed (2026-12-21)
 
-2 Open points
+2 Protocol model cases
+======================
+
+The counterexamples of the protocol models (``doc/protocol_models.rst``,
+section 6) are cases of the bench runs listed below. The models count
+core cycles from a request's pop, which the pins cannot place, so their
+timings are approached by messages sent back to back and by sweeps in
+link cycles. Every case passed in the bench runs of run 05.
+
+.. table:: Counterexamples in the bench
+
+   ================================  ===========  ============================================
+   Counterexample                    Run          Case
+   ================================  ===========  ============================================
+   messages-v1, v2, v3               core_reset   Start for the Ready before a core reset,
+                                                  sent through initialization and after the
+                                                  next Ready
+   messages-v8                       core_reset   page flush still queued behind another
+                                                  flush at a core reset
+   messages-v3                       link_reset   Start for an old Ready after link resets
+   messages-v4, pipeline-v9          flush        Flush behind a waiting miss, in two
+                                                  variants (after its Fetch, and back to back)
+   messages-v5                       flush        as above, next request after both answers
+   messages-v6, pipeline-v4, v5      flush        flush answer order, younger lookups held
+                                                  until the invalidation
+   pipeline-v7                       flush        two requests to one line, Flush behind
+                                                  them, then the Fills
+   pipeline-v1, v2, v3               joins        B to the line of A's waiting Fill, at link
+                                                  offsets -4 to +12 from the end of that Fill
+   messages-v10, pipeline-v8         hit_bound    one more miss and two hits stalled with
+                                                  every entry waiting
+   pipeline-v6                       array_ecc    way turned uncorrectable right after its
+                                                  install, refetch into that way
+   messages-v7, v9                   array_ecc    refetch into the failed way, answer from a
+                                                  good way
+   ================================  ===========  ============================================
+
+3 Open points
 =============
 
-Two fixes are not yet complete in the RTL. The bench runs that cover them
-pass, because neither case arises in them.
+The receiver's alignment after a link reset (DR-6) and the reset of the
+queues' stored words (R2-2) are fixed in the RTL and covered by the cases
+named in their rows. The points below remain open, and run 05 gives
+their details.
 
-* DR-6. The receiver's capture register for ``link_in_valid`` is cleared
-  by the link reset, and the framing takes that cleared value as a low
-  beat. It therefore aligns at the first edge after the release, also
-  when ``link_in_valid`` is high throughout, and a release in the middle
-  of a message is framed from a payload beat. The fix is to count only
-  samples taken after the release.
-* R2-2. The words of the answer queue's store are cleared by the core
-  reset at once, while the link side takes words until the reset has
-  crossed its synchronizer. A word written just before the reset into an
-  empty queue can then be copied after it has been cleared and sent as an
-  all-zero Answer, a grant of physical page 0 under tag 0. A simulation of
-  the queue alone, with the reset swept over 40 ns after one write, gave
-  such a word in 99 of 400 placements. The request and fill queues have
-  the same structure at a link reset, and what the core does with such a
-  word has not been checked. The fix is to leave the store words out of
-  the reset, since the pointers alone mark them empty.
+* The sign-off crossing check has not been run (R2-2).
+* The second testbench, ``tb/esino_extra_tb.sv``, counts for the
+  coverage and mutant checks but not at a release. Its runs ``codes``,
+  ``entries`` and ``states`` must be moved into the main bench before a
+  release, which the design check allows at most 12 runs and which
+  has 11.
+* Three mutants survive both benches, and 12 lines and 11 branches are
+  neither covered nor excluded.
