@@ -1216,16 +1216,21 @@ listed below.
                the failed way, answer from a good way
    spi         every register, status bytes, reads at the fastest spi_sck
    core_reset  core reset alone in mid-traffic with both queues partly full,
-               a late fill, an access in the first cycle after
+               a late fill, an access in the first cycle after, a core
+               reset at 60 placements across the write of one answer
+               into the empty answer queue
    link_reset  link reset during a fill, a request and an SPI write, two
                resets back to back, a late fill, an access in the first
-               cycle after
+               cycle after, a release inside a Fill with link_in_valid
+               held high past the next Ready
    mbist       memory BIST to done, and the load of the IR-drop check
    =========== ===============================================================
 
-The group table has its own unit testbench for upsets,
-``tb/group_table_tb.sv``. The results of the runs are given with the
-findings that they cover in ``doc/design_review.rst``.
+The counterexamples of the protocol models are cases of these runs. The
+group table has its own unit testbench for upsets,
+``tb/group_table_tb.sv`` (``make group-table-bench``). The results of the
+runs are given with the findings that they cover in
+``doc/design_review.rst``.
 
 14.2 Assertions
 ---------------
@@ -1250,6 +1255,55 @@ reset, so every simulation of the RTL checks them in every run.
 
 The last two check in every run that no set holds one line in two valid
 ways.
+
+14.3 Second testbench
+---------------------
+
+A second testbench, ``tb/esino_extra_tb.sv``, drives the same pins with
+the directed runs listed below. Sign-off counts it for coverage and
+mutants but not at a release, so its runs must be moved into the main
+testbench before a release.
+
+.. table:: Runs of the second testbench
+
+   ======== ===============================================================
+   Run      Checks
+   ======== ===============================================================
+   codes    writes into the three group-table copies, codewords of PVC and
+            IOTLB installs in the macros, IOTLB hits needing valid and
+            group, a clean scrub sweep, a single error at every bit of
+            both codewords of both ways of one set
+   entries  failed fills and a full flush in every miss entry, an entry
+            freed beside held request slots, refetch into a way failed in
+            its tag or data with 0 to 3 other misses waiting
+   states   BIST through a link reset, no Start taken from a Request or
+            Flush whose low byte equals the epoch, core and link resets
+            at offsets from -14 to +30 link cycles, register reads at
+            core periods of 60 to 400 ns
+   ======== ===============================================================
+
+14.4 Coverage and mutants
+-------------------------
+
+Coverage and mutants are measured by sign-off over both testbenches. The
+results of run 05 (``runs/05_bench_coverage_mutants.rst``) are given
+below.
+
+.. table:: Coverage and mutants, run 05
+
+   ======================= =========== ======== ========
+   Measure                 Result      Percent  Floor
+   ======================= =========== ======== ========
+   Lines                   1,431/1,443 99.17    90
+   Branches                515/526     97.91    90
+   Mutants, all modules    29/30       96.7     85
+   Mutants, control logic  18/20       90.0     70
+   ======================= =========== ======== ========
+
+With the main testbench alone 21 of 30 and 14 of 20 mutants were caught.
+Two code points are excluded from coverage with their reasons in
+``signoff/esino_iommu.toml``. The uncovered points and the three
+surviving mutants are listed in the run record.
 
 15 RTL freeze
 =============
