@@ -278,7 +278,7 @@ their details.
 * The second testbench, ``tb/esino_extra_tb.sv``, counts for the
   coverage and mutant checks but not at a release. Its runs ``codes``,
   ``entries`` and ``states`` must be moved into the main bench before a
-  release, which the design check allows at most 12 runs and which
-  has 11.
+  release. The design check allows the main bench at most 12 runs, and
+  it has 11.
 * Three mutants survive both benches, and 12 lines and 11 branches are
   neither covered nor excluded.
