@@ -79,6 +79,14 @@ bondpad_layout = db.Layout()
 bondpad_layout.read(bondpad_gds)
 bondpad = layout.create_cell("bondpad_70x70")
 bondpad.copy_tree(bondpad_layout.cell("bondpad_70x70"))
+
+# The platform's pad has TopVia2 cuts under its opening, which the kit's
+# rule Pad.kR refuses (9,792 markers). They are left out: the exit metal
+# joins the pad to the I/O cell on every metal layer, TopMetal2 included.
+for index in layout.layer_indexes():
+    if (layout.get_info(index).layer, layout.get_info(index).datatype) == (133, 0):
+        for cell_index in [bondpad.cell_index(), *bondpad.called_cells()]:
+            layout.cell(cell_index).shapes(index).clear()
 exit_layers = [layout.layer(number, 0) for number in (10, 30, 50, 67, 126, 134)]
 
 scale = round(1.0 / layout.dbu)
