@@ -5,3 +5,4 @@ run,record,stage,miss_entries,cells,core_um,wns_core_ns,tns_core_ns,wns_link_ns,
 02,02_first_placement.rst,global placement,8,52557,2091.36 x 1568.70,-1.577,-2.980,-0.046,-0.240,-0.69,0,,,ideal clocks; worst paths are pad outputs
 03,03_clock_trees_and_routing.rst,final,4,,2190.72 x 1644.30,-3.368,-6.735,-2.252,1.299,0.094,0,196,1182000,sign-off extraction; internal setup +0.217 ns; misses on mbist_done mbist_fail spi_miso only; 196 markers on the VDD grid; one antenna net at an SRAM input
 05,05_bench_coverage_mutants.rst,bench,4,,,,,,,,,,,all 11 bench runs pass on the fixed RTL; workload 2.000 link cycles per request (estimate); lines 99.17% and branches 97.91% over both benches; mutants 29 of 30 and 18 of 20 with the second bench
+04,04_first_signoff.rst,sign-off,4,57290,2190.72 x 1644.30,-3.611,,,,0.098,0,9836,1204261,whole sign-off FAIL; internal setup -0.123 ns on one path; pad outputs pending; DRC density 23 and Pad.kR 9792 and TM2.bR 21 markers; IR drop 0.32%
