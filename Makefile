@@ -19,7 +19,7 @@ export SDC_FILE  := $(abspath $(SDC))
 export TMPDIR    := /tmp
 
 .PHONY: all synth floorplan place cts global_route route final final.gds signoff ci model eqcheck early bench \
-        fourstate check-floorplan check-floorplan-bad picture clean group-table-bench FORCE
+        fourstate check-floorplan check-floorplan-bad picture picture-final clean group-table-bench FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -174,6 +174,13 @@ picture: $(BUILD)/place.odb
 	  PICTURE_WIDTH=850 PICTURE_POWER=0 QT_QPA_PLATFORM=offscreen $(OPEN_LAYOUT) flow/picture.tcl
 	mkdir -p doc/images
 	convert $(BUILD)/place.png -resize 640x -colors 48 PNG8:doc/images/placement.png
+
+# The routed picture of the README, drawn the same way from the final DEF.
+picture-final: $(BUILD)/final.def
+	PICTURE_DEF=$(abspath $(BUILD)/final.def) PICTURE_PNG=$(abspath $(BUILD)/final.png) \
+	  PICTURE_WIDTH=850 PICTURE_POWER=0 QT_QPA_PLATFORM=offscreen $(OPEN_LAYOUT) flow/picture.tcl
+	mkdir -p doc/images
+	convert $(BUILD)/final.png -resize 640x -colors 48 PNG8:doc/images/layout.png
 
 bench: | $(CI_DIR)
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/bench
