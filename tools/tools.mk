@@ -52,7 +52,7 @@ EQUIV_LIBS   := $(subst $(abspath $(BUILD))/lib/sg13g2_io_slow.lib,$(EQUIV_IO_LI
 $(EQUIV_IO_LIB): tools/input_pad_buffer.awk $(BUILD)/lib/sg13g2_io_slow.lib
 	awk -f $< $(BUILD)/lib/sg13g2_io_slow.lib > $@
 
-$(BUILD)/eqcheck.pass: $(EQUIV_IO_LIB)
+$(BUILD)/equivalence.pass: $(EQUIV_IO_LIB)
 
 EQUIV_CHECK = rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in && \
   gatesyn ref --top $(DESIGN) $(foreach lib,$(SYNTH_LIBS),--lib $(lib)) \
