@@ -18,7 +18,7 @@ export BUILD_DIR := $(abspath $(BUILD))
 export SDC_FILE  := $(abspath $(SDC))
 export TMPDIR    := /tmp
 
-.PHONY: all synth floorplan place cts global_route route final final.gds signoff ci model eqcheck early bench \
+.PHONY: all synth floorplan place cts global_route route final final.gds signoff ci model equivalence early bench \
         fourstate check-floorplan check-floorplan-bad picture picture-final clean group-table-bench FORCE
 .DELETE_ON_ERROR:
 
@@ -50,7 +50,7 @@ $(eval $(call stamp,global_route,$(FLOW) flow/corners.tcl flow/global_route.tcl 
 $(eval $(call stamp,route,$(FLOW) flow/corners.tcl flow/route.tcl $(wildcard flow/filler.tcl) $(SDCS) \
   $(LAYOUT_FILES),$(BUILD)/global_route.odb,$(LAYOUT_SETTINGS)))
 $(eval $(call stamp,final,$(FLOW) flow/corners.tcl flow/final.tcl $(SDCS) $(LAYOUT_FILES),$(BUILD)/route.odb,$(LAYOUT_SETTINGS)))
-$(eval $(call stamp,eqcheck,$(RTL) $(EQUIV_FILES) $(BUILD)/place.v,$(BUILD)/place.odb,))
+$(eval $(call stamp,equivalence,$(RTL) $(EQUIV_FILES) $(BUILD)/place.v,$(BUILD)/place.odb,))
 
 # ---------------------------------------------------------------- stages
 synth: $(BUILD)/synth.v
@@ -97,8 +97,8 @@ $(BUILD)/final.gds: $(BUILD)/final.def scripts/make_gds.sh $(wildcard scripts/*_
 endif
 
 # ---------------------------------------------------------------- checks
-eqcheck: $(BUILD)/eqcheck.pass
-$(BUILD)/eqcheck.pass: $(BUILD)/eqcheck.stamp
+equivalence: $(BUILD)/equivalence.pass
+$(BUILD)/equivalence.pass: $(BUILD)/equivalence.stamp
 	$(EQUIV_CHECK)
 	touch $@
 
@@ -200,7 +200,7 @@ early: $(BUILD)/place.odb | $(CI_DIR)
 fourstate: | $(CI_DIR)
 	$(FOUR_STATE)
 
-ci: bench group-table-bench place eqcheck early fourstate check-floorplan check-floorplan-bad
+ci: bench group-table-bench place equivalence early fourstate check-floorplan check-floorplan-bad
 
 # The project's own checks run after the sign-off command, whatever its
 # verdict, on the same database, and the target fails if either fails.
