@@ -50,13 +50,22 @@ FRONT_SHAPES = [(ACTIV, (0.0, 0.0, 3.4, 4.4)), (GATPOLY, (4.5, 0.0, 7.5, 4.2))]
 # sparser ones to stay clear of their 60% maximum.
 PASSES = {
     "Metal1": [(4.0, 5.0), (1.0, 1.5)],
-    "Metal2": [(4.5, 5.0), (2.0, 2.5), (1.0, 1.5)],
-    "Metal3": [(3.6, 5.0), (2.0, 2.5), (1.0, 1.5)],
-    "Metal4": [(3.6, 5.0), (2.0, 2.5), (1.0, 1.5)],
+    "Metal2": [(4.5, 5.0), (2.0, 2.5)],
+    "Metal3": [(3.6, 5.0), (2.0, 2.5)],
+    "Metal4": [(3.6, 5.0), (2.0, 2.5)],
     "Metal5": [(3.6, 5.0), (1.0, 1.5)],
     "TopMetal1": [(6.0, 9.0)],
     "TopMetal2": [(6.0, 9.0)],
 }
+
+# In the routed core the free Metal2 to Metal4 lies in channels between
+# wires and pin stubs, where squares on a raster find little room (Metal2
+# took 1% of the area there). These layers end with a pass that fills
+# every part of the free area at least 1 um wide, cut into pieces of at
+# most 5 um by gaps at a 5 um pitch.
+SHAPED = ("Metal2", "Metal3", "Metal4")
+SHAPED_WIDTH = 1.0
+SHAPED_PITCH = 5.0
 
 # Keep-out distances in um.
 SEAL_MARGIN = 10.0
@@ -180,26 +189,51 @@ def fill(region, pattern, margin):
 # square needs only its own outline inside it, and the pitch gives the
 # space to the next square. Asked to hold the whole pitch box, the routed
 # core took a quarter of the fill that it can hold, and Metal2 missed its
-# minimum density.
+# minimum density. What is left for the next pass is the rest of each
+# polygon that took squares and every polygon that took none.
 def fill_metal(region, pattern, margin):
     cell, size, pitch = state["patterns"][pattern]
-    remaining = db.Region()
+    remaining, untouched = db.Region(), db.Region()
     state["scratch_top"].fill_region(region, cell.cell_index(), db.Box(0, 0, size, size),
                                      db.Vector(pitch, 0), db.Vector(0, pitch), db.Point(0, 0),
-                                     remaining, db.Vector(margin, margin))
-    return remaining
+                                     remaining, db.Vector(margin, margin), untouched)
+    return remaining + untouched
 
 
-def collect(layers, result):
+def opened(region, width):
+    half = width // 2
+    return region.sized(-half).sized(half)
+
+
+# Pieces that still break the width or space rule after the cut, which
+# happens only where two corners meet, are dropped.
+def fill_shaped(region, tile_box, space):
+    um = state["um"]
+    width, pitch = um(SHAPED_WIDTH), um(SHAPED_PITCH)
+    gaps = db.Region()
+    x = tile_box.left
+    while x < tile_box.right:
+        gaps.insert(db.Box(x, tile_box.bottom, x + space, tile_box.top))
+        x += pitch
+    y = tile_box.bottom
+    while y < tile_box.top:
+        gaps.insert(db.Box(tile_box.left, y, tile_box.right, y + space))
+        y += pitch
+    pieces = opened(opened(region, width) - gaps, width)
+    faults = pieces.width_check(width).polygons() + pieces.space_check(space).polygons()
+    return pieces - pieces.interacting(faults)
+
+
+def collect(layers, result, extra=None):
     scratch, scratch_top = state["scratch"], state["scratch_top"]
     for layer in layers:
+        shapes = result.setdefault(layer, [])
         index = scratch.find_layer(layer, FILL)
-        if index is None:
-            continue
-        boxes = result.setdefault(layer, [])
-        for polygon in db.Region(scratch_top.begin_shapes_rec(index)).each():
-            box = polygon.bbox()
-            boxes.append((box.left, box.bottom, box.right, box.top))
+        if index is not None:
+            for polygon in db.Region(scratch_top.begin_shapes_rec(index)).each():
+                shapes.append(polygon.to_s())
+        if extra is not None:
+            shapes.extend(polygon.to_s() for polygon in extra.each())
     scratch_top.clear()
 
 
@@ -238,7 +272,8 @@ def fill_tile(tile):
         area -= shapes_near(number, NO_FILL, halo) + shapes_near(NO_METAL_FILL, 0, halo)
         for index in range(len(PASSES[name])):
             area = fill_metal(area, (name, index), um(space))
-        collect((number,), result)
+        shaped = fill_shaped(area, tile_box, um(space)) if name in SHAPED else None
+        collect((number,), result, shaped)
     return result
 
 
@@ -266,11 +301,11 @@ def main():
 
     counts = {}
     for result in results:
-        for layer, boxes in result.items():
+        for layer, polygons in result.items():
             shapes = top.shapes(layout.layer(layer, FILL))
-            for box in boxes:
-                shapes.insert(db.Box(*box))
-            counts[layer] = counts.get(layer, 0) + len(boxes)
+            for text in polygons:
+                shapes.insert(db.Polygon.from_s(text))
+            counts[layer] = counts.get(layer, 0) + len(polygons)
     for layer, count in sorted(counts.items()):
         print(f"fill: layer {layer}/{FILL}: {count} shapes")
 
