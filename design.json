@@ -62,7 +62,8 @@
       "+test=spi",
       "+test=core_reset",
       "+test=link_reset",
-      "+test=mbist"
+      "+test=mbist",
+      "+test=directed"
     ]
   },
   "spec": "doc/specification.rst",

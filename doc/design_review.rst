@@ -275,10 +275,5 @@ named in their rows. The points below remain open, and run 05 gives
 their details.
 
 * The sign-off crossing check has not been run (R2-2).
-* The second testbench, ``tb/esino_extra_tb.sv``, counts for the
-  coverage and mutant checks but not at a release. Its runs ``codes``,
-  ``entries`` and ``states`` must be moved into the main bench before a
-  release. The design check allows the main bench at most 12 runs, and
-  it has 11.
-* Three mutants survive both benches, and 12 lines and 11 branches are
+* Three mutants survive the testbench, and 12 lines and 11 branches are
   neither covered nor excluded.

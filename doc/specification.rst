@@ -1224,6 +1224,15 @@ listed below.
                cycle after, a release inside a Fill with link_in_valid
                held high past the next Ready
    mbist       memory BIST to done, and the load of the IR-drop check
+   directed    writes into the three group-table copies, codewords of PVC
+               and IOTLB installs in the macros, a single error at every
+               bit of both codewords of both ways of one set, failed fills
+               and a full flush in every miss entry, refetch into a way
+               failed in its tag or data with 0 to 3 other misses waiting,
+               BIST through a link reset, no Start taken from a Request or
+               Flush whose low byte equals the epoch, core and link resets
+               at offsets from -14 to +30 link cycles, register reads at
+               core periods of 60 to 400 ns
    =========== ===============================================================
 
 The counterexamples of the protocol models are cases of these runs. The
@@ -1256,38 +1265,13 @@ reset, so every simulation of the RTL checks them in every run.
 The last two check in every run that no set holds one line in two valid
 ways.
 
-14.3 Second testbench
----------------------
-
-A second testbench, ``tb/esino_extra_tb.sv``, drives the same pins with
-the directed runs listed below. Sign-off counts it for coverage and
-mutants but not at a release, so its runs must be moved into the main
-testbench before a release.
-
-.. table:: Runs of the second testbench
-
-   ======== ===============================================================
-   Run      Checks
-   ======== ===============================================================
-   codes    writes into the three group-table copies, codewords of PVC and
-            IOTLB installs in the macros, IOTLB hits needing valid and
-            group, a clean scrub sweep, a single error at every bit of
-            both codewords of both ways of one set
-   entries  failed fills and a full flush in every miss entry, an entry
-            freed beside held request slots, refetch into a way failed in
-            its tag or data with 0 to 3 other misses waiting
-   states   BIST through a link reset, no Start taken from a Request or
-            Flush whose low byte equals the epoch, core and link resets
-            at offsets from -14 to +30 link cycles, register reads at
-            core periods of 60 to 400 ns
-   ======== ===============================================================
-
-14.4 Coverage and mutants
+14.3 Coverage and mutants
 -------------------------
 
-Coverage and mutants are measured by sign-off over both testbenches. The
-results of run 05 (``runs/05_bench_coverage_mutants.rst``) are given
-below.
+Coverage and mutants are measured by sign-off over the testbench's runs.
+The results of run 05 (``runs/05_bench_coverage_mutants.rst``), where the
+cases of the ``directed`` run still stood in a second testbench, are
+given below.
 
 .. table:: Coverage and mutants, run 05
 

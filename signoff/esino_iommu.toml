@@ -201,17 +201,6 @@ stage  = "layout"
 reason = "scan flops and chains are inserted by the layout flow: the chains enter on link_in_data[7:0] and their ends reach link_out_data[7:0] through the scan output muxes"
 
 # -----------------------------------------------------------------------------
-# Second bench
-# -----------------------------------------------------------------------------
-# Directed runs of the same top for codewords in the macros, every miss
-# entry, BIST and reset corners and register reads at a slow core clock.
-# They count for coverage and mutants, not at a release.
-[[extra_bench]]
-top      = "esino_extra_tb"
-files    = ["tb/fault_pkg.sv", "tb/ref_model.sv", "tb/controller.sv", "tb/esino_extra_tb.sv"]
-plusargs = ["+test=codes", "+test=entries", "+test=states"]
-
-# -----------------------------------------------------------------------------
 # Coverage
 # -----------------------------------------------------------------------------
 [[coverage.exclude]]
