@@ -496,5 +496,8 @@ within 5% of each other, at 20 MHz from ``link_in_data[7:0]`` to
 
 Memory BIST runs when ``mbist_en`` is high as ``core_rst_n`` is released.
 Every macro is tested at the core clock, ``mbist_done`` rises at the end
-and ``mbist_fail`` then shows the result.  BIST ends only with another
-core reset.
+and ``mbist_fail`` then shows the result.  Both outputs change on one core
+clock edge and then hold until the next core reset, so they are read as
+levels, with ``mbist_fail`` taken 15 ns or more after ``mbist_done`` is
+seen high.  Their output timing is given two core cycles for this reason.
+BIST ends only with another core reset.

@@ -695,6 +695,16 @@ capture registers of the receiver sit beside the north pads, where the
 inbound window of 1.0 ns to 4.5 ns leaves about 5.5 ns for setup less the
 pad delay.
 
+The other outputs are timed against half the period of their own clock
+into 10 pF, which is less than the output pad's own delay of about 4.3 ns
+at the slow corner. None of them is read in the cycle after it changes.
+``spi_miso`` is sampled on the next rising ``spi_sck``, at least eight
+link cycles after the edge that launched it, and holds from four link
+cycles after that edge. ``mbist_done`` and ``mbist_fail`` change once, on
+one core clock edge, and are read as levels. Each of the three therefore
+has a two-cycle setup path, with hold at the launching edge, and the
+testbench fails any change of them that the two cycles would not cover.
+
 8 Resets
 ========
 
