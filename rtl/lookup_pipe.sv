@@ -174,7 +174,7 @@ module lookup_pipe
   logic [8:0]            init_index;
   lookup_t               lookup;
   logic                  current_phase;
-  logic [5:0]            outstanding [2];
+  logic [1:0][5:0]       outstanding;
   logic [3:0]            skid_count;
   logic [15:0]           lfsr;
 
@@ -982,10 +982,10 @@ module lookup_pipe
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       current_phase <= 1'b0;
-      outstanding   <= '{default: '0};
+      outstanding   <= '0;
     end else if (clear) begin
       current_phase <= 1'b0;
-      outstanding   <= '{default: '0};
+      outstanding   <= '0;
     end else begin
       if (pop_flush) begin
         current_phase <= !current_phase;
