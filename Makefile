@@ -208,7 +208,7 @@ OWN_CHECKS := check-spares check-fill scan-sim-final check-spares-bad check-fill
 
 signoff: final $(if $(wildcard scripts/make_gds.sh),final.gds)
 	status=0; \
-	signoff run signoff/$(DESIGN).toml -j 8 --out build/signoff/$(DESIGN) || status=1; \
+	signoff run signoff/$(DESIGN).toml -j 8 --record --out build/signoff/$(DESIGN) || status=1; \
 	$(MAKE) -k -o $(BUILD)/final.def $(OWN_CHECKS) || status=1; \
 	exit $$status
 
