@@ -6,3 +6,4 @@ run,record,stage,miss_entries,cells,core_um,wns_core_ns,tns_core_ns,wns_link_ns,
 03,03_clock_trees_and_routing.rst,final,4,,2190.72 x 1644.30,-3.368,-6.735,-2.252,1.299,0.094,0,196,1182000,sign-off extraction; internal setup +0.217 ns; misses on mbist_done mbist_fail spi_miso only; 196 markers on the VDD grid; one antenna net at an SRAM input
 05,05_bench_coverage_mutants.rst,bench,4,,,,,,,,,,,all 11 bench runs pass on the fixed RTL; workload 2.000 link cycles per request (estimate); lines 99.17% and branches 97.91% over both benches; mutants 29 of 30 and 18 of 20 with the second bench
 04,04_first_signoff.rst,sign-off,4,57290,2190.72 x 1644.30,-3.611,,,,0.098,0,9836,1204261,whole sign-off FAIL; internal setup -0.123 ns on one path; pad outputs pending; DRC density 23 and Pad.kR 9792 and TM2.bR 21 markers; IR drop 0.32%
+06,06_clean_clone_signoff.rst,sign-off,4,,2190.72 x 1644.30,-3.563,,,,0.097,0,10,1207100,clean-clone make signoff FAIL; internal setup met; pad outputs and density open; TM2.bR and Pad.kR gone; register check 2192 of 11256
