@@ -204,8 +204,8 @@ The findings are listed below.
        the write of one answer, and the sign-off crossing check
      - bench runs ``link_reset`` and ``core_reset`` passed
        (2026-12-21). The sweep failed on the RTL before the queues'
-       stored words lost their reset (run 05). The crossing check has
-       not been run.
+       stored words lost their reset (run 05). The sign-off crossing
+       check passed on the layout of run 06.
    * - R2-3
      - After two resets in quick succession, the Start for the older Ready
        arrived after the newer Ready and opened the link early, so a
@@ -274,6 +274,5 @@ queues' stored words (R2-2) are fixed in the RTL and covered by the cases
 named in their rows. The points below remain open, and run 05 gives
 their details.
 
-* The sign-off crossing check has not been run (R2-2).
 * Three mutants survive the testbench, and 12 lines and 11 branches are
   neither covered nor excluded.

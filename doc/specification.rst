@@ -1306,3 +1306,25 @@ The RTL in ``rtl/`` and the outline of section 10.1 are frozen as of
 run 03, which was built from them. A later change of the RTL needs a
 reason from a run record, a review finding or a failing test, and the
 change is recorded with that reason. The outline is not changed.
+
+The RTL changes made after the freeze are listed below with their
+reasons. None of them changes a port or the outline.
+
+.. table:: RTL changes after the freeze
+
+   ================================ ==========================================
+   Change                           Reason
+   ================================ ==========================================
+   stored words of the crossing     an answer written just before a core
+   queues lose their reset          reset could leave as an all-zero grant
+                                    (run 05, run ``core_reset``)
+   the receiver aligns only on a    a release inside a Fill with
+   low ``link_in_valid`` sampled    ``link_in_valid`` held high misaligned
+   after the reset                  the receiver (run 05, run ``link_reset``)
+   each fill beat is written into   in the form that the mutant check
+   the payload by a constant select simulates, every Fill lost beats 2 to 9
+                                    (run 05)
+   the two outstanding counts of    the sign-off register check found no
+   the lookup pipeline become a     partner for their synthesized names
+   packed array                     (run 06)
+   ================================ ==========================================
