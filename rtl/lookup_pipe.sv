@@ -194,16 +194,16 @@ module lookup_pipe
 
   localparam int REPLAY_DEPTH = 8;
 
-  logic [31:0] replay_request [REPLAY_DEPTH];
-  logic        replay_phase [REPLAY_DEPTH];
-  logic        replay_wait [REPLAY_DEPTH];
-  logic [2:0]  replay_head;
-  logic [2:0]  replay_tail;
-  logic [3:0]  replay_count;
-  logic        replay_push;
-  logic        replay_push_wait;
-  logic        replay_ready;
-  logic        replay_pop;
+  logic [31:0]             replay_request [REPLAY_DEPTH];
+  logic [REPLAY_DEPTH-1:0] replay_phase;
+  logic [REPLAY_DEPTH-1:0] replay_wait;
+  logic [2:0]              replay_head;
+  logic [2:0]              replay_tail;
+  logic [3:0]              replay_count;
+  logic                    replay_push;
+  logic                    replay_push_wait;
+  logic                    replay_ready;
+  logic                    replay_pop;
 
   logic        lookup_grant;
   logic        lookup_free;
@@ -252,8 +252,8 @@ module lookup_pipe
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       replay_request <= '{default: '0};
-      replay_phase   <= '{default: 1'b0};
-      replay_wait    <= '{default: 1'b0};
+      replay_phase   <= '0;
+      replay_wait    <= '0;
       replay_head    <= '0;
       replay_tail    <= '0;
       replay_count   <= '0;
@@ -898,19 +898,19 @@ module lookup_pipe
 
   localparam int SKID_DEPTH = 8;
 
-  logic        stage6_valid;
-  logic [47:0] stage6_message;
-  logic        stage6_phase;
-  logic        stage6_hit;
-  logic [2:0]  stage6_age;
-  logic        stage6_delayed;
-  logic [47:0] skid_message [SKID_DEPTH];
-  logic        skid_phase [SKID_DEPTH];
-  logic [2:0]  skid_head;
-  logic [2:0]  skid_tail;
-  logic        skid_push;
-  logic        skid_pop;
-  logic        answered_phase;
+  logic                  stage6_valid;
+  logic [47:0]           stage6_message;
+  logic                  stage6_phase;
+  logic                  stage6_hit;
+  logic [2:0]            stage6_age;
+  logic                  stage6_delayed;
+  logic [47:0]           skid_message [SKID_DEPTH];
+  logic [SKID_DEPTH-1:0] skid_phase;
+  logic [2:0]            skid_head;
+  logic [2:0]            skid_tail;
+  logic                  skid_push;
+  logic                  skid_pop;
+  logic                  answered_phase;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -939,7 +939,7 @@ module lookup_pipe
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       skid_message <= '{default: '0};
-      skid_phase   <= '{default: 1'b0};
+      skid_phase   <= '0;
       skid_head    <= '0;
       skid_tail    <= '0;
       skid_count   <= '0;

@@ -87,9 +87,9 @@ module miss_engine
   logic [SLOTS-1:0]     slot_valid;
   logic [3:0]           slot_entry [SLOTS];
   logic [4:0]           slot_tag [SLOTS];
-  logic                 slot_write [SLOTS];
+  logic [SLOTS-1:0]     slot_write;
   logic [6:0]           slot_page [SLOTS];
-  logic                 slot_phase [SLOTS];
+  logic [SLOTS-1:0]     slot_phase;
 
   // ===========================================================================
   // Probe and free lists
@@ -584,9 +584,9 @@ module miss_engine
       slot_valid <= '0;
       slot_entry <= '{default: '0};
       slot_tag   <= '{default: '0};
-      slot_write <= '{default: 1'b0};
+      slot_write <= '0;
       slot_page  <= '{default: '0};
-      slot_phase <= '{default: 1'b0};
+      slot_phase <= '0;
     end else if (clear) begin
       slot_valid <= '0;
     end else begin
