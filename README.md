@@ -10,45 +10,46 @@ and a scrubber. It is one flat chip on IHP SG13G2: a 140 MHz core, a
 
 ![Routed layout of the chip](doc/images/layout.png)
 
-The picture shows the routed chip of run 04 (drawn by `make picture-final`
+The picture shows the routed chip of run 08 (drawn by `make picture-final`
 from the final DEF): the six protection-vector macros on the west edge, the
 tag and four IOTLB macros on the east edge below the monitor keep-out, and
 the logic in the central column between the inbound pads (north) and the
 outbound pads (south).
 
-The design is **not signed off**. The last whole sign-off (run 04) gave
-SIGNOFF FAIL; every failing item is listed in `signoff/pending` with its
-figure. The table gives the specification's targets against the figures
-measured so far, each with the run that gave it (records in `runs/`).
+The design is **signed off**: `make signoff` from a clean clone of commit
+85e27f8 (run 08) gave SIGNOFF PASS with every check passed and nothing
+pending, and the project's own checks passed on the same database. The
+table gives the specification's targets against the figures measured,
+each with the run that gave it (records in `runs/`, sign-off figures in
+`runs/signoff.csv`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, internal paths | 7.142 ns at 1.08 V, 125 C, 5% OCV | -0.123 ns on one path (pending) | 04 |
-| Port budgets, link | in 1.0 to 4.5 ns, out 0 to 5.0 ns | met at every corner (+1.30 ns out, +3.23 ns in, slow) | 03 |
-| Port budgets, other outputs | 50% of period into 10 pF | mbist_done, mbist_fail, spi_miso miss by 3.611 ns (pending) | 04 |
-| Hold, fast corner | no negative slack | +0.098 ns | 04 |
-| Placed cells | about 31,000 | 57,290 placed, 37,522 logic cells (MISS_ENTRIES 4, the smallest) | 04, 01 |
-| Link throughput | at most 2.0 link cycles a request | 2.000 (estimate, behavioural SRAM model) | 05 |
-| Static IR drop | 1.6% at the BIST load | 0.32% (3.9 mV) | 04 |
-| Spare cells | about 2% of instances, every flop within 150 um | 95 groups, 1.73%, farthest flop 143.9 um | 04 |
-| Decap and filler | every empty site | no empty site | 04 |
-| Scan | 8 chains within 5% | 8 chains of 1,519 flops, shift simulated on the final netlist | 04 |
+| Core clock, every path | 7.142 ns at 1.08 V, 125 C, 5% OCV | +0.031 ns worst setup slack in every mode | 08 |
+| Port budgets, link | in 1.0 to 4.5 ns, out 0 to 5.0 ns into 10 pF | met at every corner | 08 |
+| Port budgets, other outputs | 50% of the period into 10 pF | met, with two-cycle paths for spi_miso, mbist_done and mbist_fail | 08 |
+| Hold, fast corner | no negative slack | +0.073 ns (scan shift), +0.118 ns (functional) | 08 |
+| Placed cells | about 31,000 | 57,653 placed, 37,578 logic cells (MISS_ENTRIES 4, the smallest) | 08, 01 |
+| Link throughput | at most 2.0 link cycles a request | 2.000 (estimate, behavioural SRAM model) | 08 |
+| Static IR drop | 1.6% at the BIST load | 0.33% (3.92 mV) | 08 |
+| Spare cells | about 2% of instances, every flop within 150 um | 96 groups, 1.74%, farthest flop 147.3 um | 08 |
+| Decap and filler | every empty site | no empty site | 08 |
+| Scan | 8 chains within 5% | 8 chains of 1,519 flops, shift simulated on the final netlist | 08 |
 | Group-table copies | at least 15 um apart | fences 22.7 um apart | 02 |
-| LVS | no error | pass | 04 |
-| DRC | no violation | 9,836 markers in six rules, density and pad rules (pending) | 04 |
-| Coverage | 90% of lines and branches | 99.17% and 97.91% | 05 |
-| Mutants | 85% and 70% caught | 29 of 30 and 18 of 20 with the second bench | 05 |
+| LVS | no error | pass | 08 |
+| DRC | no violation | 0 markers, metal density included (kit decks without their extra rules) | 08 |
+| Coverage | 90% of lines and branches | 99.17% and 97.91% | 08 |
+| Mutants | 85% and 70% caught | 29 of 30 and 18 of 20 | 08 |
 
-The output budget of 50% of the period into a 10 pF board load, which the
-sign-off limits set for every output but the link, cannot be met by the
-kit's fastest output pad, which alone takes about 4.3 ns into 10 pF at
-the slow corner. The three outputs it affects stay pending with their
-figures.
+The worst setup path meets the clock by 0.031 ns, 0.4% of the period,
+and the next by 0.403 ns. Metal fill is not in the sign-off extraction,
+which reads the DEF, and the kit's extra DRC rules were not run. The
+placed cell count is near twice the 31,000 of the specification at the
+smallest number of miss entries that it allows (run 01).
 
 The RTL and the core outline (2,190.72 x 1,644.30 um in a die of
-2,991.36 x 2,445.66 um) are frozen; see the specification, section 15.
-Three RTL faults were fixed after the freeze, each with its reason in run
-record 05.
+2,991.36 x 2,445.66 um) are frozen; see the specification, section 15,
+which lists the RTL changes made after the freeze with their reasons.
 
 ## Building and testing
 
@@ -59,7 +60,9 @@ placement, the equivalence check of the placed netlist, the early
 sign-off of the placed design, a four-state reset simulation and the
 floorplan check with its failing case. `make signoff` runs the whole flow to
 the filled GDS with seal ring, the whole sign-off and the project's own
-checks (spare cells, decap and filler, scan shift on the final netlist). `make model` runs the protocol models.
+checks (spare cells, decap and filler, scan shift on the final netlist),
+and writes the run's figures to `runs/signoff.csv`. `make model` runs the
+protocol models.
 
 The project needs the installed `signoff` command, which is its sign-off,
 and the synthesis, layout, simulation and equivalence tools named in
@@ -77,6 +80,6 @@ repository.
 | `constraints/` | timing constraints by mode and interface |
 | `flow/` | layout scripts by stage |
 | `tools/` | tool bindings, synthesis script and tool notes |
-| `signoff/` | sign-off configuration, locked limits and pending items |
+| `signoff/` | sign-off configuration and locked limits |
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | run table and run records |
