@@ -879,7 +879,8 @@ slow corner at sign-off. No other chain changes tree.
 
 The macros are not in the chains. Their read registers are, and the
 macros themselves are tested by BIST. A shift simulation through every
-chain of the run 03 netlist has no record yet.
+chain of the final netlist passed in run 08 (``make scan-sim-final``),
+and a broken chain makes it fail.
 
 9.3 Memory BIST
 ---------------
@@ -1278,12 +1279,11 @@ ways.
 14.3 Coverage and mutants
 -------------------------
 
-Coverage and mutants are measured by sign-off over the testbench's runs.
-The results of run 05 (``runs/05_bench_coverage_mutants.rst``), where the
-cases of the ``directed`` run still stood in a second testbench, are
+Coverage and mutants are measured by sign-off over the testbench's
+twelve runs. The results of run 08 (``runs/08_signoff_pass.rst``) are
 given below.
 
-.. table:: Coverage and mutants, run 05
+.. table:: Coverage and mutants, run 08
 
    ======================= =========== ======== ========
    Measure                 Result      Percent  Floor
@@ -1294,10 +1294,10 @@ given below.
    Mutants, control logic  18/20       90.0     70
    ======================= =========== ======== ========
 
-With the main testbench alone 21 of 30 and 14 of 20 mutants were caught.
-Two code points are excluded from coverage with their reasons in
-``signoff/esino_iommu.toml``. The uncovered points and the three
-surviving mutants are listed in the run record.
+Before the ``directed`` run joined the testbench, 21 of 30 and 14 of 20
+mutants were caught (run 06). Two code points are excluded from coverage
+with their reasons in ``signoff/esino_iommu.toml``. The three surviving
+mutants are those of run 05, whose record explains each.
 
 15 RTL freeze
 =============
@@ -1327,4 +1327,7 @@ reasons. None of them changes a port or the outline.
    the two outstanding counts of    the sign-off register check found no
    the lookup pipeline become a     partner for their synthesized names
    packed array                     (run 06)
+   the one-bit phase, wait and      the sign-off register check found the
+   write flag queues become packed  registers that read them differing
+   vectors                          (run 07)
    ================================ ==========================================
