@@ -18,7 +18,7 @@ export BUILD_DIR := $(abspath $(BUILD))
 export SDC_FILE  := $(abspath $(SDC))
 export TMPDIR    := /tmp
 
-.PHONY: all synth floorplan place cts global_route route final final.gds signoff ci model equivalence early bench \
+.PHONY: all synth floorplan place cts global_route route final final.gds handoff signoff ci model equivalence early bench \
         fourstate check-floorplan check-floorplan-bad picture picture-final clean group-table-bench FORCE
 .DELETE_ON_ERROR:
 
@@ -95,6 +95,32 @@ $(BUILD)/final.gds: $(BUILD)/final.def scripts/make_gds.sh $(wildcard scripts/*_
 	sh scripts/make_gds.sh $(abspath $<) $(abspath $@) > $(BUILD)/final_gds.log 2>&1 \
 	  || { tail -20 $(BUILD)/final_gds.log; exit 1; }
 endif
+
+# ---------------------------------------------------------------- hand-off
+# Abstract, netlist and parasitics in one session, each mode's constraints
+# and each corner's timing model in a session of its own.
+HANDOFF       := $(BUILD)/handoff
+HANDOFF_VIEWS := $(HANDOFF)/$(DESIGN).gds $(HANDOFF)/$(DESIGN).lef \
+                 $(foreach mode,func scan_shift mbist,$(HANDOFF)/$(DESIGN)_$(mode).sdc) \
+                 $(foreach corner,slow typ fast,$(HANDOFF)/$(DESIGN)_$(corner).lib)
+
+handoff: $(HANDOFF_VIEWS)
+
+$(HANDOFF)/$(DESIGN).gds: $(BUILD)/final.gds
+	mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/$(DESIGN).lef: $(BUILD)/final.def flow/handoff.tcl
+	HANDOFF_STEP=views $(LAYOUT) flow/handoff.tcl > $(BUILD)/handoff_views.log 2>&1 \
+	  || { tail -20 $(BUILD)/handoff_views.log; exit 1; }
+
+$(HANDOFF)/$(DESIGN)_%.sdc: $(BUILD)/final.def flow/handoff.tcl $(SDCS)
+	HANDOFF_STEP=sdc HANDOFF_MODE=$* $(LAYOUT) flow/handoff.tcl > $(BUILD)/handoff_sdc_$*.log 2>&1 \
+	  || { tail -20 $(BUILD)/handoff_sdc_$*.log; exit 1; }
+
+$(HANDOFF)/$(DESIGN)_%.lib: $(BUILD)/final.def flow/handoff.tcl $(SDCS)
+	HANDOFF_STEP=model HANDOFF_CORNER=$* $(LAYOUT) flow/handoff.tcl > $(BUILD)/handoff_model_$*.log 2>&1 \
+	  || { tail -20 $(BUILD)/handoff_model_$*.log; exit 1; }
 
 # ---------------------------------------------------------------- checks
 equivalence: $(BUILD)/equivalence.pass

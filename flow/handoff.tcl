@@ -1,0 +1,68 @@
+# ============================================================================
+# handoff.tcl : abstract, netlist, parasitics, constraints and timing model
+# ============================================================================
+
+source [file dirname [info script]]/setup.tcl
+
+set step        $::env(HANDOFF_STEP)
+set handoff_dir $build_dir/handoff
+file mkdir $handoff_dir
+
+# The timing model of each corner is written in a session of its own, with
+# only that corner's views loaded, so that no corner takes another's delays.
+# The fast corner takes the macros' -55 C view, as in sign-off.
+array set corner_views [list \
+  slow [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+             $kit/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+             $kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_slow_1p08V_125C.lib \
+             $kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib] \
+  typ  [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+             $kit/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
+             $kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_typ_1p20V_25C.lib \
+             $kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_typ_1p20V_25C.lib] \
+  fast [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+             $kit/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
+             $kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_fast_1p32V_m55C.lib \
+             $kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_fast_1p32V_m55C.lib]]
+
+set corner [expr {$step eq "model" ? $::env(HANDOFF_CORNER) : "slow"}]
+read_views
+foreach lib $corner_views($corner) {
+  read_liberty $lib
+}
+read_db $build_dir/final.odb
+read_parasitics_model
+
+# ---------------------------------------------------------------- views
+# The abstract, netlist and parasitics do not depend on the corner. The
+# parasitics come from the kit's nominal rules; sign-off scales them by
+# 1.12 at the slow corner and 0.88 at the fast one.
+if {$step eq "views"} {
+  write_abstract_lef -bloat_occupied_layers $handoff_dir/$design.lef
+  write_verilog $handoff_dir/$design.v
+  extract_parasitics -for_timing -ext_model_file $platform/IHP_rcx_patterns.rules
+  write_spef $handoff_dir/$design.spef
+}
+
+# ---------------------------------------------------------------- constraints
+# Each mode's constraints are written as the timer reads them, one mode a
+# session.
+if {$step eq "sdc"} {
+  set mode $::env(HANDOFF_MODE)
+  set ::env(SDC_FILE) [file dirname $::env(SDC_FILE)]/$mode.sdc
+  read_constraints
+  set_propagated_clock [all_clocks]
+  write_sdc $handoff_dir/${design}_$mode.sdc
+}
+
+# ---------------------------------------------------------------- timing model
+# The board's driving cell would be counted into every arc of the model,
+# so the model is written from the functional constraints without it.
+if {$step eq "model"} {
+  rename set_driving_cell ""
+  proc set_driving_cell {args} {}
+  read_constraints
+  set_propagated_clock [all_clocks]
+  extract_parasitics -for_timing -ext_model_file $platform/IHP_rcx_patterns.rules
+  write_timing_model -library_name ${design}_$corner $handoff_dir/${design}_$corner.lib
+}

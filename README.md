@@ -61,7 +61,12 @@ sign-off of the placed design, a four-state reset simulation and the
 floorplan check with its failing case. `make signoff` runs the whole flow to
 the filled GDS with seal ring, the whole sign-off and the project's own
 checks (spare cells, decap and filler, scan shift on the final netlist),
-and writes the run's figures to `runs/signoff.csv`. `make model` runs the
+and writes the run's figures to `runs/signoff.csv`. `make handoff` writes
+the hand-off views to `build/esino_iommu/handoff/`: the filled GDS, a LEF
+abstract, the routed netlist, SPEF from the kit's nominal extraction rules,
+the constraints of each mode as the timer reads them, and a Liberty timing
+model for each of the slow, typical and fast corners, each written in a
+session of its own without the board's driving cell. `make model` runs the
 protocol models.
 
 The project needs the installed `signoff` command, which is its sign-off,
