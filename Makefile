@@ -97,12 +97,14 @@ $(BUILD)/final.gds: $(BUILD)/final.def scripts/make_gds.sh $(wildcard scripts/*_
 endif
 
 # ---------------------------------------------------------------- hand-off
-# Abstract, netlist and parasitics in one session, each mode's constraints
-# and each corner's timing model in a session of its own.
+# Abstract, netlists, pad order and nominal parasitics in one session, each
+# mode's constraints, each corner's timing model and each RC corner's
+# parasitics in a session of its own.
 HANDOFF       := $(BUILD)/handoff
 HANDOFF_VIEWS := $(HANDOFF)/$(DESIGN).gds $(HANDOFF)/$(DESIGN).lef \
                  $(foreach mode,func scan_shift mbist,$(HANDOFF)/$(DESIGN)_$(mode).sdc) \
-                 $(foreach corner,slow typ fast,$(HANDOFF)/$(DESIGN)_$(corner).lib)
+                 $(foreach corner,slow typ fast,$(HANDOFF)/$(DESIGN)_$(corner).lib) \
+                 $(foreach rc,max min,$(HANDOFF)/$(DESIGN)_$(rc).spef)
 
 handoff: $(HANDOFF_VIEWS)
 
@@ -121,6 +123,11 @@ $(HANDOFF)/$(DESIGN)_%.sdc: $(BUILD)/final.def flow/handoff.tcl $(SDCS)
 $(HANDOFF)/$(DESIGN)_%.lib: $(BUILD)/final.def flow/handoff.tcl $(SDCS)
 	HANDOFF_STEP=model HANDOFF_CORNER=$* $(LAYOUT) flow/handoff.tcl > $(BUILD)/handoff_model_$*.log 2>&1 \
 	  || { tail -20 $(BUILD)/handoff_model_$*.log; exit 1; }
+
+$(HANDOFF)/$(DESIGN)_%.spef: $(BUILD)/final.def flow/handoff_rc.tcl
+	mkdir -p $(@D)
+	HANDOFF_RC=$* $(OPEN_LAYOUT) flow/handoff_rc.tcl > $(BUILD)/handoff_rc_$*.log 2>&1 \
+	  || { tail -20 $(BUILD)/handoff_rc_$*.log; exit 1; }
 
 # ---------------------------------------------------------------- checks
 equivalence: $(BUILD)/equivalence.pass

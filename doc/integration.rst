@@ -198,8 +198,8 @@ The figures are given by the sign-off power and IR checks, recorded in
 8 Hand-off views
 ================
 
-The views below are planned for hand-off. The Makefile builds them from a
-clean checkout into ``build/``. None is committed to the repository.
+``make handoff`` builds the views below from a clean checkout into
+``build/esino_iommu/handoff/``. None is committed to the repository.
 
 .. table:: Hand-off views
 
@@ -208,16 +208,20 @@ clean checkout into ``build/``. None is committed to the repository.
    ============== ===========================================================
    GDS            the filled layout with pad ring, seal ring, spare cells,
                   decap and filler
-   LEF            the die outline, pad pins and blockages, for the package
-                  and board
-   Liberty        a timing model of the chip at its pins, one per corner
-                  (slow, typical and fast)
+   LEF            an abstract of the die: outline, pad pins and a blockage
+                  over every layer in use, for the package and board
+   Liberty        a timing model of the chip at its pins in functional
+                  mode, one per corner (slow, typical and fast), each
+                  written with only that corner's views loaded and without
+                  the board's driving cell
    Netlist        the routed Verilog netlist with pads, and a copy with
                   supply pins
-   SPEF           extracted parasitics, one per RC corner (maximum,
-                  nominal, minimum)
+   SPEF           extracted parasitics at the nominal rules, and at 1.12
+                  and 0.88 times them for the maximum and minimum RC
+                  corners as sign-off takes them
    SDC            the constraints of each mode, ``func``, ``scan_shift`` and
                   ``mbist``
-   Pad order      every pad with its side, position, instance and pin name
+   Pad order      every pad with its side, position, instance, cell and
+                  net, as a CSV file
    Register map   ``doc/interface.rst`` section 9
    ============== ===========================================================

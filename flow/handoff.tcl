@@ -40,6 +40,44 @@ read_parasitics_model
 if {$step eq "views"} {
   write_abstract_lef -bloat_occupied_layers $handoff_dir/$design.lef
   write_verilog $handoff_dir/$design.v
+  write_verilog -include_pwr_gnd $handoff_dir/${design}_supplies.v
+
+  # Pad order: side, centre along the side from its lower or left end,
+  # instance, cell and the net on the bond pad or the supply it carries.
+  set die    [[ord::get_db_block] getDieArea]
+  set order  {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {![string match PAD* [$master getType]] || [$master getName] eq $pad_corner
+        || [$master getName] in $pad_fillers} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x   [um [expr {([$box xMin] + [$box xMax]) / 2 - [$die xMin]}]]
+    set y   [um [expr {([$box yMin] + [$box yMax]) / 2 - [$die yMin]}]]
+    set distances [list [expr {[um [$die dy]] - $y}] north [expr {[um [$die dx]] - $x}] east \
+                        $y south $x west]
+    set side [lindex [lsort -real -stride 2 -index 0 $distances] 1]
+    set net  ""
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getName] eq "pad" && [$iterm getNet] ne "NULL"} {
+        set net [[$iterm getNet] getName]
+      }
+    }
+    if {$net eq ""} {
+      set net [string tolower [string map {sg13g2_IOPad ""} [$master getName]]]
+    }
+    lappend order [list $side [format %.2f [expr {$side in {north south} ? $x : $y}]] \
+                        [$inst getName] [$master getName] $net]
+  }
+  set handle [open $handoff_dir/${design}_pads.csv w]
+  puts $handle "side,position_um,instance,cell,net"
+  foreach side {north east south west} {
+    foreach pad [lsort -real -index 1 [lsearch -all -inline -index 0 $order $side]] {
+      puts $handle [join $pad ,]
+    }
+  }
+  close $handle
   extract_parasitics -for_timing -ext_model_file $platform/IHP_rcx_patterns.rules
   write_spef $handoff_dir/$design.spef
 }

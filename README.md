@@ -62,11 +62,11 @@ floorplan check with its failing case. `make signoff` runs the whole flow to
 the filled GDS with seal ring, the whole sign-off and the project's own
 checks (spare cells, decap and filler, scan shift on the final netlist),
 and writes the run's figures to `runs/signoff.csv`. `make handoff` writes
-the hand-off views to `build/esino_iommu/handoff/`: the filled GDS, a LEF
-abstract, the routed netlist, SPEF from the kit's nominal extraction rules,
-the constraints of each mode as the timer reads them, and a Liberty timing
-model for each of the slow, typical and fast corners, each written in a
-session of its own without the board's driving cell. `make model` runs the
+the hand-off views to `build/esino_iommu/handoff/` (see the integration
+notes, section 8): the filled GDS, a LEF abstract, the routed netlist with
+and without supply pins, the pad order, SPEF at the nominal, maximum and
+minimum RC corners, the constraints of each mode, and a Liberty timing
+model for each of the slow, typical and fast corners. `make model` runs the
 protocol models.
 
 The project needs the installed `signoff` command, which is its sign-off,
