@@ -85,3 +85,13 @@ and read the worst setup slack about 0.5 ns lower.
 * The kit's extra DRC rules were not run.
 * The link throughput and the power rest on the project's behavioural
   SRAM models and are estimates.
+
+4 Repeat on the final tree
+==========================
+
+Run 09 repeated ``make signoff`` in a fresh clone of commit 87308e8,
+which adds only documents, run records and the hand-off targets to the
+tree of run 08. It gave SIGNOFF PASS with 29 checks passed, the project's
+own checks passed, and every figure that it wrote to
+``runs/signoff.csv`` equalled run 08's, so the build repeats exactly. It
+took 60 min.

@@ -9,3 +9,4 @@ run,record,stage,miss_entries,cells,core_um,wns_core_ns,tns_core_ns,wns_link_ns,
 06,06_clean_clone_signoff.rst,sign-off,4,,2190.72 x 1644.30,-3.563,,,,0.097,0,10,1207100,clean-clone make signoff FAIL; internal setup met; pad outputs and density open; TM2.bR and Pad.kR gone; register check 2192 of 11256
 07,07_density_outputs_signoff.rst,sign-off,4,,2190.72 x 1644.30,0.132,,,,0.101,0,0,1204500,clean-clone make signoff FAIL on the register check alone (141 of 11268); slack and DRC pass
 08,08_signoff_pass.rst,sign-off,4,57653,2190.72 x 1644.30,0.031,0.000,,,0.073,0,0,1203967,clean-clone make signoff PASS; IR drop 0.33%; power 123.4 mW
+09,08_signoff_pass.rst,sign-off,4,57653,2190.72 x 1644.30,0.031,0.000,,,0.073,0,0,1203967,repeat of make signoff on the final tree (87308e8): PASS with figures equal to run 08

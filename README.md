@@ -18,7 +18,9 @@ outbound pads (south).
 
 The design is **signed off**: `make signoff` from a clean clone of commit
 85e27f8 (run 08) gave SIGNOFF PASS with every check passed and nothing
-pending, and the project's own checks passed on the same database. The
+pending, and the project's own checks passed on the same database. Run 09
+repeated it on commit 87308e8, which adds documents and the hand-off
+targets, with the same verdict and the same figures. The
 table gives the specification's targets against the figures measured,
 each with the run that gave it (records in `runs/`, sign-off figures in
 `runs/signoff.csv`).
