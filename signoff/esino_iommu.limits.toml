@@ -101,3 +101,10 @@ load_ff   = 10000
 [[goal]]
 figure = "bench_link_cycles_per_request"
 max    = 2.0
+
+# Outline fixed at RTL freeze: a 4:3 core at 53% starting utilization with
+# the north-east keep-out, 2,190.72 x 1,644.30 um, in a die of
+# 2,991.36 x 2,445.66 um
+[[goal]]
+figure = "die_area_um2"
+max    = 7316000
