@@ -8,7 +8,7 @@ KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 # gatesyn reads the slow corner, with the SRAM views last. A run-time copy
 # of the pad library drops the analog pad's pad-to-pad arc, whose 1000 ns
 # delay stops mapping (MAP-001).
-SYNTH_LIBS := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+SYNTH_LIBS := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
               $(abspath $(BUILD))/lib/sg13g2_io_slow.lib \
               $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_slow_1p08V_125C.lib \
               $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib
@@ -32,6 +32,10 @@ export FLOW_HOOKS := $(abspath tools/hooks)
 
 LAYOUT      = laypnr -threads 8 -exit
 OPEN_LAYOUT = openroad -threads 8 -exit
+
+# The layout steps extract routed wires with the open tool, which sign-off
+# uses too: the router's own extraction did not agree with it (run 10).
+export RC_EXTRACT = $(OPEN_LAYOUT) $(abspath flow/extract.tcl)
 
 # ---------------------------------------------------------------- equivalence
 # eqcheck refuses inputs in its working folder and paths through links, so
