@@ -4,7 +4,7 @@
 
 # The kit has no -40 C model of the macros, so their -55 C view stands in
 # at the fast corner, as in sign-off.
-set fast_libs [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+set fast_libs [list $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
                     $kit/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
                     $kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_fast_1p32V_m55C.lib \
                     $kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_fast_1p32V_m55C.lib]
@@ -18,18 +18,35 @@ proc load_scenes {name} {
     read_liberty $lib
   }
   read_db $::build_dir/$name.odb
-  read_parasitics_model
   set functional $::env(SDC_FILE)
+  set scenes {}
   foreach mode $::modes {
     set_mode $mode
     set ::env(SDC_FILE) [file dirname $functional]/$mode.sdc
     read_constraints
     define_scene ${mode}_slow -mode $mode -liberty $::slow_libs
     define_scene ${mode}_fast -mode $mode -liberty $::fast_libs
+    lappend scenes ${mode}_slow slow ${mode}_fast fast
   }
   set ::env(SDC_FILE) $functional
+  read_parasitics_model $scenes
   set_mode func
   set_dont_use $::dont_use_cells
+}
+
+# Routed wires are extracted by the open tool, as sign-off does; each
+# slow scene then reads the maximum RC corner and each fast scene the
+# minimum.
+proc read_extracted_parasitics {name} {
+  set ::env(EXTRACT_DEF)  $::build_dir/${name}_rc.def
+  set ::env(EXTRACT_SPEF) $::build_dir/$name
+  write_def $::env(EXTRACT_DEF)
+  exec {*}$::env(RC_EXTRACT) >& $::build_dir/${name}_rc.log
+  file delete $::env(EXTRACT_DEF)
+  foreach mode $::modes {
+    read_spef -corner ${mode}_slow $::build_dir/${name}_max.spef
+    read_spef -corner ${mode}_fast $::build_dir/${name}_min.spef
+  }
 }
 
 proc propagate_clocks {} {
@@ -117,10 +134,15 @@ proc report_corner_timing {stage} {
     set_mode $mode
     foreach scene [list ${mode}_slow ${mode}_fast] {
       foreach side {max min} {
-        foreach clock [all_clocks] {
-          report_group_slack $scene $side [get_name $clock]
+        set worst ""
+        foreach group [concat [lmap clock [all_clocks] {get_name $clock}] asynchronous] {
+          set slack [report_group_slack $scene $side $group]
+          if {$slack ne "" && ($worst eq "" || $slack < $worst)} {
+            set worst $slack
+          }
         }
         report_internal_slack $scene $side
+        puts [format "  %-16s %-5s %-13s WNS %8.3f" $scene [expr {$side eq "max" ? "setup" : "hold"}] worst $worst]
       }
       report_checks -path_delay min_max -scenes $scene -group_path_count 5 \
         -format full_clock_expanded -digits 3 > $::build_dir/${stage}_${scene}_paths.rpt
@@ -176,4 +198,5 @@ proc report_group_slack {scene side group} {
     puts [format "  %-16s %-5s %-13s WNS %8.3f  TNS %9.3f  %5d failing  %s" \
       $scene [expr {$side eq "max" ? "setup" : "hold"}] $group $worst $total $count $end]
   }
+  return $worst
 }

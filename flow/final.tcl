@@ -20,6 +20,60 @@ check_antennas
 drt::check_drc -output_file $build_dir/final_drc.rpt
 
 # ---------------------------------------------------------------- timing
-extract_parasitics -for_timing -ext_model_file $platform/IHP_rcx_patterns.rules
+read_extracted_parasitics final
 report_clock_trees final
 report_corner_timing final
+
+# ---------------------------------------------------------------- fill keep-out
+# Nets on paths that lie close to the setup limit at the slow corner get
+# no metal fill near their wires (scripts/fill_gds.py), since fill adds
+# capacitance that no step before it sees.
+set keepout [dict create]
+foreach mode $modes {
+  set_mode $mode
+  foreach path [find_timing_paths -path_delay max -scenes ${mode}_slow -group_path_count 100000 \
+                  -endpoint_path_count 5 -slack_max $fill_keepout_slack] {
+    foreach point [get_property $path points] {
+      set net [get_nets -quiet -of_objects [get_property $point pin]]
+      if {$net ne ""} {
+        dict set keepout [get_full_name $net] 1
+      }
+    }
+  }
+}
+set handle [open $build_dir/final_fill_keepout.txt w]
+puts $handle [join [lsort [dict keys $keepout]] \n]
+close $handle
+puts [format "fill keep-out: %d nets on paths under %.2f ns of setup slack" [dict size $keepout] $fill_keepout_slack]
+
+# ---------------------------------------------------------------- scan enable
+# scan_en is held by case analysis in every mode, so no mode times its
+# tree. It is timed here alone, in scan shift at the slow corner, with the
+# case lifted and the pin switching on the clock edge; the spare flops'
+# enables are tied and left out.
+set_mode scan_shift
+unset_case_analysis [get_ports scan_en]
+set_input_delay 0 -clock core_clk [get_ports scan_en]
+set enables 0
+set latest  ""
+set slowest ""
+foreach pin [get_pins */SCE] {
+  set arrival [get_property $pin arrival_max_rise]
+  if {![string is double -strict $arrival] || [string match *INF $arrival]} {
+    continue
+  }
+  incr enables
+  set slew [get_property $pin slew_max_rise]
+  if {$latest eq "" || $arrival > $latest} {
+    set latest $arrival
+    set latest_pin [get_full_name $pin]
+  }
+  if {$slowest eq "" || $slew > $slowest} {
+    set slowest $slew
+    set slowest_pin [get_full_name $pin]
+  }
+}
+puts [format "scan enable, slow corner: %d enable pins, insertion delay %.3f ns (%s), worst slew %.3f ns (%s)" \
+  $enables $latest $latest_pin $slowest $slowest_pin]
+report_checks -scenes scan_shift_slow -from [get_ports scan_en] -to $latest_pin -format full \
+  -fields {slew cap fanout} > $build_dir/final_scan_enable.rpt

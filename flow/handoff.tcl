@@ -12,15 +12,15 @@ file mkdir $handoff_dir
 # only that corner's views loaded, so that no corner takes another's delays.
 # The fast corner takes the macros' -55 C view, as in sign-off.
 array set corner_views [list \
-  slow [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  slow [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
              $kit/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
              $kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_slow_1p08V_125C.lib \
              $kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib] \
-  typ  [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  typ  [list $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
              $kit/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
              $kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_typ_1p20V_25C.lib \
              $kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_typ_1p20V_25C.lib] \
-  fast [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  fast [list $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
              $kit/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
              $kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_fast_1p32V_m55C.lib \
              $kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_fast_1p32V_m55C.lib]]
@@ -31,12 +31,9 @@ foreach lib $corner_views($corner) {
   read_liberty $lib
 }
 read_db $build_dir/final.odb
-read_parasitics_model
 
 # ---------------------------------------------------------------- views
-# The abstract, netlist and parasitics do not depend on the corner. The
-# parasitics come from the kit's nominal rules; sign-off scales them by
-# 1.12 at the slow corner and 0.88 at the fast one.
+# The abstract, netlists and pad order do not depend on the corner.
 if {$step eq "views"} {
   write_abstract_lef -bloat_occupied_layers $handoff_dir/$design.lef
   write_verilog $handoff_dir/$design.v
@@ -78,8 +75,6 @@ if {$step eq "views"} {
     }
   }
   close $handle
-  extract_parasitics -for_timing -ext_model_file $platform/IHP_rcx_patterns.rules
-  write_spef $handoff_dir/$design.spef
 }
 
 # ---------------------------------------------------------------- constraints
@@ -101,6 +96,6 @@ if {$step eq "model"} {
   proc set_driving_cell {args} {}
   read_constraints
   set_propagated_clock [all_clocks]
-  extract_parasitics -for_timing -ext_model_file $platform/IHP_rcx_patterns.rules
+  read_spef $build_dir/final_[dict get {slow max typ nom fast min} $corner].spef
   write_timing_model -library_name ${design}_$corner $handoff_dir/${design}_$corner.lib
 }

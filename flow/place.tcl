@@ -9,18 +9,24 @@ check_constraints
 run_hook place
 
 # ---------------------------------------------------------------- placement
-global_placement -timing_driven -density $place_density
+# The placer keeps the netlist as synthesis wrote it. Its own buffering
+# while it spreads the cells times nominal wires before the tree exists,
+# and it left 8,967 buffers in run 10, some 1,200 more cells and 0.08 ns
+# less setup slack in the end than repair on the legal placement.
+global_placement -timing_driven -density $place_density -keep_resize_below_overflow 0
 
 # ---------------------------------------------------------------- scan chains
 source $flow_dir/scan.tcl
 stitch_scan_chains
 
-# ---------------------------------------------------------------- spare cells (hook)
-if {[file exists flow/spares.tcl]} { source flow/spares.tcl }
-
 # ---------------------------------------------------------------- repair
 estimate_parasitics -placement
 repair_design
+
+# ---------------------------------------------------------------- spare cells
+# Spares go in after the repair, so that the count they are sized by is
+# near the final one.
+source $flow_dir/spares.tcl
 detailed_placement
 check_placement -verbose
 check_macros

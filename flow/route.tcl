@@ -14,15 +14,14 @@ run_hook route
 detailed_route -output_drc $build_dir/route_drc.rpt -verbose 1
 
 # ---------------------------------------------------------------- repair on extracted wires
-# Nets that detour round the macros are seen only now. The pad nets reach
-# their ports inside the pad cells, which extraction takes for opens, so
-# it is told to keep its result. Decap fills the rows by now, which leaves
-# room for a few buffers only: hold is closed before routing, and a hold
-# repair here added 1,605 buffers for 9 endpoints and could not be placed.
-extract_parasitics -for_timing -ext_model_file $platform/IHP_rcx_patterns.rules -allow_connection_faults
+# Nets that detour round the macros are seen only now. Decap fills the
+# rows by now, which leaves room for a few buffers only: hold is closed
+# before routing, and a hold repair here added 1,605 buffers for 9
+# endpoints and could not be placed.
+read_extracted_parasitics route
 global_route -start_incremental
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
-repair_timing -setup -setup_margin $repair_setup_margin
+repair_timing -setup -setup_margin $route_setup_margin
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $build_dir/route_drc.rpt -verbose 1
@@ -70,5 +69,3 @@ check_supply_pins
 
 # ---------------------------------------------------------------- results
 save_stage route
-estimate_parasitics -placement
-report_corner_timing route

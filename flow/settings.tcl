@@ -89,12 +89,17 @@ set cts_forward_pad        u_pad_s_link_out_clk.u_cell
 set cts_transmit_registers {u_link_tx.out_*}
 
 # ---------------------------------------------------------------- repair
-# Sign-off extracts the slow corner at maximum RC, with 12% more wire
-# capacitance than the flow's extraction, and read 25% more slew on a long
-# net. Setup, slew and load are repaired with margin.
+# Repairs time each corner at sign-off's RC corner, so the margins cover
+# only what estimates miss. Global routes read the worst path of run 08
+# 0.19 ns better than its extraction, so setup keeps 0.2 ns in hand until
+# routing. On extracted wires 0.15 ns keeps the aim of 0.1 ns in hand, and
+# metal fill keeps clear of the nets that end up near it (fill below).
+# Slew and load keep a little for nets that detailed routing lengthens;
+# repair on the extracted wires catches the rest.
 set repair_setup_margin    0.2
-set repair_slew_margin     25
-set repair_cap_margin      15
+set route_setup_margin     0.15
+set repair_slew_margin     10
+set repair_cap_margin      5
 set repair_hold_margin     0.1
 
 # Hold uncertainty at the macro clock pins while hold is repaired: the
@@ -114,6 +119,11 @@ set route_fillers          {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fil
 set route_diode            sg13g2_antennanp
 set route_antenna_margin   30
 set route_diode_reach      5.0
+
+# ---------------------------------------------------------------- metal fill
+# Fill stays clear of the nets on paths with less setup slack than this at
+# the slow corner: grounded fill cost up to 0.47 ns there in run 10.
+set fill_keepout_slack     0.8
 
 # ---------------------------------------------------------------- placement
 set place_density       0.60

@@ -19,10 +19,53 @@ proc read_libraries {} {
   }
 }
 
-# The kit's table covers Metal1 to Metal5; the top metals keep their LEF
-# values.
-proc read_parasitics_model {} {
-  source $::platform/setRC.tcl
+# ---------------------------------------------------------------- wire estimates
+# Sign-off extracts the slow corner with 12% more capacitance than the
+# kit's nominal rules and the fast corner with 12% less, at the same
+# resistance, so estimates scale the platform's values per length alike.
+# Its table covers Metal1 to Metal5; the top metals take their LEF values.
+set rc_capacitance_factor {slow 1.12 fast 0.88}
+
+proc wire_rc_commands {} {
+  set file [open $::platform/setRC.tcl]
+  set commands {}
+  foreach line [split [read $file] "\n"] {
+    if {[lindex $line 0] in {set_layer_rc set_wire_rc}} {
+      lappend commands $line
+    }
+  }
+  close $file
+  set tech [ord::get_db_tech]
+  set unit [$tech getDbUnitsPerMicron]
+  foreach name {TopMetal1 TopMetal2} {
+    set layer [$tech findLayer $name]
+    set width [expr {double([$layer getWidth]) / $unit}]
+    lappend commands [list set_layer_rc -layer $name \
+      -resistance [expr {[$layer getResistance] / $width / 1000.0}] \
+      -capacitance [expr {[$layer getCapacitance] * $width + 2 * [$layer getEdgeCapacitance]}]]
+  }
+  return $commands
+}
+
+# Each scene gets the values of its corner; without scenes the session is
+# the slow corner's alone.
+proc read_parasitics_model {{scenes {}}} {
+  if {[llength $scenes] == 0} {
+    set scenes [list {} slow]
+  }
+  foreach {scene corner} $scenes {
+    set factor [dict get $::rc_capacitance_factor $corner]
+    foreach command [wire_rc_commands] {
+      set index [lsearch $command -capacitance]
+      if {$index >= 0} {
+        lset command [incr index] [expr {[lindex $command $index] * $factor}]
+      }
+      if {$scene ne ""} {
+        lappend command -corner $scene
+      }
+      {*}$command
+    }
+  }
 }
 
 # ---------------------------------------------------------------- stage hooks

@@ -7,6 +7,12 @@ set spare_reach       150.0
 set spare_margin      15.0
 set spare_slack       5.0
 set spare_share       0.02
+
+# The share is of the final instances, fill, decap and antenna diodes left
+# out. The spares with their ties, the clock trees, hold repair and repair
+# on global routes raised the count from 48,666 when the spares went in to
+# 54,697 in the final layout of run 10, by 12%.
+set spare_growth      1.12
 set spare_search_step 10.0
 set spare_clock       core_clk
 
@@ -142,7 +148,7 @@ foreach inst [$block getInsts] {
     incr instances
   }
 }
-set group_size [expr {max(6, round($spare_share * $instances / [llength $points]))}]
+set group_size [expr {max(6, round($spare_share * $spare_growth * $instances / [llength $points]))}]
 set group_size [expr {min($group_size, [llength $spare_mix])}]
 
 # ---------------------------------------------------------------- clock net
@@ -234,6 +240,7 @@ set_dont_touch [get_cells $fixed]
 set_dont_touch [get_nets spare_g*]
 global_connect
 
-puts [format "spares: %d groups of %d cells plus ties, %d cells in all, %d flops on %s, %.2f%% of %d instances" \
+puts [format "spares: %d groups of %d cells plus ties, %d cells in all, %d flops on %s, %.2f%% of %d instances, %.2f%% of %.0f expected" \
   $group $group_size [llength $cells] $flop_count [$clock_net getName] \
-  [expr {100.0 * $group * $group_size / $instances}] $instances]
+  [expr {100.0 * $group * $group_size / $instances}] $instances \
+  [expr {100.0 * $group * $group_size / ($instances * $spare_growth)}] [expr {$instances * $spare_growth}]]
