@@ -9,7 +9,7 @@ CI_DIR  := build/ci
 RTL     := $(sort $(wildcard rtl/*.sv))
 SDC     := constraints/func.sdc
 SDCS    := $(sort $(wildcard constraints/*.sdc))
-FLOW    := flow/setup.tcl flow/settings.tcl flow/views.tcl flow/scan.tcl
+FLOW    := flow/setup.tcl flow/settings.tcl flow/views.tcl flow/scan.tcl flow/extract.tcl
 
 export DESIGN
 export PDK_ROOT  ?= /opt/pdk
@@ -17,6 +17,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 export BUILD_DIR := $(abspath $(BUILD))
 export SDC_FILE  := $(abspath $(SDC))
 export TMPDIR    := /tmp
+PYTHON          := $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 
 .PHONY: all synth floorplan place cts global_route route final final.gds handoff signoff ci model equivalence early bench \
         fourstate check-floorplan check-floorplan-bad picture picture-final clean group-table-bench FORCE
@@ -43,7 +44,7 @@ endef
 $(eval $(call stamp,synth,$(RTL) $(SDCS) $(SYNTH_FILES),,$(SYNTH_SETTINGS)))
 $(eval $(call stamp,floorplan,$(FLOW) flow/floorplan.tcl flow/pads.tcl flow/macros.tcl \
   flow/pdn.tcl $(SDCS) $(LAYOUT_FILES),$(BUILD)/synth.v,$(LAYOUT_SETTINGS)))
-$(eval $(call stamp,place,$(FLOW) flow/place.tcl $(SDCS) $(LAYOUT_FILES),$(BUILD)/floorplan.odb,$(LAYOUT_SETTINGS)))
+$(eval $(call stamp,place,$(FLOW) flow/place.tcl flow/spares.tcl $(SDCS) $(LAYOUT_FILES),$(BUILD)/floorplan.odb,$(LAYOUT_SETTINGS)))
 $(eval $(call stamp,cts,$(FLOW) flow/corners.tcl flow/cts.tcl $(SDCS) $(LAYOUT_FILES),$(BUILD)/place.odb,$(LAYOUT_SETTINGS)))
 $(eval $(call stamp,global_route,$(FLOW) flow/corners.tcl flow/global_route.tcl $(wildcard flow/decap.tcl) \
   $(SDCS) $(LAYOUT_FILES),$(BUILD)/cts.odb,$(LAYOUT_SETTINGS)))
@@ -97,14 +98,14 @@ $(BUILD)/final.gds: $(BUILD)/final.def scripts/make_gds.sh $(wildcard scripts/*_
 endif
 
 # ---------------------------------------------------------------- hand-off
-# Abstract, netlists, pad order and nominal parasitics in one session, each
+# Abstract, netlists and pad order in one session, each
 # mode's constraints, each corner's timing model and each RC corner's
 # parasitics in a session of its own.
 HANDOFF       := $(BUILD)/handoff
 HANDOFF_VIEWS := $(HANDOFF)/$(DESIGN).gds $(HANDOFF)/$(DESIGN).lef \
                  $(foreach mode,func scan_shift mbist,$(HANDOFF)/$(DESIGN)_$(mode).sdc) \
                  $(foreach corner,slow typ fast,$(HANDOFF)/$(DESIGN)_$(corner).lib) \
-                 $(foreach rc,max min,$(HANDOFF)/$(DESIGN)_$(rc).spef)
+                 $(foreach rc,nom max min,$(HANDOFF)/$(DESIGN)_$(rc).spef)
 
 handoff: $(HANDOFF_VIEWS)
 
@@ -124,10 +125,11 @@ $(HANDOFF)/$(DESIGN)_%.lib: $(BUILD)/final.def flow/handoff.tcl $(SDCS)
 	HANDOFF_STEP=model HANDOFF_CORNER=$* $(LAYOUT) flow/handoff.tcl > $(BUILD)/handoff_model_$*.log 2>&1 \
 	  || { tail -20 $(BUILD)/handoff_model_$*.log; exit 1; }
 
-$(HANDOFF)/$(DESIGN)_%.spef: $(BUILD)/final.def flow/handoff_rc.tcl
+# Parasitics at each RC corner are those that the final stage extracted
+# and timed.
+$(HANDOFF)/$(DESIGN)_%.spef: $(BUILD)/final.def
 	mkdir -p $(@D)
-	HANDOFF_RC=$* $(OPEN_LAYOUT) flow/handoff_rc.tcl > $(BUILD)/handoff_rc_$*.log 2>&1 \
-	  || { tail -20 $(BUILD)/handoff_rc_$*.log; exit 1; }
+	cp $(BUILD)/final_$*.spef $@
 
 # ---------------------------------------------------------------- checks
 equivalence: $(BUILD)/equivalence.pass
@@ -171,6 +173,33 @@ $(eval $(call bad_case,check-spares,bad_spares,check_spares))
 $(eval $(call bad_case,check-fill,bad_fill,check_fill))
 
 .PHONY: check-spares check-fill check-spares-bad check-fill-bad
+
+# Metal fill lies in the GDS alone, so its cost is timed here: the final
+# database is extracted with and without the fill's rectangles, and every
+# slack with fill must stay at zero or above.
+fill-timing: $(BUILD)/final.gds flow/fill_timing.tcl scripts/fill_shapes.py
+	$(PYTHON) scripts/fill_shapes.py --gds $(BUILD)/final.gds --out $(BUILD)/fill_shapes.txt
+	$(LAYOUT) flow/fill_timing.tcl > $(BUILD)/fill_timing.log 2>&1; status=$$?; \
+	  sed -n '/^scene /,$$p' $(BUILD)/fill_timing.log; exit $$status
+
+# The final layout without its decap cells, for the drop analysis before
+# decap (signoff/esino_iommu_no_decap.toml).
+no-decap: $(BUILD)/final_no_decap.def
+$(BUILD)/final_no_decap.def: $(BUILD)/final.def scripts/no_decap.tcl
+	CHECK_DEF=$(abspath $<) OUT_DEF=$(abspath $@) $(OPEN_LAYOUT) scripts/no_decap.tcl | grep -v '^\['
+
+# The placed cells of the final layout by kind.
+census: $(BUILD)/final.def
+	CHECK_DEF=$(abspath $(BUILD)/final.def) $(OPEN_LAYOUT) scripts/cell_census.tcl | grep -v '^\['
+
+# Flow against sign-off on the same database: the worst setup and hold
+# slack of every mode and corner, from the final stage's log and the last
+# sign-off report.
+timing-correlation:
+	$(PYTHON) scripts/timing_correlation.py --flow-log $(BUILD)/final.log \
+	  --report build/signoff/$(DESIGN)/report.json
+
+.PHONY: fill-timing census timing-correlation no-decap
 
 # Supply feed points for the drop analysis, printed for the sign-off
 # configuration.
@@ -237,7 +266,7 @@ ci: bench group-table-bench place equivalence early fourstate check-floorplan ch
 
 # The project's own checks run after the sign-off command, whatever its
 # verdict, on the same database, and the target fails if either fails.
-OWN_CHECKS := check-spares check-fill scan-sim-final check-spares-bad check-fill-bad
+OWN_CHECKS := check-spares check-fill scan-sim-final fill-timing timing-correlation check-spares-bad check-fill-bad
 
 signoff: final $(if $(wildcard scripts/make_gds.sh),final.gds)
 	status=0; \

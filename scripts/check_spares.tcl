@@ -9,8 +9,8 @@ set block  [ord::get_db_block]
 set scale  [expr {double([$block getDbUnitsPerMicron])}]
 
 set reach      150.0
-set share_low  1.5
-set share_high 2.5
+set share_low  1.8
+set share_high 2.2
 set kinds      {sdfrbpq nand2 nor2 inv mux2 buf}
 
 proc centre {inst} {

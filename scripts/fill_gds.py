@@ -15,6 +15,7 @@ parser.add_argument("--gds", required=True)
 parser.add_argument("--def", dest="def_file", required=True)
 parser.add_argument("--out", required=True)
 parser.add_argument("--threads", type=int, default=4)
+parser.add_argument("--keepout-nets", help="nets whose wires keep fill at a distance")
 args = parser.parse_args()
 
 # ---------------------------------------------------------------- layers
@@ -77,6 +78,13 @@ TRANS_SPACE = {"metal": 1.0, "top": 4.9}
 
 TILE = 400.0
 
+# Fill keeps this far from the wires of the nets that the final timing
+# lists as near the setup limit, on their own layer and the layers next to
+# it. Grounded fill at the usual space cost the worst path 0.47 ns of the
+# slow corner's setup slack in run 10.
+KEEPOUT_SPACE = 2.0
+WIRE_WIDTH = {"Metal1": 0.16, "TopMetal1": 1.64, "TopMetal2": 2.0}
+
 # ---------------------------------------------------------------- keep-outs from the DEF
 # Routing blockages mark the north-east keep-out on every layer, so they
 # take no fill of any kind.
@@ -102,6 +110,53 @@ def def_blockages(path):
     return blockages
 
 
+# Wires of the listed nets, as boxes by layer in GDS units. A point with a
+# via or a patch after it is taken as a small square.
+def def_net_wires(path, names):
+    wires = {}
+    scale = None
+    point = re.compile(r"\( (-?\d+|\*) (-?\d+|\*)(?: -?\d+)? \)")
+    with open(path) as handle:
+        inside = False
+        current = None
+        for line in handle:
+            if scale is None:
+                match = re.match(r"\s*UNITS DISTANCE MICRONS (\d+)", line)
+                if match:
+                    scale = int(match.group(1))
+            if line.startswith("NETS"):
+                inside = True
+                continue
+            if line.startswith("END NETS"):
+                break
+            if not inside:
+                continue
+            match = re.match(r"\s*- (\S+)", line)
+            if match:
+                current = match.group(1).replace("\\", "") in names
+                continue
+            if not current:
+                continue
+            match = re.match(r"\s*(?:\+ ROUTED|NEW) (\S+) (.*)", line)
+            if not match:
+                continue
+            layer = match.group(1)
+            if layer not in METALS:
+                continue
+            points = point.findall(match.group(2))
+            coordinates = []
+            for x, y in points:
+                last = coordinates[-1] if coordinates else (None, None)
+                coordinates.append((int(x) if x != "*" else last[0], int(y) if y != "*" else last[1]))
+            half = round(WIRE_WIDTH.get(layer, 0.2) * scale / 2)
+            if len(coordinates) == 1:
+                coordinates.append(coordinates[0])
+            for (x1, y1), (x2, y2) in zip(coordinates, coordinates[1:]):
+                box = [min(x1, x2) - half, min(y1, y2) - half, max(x1, x2) + half, max(y1, y2) + half]
+                wires.setdefault(layer, []).append([value * 1000 // scale for value in box])
+    return wires
+
+
 def tiles_of(box, size):
     tiles = []
     x = box.left
@@ -120,7 +175,7 @@ def tiles_of(box, size):
 state = {}
 
 
-def start_worker(gds, blockages, inside_polygons):
+def start_worker(gds, blockages, inside_polygons, keepout_wires):
     layout = db.Layout()
     layout.read(gds)
     top = layout.top_cell()
@@ -134,6 +189,17 @@ def start_worker(gds, blockages, inside_polygons):
         for box in boxes:
             blocked.insert(db.Box(*box))
     inside = db.Region([db.Polygon.from_s(text) for text in inside_polygons]) - blocked
+
+    # Each metal keeps clear of the listed wires on itself and its neighbours.
+    names = list(METALS)
+    wires = {name: db.Region([db.Box(*box) for box in keepout_wires.get(name, [])]) for name in names}
+    keepout = {}
+    for index, name in enumerate(names):
+        near = db.Region()
+        for other in names[max(0, index - 1):index + 2]:
+            near += wires[other]
+        keepout[name] = near.merged().sized(um(KEEPOUT_SPACE))
+    state.update(keepout=keepout)
 
     # Outlines of placed cells, with pads and macros apart.
     cells, pads, macros = db.Region(), db.Region(), db.Region()
@@ -270,6 +336,7 @@ def fill_tile(tile):
         area -= drawn.sized(um(space))
         area -= trans.sized(um(TRANS_SPACE["top" if top_metal else "metal"]))
         area -= shapes_near(number, NO_FILL, halo) + shapes_near(NO_METAL_FILL, 0, halo)
+        area -= state["keepout"][name] & db.Region(halo)
         for index in range(len(PASSES[name])):
             area = fill_metal(area, (name, index), um(space))
         shaped = fill_shaped(area, tile_box, um(space)) if name in SHAPED else None
@@ -292,11 +359,19 @@ def main():
     inside = holes.sized(-round(SEAL_MARGIN / layout.dbu))
 
     blockages = def_blockages(args.def_file)
+    keepout_wires = {}
+    if args.keepout_nets:
+        with open(args.keepout_nets) as handle:
+            names = {line.strip().replace("\\", "") for line in handle if line.strip()}
+        keepout_wires = def_net_wires(args.def_file, names)
+        print(f"fill: {len(names)} nets kept {KEEPOUT_SPACE} um clear, "
+              f"{sum(len(boxes) for boxes in keepout_wires.values())} wire boxes")
     tiles = tiles_of(inside.bbox(), round(TILE / layout.dbu))
     print(f"fill: {len(tiles)} tiles of {TILE:.0f} um on {args.threads} processes")
 
     with multiprocessing.Pool(args.threads, start_worker,
-                              (args.gds, blockages, [polygon.to_s() for polygon in inside.each()])) as pool:
+                              (args.gds, blockages, [polygon.to_s() for polygon in inside.each()],
+                               keepout_wires)) as pool:
         results = pool.map(fill_tile, tiles, chunksize=1)
 
     counts = {}

@@ -27,4 +27,6 @@ PDK=ihp-sg13g2 KLAYOUT_PATH=$klayout_dir klayout -n sg13g2 -zz \
   -rd output="$work.sealed.gds"
 
 # ---------------------------------------------------------------- fill
-"$python" "$scripts/fill_gds.py" --gds "$work.sealed.gds" --def "$def" --out "$out" --threads 4
+# Nets near the setup limit, which the final stage lists, keep fill away.
+"$python" "$scripts/fill_gds.py" --gds "$work.sealed.gds" --def "$def" --out "$out" --threads 4 \
+  --keepout-nets "${def%.def}_fill_keepout.txt"
