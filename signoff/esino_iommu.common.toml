@@ -1,18 +1,9 @@
 # =============================================================================
-# esino_iommu.common.toml : sign-off configuration shared by the whole run
-# and the run of the extra DRC rules
+# esino_iommu.common.toml : sign-off configuration shared by every run
 # =============================================================================
 
 include = "signoff/esino_iommu.limits.toml"
 design  = "design.json"
-
-# -----------------------------------------------------------------------------
-# Flow outputs
-# -----------------------------------------------------------------------------
-[files]
-synth = "build/esino_iommu/synth.v"
-def   = "build/esino_iommu/final.def"
-gds   = "build/esino_iommu/final.gds"
 
 # -----------------------------------------------------------------------------
 # Modes

@@ -1,10 +1,18 @@
 # =============================================================================
 # esino_iommu.toml : sign-off configuration of the whole chip
 # =============================================================================
-# Everything but the decks' setting lies in the shared file, which the run of
-# the kit's extra DRC rules (esino_iommu_extra_drc.toml) includes too.
+# Everything but the flow outputs and the decks' setting lies in the shared
+# file, which the runs of their own include too.
 
 include = "signoff/esino_iommu.common.toml"
+
+# -----------------------------------------------------------------------------
+# Flow outputs
+# -----------------------------------------------------------------------------
+[files]
+synth = "build/esino_iommu/synth.v"
+def   = "build/esino_iommu/final.def"
+gds   = "build/esino_iommu/final.gds"
 
 # -----------------------------------------------------------------------------
 # Decks

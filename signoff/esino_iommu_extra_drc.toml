@@ -6,5 +6,13 @@
 
 include = "signoff/esino_iommu.common.toml"
 
+# -----------------------------------------------------------------------------
+# Flow outputs
+# -----------------------------------------------------------------------------
+[files]
+synth = "build/esino_iommu/synth.v"
+def   = "build/esino_iommu/final.def"
+gds   = "build/esino_iommu/final.gds"
+
 [decks]
 extra_rules = true
