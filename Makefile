@@ -153,7 +153,7 @@ check-floorplan-bad: $(BUILD)/place.odb
 # Spare groups are held to their targets after placement and again on the
 # final database, decap and filler on the final database alone.
 check-spares: $(BUILD)/place.def $(BUILD)/final.def
-	CHECK_DEF=$(abspath $(BUILD)/place.def) $(OPEN_LAYOUT) scripts/check_spares.tcl
+	CHECK_PLACED=1 CHECK_DEF=$(abspath $(BUILD)/place.def) $(OPEN_LAYOUT) scripts/check_spares.tcl
 	CHECK_DEF=$(abspath $(BUILD)/final.def) $(OPEN_LAYOUT) scripts/check_spares.tcl
 
 check-fill: $(BUILD)/final.def

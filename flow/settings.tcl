@@ -100,6 +100,9 @@ set repair_setup_margin    0.2
 set route_setup_margin     0.15
 set repair_slew_margin     10
 set repair_cap_margin      5
+
+# Hold is repaired before routing to 0.1 ns, which routing brought down to
+# 0.087 ns at the worst register in run 11, above the aim of 0.05 ns.
 set repair_hold_margin     0.1
 
 # Hold uncertainty at the macro clock pins while hold is repaired: the
@@ -124,6 +127,14 @@ set route_diode_reach      5.0
 # Fill stays clear of the nets on paths with less setup slack than this at
 # the slow corner: grounded fill cost up to 0.47 ns there in run 10.
 set fill_keepout_slack     0.8
+
+# ---------------------------------------------------------------- spare cells
+# The share is of the final instances, fill, decap and antenna diodes left
+# out. The spares with their ties, the clock trees, hold repair and repair
+# on global routes raised the count from 48,666 when the spares went in to
+# 54,697 in the final layout of run 10, by 12%.
+set spare_share         0.02
+set spare_growth        1.12
 
 # ---------------------------------------------------------------- placement
 set place_density       0.60

@@ -6,13 +6,6 @@ set spare_pitch       200.0
 set spare_reach       150.0
 set spare_margin      15.0
 set spare_slack       5.0
-set spare_share       0.02
-
-# The share is of the final instances, fill, decap and antenna diodes left
-# out. The spares with their ties, the clock trees, hold repair and repair
-# on global routes raised the count from 48,666 when the spares went in to
-# 54,697 in the final layout of run 10, by 12%.
-set spare_growth      1.12
 set spare_search_step 10.0
 set spare_clock       core_clk
 

@@ -7,8 +7,9 @@ source [file dirname [file normalize [info script]]]/check_common.tcl
 
 # ---------------------------------------------------------------- kinds
 # Kinds are told apart by the name that the step which made a cell gives
-# it, and by the master for flops, ties, diodes, decap and filler. The
-# first pattern that matches wins.
+# it, and by the master for flops, ties, diodes, decap and filler. Setup
+# repair names its buffers rebuffer; repair of slew, load, fanout and wire
+# length names them by the limit. The first pattern that matches wins.
 set kinds {
   decap        {master sg13g2_decap_*}
   filler       {master sg13g2_fill_*}
@@ -18,8 +19,8 @@ set kinds {
   clock_tree   {name clkbuf_*}
   scan_enable  {name scan_enable_*}
   hold         {name hold*}
-  placement_buffer {name rebuffer*}
-  slew_load_buffer {name {fanout* load_slew* max_cap* wire* split*}}
+  setup_buffer {name rebuffer*}
+  limit_buffer {name {fanout* load_slew* max_cap* wire* split*}}
   flop         {master {sg13g2_sdf* sg13g2_dfr* sg13g2_dll*}}
   logic        {name *}
 }
@@ -161,6 +162,19 @@ foreach key [lsort [dict keys $trees]] {
   puts [format "  %-12s %-18s %8d" {*}$key [dict get $trees $key]]
 }
 puts [format "  %-31s %8d" "fanout-limit floor" $floor]
+
+# Pins held by tie cells, spares aside.
+set tied 0
+foreach inst [$block getInsts] {
+  if {[kind_of $inst] eq "tie"} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        incr tied [expr {[llength [[$iterm getNet] getITerms]] - 1}]
+      }
+    }
+  }
+}
+puts [format "tied pins %d on %d tie cells" $tied [dict get $count tie]]
 
 # Buffers that sizing renamed keep their kind's name; the rest of the
 # logic is what synthesis wrote, with the cones that timing repair rebuilt.

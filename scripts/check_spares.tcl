@@ -9,8 +9,9 @@ set block  [ord::get_db_block]
 set scale  [expr {double([$block getDbUnitsPerMicron])}]
 
 set reach      150.0
-set share_low  1.8
-set share_high 2.2
+source [file dirname [file dirname [file normalize [info script]]]]/flow/settings.tcl
+set share_low  [expr {100 * $spare_share - 0.2}]
+set share_high [expr {100 * $spare_share + 0.2}]
 set kinds      {sdfrbpq nand2 nor2 inv mux2 buf}
 
 proc centre {inst} {
@@ -46,10 +47,17 @@ foreach inst [$block getInsts] {
 }
 result [expr {[dict size $groups] > 0}] spare-groups "[dict size $groups] groups, $spare_cells spare cells"
 
-set share [expr {$instances > 0 ? 100.0 * $spare_cells / $instances : 0.0}]
+# On the placed design the share is taken of the count expected in the
+# final layout, which the spares were sized for.
+set expected $instances
+if {[info exists ::env(CHECK_PLACED)]} {
+  set expected [expr {round($instances * $spare_growth)}]
+}
+set share [expr {$expected > 0 ? 100.0 * $spare_cells / $expected : 0.0}]
 result [expr {$share >= $share_low && $share <= $share_high}] spare-share \
-  [format "%.2f%% of %d instances (target about 2%%, accepted %.1f to %.1f)" \
-    $share $instances $share_low $share_high]
+  [format "%.2f%% of %d instances%s (target %.1f%%, accepted %.1f to %.1f)" \
+    $share $expected [expr {$expected != $instances ? " expected from $instances placed" : ""}] \
+    [expr {100 * $spare_share}] $share_low $share_high]
 
 # ---------------------------------------------------------------- contents
 set short {}
