@@ -1417,6 +1417,82 @@ module esino_tb;
     // cleared group table denies every master
     for (int m = 0; m < 4; m++) ctrl.send_request(4'(m * 5), 20'($urandom), 1'b0, id);
     ctrl.wait_idle(5000.0, "requests after core reset");
+
+    status_across_core_reset();
+  endtask
+
+  // STATUS read across a core reset
+  // The answer queue's hold and both state bits cross two-flop
+  // synchronizers, each two edges in the simulation. The link closes at the
+  // edge after the hold is seen, and the state filter takes the new state
+  // one edge later, at its second agreeing sample. As the fall moves one
+  // link cycle at a time past the end of the command, the reads must show
+  // 00h, then 03h exactly once, then 07h, and no code that the core never had.
+  task automatic status_across_core_reset();
+    logic [31:0] values[$];
+    logic [31:0] data;
+    logic [7:0]  status;
+    string       text;
+    int          closed_running[$];
+    ctrl.auto_start = 1'b1;
+    link_cycles(20);
+    ctrl.spi_check(7'h01, 32'h0000_001f, 32'h0000_0007);
+    for (int offset = -3; offset <= 3; offset++) begin
+      status_beside_core_reset(offset, data, status);
+      if (status != SPI_OK) ctrl.fail($sformatf("spi: STATUS read across a core reset gave status %02h", status));
+      values.push_back(data);
+      ctrl.wait_ready(20000.0);
+      link_cycles(20);
+    end
+
+    text = "";
+    foreach (values[i]) text = {text, $sformatf(" %02h", values[i])};
+    $display("spi: STATUS with the core reset 3 link cycles before to 3 after the command's end:%s", text);
+    foreach (values[i]) begin
+      if (!(values[i] inside {32'h0, 32'h3, 32'h7}))
+        ctrl.fail($sformatf("spi: STATUS %02h across a core reset, a state that the core never had", values[i]));
+      if (i > 0 && values[i] < values[i - 1])
+        ctrl.fail($sformatf("spi: STATUS across a core reset went from %02h back to %02h", values[i - 1], values[i]));
+    end
+    if (values[0] != 32'h0 || values[$] != 32'h7) ctrl.fail("spi: STATUS reads do not span the core reset");
+    closed_running = values.find_index(x) with (x == 32'h3);
+    if (closed_running.size() != 1)
+      ctrl.fail($sformatf("spi: STATUS showed the link closed with the core running in %0d reads, not in 1",
+                          closed_running.size()));
+  endtask
+
+  // The last command bit rises 2 ns after a link clock edge, and core_rst_n
+  // falls 'offset' link cycles after that edge, 4 ns into the cycle
+  task automatic status_beside_core_reset(int offset, output logic [31:0] data, output logic [7:0] status);
+    logic [63:0] miso;
+    logic [63:0] rest;
+    ctrl.spi_select();
+    ctrl.spi_shift(64'(8'h81 >> 1), 7, miso);
+    ctrl.spi_mosi = 1'b1;
+    @(posedge link_in_clk);
+    fork
+      begin
+        #(44.0 + 10.0 * real'(offset));
+        ctrl.assert_core_reset();
+        #(RESET_NS);
+        ctrl.core_rst_n = 1'b1;
+      end
+      begin
+        #42.0;
+        ctrl.spi_sck = 1'b1;
+        if (spi_miso !== 1'b0) ctrl.fail("spi: MISO not 0 in the command byte of a STATUS read");
+        #40.0;
+        ctrl.spi_sck = 1'b0;
+        #5.0;
+        ctrl.miso_early       = spi_miso;
+        ctrl.miso_early_valid = 1'b1;
+        ctrl.spi_shift(64'd0, 48, rest);
+      end
+    join
+    ctrl.spi_deselect();
+    if (rest[47:40] != 0) ctrl.fail($sformatf("spi: MISO %02h in the dummy byte of a STATUS read", rest[47:40]));
+    data   = rest[39:8];
+    status = rest[7:0];
   endtask
 
   // =========================================================================
@@ -1816,6 +1892,75 @@ module esino_tb;
 
     link_reset_under_answers();
     phantom_after_release();
+    fills_across_link_reset();
+  endtask
+
+  // Fills in flight across a link reset
+  // Four Fills go out back to back and the reset falls one link cycle later
+  // in each trial, so that the first is on the wire, in the receiver, in the
+  // fill queue, in the core or installed when it hits. The lines are then
+  // changed before they are asked again, so a Fill kept over the reset
+  // would give a wrong answer, and each must be fetched once more. Bursts
+  // of Fills that take the queue's pointers round more than once then check
+  // that it came back empty and consistent.
+  task automatic fills_across_link_reset();
+    controller_pkg::pending_fill fill;
+    logic [15:0]  beats[$];
+    logic [19:0]  pages[$];
+    logic [31:0]  lines[$];
+    logic [127:0] value;
+    int           fetched[4];
+    int           ids[$];
+    int           id;
+    ctrl.auto_start = 1'b1;
+    for (int trial = 0; trial < 12; trial++) begin
+      pages.delete();
+      lines.delete();
+      beats.delete();
+      for (int g = 0; g < 4; g++) begin
+        pages.push_back({5'($urandom), 8'(160 + 4 * trial + g), 7'($urandom)});
+        fill_vector_line(g, pages[g]);
+        lines.push_back(line_address(group_base(g), pages[g]));
+        ctrl.hold(lines[g]);
+        ctrl.send_request(master_of(g), pages[g], 1'($urandom), id);
+      end
+      foreach (lines[g]) begin
+        take_held_fill(lines[g], fill);
+        ctrl.release_hold(lines[g]);
+        foreach (fill.beats[k]) beats.push_back(fill.beats[k]);
+      end
+      wait_quiet();
+      ctrl.place_beats(beats);
+      link_cycles(8 + trial);
+      #3.0;
+      link_reset_pulse();
+      wait_placed();
+      ctrl.transmit_enable = 1'b1;
+      ctrl.wait_ready(20000.0);
+      link_cycles(20);
+
+      foreach (lines[g]) begin
+        value = ctrl.memory.line(lines[g]);
+        value[pages[g][6:0]] = ~value[pages[g][6:0]];
+        ctrl.store_line(lines[g], value);
+        fetched[g] = ctrl.fetch_total(lines[g]);
+        ctrl.send_request(master_of(g), pages[g], 1'($urandom), id);
+      end
+      ctrl.wait_idle(5000.0, "lines of Fills cut by a link reset");
+      foreach (lines[g]) begin
+        if (ctrl.fetch_total(lines[g]) != fetched[g] + 1)
+          ctrl.fail($sformatf("link_reset: line %08h fetched %0d times after a reset in its Fill (trial %0d), not once",
+                              lines[g], ctrl.fetch_total(lines[g]) - fetched[g], trial));
+      end
+    end
+
+    // twelve Fills in bursts of four
+    for (int round = 0; round < 3; round++) begin
+      pages.delete();
+      for (int i = 0; i < 4; i++) pages.push_back({5'($urandom), 8'(210 + 4 * round + i), 7'($urandom)});
+      hold_misses(pages, "Fills after Fills cut by a reset", lines, ids);
+      release_all(lines, "Fills after Fills cut by a reset");
+    end
   endtask
 
   // Link resets swept over a stream of denials, so that answers are formed
@@ -2317,6 +2462,7 @@ module esino_tb;
     bist_through_link_reset();
     start_only_from_start();
     reset_overlap_sweep();
+    overlap_across_handshake();
     slow_core_register_reads();
   endtask
 
@@ -2409,6 +2555,46 @@ module esino_tb;
       ctrl.wait_ready(20000.0);
       link_cycles(10);
       for (int i = 0; i < 3; i++) ask($urandom_range(15, 0), 20'($urandom));
+    end
+  endtask
+
+  // Overlapping resets across the queues' reset handshake
+  // Answers are on their way out when the first reset falls. The second
+  // reset is released from 157 ns before to 195 ns after the first, so that
+  // it is nested, overlaps the release, or falls inside the handshake that
+  // follows the first. The controller fails an Answer after the reset's
+  // grace time and before the Start, and expects epoch 1 only when both
+  // pins were low together. A full credit window must then be answered.
+  task automatic overlap_across_handshake();
+    real offset;
+    int  id;
+    for (int first = 0; first < 2; first++) begin
+      for (int step = 0; step < 12; step++) begin
+        offset = -160.0 + 32.0 * real'(step) + 3.3;
+        repeat (20) ctrl.send_request(4'($urandom), 20'($urandom), 1'($urandom), id);
+        link_cycles(12);
+        fork
+          begin
+            if (first == 0) ctrl.assert_core_reset();
+            else ctrl.assert_link_reset();
+            #300.0;
+            if (first == 0) ctrl.core_rst_n = 1'b1;
+            else ctrl.link_rst_n = 1'b1;
+          end
+          begin
+            #(300.0 + offset - 110.0);
+            if (first == 0) ctrl.assert_link_reset();
+            else ctrl.assert_core_reset();
+            #110.0;
+            if (first == 0) ctrl.link_rst_n = 1'b1;
+            else ctrl.core_rst_n = 1'b1;
+          end
+        join
+        ctrl.wait_ready(20000.0);
+        link_cycles(10);
+        repeat (32) ctrl.send_request(4'($urandom), 20'($urandom), 1'($urandom), id);
+        ctrl.wait_idle(5000.0, "full credit window after overlapping resets");
+      end
     end
   endtask
 
