@@ -16,7 +16,7 @@ The covering test is a run of the top-level testbench (``+test=NAME``), a
 protocol model of ``make model``, or a sign-off check. The result column
 gives what each covering test gave when it was last run.
 
-The bench runs are those of run 08 (``runs/08_signoff_pass.rst``), made
+The bench runs are those of run 13 (``runs/13_closure_signoff.rst``), made
 on 2026-12-21 through the sign-off bench check of a whole run on the RTL
 with every fix recorded here, and all twelve passed. The cases of the
 ``directed`` run stood in a second testbench until run 07. The bench runs
@@ -27,7 +27,7 @@ request. The unit testbench of the group table passed with 401 upsets
 flagged and corrected. The protocol models and their seeded checks are
 those of ``doc/protocol_models.rst``, where every check passed and every
 seeded weakening failed with its named error. Timing figures are from the
-sign-off slack check named in each row. In run 08 every timing check of
+sign-off slack check named in each row. In run 13 every timing check of
 every mode and corner passed.
 
 1 Findings
@@ -135,7 +135,7 @@ The findings are listed below.
        replayed.
      - assertions ``single_way_lookup`` and ``single_way_install`` in
        every run, and ``model/pipeline.m``
-     - both assertions held in all twelve bench runs of run 08.
+     - both assertions held in all twelve bench runs of run 13.
        ``model/pipeline.m`` passed, and pipeline-v1 and pipeline-v2
        failed as seeded.
    * - DR-10
@@ -164,8 +164,8 @@ The findings are listed below.
      - no unconstrained endpoint in the early sign-off run on the
        placement of run 02. Run 03 at sign-off, macro inputs
        included: setup +0.217 ns (func) and +0.276 ns (mbist) at the
-       slow corner, hold +0.114 ns at the fast corner in both. Run 08:
-       setup +0.031 ns in both, hold +0.118 ns at the fast corner.
+       slow corner, hold +0.114 ns at the fast corner in both. Run 13:
+       setup +0.566 ns in both, hold +0.094 ns at the fast corner.
    * - DR-13
      - A one-bit flush epoch wrapped after two flushes and let a waiting
        entry install data from before the second flush.
@@ -273,9 +273,9 @@ link cycles. Every case passed in the bench runs of run 05.
 
 The receiver's alignment after a link reset (DR-6) and the reset of the
 queues' stored words (R2-2) are fixed in the RTL and covered by the cases
-named in their rows. The points below remain open. Run 08 gives the
-figures, and run 05 the details of each survivor.
+named in their rows. The points below remain open. Run 13 gives the
+figures and the reasoning for each surviving mutant.
 
-* Three mutants survive the testbench (29 of 30 and 18 of 20 are
-  caught), and 12 lines and 11 branches are neither covered nor
-  excluded.
+* Two mutants survive the testbench (30 of 30 and 18 of 20 are caught),
+  and both are argued equivalent at the pins in the record of run 13.
+  12 lines and 11 branches are neither covered nor excluded.

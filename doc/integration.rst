@@ -174,9 +174,20 @@ In scan, ``test_mode`` is held high, which clocks every flop from
 ``core_clk`` and lets the reset pads act on the flops directly. With
 ``scan_en`` high, eight chains shift at 20 MHz from ``link_in_data[7:0]``
 to ``link_out_data[7:0]``. In run 03 seven chains hold 1,519 flops and
-one holds 1,518 (``doc/specification.rst`` section 9.2). ``link_in_clk`` is not used in
+one holds 1,518 (specification, section 9.2). ``link_in_clk`` is not used in
 scan. The capture cycle is run at the shift rate, and no at-speed scan
 capture is constrained.
+
+``scan_en`` is held constant in every mode that sign-off times, so its
+buffer tree is timed on its own, at the slow corner with the routed
+wires. In run 12 it reaches the last of its 12,256 scan enable pins
+8.39 ns after the pad and its slowest edge there takes 1.45 ns. With
+the flops' setup time of 0.40 ns, the setup uncertainty of 0.2 ns and the
+2.16 ns by which the clock tree delays the capturing edge, ``scan_en``
+must settle 6.8 ns before the ``core_clk`` edge at the pads, and the
+tester should allow 10 ns. At the 20 MHz shift rate
+this is met by changing ``scan_en`` one shift period (50 ns) ahead of the
+first shift edge and of the capture edge.
 
 Memory BIST runs when ``mbist_en`` is high as ``core_rst_n`` is released.
 The core first initializes its arrays in 256 core cycles, which needs
@@ -212,13 +223,15 @@ The figures are given by the sign-off power and IR checks, recorded in
                   over every layer in use, for the package and board
    Liberty        a timing model of the chip at its pins in functional
                   mode, one per corner (slow, typical and fast), each
-                  written with only that corner's views loaded and without
-                  the board's driving cell
+                  written with only that corner's views and its RC
+                  corner's parasitics loaded, and without the board's
+                  driving cell
    Netlist        the routed Verilog netlist with pads, and a copy with
                   supply pins
-   SPEF           extracted parasitics at the nominal rules, and at 1.12
-                  and 0.88 times them for the maximum and minimum RC
-                  corners as sign-off takes them
+   SPEF           extracted parasitics at the nominal rules, and with 1.12
+                  and 0.88 times their capacitance for the maximum and
+                  minimum RC corners, as sign-off takes them; these are the
+                  files that the final stage timed
    SDC            the constraints of each mode, ``func``, ``scan_shift`` and
                   ``mbist``
    Pad order      every pad with its side, position, instance, cell and

@@ -28,9 +28,11 @@ scrubber sweeps the arrays.
 
 The chip has one physical level, ``esino_iommu``. Timing, power and IR
 drop are analysed flat, so the IR-drop limit is not divided between levels.
-At about 31,000 cells and eleven macros the whole chip places and routes
-in one run, and a separate core partition would only add a boundary across
-the forwarded clock and the IR budget.
+The first estimate of about 31,000 placed cells was corrected by the
+trial synthesis to about 40,000 synthesized cells (section 11). At that
+size and with eleven macros the whole chip places and routes in one run,
+and a separate core partition would only add a boundary across the
+forwarded clock and the IR budget.
 
 Figures in this document are plan figures unless a run is named. The
 measured figures are in the run records in ``runs/``.
@@ -862,7 +864,13 @@ The shift select ``scan_select`` is ``scan_en`` AND ``test_mode``, so
 ``test_mode`` low alone keeps every flop functional. It drives the scan
 enable of every flop through a buffer tree of its own, which the flow
 builds at stitching with at most eight sinks per buffer, 1,736 buffers in
-4 levels in run 03. It also switches the eight output muxes to the chain
+4 levels in runs 03 and 12. Repair of slew and load reworks part of it,
+and the tree of run 12 holds 2,074 buffers and inverters at the end. No
+mode times it, because every mode holds ``scan_en`` constant, so the
+final stage times it alone at the slow corner: in run 12 the last scan
+enable pin switches 8.39 ns after the pad, with a slowest edge of
+1.45 ns, and the integration notes give the settling time that a tester
+must allow. It also switches the eight output muxes to the chain
 outputs and is the test enable of every clock gate, so each storage word
 of the clock-crossing queues and the register bridge shifts like any
 other flop.
@@ -879,7 +887,7 @@ slow corner at sign-off. No other chain changes tree.
 
 The macros are not in the chains. Their read registers are, and the
 macros themselves are tested by BIST. A shift simulation through every
-chain of the final netlist passed in run 08 (``make scan-sim-final``),
+chain of the final netlist passed in runs 08, 12 and 13 (``make scan-sim-final``),
 and a broken chain makes it fail.
 
 9.3 Memory BIST
@@ -985,20 +993,26 @@ to TopMetal2.
 10.5 Spare cells, decap and filler
 ----------------------------------
 
-Spare cells stand in groups of about 2% of the instances, about 620 cells
-at 31,000. No flop may be more than 150 um from a group. On a square grid
-of 200 um pitch no point is farther than 141 um from a grid point, so the
-groups are placed on such a grid, about 60 points over the core, and a
-point that falls on a macro is moved into the channel below it or dropped
-where no flop is within its reach. Each group holds flops with reset,
-two-input NAND and NOR gates, inverters, buffers and a 2-to-1 multiplexer,
-with their inputs tied off.
+Spare cells stand in groups that hold 2.0% of the instances of the final
+layout, counting every standard cell but fill, decap and antenna diodes,
+and no flop may be more than 150 um from a group. On a square grid of
+200 um pitch no point is farther than 141 um from a grid point, so the
+groups are placed on such a grid over the core, and a point that falls
+on a macro is moved into the channel below it or dropped where no flop is
+within its reach. Each group holds flops with reset, two-input NAND and
+NOR gates, inverters, buffers and a 2-to-1 multiplexer, with their inputs
+tied off.
 
-Decap cells and then filler cells go into every empty site as the last
-step of placement. They are placed after timing and IR are closed, and the
-sign-off figures are taken after fill, so that the fill is seen to cost no
-timing or IR margin. A site that no decap cell can take without a design
-rule fault takes a filler cell.
+The groups go in after the repair of the placed design. The clock trees,
+hold repair and repair on global routes still add cells after that, 12%
+of the count in run 10, so the groups are sized for 1.12 times the count
+at that point. The sign-off layout of run 12 has 92 groups of
+12 cells, 1,104 cells or 2.01% of its 54,858 instances,
+and its farthest flop is 145.3 um from a group.
+
+Decap cells and then filler cells go into every empty site. Decap goes in
+before detailed routing, filler after it. A site that no decap cell can
+take without a design rule fault takes a filler cell.
 
 10.6 IR drop
 ------------
@@ -1024,21 +1038,49 @@ whose arrival puts the link flops level with the core flops in
 ``scan_shift``. The tree builder may copy neither the mux nor a clock
 gate, because a copy of the mux keeps the open scan input.
 
-The trees of run 03 after detailed routing are listed below, at the slow
-corner on the flow's own extraction.
+The trees of run 12 after detailed routing are listed below, at the slow
+corner and maximum RC, as the final stage reports them.
 
-.. table:: Clock trees, run 03
+.. table:: Clock trees, run 12
 
    ========  =======  ==========  ================  ========  ========
    Clock     Buffers  Registers   Latency (ns)      Mean      Spread
    ========  =======  ==========  ================  ========  ========
-   core_clk  1,602    10,013      1.784 to 2.000    1.899 ns  0.216 ns
-   link_clk  497      2,341       2.071 to 2.193    2.143 ns  0.122 ns
+   core_clk  1,704    10,005      2.294 to 2.515    2.424 ns  0.220 ns
+   link_clk  436      2,342       2.333 to 2.404    2.375 ns  0.071 ns
    ========  =======  ==========  ================  ========  ========
 
-The eleven macro clock pins arrive at 1.808 to 1.951 ns in run 03,
+The eleven macro clock pins arrive at 2.318 to 2.443 ns in run 12,
 inside the range of the core registers, so no macro has a branch of its
 own.
+
+10.8 Metal fill
+---------------
+
+Metal fill is drawn into the GDS after the seal ring, in tiles, to meet
+the kit's density rules on every metal: at least 35% over the chip on
+Metal1 to Metal5 and 25% on the top metals, and at least 25% in every
+800 x 800 um window on Metal1 to Metal5. Fill keeps 0.5 um from drawn
+metal of its own layer, 3 um on the top metals.
+
+Fill adds capacitance that no step before it sees, and it may cost no
+timing or IR margin. The final stage therefore lists every net on a path
+that ends under 0.8 ns of setup slack at the slow corner, and fill keeps
+2 um from those nets' wires on their own layer and on the layers next to
+it. Without this keep-out, fill cost the worst path 0.47 ns (run 10);
+with it, 0.11 ns (run 11).
+
+Because the fill is not in the DEF that sign-off extracts, its cost is
+measured by the project's own timing run (``make fill-timing``). The
+final database is extracted three times, without its decap cells, as it
+is, and with the fill's rectangles on the ground net, and every mode is
+timed at both corners. Grounded fill takes more capacitance than the
+floating fill on silicon, so the figures bound its cost from above. The
+run fails if any slack with fill is negative. Fill joins no supply net
+and draws no current, so it leaves the static drop unchanged. Decap
+cells add only their leakage, and the drop without them is measured by
+sign-off's power and drop checks on the layout with the decap cells taken
+out (``signoff/esino_iommu_no_decap.toml``).
 
 11 Sizes and margins
 ====================
@@ -1091,6 +1133,99 @@ synthesis gave 40,081 cells with 4 entries, 45,491 with 8 and 51,500 with
 12, pads and macros included (run record 01 in ``runs/``). Every setting
 lies above 31,000, so the smallest, 4, is used, and at most four misses
 are outstanding.
+
+The planned size is therefore about 40,000 synthesized cells at 4
+entries, pads and macros included, in place of the first estimate of
+about 31,000 placed cells. The gap comes mainly from the flop-based
+crossing queues (the 64-word answer queue alone holds 3,072 bits), and
+about 1,350 cells come with each further entry.
+
+11.1 Placed cells by kind
+-------------------------
+
+Placement adds scan, clock trees, spares, antenna diodes, tie cells and
+repair to the synthesized netlist. The placed cells of the sign-off
+layout of run 12 are counted by kind below (``make census``), fill and
+decap left out.
+
+.. table:: Placed cells by kind, run 12
+
+   ===================  ======  ===========  ==========================================
+   Kind                 Cells   Area (um2)   Made by
+   ===================  ======  ===========  ==========================================
+   Logic                26,474  255,517      synthesis, and cones rebuilt by timing
+                                             repair
+   Flops                12,152  772,131      synthesis, swapped for scan flops
+   Limit buffers        5,235   48,105       repair of slew, load, fanout and wire
+                                             length
+   Setup buffers        2,434   15,141       setup repair
+   Tie cells            2,721   19,748       repair, beside the flops they hold
+   Antenna diodes       2,326   12,661       one at each macro input and macro-driven
+                                             gate, and antenna repair
+   Clock tree           2,140   50,878       clock tree synthesis
+   Scan enable tree     1,407   10,211       the scan stitching's own tree
+   Spares               1,472   22,702       92 groups of 12 cells and their ties
+   Hold cells           823     11,971       hold repair
+   Placed               57,184  1,219,065    fill and decap left out
+   ===================  ======  ===========  ==========================================
+
+The large classes beside the logic have these causes.
+
+* Every register is a scan flop with reset (``sg13g2_sdfrbpq``), since
+  the kit has no scan flop without one. A register without a reset has
+  its reset pin tied high, and the tie cells stand beside their flops,
+  which gives 2,721 tie cells for 6,991 tied pins.
+* The kit's fanout limit of 8 holds for every net, so a net with more
+  loads needs a buffer tree. The scan enable reaches 12,256 pins and
+  the reset trees about as many, and 4,774 buffers are needed by the
+  fanout limit alone over all trees (the floor in the census). Of the
+  9,058 buffers and inverters that layout added, 2,074 serve
+  the scan enable and 1,693 the resets.
+* Each macro input and each gate that a macro output drives has an
+  antenna diode, because the macro abstracts carry no antenna data.
+* Hold repair adds delay mainly in front of the macros' data inputs,
+  whose library hold time is large (0.78 ns at the slow corner): 484 of
+  the 823 hold cells of run 11 feed macro pins, 117 lie
+  between pads and flops, and only 23 lie on scan chain links
+  between flops, so stitching the chains in clock-leaf order would
+  save no more than these.
+
+Run 10 removed what did not serve the function. The placer had buffered
+and sized the netlist as it spread the cells, against nominal wires and
+before the clock trees, and those 8,967 buffers were replaced by repair
+on the legal placement with 1,240 fewer cells in all. The repair margins
+that run 08 kept for the missing RC corner (25% slew and 15% load) are
+down to 10% and 5%.
+
+11.2 Timing corners and margins
+-------------------------------
+
+Every step of the flow times each mode at the corners that sign-off uses:
+the slow corner at maximum RC, 1.12 times the nominal capacitance, and
+the fast corner at minimum RC, 0.88 times, both at nominal resistance.
+Placement and global-route estimates scale the platform's per-length
+values so, and routed wires are extracted as sign-off extracts them. On
+the final database the flow then reads the worst setup and hold slack of
+each mode and corner as sign-off does (run 12, ``make
+timing-correlation``). The repair margins cover only what the estimates
+miss.
+
+.. table:: Repair margins
+
+   ======================== ======== ==========================================
+   Margin                   Value    Reason
+   ======================== ======== ==========================================
+   Setup, before routing    0.2 ns   global routes read the worst path 0.19 ns
+                                     better than its extraction (run 08)
+   Setup, routed wires      0.15 ns  keeps the aim of 0.1 ns in hand after
+                                     the last reroute
+   Hold                     0.1 ns   routing took 0.016 to 0.020 ns of the
+                                     worst hold (run 11); aim 0.05 ns
+   Hold, macro clock pins   0.15 ns  the specification's 0.05 ns and 0.1 ns
+                                     that routing takes at the macro pins
+   Slew, load               10%, 5%  nets that detailed routing lengthens;
+                                     repair on routed wires follows
+   ======================== ======== ==========================================
 
 12 Protocol models
 ==================
@@ -1225,7 +1360,10 @@ listed below.
    fill_ecc    single and double errors in fill data, refetch and reason 3
    array_ecc   single and double errors in every array, scrub, refetch into
                the failed way, answer from a good way
-   spi         every register, status bytes, reads at the fastest spi_sck
+   spi         every register, status bytes, reads at the fastest spi_sck,
+               STATUS read with a core reset falling from 3 link cycles
+               before to 3 after the end of the command (00h, then 03h
+               exactly once, then 07h, and no other code)
    core_reset  core reset alone in mid-traffic with both queues partly full,
                a late fill, an access in the first cycle after, a core
                reset at 60 placements across the write of one answer
@@ -1233,7 +1371,9 @@ listed below.
    link_reset  link reset during a fill, a request and an SPI write, two
                resets back to back, a late fill, an access in the first
                cycle after, a release inside a Fill with link_in_valid
-               held high past the next Ready
+               held high past the next Ready, four Fills cut by a link
+               reset at 12 points and each line fetched exactly once more,
+               bursts of Fills that wrap the fill queue's pointers
    mbist       memory BIST to done, and the load of the IR-drop check
    directed    writes into the three group-table copies, codewords of PVC
                and IOTLB installs in the macros, a single error at every
@@ -1243,7 +1383,10 @@ listed below.
                BIST through a link reset, no Start taken from a Request or
                Flush whose low byte equals the epoch, core and link resets
                at offsets from -14 to +30 link cycles, register reads at
-               core periods of 60 to 400 ns
+               core periods of 60 to 400 ns, a second reset released from
+               157 ns before to 195 ns after the first in 24 trials with
+               answers in flight, in both orders, and a full credit window
+               answered after it
    =========== ===============================================================
 
 The counterexamples of the protocol models are cases of these runs. The
@@ -1280,24 +1423,28 @@ ways.
 -------------------------
 
 Coverage and mutants are measured by sign-off over the testbench's
-twelve runs. The results of run 08 (``runs/08_signoff_pass.rst``) are
+twelve runs. The results of run 13 (``runs/13_closure_signoff.rst``) are
 given below.
 
-.. table:: Coverage and mutants, run 08
+.. table:: Coverage and mutants, run 13
 
    ======================= =========== ======== ========
    Measure                 Result      Percent  Floor
    ======================= =========== ======== ========
    Lines                   1,431/1,443 99.17    90
    Branches                515/526     97.91    90
-   Mutants, all modules    29/30       96.7     85
+   Mutants, all modules    30/30       100.0    85
    Mutants, control logic  18/20       90.0     70
    ======================= =========== ======== ========
 
 Before the ``directed`` run joined the testbench, 21 of 30 and 14 of 20
 mutants were caught (run 06). Two code points are excluded from coverage
-with their reasons in ``signoff/esino_iommu.toml``. The three surviving
-mutants are those of run 05, whose record explains each.
+with their reasons in ``signoff/esino_iommu.toml``. The STATUS sweep of
+the ``spi`` run catches the mutant that takes out the filter on the core
+state, which survived up to run 12. The two mutants that survive, one
+that keeps the fill queue's write side released and one that leaves the
+answer queue's read acknowledge without a reset, are shown equivalent at
+the pins in the record of run 13.
 
 15 RTL freeze
 =============

@@ -10,3 +10,9 @@ run,record,stage,miss_entries,cells,core_um,wns_core_ns,tns_core_ns,wns_link_ns,
 07,07_density_outputs_signoff.rst,sign-off,4,,2190.72 x 1644.30,0.132,,,,0.101,0,0,1204500,clean-clone make signoff FAIL on the register check alone (141 of 11268); slack and DRC pass
 08,08_signoff_pass.rst,sign-off,4,57653,2190.72 x 1644.30,0.031,0.000,,,0.073,0,0,1203967,clean-clone make signoff PASS; IR drop 0.33%; power 123.4 mW
 09,08_signoff_pass.rst,sign-off,4,57653,2190.72 x 1644.30,0.031,0.000,,,0.073,0,0,1203967,repeat of make signoff on the final tree (87308e8): PASS with figures equal to run 08
+10,10_flow_signoff_correlation.rst,final,4,58048,2190.72 x 1644.30,0.261,0.000,,,0.071,0,,,build a: flow at sign-off's RC corners and Liberty with the open tool's extraction; sign-off slack and hold within 1 ps
+10,10_flow_signoff_correlation.rst,final,4,56808,2190.72 x 1644.30,0.337,0.000,,,0.070,0,,1211778,build b: placer keeps the netlist; grounded fill without keep-out costs 0.468 ns (fill check fails)
+10,10_flow_signoff_correlation.rst,final,4,57023,2190.72 x 1644.30,0.234,0.000,,,0.069,0,,1216996,build c: spares after repair; spares 1.85% of the final count
+11,11_fill_keepout.rst,final,4,57184,2190.72 x 1644.30,0.566,0.000,,,0.087,0,0,1219065,fill keeps 2 um from 836 near-critical nets: fill costs 0.108 ns; +0.457 ns with fill; density deck 0 markers
+12,12_clean_clone_signoff.rst,sign-off,4,57184,2190.72 x 1644.30,0.566,0.000,,,0.087,0,0,1219065,clean-clone make signoff PASS (lock N/A); placed spare check fails its old band; flow and sign-off within 0.6 ps; IR 0.36%
+13,13_closure_signoff.rst,sign-off,4,57184,2190.72 x 1644.30,0.566,0.000,,,0.087,0,0,1219065,clean-clone make signoff PASS with the lock (29 checks) and every own check; +0.457 ns with fill; mutants 30/30 and 18/20; extra DRC rules 0 markers on the same layout

@@ -17,9 +17,10 @@ gds   = "build/esino_iommu/final.gds"
 # -----------------------------------------------------------------------------
 # Decks
 # -----------------------------------------------------------------------------
-# The kit's extra DRC rules run on one core and took most of the 1 h 39 min
-# of run 04 on this 7.3 mm2 die. Over 10,000 cells a release leaves them
-# out too, so the whole run does the same; the verdict prints it.
+# The kit's extra DRC rules run on one core and took 79 min of their own
+# on the layout of run 12 (esino_iommu_extra_drc.toml). Over 10,000 cells
+# a release leaves them out too, so the whole run does the same; the
+# verdict prints it.
 [decks]
 extra_rules = false
 
