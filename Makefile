@@ -92,7 +92,7 @@ $(BUILD)/final.def: $(BUILD)/final.stamp
 # The GDS script comes with the finishing step, and the target with it.
 ifneq ($(wildcard scripts/make_gds.sh),)
 final.gds: $(BUILD)/final.gds
-$(BUILD)/final.gds: $(BUILD)/final.def scripts/make_gds.sh $(wildcard scripts/*_gds.py)
+$(BUILD)/final.gds: $(BUILD)/final.def scripts/make_gds.sh $(wildcard scripts/*_gds.py) scripts/gds_layers.py
 	sh scripts/make_gds.sh $(abspath $<) $(abspath $@) > $(BUILD)/final_gds.log 2>&1 \
 	  || { tail -20 $(BUILD)/final_gds.log; exit 1; }
 endif
@@ -177,7 +177,7 @@ $(eval $(call bad_case,check-fill,bad_fill,check_fill))
 # Metal fill lies in the GDS alone, so its cost is timed here: the final
 # database is extracted with and without the fill's rectangles, and every
 # slack with fill must stay at zero or above.
-fill-timing: $(BUILD)/final.gds flow/fill_timing.tcl scripts/fill_shapes.py
+fill-timing: $(BUILD)/final.gds flow/fill_timing.tcl scripts/fill_shapes.py scripts/gds_layers.py
 	$(PYTHON) scripts/fill_shapes.py --gds $(BUILD)/final.gds --out $(BUILD)/fill_shapes.txt
 	$(LAYOUT) flow/fill_timing.tcl > $(BUILD)/fill_timing.log 2>&1; status=$$?; \
 	  sed -n '/^scene /,$$p' $(BUILD)/fill_timing.log; exit $$status

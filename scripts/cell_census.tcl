@@ -70,9 +70,10 @@ proc added_buffer {inst} {
   expr {[regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]}
 }
 
-proc input_net {inst} {
+# The net on a buffer's input or output pin.
+proc pin_net {inst side} {
   foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal]} {
+    if {($side eq "input" && [$iterm isInputSignal]) || ($side eq "output" && [$iterm isOutputSignal])} {
       return [$iterm getNet]
     }
   }
@@ -80,7 +81,7 @@ proc input_net {inst} {
 }
 
 proc tree_root {inst} {
-  set net [input_net $inst]
+  set net [pin_net $inst input]
   while {$net ne "NULL"} {
     set driver ""
     foreach iterm [$net getITerms] {
@@ -91,16 +92,7 @@ proc tree_root {inst} {
     if {$driver eq "" || ![added_buffer $driver]} {
       return $net
     }
-    set net [input_net $driver]
-  }
-  return NULL
-}
-
-proc output_net {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getNet]
-    }
+    set net [pin_net $driver input]
   }
   return NULL
 }
@@ -114,7 +106,7 @@ proc tree_sinks {net} {
     }
     set inst [$iterm getInst]
     if {[added_buffer $inst]} {
-      set next [output_net $inst]
+      set next [pin_net $inst output]
       if {$next ne "NULL"} {
         lappend sinks {*}[tree_sinks $next]
       }

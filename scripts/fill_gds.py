@@ -10,6 +10,8 @@ import time
 
 import klayout.db as db
 
+from gds_layers import FILL, METALS
+
 parser = argparse.ArgumentParser()
 parser.add_argument("--gds", required=True)
 parser.add_argument("--def", dest="def_file", required=True)
@@ -19,23 +21,12 @@ parser.add_argument("--keepout-nets", help="nets whose wires keep fill at a dist
 args = parser.parse_args()
 
 # ---------------------------------------------------------------- layers
-# GDS layer of each routing layer, and the fill datatype of the kit.
-METALS = {
-    "Metal1":    8,
-    "Metal2":    10,
-    "Metal3":    30,
-    "Metal4":    50,
-    "Metal5":    67,
-    "TopMetal1": 126,
-    "TopMetal2": 134,
-}
 ACTIV         = 1
 GATPOLY       = 5
 TRANS         = 26
 EDGESEAL      = 39
 DFPAD         = 41
 NO_METAL_FILL = 160
-FILL          = 22
 NO_FILL       = 23
 
 # ---------------------------------------------------------------- patterns

@@ -6,22 +6,12 @@ import argparse
 
 import klayout.db as db
 
+from gds_layers import FILL, METALS
+
 parser = argparse.ArgumentParser()
 parser.add_argument("--gds", required=True)
 parser.add_argument("--out", required=True)
 args = parser.parse_args()
-
-# GDS layer of each routing layer, and the fill datatype of the kit.
-METALS = {
-    "Metal1":    8,
-    "Metal2":    10,
-    "Metal3":    30,
-    "Metal4":    50,
-    "Metal5":    67,
-    "TopMetal1": 126,
-    "TopMetal2": 134,
-}
-FILL = 22
 
 layout = db.Layout()
 layout.read(args.gds)
