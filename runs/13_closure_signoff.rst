@@ -189,7 +189,16 @@ marker, so nothing needed a fix. The kit's pads, corner cells, pad
 fillers and SRAM macros stay black boxes in this run as in every other,
 and are not checked inside.
 
-5 Not checked
+5 Later changes
+===============
+
+Commit 738a02f, after this run, moved the fill scripts' table of GDS
+layers into one module and joined two procedures of the census. The
+fill of this run's layout drawn again with the changed scripts gave the
+same list of rectangles, and the census the same counts. Only documents
+changed besides.
+
+6 Not checked
 =============
 
 * The side-by-side comparison of the RTL and the mutant copies was made
