@@ -375,8 +375,11 @@ def main():
     for layer, count in sorted(counts.items()):
         print(f"fill: layer {layer}/{FILL}: {count} shapes")
 
+    # Without the dates in its headers, a rebuilt GDS is the same file as
+    # the one that sign-off read.
     options = db.SaveLayoutOptions()
     options.write_context_info = False
+    options.gds2_write_timestamps = False
     layout.write(args.out, options)
     print(f"fill: written to {args.out} in {time.time() - started:.0f} s")
 
