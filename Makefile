@@ -105,7 +105,8 @@ HANDOFF       := $(BUILD)/handoff
 HANDOFF_VIEWS := $(HANDOFF)/$(DESIGN).gds $(HANDOFF)/$(DESIGN).lef \
                  $(foreach mode,func scan_shift mbist,$(HANDOFF)/$(DESIGN)_$(mode).sdc) \
                  $(foreach corner,slow typ fast,$(HANDOFF)/$(DESIGN)_$(corner).lib) \
-                 $(foreach rc,nom max min,$(HANDOFF)/$(DESIGN)_$(rc).spef)
+                 $(foreach rc,nom max min,$(HANDOFF)/$(DESIGN)_$(rc).spef) \
+                 $(HANDOFF)/$(DESIGN).gds.sha256 $(HANDOFF)/$(DESIGN)_registers.csv
 
 handoff: $(HANDOFF_VIEWS)
 
@@ -130,6 +131,133 @@ $(HANDOFF)/$(DESIGN)_%.lib: $(BUILD)/final.def flow/handoff.tcl $(SDCS)
 $(HANDOFF)/$(DESIGN)_%.spef: $(BUILD)/final.def
 	mkdir -p $(@D)
 	cp $(BUILD)/final_$*.spef $@
+
+# The checksum is written only when sign-off's record of the run names
+# this very GDS and DEF and passed them, so the hand-off follows sign-off.
+SIGNOFF_RUN := build/signoff/$(DESIGN)
+
+$(HANDOFF)/$(DESIGN).gds.sha256: $(HANDOFF)/$(DESIGN).gds $(SIGNOFF_RUN)/report.json scripts/check_gds.py
+	$(PYTHON) scripts/check_gds.py --gds $< --def $(BUILD)/final.def --report $(SIGNOFF_RUN)/report.json \
+	  --gds-input build/$(DESIGN)/final.gds --def-input build/$(DESIGN)/final.def --out $@
+
+$(HANDOFF)/$(DESIGN)_registers.csv: $(RTL) doc/interface.rst scripts/register_map.py
+	mkdir -p $(@D)
+	$(PYTHON) scripts/register_map.py --rtl rtl --doc doc/interface.rst --out $@
+
+# ---------------------------------------------------------------- hand-off checks
+# Each view against what sign-off judged: the netlists that LVS compared,
+# the constraints that timing read at the slow corner, the GDS that DRC and
+# LVS passed, and the register map of the interface document.
+HANDOFF_LIBERTY := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+PAD_LIBERTY     := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
+BAD             := $(BUILD)/bad
+
+check-netlist:
+	$(PYTHON) scripts/check_netlist.py --handoff $(HANDOFF)/$(DESIGN).v --signoff $(SIGNOFF_RUN)/layout/final.v --cells
+	$(PYTHON) scripts/check_netlist.py --label supplies --handoff $(HANDOFF)/$(DESIGN)_supplies.v \
+	  --signoff $(SIGNOFF_RUN)/layout/final.pg.v
+
+CHECK_SDC = $(PYTHON) scripts/check_sdc.py --design $(DESIGN) --timing $(SIGNOFF_RUN)/timing \
+  --constraints constraints --liberty $(HANDOFF_LIBERTY) --pad-liberty $(PAD_LIBERTY)
+
+# The timer must read each file back without a warning.
+check-sdc:
+	$(CHECK_SDC) --handoff $(HANDOFF)
+	for mode in func scan_shift mbist; do \
+	  CHECK_NETLIST=$(abspath $(HANDOFF)/$(DESIGN).v) CHECK_SDC=$(abspath $(HANDOFF))/$(DESIGN)_$$mode.sdc \
+	    $(OPEN_LAYOUT) scripts/read_sdc_back.tcl > $(BUILD)/read_sdc_back_$$mode.log 2>&1; \
+	  status=$$?; grep "read-back" $(BUILD)/read_sdc_back_$$mode.log; [ $$status -eq 0 ] || exit 1; \
+	done
+
+check-gds:
+	$(PYTHON) scripts/check_gds.py --gds $(HANDOFF)/$(DESIGN).gds --def $(BUILD)/final.def \
+	  --report $(SIGNOFF_RUN)/report.json --gds-input build/$(DESIGN)/final.gds \
+	  --def-input build/$(DESIGN)/final.def --out $(HANDOFF)/$(DESIGN).gds.sha256
+
+check-registers:
+	$(PYTHON) scripts/register_map.py --rtl rtl --doc doc/interface.rst --out $(HANDOFF)/$(DESIGN)_registers.csv
+
+# Each damaged copy must make its check fail; the target passes only then.
+define expect_failure
+if $(2) > $(BAD)/$(1).log 2>&1; then echo "$(1): the check passed a damaged copy"; exit 1; \
+else grep "^FAIL\|differs" $(BAD)/$(1).log | head -5; fi
+endef
+
+check-netlist-bad:
+	mkdir -p $(BAD)
+	$(PYTHON) tests/cases/damage_copy.py netlist $(HANDOFF)/$(DESIGN).v $(BAD)/$(DESIGN).v
+	$(call expect_failure,netlist,$(PYTHON) scripts/check_netlist.py --handoff $(BAD)/$(DESIGN).v \
+	  --signoff $(SIGNOFF_RUN)/layout/final.v)
+
+check-sdc-bad:
+	mkdir -p $(BAD)/sdc
+	cp $(HANDOFF)/$(DESIGN)_scan_shift.sdc $(HANDOFF)/$(DESIGN)_mbist.sdc $(BAD)/sdc/
+	$(PYTHON) tests/cases/damage_copy.py sdc $(HANDOFF)/$(DESIGN)_func.sdc $(BAD)/sdc/$(DESIGN)_func.sdc
+	$(call expect_failure,sdc,$(CHECK_SDC) --handoff $(BAD)/sdc)
+
+check-gds-bad:
+	mkdir -p $(BAD)
+	$(PYTHON) tests/cases/damage_copy.py report $(SIGNOFF_RUN)/report.json $(BAD)/report.json \
+	  build/$(DESIGN)/final.gds
+	$(call expect_failure,gds_report,$(PYTHON) scripts/check_gds.py --gds $(HANDOFF)/$(DESIGN).gds \
+	  --def $(BUILD)/final.def --report $(BAD)/report.json --out $(BAD)/gds_report.sha256)
+	$(PYTHON) tests/cases/damage_copy.py gds $(HANDOFF)/$(DESIGN).gds $(BAD)/$(DESIGN).gds
+	$(call expect_failure,gds_byte,$(PYTHON) scripts/check_gds.py --gds $(BAD)/$(DESIGN).gds \
+	  --def $(BUILD)/final.def --report $(SIGNOFF_RUN)/report.json --out $(BAD)/gds_byte.sha256)
+	rm -f $(BAD)/$(DESIGN).gds
+
+check-registers-bad:
+	mkdir -p $(BAD)
+	$(PYTHON) tests/cases/damage_copy.py document doc/interface.rst $(BAD)/interface.rst
+	$(call expect_failure,registers,$(PYTHON) scripts/register_map.py --rtl rtl --doc $(BAD)/interface.rst)
+
+# The abstract is held to the final DEF, with the technology and cell
+# views for the shapes that the DEF only names, and the pad order view to
+# the specification's pad order.
+VIEW_LEF_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2/lef
+VIEW_LEFS    := $(VIEW_LEF_DIR)/sg13g2_stdcell.lef $(VIEW_LEF_DIR)/sg13g2_io.lef \
+                $(VIEW_LEF_DIR)/RM_IHPSG13_1P_256x48_c2_bm_bist.lef \
+                $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
+CHECK_LEF     = $(PYTHON) scripts/check_lef.py --def $(BUILD)/final.def \
+                --tech-lef $(VIEW_LEF_DIR)/sg13g2_tech.lef $(addprefix --cell-lef ,$(VIEW_LEFS))
+CHECK_PADS    = $(PYTHON) scripts/check_pads.py --spec doc/specification.rst
+
+$(HANDOFF)/$(DESIGN)_pads.csv: $(HANDOFF)/$(DESIGN).lef ;
+
+check-lef: $(HANDOFF)/$(DESIGN).lef $(BUILD)/final.def
+	$(CHECK_LEF) --lef $<
+
+check-pads: $(HANDOFF)/$(DESIGN)_pads.csv
+	$(CHECK_PADS) --pads $<
+
+# Each damaged copy of a view must make its check fail; the target passes
+# only then.
+define bad_view
+$(1)-bad: $(2) $(BUILD)/final.def
+	mkdir -p $(BUILD)/$(subst -,_,$(1))_bad
+	$(PYTHON) tests/cases/$(3).py $(2) $(BUILD)/$(subst -,_,$(1))_bad/$(notdir $(2))
+	if $(4) $(BUILD)/$(subst -,_,$(1))_bad/$(notdir $(2)) > $(BUILD)/$(subst -,_,$(1))_bad.log 2>&1; then \
+	  echo "$(1) passed a damaged $(notdir $(2))"; exit 1; \
+	else \
+	  grep "^FAIL" $(BUILD)/$(subst -,_,$(1))_bad.log; \
+	fi
+endef
+$(eval $(call bad_view,check-lef,$(HANDOFF)/$(DESIGN).lef,bad_lef,$(CHECK_LEF) --lef))
+$(eval $(call bad_view,check-pads,$(HANDOFF)/$(DESIGN)_pads.csv,swap_pads,$(CHECK_PADS) --pads))
+
+# The pad table of the integration notes, from the pad order view.
+pad-table: $(HANDOFF)/$(DESIGN)_pads.csv $(BUILD)/final.def
+	$(PYTHON) scripts/pad_table.py --pads $< --def $(BUILD)/final.def --out doc/pads_generated.rst
+
+.PHONY: check-lef check-pads check-lef-bad check-pads-bad pad-table
+
+HANDOFF_CHECKS := check-gds check-lef check-netlist check-sdc check-pads check-registers \
+                  check-gds-bad check-lef-bad check-netlist-bad check-sdc-bad check-pads-bad \
+                  check-registers-bad
+check-handoff: $(HANDOFF_CHECKS)
+
+.PHONY: check-netlist check-sdc check-gds check-registers check-netlist-bad check-sdc-bad \
+        check-gds-bad check-registers-bad check-handoff
 
 # ---------------------------------------------------------------- checks
 equivalence: $(BUILD)/equivalence.pass

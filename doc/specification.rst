@@ -1082,6 +1082,65 @@ cells add only their leakage, and the drop without them is measured by
 sign-off's power and drop checks on the layout with the decap cells taken
 out (``signoff/esino_iommu_no_decap.toml``).
 
+10.9 Pad order
+--------------
+
+The pads of each side are placed in the order below. The north and south
+sides are counted from their west end, and the west and east sides from
+their south end. A signal pad carries the port of the same name, and a
+supply pad the supply named in its place.
+
+.. table:: Pad order
+
+   ========= ================== ================== ============= =========
+   Position  North (22)         South (24)         West (16)     East (6)
+   ========= ================== ================== ============= =========
+   1         IOVDD              IOVDD              VSS           VSS
+   2         VSS                IOVSS              VDD           VDD
+   3         link_in_data[0]    VSS                mbist_done    VSS
+   4         link_in_data[1]    link_out_data[0]   mbist_en      VDD
+   5         link_in_data[2]    link_out_data[1]   mbist_fail    mon_temp
+   6         link_in_data[3]    link_out_data[2]   scan_en       mon_tid
+   7         link_in_data[4]    link_out_data[3]   test_mode
+   8         link_in_data[5]    link_out_data[4]   core_clk
+   9         link_in_data[6]    link_out_data[5]   core_rst_n
+   10        link_in_data[7]    link_out_data[6]   link_rst_n
+   11        link_in_clk        link_out_data[7]   spi_cs_n
+   12        link_in_valid      link_out_clk       spi_miso
+   13        link_in_data[8]    link_out_valid     spi_mosi
+   14        link_in_data[9]    link_out_data[8]   spi_sck
+   15        link_in_data[10]   link_out_data[9]   VDD
+   16        link_in_data[11]   link_out_data[10]  VSS
+   17        link_in_data[12]   link_out_data[11]
+   18        link_in_data[13]   link_out_data[12]
+   19        link_in_data[14]   link_out_data[13]
+   20        link_in_data[15]   link_out_data[14]
+   21        VDD                link_out_data[15]
+   22        IOVSS              VDD
+   23                           IOVSS
+   24                           IOVDD
+   ========= ================== ================== ============= =========
+
+The pads of a side stand at an even pitch, which is the length between
+the corner cells divided by the number of pads. The corner cells end
+320 um from each die corner, so that length is 2,351.36 um on the north
+and south sides and 1,805.66 um on the west and east sides. Each pad is
+centred in its own slot to within 1 um, because its origin is rounded down
+to the micron. The pitch and the centre of the first pad, measured from the
+die's west edge on the north and south sides and from its south edge on the
+west and east sides, are given below.
+
+.. table:: Pad pitch
+
+   ====== ============ ==================
+   Side   Pitch (um)   First centre (um)
+   ====== ============ ==================
+   North  106.880      373.440
+   South  97.973       368.987
+   West   112.854      376.427
+   East   300.943      470.472
+   ====== ============ ==================
+
 11 Sizes and margins
 ====================
 
