@@ -251,9 +251,9 @@ pad-table: $(HANDOFF)/$(DESIGN)_pads.csv $(BUILD)/final.def
 
 .PHONY: check-lef check-pads check-lef-bad check-pads-bad pad-table
 
-HANDOFF_CHECKS := check-gds check-lef check-netlist check-sdc check-pads check-registers \
-                  check-gds-bad check-lef-bad check-netlist-bad check-sdc-bad check-pads-bad \
-                  check-registers-bad
+HANDOFF_CHECKS := check-gds check-lef check-liberty check-netlist check-sdc check-pads check-registers \
+                  check-gds-bad check-lef-bad check-liberty-bad check-netlist-bad check-sdc-bad \
+                  check-pads-bad check-registers-bad
 check-handoff: $(HANDOFF_CHECKS)
 
 .PHONY: check-netlist check-sdc check-gds check-registers check-netlist-bad check-sdc-bad \
@@ -335,6 +335,35 @@ power-sources: $(BUILD)/final.def
 	CHECK_DEF=$(abspath $(BUILD)/final.def) $(OPEN_LAYOUT) scripts/power_sources.tcl | grep -v '^\['
 
 .PHONY: power-sources
+
+# ---------------------------------------------------------------- timing model
+# Each corner's timing model is timed alone in a wrapper with the ports'
+# constraints, and its port slacks are set against sign-off's flat timing
+# of the same layout. Flat timing is redone with and without the board's
+# driver, and by the model's writer, to find the cause of each difference.
+# The tolerance of 10 ps covers the writer's own timer, which puts up to
+# 9.7 ps of optimism into the slow model's inbound hold (a 15 ps lower
+# slew at the link clock mux than sign-off's timer computes).
+LIBERTY_CHECK    = $(PYTHON) scripts/check_liberty.py --signoff $(SIGNOFF_RUN) --def $(BUILD)/final.def \
+                   --build $(BUILD) --timer "$(OPEN_LAYOUT)" --writer "$(LAYOUT)" --tolerance-ps 10
+LIBERTY_VIEWS    = $(foreach corner,slow typ fast,$(HANDOFF)/$(DESIGN)_$(corner).lib) $(HANDOFF)/$(DESIGN).lef
+
+check-liberty: $(LIBERTY_VIEWS)
+	$(LIBERTY_CHECK) --handoff $(HANDOFF) --work $(BUILD)/check_liberty
+
+# Damaged copies of the models must fail on each damage; the target
+# passes only then.
+check-liberty-bad: $(LIBERTY_VIEWS)
+	$(PYTHON) tests/cases/bad_liberty.py $(HANDOFF) $(BUILD)/check_liberty_bad/handoff
+	if $(LIBERTY_CHECK) --handoff $(BUILD)/check_liberty_bad/handoff --work $(BUILD)/check_liberty_bad \
+	   --corners slow fast > $(BUILD)/check_liberty_bad.log 2>&1; then \
+	  echo "check_liberty passed damaged models"; exit 1; \
+	fi
+	grep "^FAIL slow link_in_data\[0\] hold .*no arc" $(BUILD)/check_liberty_bad.log
+	grep "^FAIL slow link_in_valid setup .*optimistic" $(BUILD)/check_liberty_bad.log
+	grep "^FAIL corners" $(BUILD)/check_liberty_bad.log
+
+.PHONY: check-liberty check-liberty-bad
 
 # ---------------------------------------------------------------- scan
 scan-sim: $(BUILD)/place.odb

@@ -164,6 +164,81 @@ if {$step eq "sdc"} {
   file delete $sdc_file.body
 }
 
+# ---------------------------------------------------------------- bounded pins
+# The SPI and reset pins are bounded by set_max_delay -ignore_clock_latency
+# to the first synchronizer stage. The model writer leaves such exceptions
+# out and gives these pins setup arcs that subtract the stage's clock
+# latency, so the early latency is added back to each row of those tables,
+# measured at that row's clock slew.
+proc add_bound_latency {lib ports} {
+  set handle [open $lib]
+  set text [read $handle]
+  close $handle
+  foreach name $ports {
+    set latency [dict create]
+    foreach path [find_timing_paths -from [get_ports $name] -path_delay max -group_path_count 100 \
+                    -endpoint_path_count 10] {
+      set clock [get_property $path endpoint_clock]
+      if {$clock eq ""} {
+        continue
+      }
+      set source [get_full_name [lindex [get_property $clock sources] 0]]
+      dict lappend latency $source [get_property $path endpoint_clock_pin]
+    }
+    set start [string first "    pin(\"$name\") \{" $text]
+    set end   [string first "\n    \}\n" $text $start]
+    set block [string range $text $start $end]
+    set groups [regexp -all -indices -inline {timing\(\) \{\s*related_pin : "(\w+)";\s*timing_type : setup_rising;} $block]
+    # Later groups first, so that earlier offsets hold
+    set pairs {}
+    foreach {group related} $groups {
+      set pairs [linsert $pairs 0 [list $group $related]]
+    }
+    foreach pair $pairs {
+      lassign $pair group related
+      lassign $group first
+      set source [string range $block {*}$related]
+      if {![dict exists $latency $source]} {
+        continue
+      }
+      set close [string first "\n      \}" $block $first]
+      set body  [string range $block $first $close]
+      regexp {constraint\((\w+)\)} $body -> template
+      set at    [string first "index_1(\"" $text [string first "lu_table_template($template)" $text]]
+      set slews [string range $text [expr {$at + 9}] [expr {[string first "\"" $text [expr {$at + 9}]] - 1}]]
+      set shifts {}
+      foreach slew [split $slews ,] {
+        set_input_transition $slew [get_ports $source]
+        set worst 0.0
+        foreach pin [dict get $latency $source] {
+          set worst [expr {max($worst, [get_property $pin arrival_min_rise])}]
+        }
+        lappend shifts $worst
+      }
+      set_input_transition 0 [get_ports $source]
+      set fixed ""
+      set rest $body
+      while {[regexp -indices {values\(([^)]*)\)} $rest whole inner]} {
+        set rows {}
+        set index 0
+        foreach row [regexp -all -inline {"[^"]*"} [string range $rest {*}$inner]] {
+          set shift [lindex $shifts $index]
+          lappend rows "\"[join [lmap value [split [string trim $row \"] ,] {format %.5f [expr {$value + $shift}]}] ,]\""
+          incr index
+        }
+        append fixed [string range $rest 0 [expr {[lindex $whole 0] - 1}]] "values([join $rows ",\\\n "])"
+        set rest [string range $rest [expr {[lindex $whole 1] + 1}] end]
+      }
+      append fixed $rest
+      set block [string replace $block $first $close $fixed]
+    }
+    set text [string replace $text $start $end $block]
+  }
+  set handle [open $lib w]
+  puts -nonewline $handle $text
+  close $handle
+}
+
 # ---------------------------------------------------------------- timing model
 # The board's driving cell would be counted into every arc of the model,
 # so the model is written from the functional constraints without it.
@@ -174,4 +249,5 @@ if {$step eq "model"} {
   set_propagated_clock [all_clocks]
   read_spef $build_dir/final_[dict get {slow max typ nom fast min} $corner].spef
   write_timing_model -library_name ${design}_$corner $handoff_dir/${design}_$corner.lib
+  add_bound_latency $handoff_dir/${design}_$corner.lib {spi_sck spi_cs_n spi_mosi core_rst_n link_rst_n}
 }
