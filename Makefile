@@ -431,6 +431,22 @@ signoff: final $(if $(wildcard scripts/make_gds.sh),final.gds)
 	$(MAKE) -k -o $(BUILD)/final.def $(OWN_CHECKS) || status=1; \
 	exit $$status
 
+# ---------------------------------------------------------------- release
+# A release run judges at the release bars, where nothing may be open and
+# the figures are compared with runs/signoff.csv but not recorded, so the
+# record comes from a make signoff of the same commit. The project's own
+# checks, the hand-off views and their checks then run on the same
+# database and against this run's reports.
+RELEASE_CHECKS := $(OWN_CHECKS) check-floorplan check-floorplan-bad $(HANDOFF_CHECKS)
+
+release: final $(if $(wildcard scripts/make_gds.sh),final.gds)
+	status=0; \
+	signoff run signoff/$(DESIGN).toml -j 8 --release --out build/signoff/$(DESIGN) || status=1; \
+	$(MAKE) -k -o $(BUILD)/final.def handoff $(RELEASE_CHECKS) || status=1; \
+	exit $$status
+
+.PHONY: release
+
 clean:
 	rm -rf $(BUILD) $(CI_DIR)
 
