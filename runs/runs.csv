@@ -16,3 +16,5 @@ run,record,stage,miss_entries,cells,core_um,wns_core_ns,tns_core_ns,wns_link_ns,
 11,11_fill_keepout.rst,final,4,57184,2190.72 x 1644.30,0.566,0.000,,,0.087,0,0,1219065,fill keeps 2 um from 836 near-critical nets: fill costs 0.108 ns; +0.457 ns with fill; density deck 0 markers
 12,12_clean_clone_signoff.rst,sign-off,4,57184,2190.72 x 1644.30,0.566,0.000,,,0.087,0,0,1219065,clean-clone make signoff PASS (lock N/A); placed spare check fails its old band; flow and sign-off within 0.6 ps; IR 0.36%
 13,13_closure_signoff.rst,sign-off,4,57184,2190.72 x 1644.30,0.566,0.000,,,0.087,0,0,1219065,clean-clone make signoff PASS with the lock (29 checks) and every own check; +0.457 ns with fill; mutants 30/30 and 18/20; extra DRC rules 0 markers on the same layout
+14,14_release_signoff.rst,sign-off,4,57184,2190.72 x 1644.30,0.566,0.000,,,0.087,0,0,1219065,make release from a clean clone of fb72b93: SIGNOFF PASS at the release bars (30 checks; record 19 of 19); every project and hand-off check passed; GDS without header dates
+15,15_repeat_signoff.rst,sign-off,4,57184,2190.72 x 1644.30,0.566,0.000,,,0.087,0,0,1219065,repeat make signoff from a second clean clone of fb72b93: SIGNOFF PASS; runs/signoff.csv written equal to the committed file; DEF and GDS equal to run 14's
