@@ -22,53 +22,26 @@ names its run, and the measured ones are in ``runs/``.
 1.1 Pads by side
 ----------------
 
-The pads are spread evenly along each side in the order listed below. The
-north and south sides are counted from their west end, and the west and
-east sides from their south end. Each pad instance in
-``rtl/esino_iommu.sv`` is named ``u_pad_`` with the side letter and the
-pin name, the bit index after an underscore (``u_pad_n_link_in_data_7``),
-and a supply pad carries its supply name and a number
-(``u_pad_s_iovdd_1``). The order is the one that the pad placement script
-sets, and the pad order view of the hand-off is written from the placed
-layout (section 8).
+The pads are spread evenly along each side in the order given in the
+specification (section 10.9). The north and south sides are counted from
+their west end, and the west and east sides from their south end. Each pad
+instance in ``rtl/esino_iommu.sv`` is named ``u_pad_`` with the side letter
+and the pin name, the bit index after an underscore
+(``u_pad_n_link_in_data_7``), and a supply pad carries its supply name and a
+number (``u_pad_s_iovdd_1``). The order is the one that the pad placement
+script sets, and the pad order view of the hand-off is written from the
+placed layout (section 8).
 
-.. table:: Pad order
+Every pad is listed below with its side, its position on that side, its
+cell and the centre of the pad cell in um from the lower-left corner of the
+die, as the pad order view of run 14 gives them.
 
-   ========= ========================== ========================== =====================
-   Position  North (22)                 South (24)                 West (16)
-   ========= ========================== ========================== =====================
-   1         IOVDD                      IOVDD                      VSS
-   2         VSS                        IOVSS                      VDD
-   3         link_in_data[0]            VSS                        mbist_done
-   4         link_in_data[1]            link_out_data[0]           mbist_en
-   5         link_in_data[2]            link_out_data[1]           mbist_fail
-   6         link_in_data[3]            link_out_data[2]           scan_en
-   7         link_in_data[4]            link_out_data[3]           test_mode
-   8         link_in_data[5]            link_out_data[4]           core_clk
-   9         link_in_data[6]            link_out_data[5]           core_rst_n
-   10        link_in_data[7]            link_out_data[6]           link_rst_n
-   11        link_in_clk                link_out_data[7]           spi_cs_n
-   12        link_in_valid              link_out_clk               spi_miso
-   13        link_in_data[8]            link_out_valid             spi_mosi
-   14        link_in_data[9]            link_out_data[8]           spi_sck
-   15        link_in_data[10]           link_out_data[9]           VDD
-   16        link_in_data[11]           link_out_data[10]          VSS
-   17        link_in_data[12]           link_out_data[11]
-   18        link_in_data[13]           link_out_data[12]
-   19        link_in_data[14]           link_out_data[13]
-   20        link_in_data[15]           link_out_data[14]
-   21        VDD                        link_out_data[15]
-   22        IOVSS                      VDD
-   23                                   IOVSS
-   24                                   IOVDD
-   ========= ========================== ========================== =====================
+.. include:: pads_generated.rst
 
-The east side holds, from its south end, VSS, VDD, VSS, VDD, ``mon_temp``
-and ``mon_tid``, so the two monitor pads stand beside the keep-out.
-
-Each link clock pad sits in the middle of its data pads. The south side
-carries two pairs of ring supply pads, one pair at each end, because its
-18 outputs switch together into 10 pF each.
+The two monitor pads stand at the north end of the east side, beside the
+keep-out. Each link clock pad sits in the middle of its data pads. The
+south side carries two pairs of ring supply pads, one pair at each end,
+because its 18 outputs switch together into 10 pF each.
 
 1.2 Supplies
 ------------
@@ -111,6 +84,31 @@ The outbound window is met into 10 pF per pin, trace and receiver
 together. Every output, ``link_out_clk`` included, uses the kit's 30 mA
 output pad.
 
+The slack at the pins in the functional mode, worst over the pins of each
+group, is listed below from sign-off's flat timing of run 14 with the
+routed parasitics of each corner. Setup slack is how much later than the
+window an input may change, or how much earlier an output changes than
+the window's end. Hold slack is how much earlier than the window an input
+may change, or how much later an output changes than the window's start.
+
+.. table:: Link slack at the pins, run 14
+
+   ================ ====== ======== ========= ========
+   Pins             Check  Slow     Typical   Fast
+   ================ ====== ======== ========= ========
+   link_in_data     setup  2.958 ns 3.826 ns  4.296 ns
+   link_in_data     hold   0.708 ns 0.770 ns  0.832 ns
+   link_in_valid    setup  4.066 ns 4.493 ns  4.739 ns
+   link_in_valid    hold   0.804 ns 0.860 ns  0.913 ns
+   link_out_data    setup  1.371 ns 2.627 ns  3.315 ns
+   link_out_data    hold   1.581 ns 0.763 ns  0.344 ns
+   link_out_valid   setup  1.430 ns 2.660 ns  3.333 ns
+   link_out_valid   hold   1.706 ns 0.837 ns  0.391 ns
+   ================ ====== ======== ========= ========
+
+The slow corner is 1.08 V and 125 C, the typical 1.2 V and 25 C and the
+fast 1.32 V and -40 C (the macros' -55 C model at the fast corner).
+
 2.2 Link start-up
 -----------------
 
@@ -139,6 +137,14 @@ monitor is placed after hand-off in the 250 x 250 um keep-out at the
 north-east corner of the core, next to these pads. The keep-out contains
 no cells, macros, supply straps or signal wires of the chip, so the
 monitor brings its own supply connection and its wires to the two pads.
+
+The keep-out spans x = 2,341.04 to 2,591.04 um and y = 1,794.98 to
+2,044.98 um from the lower-left corner of the die. It is a routing
+blockage on Metal1 to TopMetal2 in the final DEF, and the LEF abstract
+leaves it open on every layer (section 8). ``mon_temp`` is centred at
+(2,761.00, 1,674.00) um and ``mon_tid`` at (2,761.00, 1,975.00) um, so the
+monitor's wires pass under the core ring, which lies on TopMetal1 and
+TopMetal2 between the keep-out and the east pads.
 
 5 Reset and start-up
 ====================
@@ -170,17 +176,29 @@ again after Start where it still needs them.
 6 Test modes
 ============
 
+6.1 Scan
+--------
+
 In scan, ``test_mode`` is held high, which clocks every flop from
-``core_clk`` and lets the reset pads act on the flops directly. With
-``scan_en`` high, eight chains shift at 20 MHz from ``link_in_data[7:0]``
-to ``link_out_data[7:0]``. In run 03 seven chains hold 1,519 flops and
-one holds 1,518 (specification, section 9.2). ``link_in_clk`` is not used in
-scan. The capture cycle is run at the shift rate, and no at-speed scan
-capture is constrained.
+``core_clk`` and lets the reset pads act on the flops directly.
+``link_in_clk`` is not used. Eight chains of 1,519 flops each (run 14)
+shift from ``link_in_data[7:0]`` to ``link_out_data[7:0]``, chain i from
+bit i to bit i. The capture cycle is run at the shift rate, and no
+at-speed capture is constrained. A pattern is applied as follows.
+
+#. Hold ``test_mode`` high, ``mbist_en`` low, ``spi_cs_n`` high and both
+   resets high, and run ``core_clk`` at 20 MHz or slower.
+#. Raise ``scan_en`` at least 10 ns before the first shift edge of
+   ``core_clk``.
+#. Shift 1,519 cycles. Inputs are sampled on the rising edge and the
+   outputs change after it.
+#. Lower ``scan_en`` at least 10 ns before the capture edge, give one
+   capture edge, and raise ``scan_en`` again at least 10 ns before the
+   next shift edge.
 
 ``scan_en`` is held constant in every mode that sign-off times, so its
 buffer tree is timed on its own, at the slow corner with the routed
-wires. In run 12 it reaches the last of its 12,256 scan enable pins
+wires. In run 14 it reaches the last of its 12,256 scan enable pins
 8.39 ns after the pad and its slowest edge there takes 1.45 ns. With
 the flops' setup time of 0.40 ns, the setup uncertainty of 0.2 ns and the
 2.16 ns by which the clock tree delays the capturing edge, ``scan_en``
@@ -189,52 +207,195 @@ tester should allow 10 ns. At the 20 MHz shift rate
 this is met by changing ``scan_en`` one shift period (50 ns) ahead of the
 first shift edge and of the capture edge.
 
-Memory BIST runs when ``mbist_en`` is high as ``core_rst_n`` is released.
-The core first initializes its arrays in 256 core cycles, which needs
-``link_rst_n`` high. All eleven macros are then tested in parallel at the
-core clock by a March C- test of 2,564 core cycles. ``mbist_done`` then
-rises and ``mbist_fail`` shows the result, which is also in STATUS. During
-BIST the receiver drops inbound messages and core registers answer SPI
-with status 01h. BIST ends only with another core reset, with
-``mbist_en`` low.
+6.2 Memory BIST
+---------------
+
+Memory BIST tests all eleven macros in parallel at the core clock with a
+March C- test of 2,564 core cycles. It runs as follows.
+
+#. Hold ``core_rst_n`` low, ``mbist_en`` high, ``test_mode`` and
+   ``scan_en`` low and ``link_rst_n`` high, with ``core_clk`` running at
+   up to 140 MHz. ``link_in_clk`` must run for the reset of the queues
+   and for SPI.
+#. Release ``core_rst_n`` and keep ``mbist_en`` high. The core first
+   initializes its arrays in 256 core cycles and then runs the test.
+#. Wait for ``mbist_done`` to rise. In the testbench run ``mbist`` of
+   run 14 it rose 20.23 us after the release of ``core_rst_n``, about
+   2,830 core cycles of 7.142 ns. The cycles beyond the 256 and the
+   2,564 are those of the reset synchronizer and the start of the test.
+#. Read ``mbist_fail`` 15 ns or more after ``mbist_done`` is seen high.
+   High means a fault in at least one macro. Both pins then hold until
+   the next core reset, and STATUS bits 3 and 4 give the same result
+   over SPI.
+#. End BIST with another core reset, with ``mbist_en`` low.
+
+During BIST the receiver drops inbound messages and core registers
+answer SPI with status 01h.
 
 7 Supply current
 ================
 
-BIST accesses all eleven macros in every cycle and draws the largest core
-current of any mode. The IR-drop budget is set at 1.25 times this load.
-The figures are given by the sign-off power and IR checks, recorded in
-``runs/``.
+The sign-off power analysis of run 14 takes its activity from the
+testbench run ``mbist``, whose BIST accesses all eleven macros in every
+cycle and draws the largest core current of any mode. It covers
+56.46 us of that run at the typical corner (1.2 V, 25 C) and gives the
+figures below.
+
+.. table:: Power at the BIST load, run 14
+
+   ========================= ==========
+   Part                      Power (mW)
+   ========================= ==========
+   Registers                 42.55
+   Pad cells                 32.28
+   SRAM macros               28.79
+   Clock trees               18.80
+   Logic                     2.79
+   Total                     125.21
+   ========================= ==========
+
+The macro figure rests on the macros' Liberty power tables and the
+activity of their behavioural models, so it is an estimate. Glitch power
+is left out, because the activity comes from a simulation without cell
+delays. Leakage is 0.08 mW of the total.
+
+The static IR drop at this load is 0.364% (4.37 mV) on VDD and 0.335%
+(4.03 mV) on VSS, against the limit of 1.6% per rail, with the core fed
+at the 17 VDD and 16 VSS points where the core ring meets the six VDD
+and six VSS pads (run 14). The pads' own current is left out of the drop
+analysis, and IOVDD and IOVSS feed no core cell. The core draws about
+77 mA at 1.2 V without the pad cells (92.9 mW), about 13 mA a pad pair
+on average. The split between the pads was not analysed, so every pad
+must be bonded (section 1.2).
 
 8 Hand-off views
 ================
 
-``make handoff`` builds the views below from a clean checkout into
-``build/esino_iommu/handoff/``. None is committed to the repository.
+``make handoff`` writes the views below into
+``build/esino_iommu/handoff/`` from the final database of the same build,
+after sign-off has passed that build. None is committed to the
+repository. Each view is checked against what sign-off judged by the
+make target named in the table, and ``make release`` runs every one of
+these checks, each with a damaged copy of its view that must fail. The
+results are those of the release run 14.
 
-.. table:: Hand-off views
+.. table:: Hand-off views and their checks
 
-   ============== ===========================================================
-   View           Contents
-   ============== ===========================================================
-   GDS            the filled layout with pad ring, seal ring, spare cells,
-                  decap and filler
-   LEF            an abstract of the die: outline, pad pins and a blockage
-                  over every layer in use, for the package and board
-   Liberty        a timing model of the chip at its pins in functional
-                  mode, one per corner (slow, typical and fast), each
-                  written with only that corner's views and its RC
-                  corner's parasitics loaded, and without the board's
+   ============== ======================================= =========================================
+   View           Made by                                 Check and result, run 14
+   ============== ======================================= =========================================
+   GDS            the GDS step: streamed DEF, seal ring   ``check-gds``: the file's SHA-256 is the
+   (``.gds``,     and metal fill, copied unchanged; the   one sign-off recorded for the GDS that
+   ``.sha256``)   checksum is written only by the check   DRC and LVS passed, in a run whose
+                                                          verdict is PASS on the same DEF
+   LEF            the abstract of the final database,     ``check-lef``: size equal to the DEF's
+                  with every layer in use blocked over    die, 50 signal pins equal in layer,
+                  the die except the keep-out             position and side (north 18, east 2,
+                                                          south 18, west 12, all TopMetal2),
+                                                          supply pins equal to the special nets,
+                                                          every DEF shape on 13 layers under a
+                                                          blockage, the keep-out open on all 7
+                                                          metals
+   Liberty        one timing model per corner (slow,      ``check-liberty``: 84 port checks per
+   (3 files)      typical, fast), each in a session with  corner against sign-off's flat timing,
+                  only that corner's views and RC         every difference within 10 ps or with
+                  corner loaded, functional               its cause (section 8.1)
+                  constraints without the board's
                   driving cell
-   Netlist        the routed Verilog netlist with pads, and a copy with
-                  supply pins
-   SPEF           extracted parasitics at the nominal rules, and with 1.12
-                  and 0.88 times their capacitance for the maximum and
-                  minimum RC corners, as sign-off takes them; these are the
-                  files that the final stage timed
-   SDC            the constraints of each mode, ``func``, ``scan_shift`` and
-                  ``mbist``
-   Pad order      every pad with its side, position, instance, cell and
-                  net, as a CSV file
-   Register map   ``doc/interface.rst`` section 9
-   ============== ===========================================================
+   SPEF           the final stage's extraction at         ``timing-correlation``: the final stage
+   (3 files)      nominal, maximum (1.12 C) and minimum   timed these files and reads all 12
+                  (0.88 C) RC                             worst slacks of sign-off within 0.6 ps
+   Netlists       the routed netlist without and with     ``check-netlist``: the same
+   (2 files)      supply pins, with cells that have no    connectivity as the two netlists that
+                  signal pin left out, as LVS compares    sign-off wrote and LVS compared
+                  them                                    (57,245 instances of 62 cells)
+   SDC            each mode's constraints as the timer    ``check-sdc``: the same commands and
+   (3 files)      reads them, with a ``set_units`` line   values as sign-off read for the mode
+                                                          (func 12,492, scan_shift 148, mbist
+                                                          12,491), and read back without warning
+   Pad order      every pad with side, position,          ``check-pads``: the specification's pad
+   (CSV)          instance, cell, net and centre, from    order (section 10.9), pads per side,
+                  the placed layout                       pitch, and each pad within 1 um of its
+                                                          slot
+   Register map   the SPI registers as the RTL decodes    ``check-registers``: 29 registers equal
+   (CSV)          them                                    in address, name, access and reset value
+                                                          to ``doc/interface.rst`` section 9.2
+   ============== ======================================= =========================================
+
+8.1 Timing model against flat timing
+------------------------------------
+
+Each corner's model is timed alone, as the only cell of a wrapper, with
+the port constraints of the functional mode, and each port's slack is set
+against sign-off's flat timing of the same layout at that corner. The
+largest differences are given below, in ps, positive where the model is
+optimistic.
+
+.. table:: Model minus flat timing, run 14
+
+   ====================================== ============== ============== ==============
+   Ports and check                        Slow           Typical        Fast
+   ====================================== ============== ============== ==============
+   link_in_data, link_in_valid, setup     -1.2 to +0.4   -5.8 to -4.9   -0.3 to +0.3
+   link_in_data, link_in_valid, hold      +8.4 to +9.7   +3.8 to +4.5   +1.3 to +1.8
+   link_out_data, link_out_valid          -164 to -73    -98 to -44     -67 to -28
+   link_out_clk, late latency             +7.6           +4.1           +1.0
+   spi_sck, spi_cs_n, spi_mosi, setup     -0.2 to +0.1   -5.7 to -5.3   -0.5 to -0.0
+   spi_miso, setup                        +7.3           +3.6           +1.1
+   core_rst_n, link_rst_n, setup          -2.0 to -0.1   -2.9 to -0.3   -4.2 to 0.0
+   mbist_en                               -0.7 to +0.5   -4.9 to -0.3   -0.3 to +0.2
+   mbist_done, mbist_fail                 -52.4 to -3.1  -1.7 to +0.4   -23.7 to +0.3
+   ====================================== ============== ============== ==============
+
+The differences have these causes, each found by timing both sides again
+with one effect removed.
+
+* The model holds no clock reconvergence pessimism removal inside the
+  chip, so the outbound link is 68 to 160 ps pessimistic at the slow
+  corner, 27 to 58 ps at the fast corner.
+* The model writer's own timer computes some slews differently from
+  sign-off's timer. At the link clock mux it finds a 79 ps slew where
+  sign-off finds 94 ps, which makes the slow model's inbound hold up to
+  9.7 ps optimistic. The same cause gives the forwarded clock's late
+  latency (+7.6 ps), ``spi_miso`` (+7.3 ps) and the pessimism on
+  ``mbist_fail`` and ``mbist_done``.
+* The board's driving cell is left out of the model, which moves inputs
+  and the clock input slew by up to 6 ps.
+* The slow model's late output arcs stand 5.4 ps above the writer's own
+  timing at every load. Its cause was not found.
+
+The SPI and reset pins are bounded inside the chip by a maximum delay that
+ignores clock latency. The model writer leaves such bounds out and
+subtracts the capturing stage's clock latency from those pins' setup
+arcs, which made them 0.6 to 1.9 ns optimistic, so the hand-off step adds
+the latency back to each row of those tables. A top level that uses the
+models should keep 10 ps of margin on the inbound hold and on
+``spi_miso``, and it can rely on the outbound link being pessimistic.
+
+9 Known limits
+==============
+
+The chip and its release have the limits below. Each is also listed with
+its figure in the release notes.
+
+* The outbound link is never stalled, so the controller must take every
+  beat at the link rate. Requests that were unanswered at a reset are
+  never answered.
+* SPI works only while ``link_in_clk`` runs, at up to 12.5 MHz, and a
+  link reset ends any frame in progress.
+* Scan shifts at 20 MHz, and no at-speed capture is constrained. Chain 1
+  passes from the link clock tree to the core clock tree without a lockup
+  latch, so its hold margin rests on the tree arrivals that sign-off timed.
+* BIST uses solid backgrounds only and tests the macros alone. The
+  logic is covered by scan.
+* The throughput of 2.0 link cycles a request and the power of the BIST
+  load rest on behavioural SRAM models, and are estimates.
+* The static IR drop was analysed with ideal supplies at the pads'
+  connection points. The package, bond wires and the drop on each pad
+  were not analysed, nor was dynamic drop.
+* No crosstalk analysis was run. Metal fill lies only in the GDS, and its
+  timing cost was bounded from above with the fill on the ground net
+  (0.108 ns of setup at most, run 13).
+* The monitor is not part of this release. Its keep-out holds no cell,
+  strap or wire of the chip, and the two monitor pads' core sides are open.
+

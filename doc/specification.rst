@@ -842,23 +842,22 @@ output mux of ``link_out_data[i]``. The two stages of every synchronizer
 stand next to each other in a chain, first stage ahead, so no chain ends
 on a first stage, and the output of a first stage reaches no cell but its
 own second stage. The flow stops if a chain would end on one. The chains
-of run 03 are listed below, from the chain list that the flow writes with
-the placed design.
+of the release run 14 are listed below, from the chain list that the flow
+writes with the placed design.
 
-.. table:: Scan chains, run 03
+.. table:: Scan chains, run 14
 
    ========== ======= =======================================
    Chain      Flops   Clock tree in scan shift
    ========== ======= =======================================
    0          1,519   link
-   1          1,519   link (822), then core (697)
-   2, 3       1,519   core
-   4          1,518   core
-   5, 6, 7    1,519   core
+   1          1,519   link (823), then core (696)
+   2 to 7     1,519   core
    ========== ======= =======================================
 
-The lengths differ by one flop, well inside the 5% of
-``doc/interface.rst`` section 11.
+The 12,152 flops divide evenly, so every chain has the same length, inside
+the 5% of ``doc/interface.rst`` section 11. Run 03 had one flop fewer, and
+one chain of 1,518.
 
 The shift select ``scan_select`` is ``scan_en`` AND ``test_mode``, so
 ``test_mode`` low alone keeps every flop functional. It drives the scan
