@@ -31,7 +31,7 @@ The chip is summarized below.
    Die                      2,991.36 x 2,445.66 um (7.316 mm2)
    Core                     2,190.72 x 1,644.30 um, 54.9% of it in cells
                             and macros
-   Pads                     68: 44 signal, 2 analog monitor, 12 core
+   Pads                     68: 48 signal, 2 analog monitor, 12 core
                             supply, 6 ring supply, and 4 corner cells
    Clocks                   core_clk 140 MHz, link_in_clk 100 MHz,
                             link_out_clk forwarded
