@@ -276,8 +276,9 @@ must be bonded (section 1.2).
 after sign-off has passed that build. None is committed to the
 repository. Each view is checked against what sign-off judged by the
 make target named in the table, and ``make release`` runs every one of
-these checks, each with a damaged copy of its view that must fail. The
-results are those of the release run 14.
+these checks. Each check written for the hand-off also runs on a damaged
+copy of its view, which it must fail. The results are those of the
+release run 14.
 
 .. table:: Hand-off views and their checks
 

@@ -23,8 +23,8 @@ Release 1.0 is commit fb72b93. `make release` from a clean clone of it
 passed, nothing pending and the locked limits compared, and every project
 check and every hand-off check passed on the same database. A second
 `make signoff` from another clean clone of the same commit (run 15) wrote
-the same figures to `runs/signoff.csv`. The commits after it add the run
-records and documents only. The release notes
+the same figures to `runs/signoff.csv`. The commits after it add run
+records, documents and an ignore rule only. The release notes
 (`doc/release_notes.rst`) list the contents, the checks that ran and did
 not run, and every listed miss; the integration notes
 (`doc/integration.rst`) give the pads, supplies, link timing, test
