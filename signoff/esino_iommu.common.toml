@@ -3,7 +3,14 @@
 # =============================================================================
 
 include = "signoff/esino_iommu.limits.toml"
-design  = "design.json"
+
+# Every tool's time-out is eight times its base. The layout extraction
+# for LVS is the longest step: 32 min on the machine of runs 14 and 15
+# inside a whole run, and 67 min alone on a slower machine, where the
+# default of three times (60 min) stopped it. Eight times gives it
+# 160 min, twice the slowest time seen with room for a whole run's load,
+# and gives every other tool 2.7 times the time-out it passed under there.
+patience = 8
 
 # -----------------------------------------------------------------------------
 # Modes

@@ -1,10 +1,11 @@
 # =============================================================================
 # esino_iommu.toml : sign-off configuration of the whole chip
 # =============================================================================
-# Everything but the flow outputs and the decks' setting lies in the shared
-# file, which the runs of their own include too.
+# Everything but the design, the flow outputs and the decks' setting lies
+# in the shared file, which the runs of their own include too.
 
 include = "signoff/esino_iommu.common.toml"
+design  = "design.json"
 
 # -----------------------------------------------------------------------------
 # Flow outputs

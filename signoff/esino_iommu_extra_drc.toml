@@ -5,6 +5,7 @@
 #   signoff run signoff/esino_iommu_extra_drc.toml --only drc --out build/signoff/extra_drc
 
 include = "signoff/esino_iommu.common.toml"
+design  = "design.json"
 
 # -----------------------------------------------------------------------------
 # Flow outputs

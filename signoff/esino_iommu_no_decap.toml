@@ -5,6 +5,7 @@
 #   signoff run signoff/esino_iommu_no_decap.toml --only power,ir --out build/signoff/no_decap
 
 include = "signoff/esino_iommu.common.toml"
+design  = "design.json"
 
 [files]
 synth = "build/esino_iommu/synth.v"
