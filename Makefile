@@ -27,6 +27,8 @@ all: place
 
 include tools/tools.mk
 -include model/model.mk
+include eco/eco.mk
+-include eco/bench.mk
 
 $(BUILD) $(CI_DIR):
 	mkdir -p $@

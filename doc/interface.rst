@@ -391,9 +391,13 @@ address that holds no register.  Status 01h is also returned when the
 core's answer has not arrived by the last dummy bit of a read or by bit 1
 of a write's status byte, which happens only when a reset falls inside the
 frame; such a write may still have taken effect.  A write takes effect at the end of its
-last data byte whether or not the status byte is clocked.  A frame cut
-short before its last data byte has no effect.  Read data is zero when
-the status is not 00h.
+last data byte whether or not the status byte is clocked, and a write
+frame cut short before its last data byte has no effect.  A read is sent
+to the register at the end of its command byte.  A read frame cut short
+after its command byte therefore has the effect of a read, which in
+revision 02h clears ECC_COUNT and UPSET_COUNT (section 9.3), and a read
+frame cut short within its command byte has no effect.  Read data is
+zero when the status is not 00h.
 
 9.2 Register map
 ----------------
@@ -408,17 +412,19 @@ core state.
    =========  ==============  ====  =========================================
    Address    Name            Dir   Fields
    =========  ==============  ====  =========================================
-   00h        ID              R     45534E01h
+   00h        ID              R     45534E01h in revision 01h,
+                                    45534E02h in revision 02h
    01h        STATUS          R     [1:0] core state (0 reset, 1 initializing,
                                     2 BIST, 3 running), [2] link open,
                                     [3] BIST done, [4] BIST fail
    02h        SCRUB_INTERVAL  RW    [31:0] core cycles between scrub reads
    03h        ECC_COUNT       RW    [15:0] corrected, [31:16] uncorrectable
                                     codewords, saturating, cleared by any
-                                    write
+                                    write, and in revision 02h by a read
    04h        UPSET_COUNT     RW    [15:0] core cycles in which the
                                     group-table copies disagreed,
-                                    saturating, cleared by any write
+                                    saturating, cleared by any write, and
+                                    in revision 02h by a read
    10h..1Fh   MASTER0..15     RW    [3] enable, [2:0] group
    20h..27h   GROUP0..7       RW    [31] table mode (1 two-level table,
                                     0 protection vector), [19:0] base page
@@ -447,6 +453,50 @@ denied.  It sets SCRUB_INTERVAL to 0020_0000h (2,097,152, derived in the
 design specification, section 13) and ECC_COUNT and UPSET_COUNT to 0.  A
 link reset keeps them.  After writing a GROUP register or moving a master
 to another group, the controller flushes the groups concerned.
+
+9.3 Error counters in revision 02h
+----------------------------------
+
+Revision 02h (release 1.1) differs from revision 01h (release 1.0) in the
+ID value and in how ECC_COUNT and UPSET_COUNT are read.  In revision 01h a
+read leaves the count unchanged, so a count that arrives between a read
+and the write that clears the register is lost.  In revision 02h a read
+of 03h or 04h clears that register at the core clock edge at which the
+core takes the read, and returns the value that the register held before
+that edge.  Errors counted at that same edge are kept in the register,
+which holds exactly their count after the edge.  A write still clears
+the register and drops the errors counted at its edge, as in revision
+01h.  Over any sequence of read frames that are clocked to their last
+data bit, with no reset of either domain and no write, the values read
+plus the value left in the register equal the errors counted, as long as
+no field has saturated.
+
+The core takes the read about 0.1 us after the last bit of the command
+byte, while the value leaves ``spi_miso`` from the third byte on, up to
+3.2 us later at the slowest ``spi_sck``.  A frame can therefore clear a
+count that it does not return:
+
+* A read frame of 03h or 04h cut short after its command byte, or after
+  any later byte, clears the register when the core takes the read.  The
+  value is returned only in the bits of the frame that are clocked.
+* A link reset inside a read frame stops the frame.  The remaining bits
+  on ``spi_miso``, the status byte among them, read as zeros, so the
+  frame returns status 00h with zero data or with part of the value
+  followed by zeros.  If the core took the read before the reset reached
+  the register bridge, the register was cleared and its value is lost.
+  Otherwise the read is dropped with the bridge's queue and the count is
+  kept.  The controller drives ``link_rst_n``, so it knows which read
+  frames a link reset overlapped.  It must discard their data and treat
+  the next value read from the same register as counting from an
+  unknown start.
+* A core reset inside a read frame sets both counters to zero, as every
+  core reset does in both revisions.  The frame returns status 01h with
+  zero data if the reset reaches the bridge before the core's answer
+  does, and the value with status 00h if it reaches it after.
+
+A read of any other register has no effect on the register in either
+revision.
+
 
 10 Resets
 =========
