@@ -405,7 +405,9 @@ zero when the status is not 00h.
 Registers are 32 bits wide.  ID and STATUS can always be read, and a
 write to either is ignored and returns status 00h.  The others are core
 registers.  An address that holds no register returns status 02h in every
-core state.
+core state.  The map holds for revisions 01h and 02h, which differ only in
+the ID value and in the read clear of ECC_COUNT and UPSET_COUNT (section
+9.3).
 
 .. table:: Register map
 

@@ -70,5 +70,25 @@ elif kind == "document":
     write(copy, damaged)
     print("ECC_COUNT listed at 05h")
 
+# The UPSET_COUNT row of the register map loses its read clear.
+elif kind == "document-read":
+    text = read(source)
+    damaged, count = re.subn(r"(group-table copies disagreed,\s+saturating, cleared by any write)"
+                             r", and\s+in revision 02h by a read", r"\g<1>", text)
+    if count != 1:
+        sys.exit("no read clear in the UPSET_COUNT row")
+    write(copy, damaged)
+    print("UPSET_COUNT row without its read clear")
+
+# A copy of an RTL folder whose UPSET_COUNT is no longer cleared by a read.
+elif kind == "rtl-read":
+    shutil.copytree(source, copy, dirs_exist_ok=True)
+    text = read(f"{copy}/core_regs.sv")
+    damaged, count = re.subn(r"\n\s*end else if \(access && select_upset\) begin\n[^\n]*\n", "\n", text)
+    if count != 1:
+        sys.exit("no read branch of UPSET_COUNT in core_regs.sv")
+    write(f"{copy}/core_regs.sv", damaged)
+    print("read branch of UPSET_COUNT removed")
+
 else:
     sys.exit(f"unknown kind {kind}")
