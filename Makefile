@@ -140,11 +140,16 @@ SIGNOFF_RUN := build/signoff/$(DESIGN)
 
 $(HANDOFF)/$(DESIGN).gds.sha256: $(HANDOFF)/$(DESIGN).gds $(SIGNOFF_RUN)/report.json scripts/check_gds.py
 	$(PYTHON) scripts/check_gds.py --gds $< --def $(BUILD)/final.def --report $(SIGNOFF_RUN)/report.json \
-	  --gds-input build/$(DESIGN)/final.gds --def-input build/$(DESIGN)/final.def --out $@
+	  --gds-input $(BUILD)/final.gds --def-input $(BUILD)/final.def --out $@
+
+# Each release's RTL is held to the row of its own revision.
+REGISTER_RTL      := rtl
+REGISTER_REVISION := 01h
+REGISTER_MAP       = $(PYTHON) scripts/register_map.py --rtl $(REGISTER_RTL) --revision $(REGISTER_REVISION)
 
 $(HANDOFF)/$(DESIGN)_registers.csv: $(RTL) doc/interface.rst scripts/register_map.py
 	mkdir -p $(@D)
-	$(PYTHON) scripts/register_map.py --rtl rtl --doc doc/interface.rst --out $@
+	$(REGISTER_MAP) --doc doc/interface.rst --out $@
 
 # ---------------------------------------------------------------- hand-off checks
 # Each view against what sign-off judged: the netlists that LVS compared,
@@ -173,11 +178,11 @@ check-sdc:
 
 check-gds:
 	$(PYTHON) scripts/check_gds.py --gds $(HANDOFF)/$(DESIGN).gds --def $(BUILD)/final.def \
-	  --report $(SIGNOFF_RUN)/report.json --gds-input build/$(DESIGN)/final.gds \
-	  --def-input build/$(DESIGN)/final.def --out $(HANDOFF)/$(DESIGN).gds.sha256
+	  --report $(SIGNOFF_RUN)/report.json --gds-input $(BUILD)/final.gds \
+	  --def-input $(BUILD)/final.def --out $(HANDOFF)/$(DESIGN).gds.sha256
 
 check-registers:
-	$(PYTHON) scripts/register_map.py --rtl rtl --doc doc/interface.rst --out $(HANDOFF)/$(DESIGN)_registers.csv
+	$(REGISTER_MAP) --doc doc/interface.rst --out $(HANDOFF)/$(DESIGN)_registers.csv
 
 # Each damaged copy must make its check fail; the target passes only then.
 define expect_failure
@@ -200,7 +205,7 @@ check-sdc-bad:
 check-gds-bad:
 	mkdir -p $(BAD)
 	$(PYTHON) tests/cases/damage_copy.py report $(SIGNOFF_RUN)/report.json $(BAD)/report.json \
-	  build/$(DESIGN)/final.gds
+	  $(BUILD)/final.gds
 	$(call expect_failure,gds_report,$(PYTHON) scripts/check_gds.py --gds $(HANDOFF)/$(DESIGN).gds \
 	  --def $(BUILD)/final.def --report $(BAD)/report.json --out $(BAD)/gds_report.sha256)
 	$(PYTHON) tests/cases/damage_copy.py gds $(HANDOFF)/$(DESIGN).gds $(BAD)/$(DESIGN).gds
@@ -208,10 +213,14 @@ check-gds-bad:
 	  --def $(BUILD)/final.def --report $(SIGNOFF_RUN)/report.json --out $(BAD)/gds_byte.sha256)
 	rm -f $(BAD)/$(DESIGN).gds
 
+OTHER_REVISION = $(if $(filter 01h,$(REGISTER_REVISION)),02h,01h)
+
 check-registers-bad:
 	mkdir -p $(BAD)
 	$(PYTHON) tests/cases/damage_copy.py document doc/interface.rst $(BAD)/interface.rst
-	$(call expect_failure,registers,$(PYTHON) scripts/register_map.py --rtl rtl --doc $(BAD)/interface.rst)
+	$(call expect_failure,registers,$(REGISTER_MAP) --doc $(BAD)/interface.rst)
+	$(call expect_failure,registers_revision,$(PYTHON) scripts/register_map.py --rtl $(REGISTER_RTL) \
+	  --revision $(OTHER_REVISION) --doc doc/interface.rst)
 
 # The abstract is held to the final DEF, with the technology and cell
 # views for the shapes that the DEF only names, and the pad order view to
@@ -327,7 +336,7 @@ census: $(BUILD)/final.def
 # sign-off report.
 timing-correlation:
 	$(PYTHON) scripts/timing_correlation.py --flow-log $(BUILD)/final.log \
-	  --report build/signoff/$(DESIGN)/report.json
+	  --report $(SIGNOFF_RUN)/report.json
 
 .PHONY: fill-timing census timing-correlation no-decap
 
@@ -427,10 +436,14 @@ ci: bench group-table-bench place equivalence early fourstate check-floorplan ch
 # verdict, on the same database, and the target fails if either fails.
 OWN_CHECKS := check-spares check-fill scan-sim-final fill-timing timing-correlation check-spares-bad check-fill-bad
 
-signoff: final $(if $(wildcard scripts/make_gds.sh),final.gds)
+# Release 1.1 is signed off in the same run, after release 1.0, on its
+# own configuration and with its own checks (eco/eco.mk).
+signoff: final $(if $(wildcard scripts/make_gds.sh),final.gds) eco
 	status=0; \
 	signoff run signoff/$(DESIGN).toml -j 8 --record --out build/signoff/$(DESIGN) || status=1; \
 	$(MAKE) -k -o $(BUILD)/final.def $(OWN_CHECKS) || status=1; \
+	signoff run signoff/$(ECO_DESIGN).toml -j 8 --record --out $(ECO_SIGNOFF) || status=1; \
+	$(MAKE) -k eco-checks || status=1; \
 	exit $$status
 
 # ---------------------------------------------------------------- release

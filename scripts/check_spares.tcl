@@ -60,6 +60,16 @@ result [expr {$share >= $share_low && $share <= $share_high}] spare-share \
     [expr {100 * $spare_share}] $share_low $share_high]
 
 # ---------------------------------------------------------------- contents
+# After a metal-only change the spares that it wired (CHECK_USED, one
+# name a line) are counted as used, and every other spare must still be
+# tied.
+set used {}
+if {[info exists ::env(CHECK_USED)]} {
+  set handle [open $::env(CHECK_USED)]
+  set used [split [string trim [read $handle]] \n]
+  close $handle
+}
+set used_found {}
 set short {}
 set open {}
 dict for {group members} $groups {
@@ -72,6 +82,10 @@ dict for {group members} $groups {
 
   # Every input is held by a tie cell, but for the flop clock.
   foreach inst $members {
+    if {[$inst getName] in $used} {
+      lappend used_found [$inst getName]
+      continue
+    }
     foreach iterm [$inst getITerms] {
       set mterm [$iterm getMTerm]
       if {[$mterm getSigType] ni {SIGNAL CLOCK} || [$mterm getIoType] ne "INPUT"} {
@@ -98,6 +112,19 @@ result [expr {[llength $short] == 0}] spare-mix \
   "groups without a flop, NAND2, NOR2, INV, MUX2 or BUF: [llength $short] [lrange $short 0 4]"
 result [expr {[llength $open] == 0}] spare-inputs \
   "spare inputs not held by a tie cell or clock: [llength $open] [lrange $open 0 4]"
+
+if {[info exists ::env(CHECK_USED)]} {
+  set kinds_used [dict create]
+  foreach name $used_found {
+    regexp {^spare_g\d+_(.*)_\d+$} $name -> kind
+    dict incr kinds_used $kind
+  }
+  set missing [lmap name $used {expr {$name in $used_found ? [continue] : $name}}]
+  result [expr {[llength $missing] == 0 && [llength $used] > 0}] spare-used \
+    [format "%d spare cells used (%s), %d left; not found: %s" [llength $used_found] \
+      [join [lmap {kind count} $kinds_used {string cat $count " " $kind}] ", "] \
+      [expr {$spare_cells - [llength $used_found]}] [expr {[llength $missing] ? $missing : "none"}]]
+}
 
 # ---------------------------------------------------------------- distance
 set centres {}
