@@ -34,6 +34,17 @@ $(ECO_SRC)/design.json: $(RTL) $(wildcard tb/*.sv) design.json $(ECO_PATCHES) ec
 eco-synth: $(ECO_SRC)/design.json
 	$(MAKE) BUILD=$(ECO_BUILD) RTL="$$(ls $(ECO_SRC)/rtl/*.sv | sort | tr '\n' ' ')" $(ECO_BUILD)/synth.v
 
+# The released layout against the patched RTL: the registers whose next
+# state differs, and their cones in the released netlist, from which the
+# edit was written (build/esino_iommu_eco/eco_cones.txt).
+eco-cones: eco-synth $(BUILD)/final.def
+	if signoff run signoff/$(ECO_DESIGN)_cones.toml --only equiv --out build/eco/cones \
+	   > build/eco/cones.log 2>&1; then echo "eco-cones: the released layout equals the patched RTL"; exit 1; fi
+	grep "fail registers" build/eco/cones.log
+	$(PYTHON) scripts/eco_cones.py --netlist $(BUILD)/final.v --points build/eco/cones/equiv/points.txt \
+	  > $(ECO_BUILD)/eco_cones.txt
+	tail -1 $(ECO_BUILD)/eco_cones.txt
+
 # ---------------------------------------------------------------- edit and route
 # The start is the release 1.0 final database.
 $(ECO_BUILD)/start.odb: $(BUILD)/final.def
@@ -157,6 +168,6 @@ eco-release: eco
 
 .PHONY: eco-check-spares eco-check-spares-bad eco-checks eco-release eco-masks eco-masks-bad
 
-.PHONY: eco-source eco-synth eco
+.PHONY: eco-source eco-synth eco-cones eco
 
 endif
