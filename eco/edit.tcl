@@ -4,9 +4,8 @@
 
 # The gates and nets named here are those of the release 1.0 database that
 # the cones of the changed registers pass through (make eco-cones lists
-# them). Each edit first checks
-# that a gate still has the cell and inputs found there, so that the
-# script stops on any other database.
+# them). Each edit first checks that a gate still has the cell and inputs
+# found there, so that the script stops on any other database.
 
 set block [ord::get_db_block]
 
