@@ -430,7 +430,8 @@ early: $(BUILD)/place.odb | $(CI_DIR)
 fourstate: | $(CI_DIR)
 	$(FOUR_STATE)
 
-ci: bench group-table-bench place equivalence early fourstate check-floorplan check-floorplan-bad
+ci: bench group-table-bench place equivalence early fourstate check-floorplan check-floorplan-bad \
+    eco-ci-bench eco-bench eco-bench-on-1.0
 
 # The project's own checks run after the sign-off command, whatever its
 # verdict, on the same database, and the target fails if either fails.

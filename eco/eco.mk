@@ -27,6 +27,11 @@ $(ECO_SRC)/design.json: $(RTL) $(wildcard tb/*.sv) design.json $(ECO_PATCHES) ec
 	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) < $$patch || exit 1; done
 	sed -i -e 's|"rtl/|"$(ECO_SRC)/rtl/|g' -e 's|"tb/|"$(ECO_SRC)/tb/|g' $(ECO_SRC)/design.json
 
+# CI runs the release 1.1 configuration's lock, design and bench checks
+# on the patched sources.
+eco-ci-bench: $(ECO_SRC)/design.json | $(CI_DIR)
+	signoff run signoff/$(ECO_DESIGN).toml --only lock,design,bench --out $(CI_DIR)/eco_bench
+
 # ---------------------------------------------------------------- synthesis
 # The patched RTL is synthesized as release 1.0 was. The netlist is the
 # reference of the equivalence check, and its cones of the changed
@@ -168,6 +173,6 @@ eco-release: eco
 
 .PHONY: eco-check-spares eco-check-spares-bad eco-checks eco-release eco-masks eco-masks-bad
 
-.PHONY: eco-source eco-synth eco-cones eco
+.PHONY: eco-source eco-ci-bench eco-synth eco-cones eco
 
 endif
