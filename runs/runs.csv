@@ -18,3 +18,4 @@ run,record,stage,miss_entries,cells,core_um,wns_core_ns,tns_core_ns,wns_link_ns,
 13,13_closure_signoff.rst,sign-off,4,57184,2190.72 x 1644.30,0.566,0.000,,,0.087,0,0,1219065,clean-clone make signoff PASS with the lock (29 checks) and every own check; +0.457 ns with fill; mutants 30/30 and 18/20; extra DRC rules 0 markers on the same layout
 14,14_release_signoff.rst,sign-off,4,57184,2190.72 x 1644.30,0.566,0.000,,,0.087,0,0,1219065,make release from a clean clone of fb72b93: SIGNOFF PASS at the release bars (30 checks; record 19 of 19); every project and hand-off check passed; GDS without header dates
 15,15_repeat_signoff.rst,sign-off,4,57184,2190.72 x 1644.30,0.566,0.000,,,0.087,0,0,1219065,repeat make signoff from a second clean clone of fb72b93: SIGNOFF PASS; runs/signoff.csv written equal to the committed file; DEF and GDS equal to run 14's
+16,16_lvs_extraction_time.rst,sign-off,4,57184,2190.72 x 1644.30,0.566,0.000,,,0.087,0,0,1219065,clean-clone make signoff of 9bd3f28 with patience = 8: SIGNOFF PASS (29 checks); LVS 2609 s of which extraction 36.7 min under a 160 min time-out; DEF and GDS equal to run 14
