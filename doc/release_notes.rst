@@ -187,3 +187,18 @@ and these changes, none of which moves a sign-off figure.
 * The SPI and reset pins of the timing models get back the clock latency
   that the model writer subtracted from their setup arcs, which made them
   up to 1.9 ns optimistic.
+
+6 Reproduction
+==============
+
+A ``make signoff`` of release 1.0 on a slower machine of the same kind
+ran out of time in the layout extraction for LVS, which had 60 min there
+and took 67 min alone. The extraction spends most of its time reading
+the routed top cell; the metal fill is not in the copy that it reads
+(run 16). The sign-off configuration now gives every tool eight times its
+base time-out (commit 9bd3f28), and nothing else changed: a ``make
+signoff`` from a clean clone of that commit (run 16) gave SIGNOFF PASS
+with the same DEF and GDS as run 14, with the extraction taking 36.7 min
+of its 160 min. Release 1.0 is therefore reproduced by ``make signoff``
+from commit 9bd3f28 or later, and its layout and views are those of
+commit fb72b93.

@@ -1536,3 +1536,90 @@ reasons. None of them changes a port or the outline.
    write flag queues become packed  registers that read them differing
    vectors                          (run 07)
    ================================ ==========================================
+
+16 Release 1.1
+==============
+
+Release 1.1 changes how ECC_COUNT and UPSET_COUNT are read and sets the
+ID to 45534E02h (interface, section 9.3). It is a metal-only change of the
+release 1.0 layout, made from the spare cells of section 10.5, so every
+base layer and every mask above Metal5 stays as released. The files that
+build release 1.0 are unchanged. The RTL and testbench changes of 1.1 are
+the patches in ``eco/``, which make applies to a copy of the sources in
+``build/eco/src``, and the change of the layout is the scripted stage
+``flow/eco.tcl`` with the edit ``eco/edit.tcl``.
+
+16.1 Changed logic
+------------------
+
+The patched RTL is synthesized as release 1.0 was, and sign-off's
+equivalence check compares it with the release 1.0 layout
+(``make eco-cones``). The next state of 50 of 12,152 registers differs:
+the 16 bits each of ``corrected_count``, ``failed_count`` and
+``upset_count`` and bits 1:0 of the bridge's ``result_data``. Their cones
+in the released netlist give the edit in the table below. Gate names are
+those of the release 1.0 database, and the edit stops if a gate there
+does not have the cell and inputs that it expects.
+
+.. table:: Edit of release 1.1
+
+   ====================== ================================ =================================
+   Function               Change in the release 1.0 logic  Spare cells
+   ====================== ================================ =================================
+   clear of ECC_COUNT     the NAND that formed "write to   none, rewired in metal
+   on a read              03h" takes the access net in
+                          place of "access and write"
+   read of ECC_COUNT      read select = NOR of that NAND   one NOR2
+                          and the write flag
+   ECC_COUNT bits 1:0     the data pin of each of the      four MUX2, loading the words
+                          four low bits goes through a     counted at that edge
+                          multiplexer on the read select
+   clear of UPSET_COUNT   the NAND of the decode that      none, rewired in metal
+   on a read              held the write flag takes the
+                          address bit beside it on both
+                          inputs
+   read of UPSET_COUNT    read select = NOR of the clear   one NOR2, one MUX2 on bit 0
+                          and the write flag; bit 0 loads
+                          the upset of that edge
+   ID bit 0 set to 0      the select of address 00h on     a spare tie-low net
+                          bit 0 is tied low
+   ID bit 1 set to 1      that select joins bit 1 through  one INV, one NOR2
+                          an inverter and a NOR gate
+   ====================== ================================ =================================
+
+Nine spare cells of groups 45, 46, 53 and 89 are used, between 57 and
+105 um from the pins they join, and a tie-low net of group 46 117 um
+away (run 17). 1,095 spare cells remain, and the share of 2.01% of
+section 10.5 is that of the release 1.0 layout.
+
+16.2 Routing and masks
+----------------------
+
+No cell is added, removed, moved or resized, and filler and decap stay
+where they are. The router moves neighbouring wires to make way for a
+new one, so it works on a copy of the design in which every other net is
+held as fixed special wiring (``scripts/eco_route_def.py``). The 36 nets
+whose pins changed are routed whole on Metal1 to Metal3, and a held net
+is given back to the router only where it blocks the way into a pin: one
+net crossed a spare multiplexer's input on Metal2 and was moved. The
+routed nets are then spliced into the edited design, whose other wiring
+is that of release 1.0 exactly.
+
+Rerouting a net whole takes its old wires off every layer. Eight of the
+changed nets had wires on Metal4, six of them also on Metal5, and the
+moved neighbour's Metal4 wire changes length, so those layers and Via3
+and Via4 change as well (run 17). The masks that change are
+Metal1 to Metal5 and Via1 to Via4, 9 of the 32 in the GDS; TopVia1,
+TopMetal1, TopVia2, TopMetal2 and every base layer are unchanged
+(``make eco-masks``, and sign-off's frozen check). Metal fill is drawn
+again on Metal1 to Metal5 and kept as released on Activ, GatPoly,
+TopMetal1 and TopMetal2 (``scripts/eco_fill.py``).
+
+16.3 Timing
+-----------
+
+The change is held with the spare cells alone. At the changed registers
+the least setup slack is +1.453 ns at the slow corner and the least hold
+slack +0.239 ns at the fast corner, in every mode (run 17), and the
+whole chip keeps the slack of release 1.0, given with the sign-off runs
+in the release notes of release 1.1.
