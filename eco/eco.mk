@@ -102,7 +102,9 @@ $(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.def $(BUILD)/final.gds scripts/eco_fi
 	$(PYTHON) scripts/eco_fill.py --released $(BUILD)/final.gds --filled $(ECO_BUILD)/final_refill.gds \
 	  --layers $(ECO_FILL_LAYERS) --out $@
 
-eco: $(ECO_BUILD)/final.gds
+# The sign-off of release 1.1 reads the patched sources and their
+# synthesis beside the layout.
+eco: $(ECO_BUILD)/final.gds eco-synth
 
 # ---------------------------------------------------------------- masks
 # The GDS of the change against that of release 1.0, mask by mask. The
