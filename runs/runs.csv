@@ -19,3 +19,5 @@ run,record,stage,miss_entries,cells,core_um,wns_core_ns,tns_core_ns,wns_link_ns,
 14,14_release_signoff.rst,sign-off,4,57184,2190.72 x 1644.30,0.566,0.000,,,0.087,0,0,1219065,make release from a clean clone of fb72b93: SIGNOFF PASS at the release bars (30 checks; record 19 of 19); every project and hand-off check passed; GDS without header dates
 15,15_repeat_signoff.rst,sign-off,4,57184,2190.72 x 1644.30,0.566,0.000,,,0.087,0,0,1219065,repeat make signoff from a second clean clone of fb72b93: SIGNOFF PASS; runs/signoff.csv written equal to the committed file; DEF and GDS equal to run 14's
 16,16_lvs_extraction_time.rst,sign-off,4,57184,2190.72 x 1644.30,0.566,0.000,,,0.087,0,0,1219065,clean-clone make signoff of 9bd3f28 with patience = 8: SIGNOFF PASS (29 checks); LVS 2609 s of which extraction 36.7 min under a 160 min time-out; DEF and GDS equal to run 14
+17,17_eco_route.rst,eco,4,57184,2190.72 x 1644.30,0.566,0.000,,,0.087,0,0,1219065,release 1.1 edit on nine spare cells; 37 nets rerouted on a copy with every other net held (36 changed and 1 neighbour freed); 9 of 32 masks change (Metal1-5 and Via1-4)
+18,18_eco_layout_signoff.rst,sign-off,4,57184,2190.72 x 1644.30,0.566,0.000,,,0.087,0,0,1219065,first sign-off of the release 1.1 layout without the bench checks: every layout check passed (frozen 11 of 11; LVS; DRC 0); FAIL on design (13 bench runs of at most 12) and goals (throughput not measured)
