@@ -16,3 +16,20 @@ esino_iommu,setup_slack_ns,0.565859
 esino_iommu,synth_cells,40013
 esino_iommu,timed_endpoints,74519
 esino_iommu,wire_length_um,4.76524e+06
+esino_iommu_eco,bench_hit_bound_link_cycles_per_request,2
+esino_iommu_eco,bench_link_cycles_per_request,2
+esino_iommu_eco,bench_mixed_link_cycles_per_request,21.467
+esino_iommu_eco,cell_area_um2,1.21906e+06
+esino_iommu_eco,core_area_um2,3.6022e+06
+esino_iommu_eco,die_area_um2,7.31585e+06
+esino_iommu_eco,excepted_endpoints,1524
+esino_iommu_eco,exceptions,27
+esino_iommu_eco,hold_slack_ns,0.087135
+esino_iommu_eco,max_delays_ns,7
+esino_iommu_eco,multicycles,3
+esino_iommu_eco,period_ns,7.142
+esino_iommu_eco,power_mw,125.216
+esino_iommu_eco,setup_slack_ns,0.565887
+esino_iommu_eco,synth_cells,40005
+esino_iommu_eco,timed_endpoints,74519
+esino_iommu_eco,wire_length_um,4.76772e+06
