@@ -21,3 +21,4 @@ run,record,stage,miss_entries,cells,core_um,wns_core_ns,tns_core_ns,wns_link_ns,
 16,16_lvs_extraction_time.rst,sign-off,4,57184,2190.72 x 1644.30,0.566,0.000,,,0.087,0,0,1219065,clean-clone make signoff of 9bd3f28 with patience = 8: SIGNOFF PASS (29 checks); LVS 2609 s of which extraction 36.7 min under a 160 min time-out; DEF and GDS equal to run 14
 17,17_eco_route.rst,eco,4,57184,2190.72 x 1644.30,0.566,0.000,,,0.087,0,0,1219065,release 1.1 edit on nine spare cells; 37 nets rerouted on a copy with every other net held (36 changed and 1 neighbour freed); 9 of 32 masks change (Metal1-5 and Via1-4)
 18,18_eco_layout_signoff.rst,sign-off,4,57184,2190.72 x 1644.30,0.566,0.000,,,0.087,0,0,1219065,first sign-off of the release 1.1 layout without the bench checks: every layout check passed (frozen 11 of 11; LVS; DRC 0); FAIL on design (13 bench runs of at most 12) and goals (throughput not measured)
+19,19_signoff_both_releases.rst,sign-off,4,57184,2190.72 x 1644.30,0.566,0.000,,,0.087,0,0,1219065,clean-clone make signoff of d152126: SIGNOFF PASS for release 1.0 (29 checks) and release 1.1 (30; frozen 11 of 11); every own check of both passed; 1.1 with fill +0.457/+0.082 ns; 9 of 32 masks changed; a first start from 974e30c stopped (patched sources not built)
