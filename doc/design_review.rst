@@ -147,67 +147,6 @@ The findings are listed below.
      - The refetched line is installed into the way that failed.
      - run ``array_ecc``
      - bench run ``array_ecc`` passed (2026-12-21)
-   * - ECO-1
-     - A read frame of ECC_COUNT cut short after its command byte clears
-       the count, and the value is never shifted out. The core takes the
-       read about 0.1 us after the command byte, and the value leaves
-       ``spi_miso`` up to 3.2 us later. Release 1.0 says that a frame cut
-       short has no effect.
-     - serious
-     - The interface (section 9.3) states that a read of 03h or 04h
-       clears when the core takes it, whether or not the frame completes,
-       and narrows the cut-frame sentence and the sum rule to frames
-       clocked to their last data bit with no reset.
-     - run ``read_clear`` (``+test=read_clear``, and the last part of
-       the ``spi`` run), reads cut after byte 0 and after byte 3
-     - passed on the patched RTL and failed on release 1.0
-       (``make eco-bench``, ``make eco-bench-on-1.0``, 2026-12-22)
-   * - ECO-2
-     - A link reset inside a read frame, after the core took the read,
-       loses the count and still returns status 00h, with zeros or part
-       of the value followed by zeros. Release 1.0 speaks only of
-       status 01h.
-     - serious
-     - The interface (section 9.3) states the case, the status and data
-       returned, and that the controller, which drives ``link_rst_n``,
-       discards such a frame.
-     - run ``read_clear``: a link reset swept from -30 to 3,100 ns
-       across a read frame of 03h, and a core reset from 0 to 2,500 ns
-       inside one
-     - passed on the patched RTL: the count was kept for resets up to
-       30 ns after the command and cleared from 60 ns; a core reset gave
-       01h up to 60 ns and 00h with the whole value from 100 ns
-       (2026-12-22)
-   * - ECO-3
-     - UPSET_COUNT cannot be raised from the pins, so the top-level bench
-       cannot test half the change, and a wrong patch of it would pass
-       every planned check.
-     - serious
-     - A unit bench of the register block pulses the upset and
-       error-count inputs from two cycles before to two cycles after a
-       read of each counter, at saturation too.
-     - ``tb/core_regs_tb.sv`` of ``eco/tb.patch`` (``make eco-bench``)
-     - 450 reads checked on the patched RTL; failed on release 1.0
-       (2026-12-22)
-   * - ECO-4
-     - One register-map table cannot pass the register check for both
-       releases, since ID is 45534E01h in 1.0 and 45534E02h in 1.1.
-     - minor
-     - The table gives ID and the read clear for each revision, and the
-       check takes the revision and compares each release's RTL with its
-       own row.
-     - ``make check-registers`` for each release, and its bad cases with
-       the revisions swapped
-     - both releases passed and each swapped case failed (2026-12-22)
-   * - ECO-5
-     - The plan froze every flow script and also asked for the ECO stage
-       script to be corrected.
-     - minor
-     - The scripts that build the 1.0 database stay as released. The ECO
-       stage script, which release 1.0 never runs, is corrected.
-     - sign-off of both releases in one ``make signoff`` from a clean
-       clone, with the 1.0 DEF and GDS compared with run 14
-     - run 19
    * - DR-11
      - A PVC codeword spans two 48-bit slices, so one slice cannot be
        checked or scrubbed alone.
@@ -216,67 +155,6 @@ The findings are listed below.
        512, 256 and 1,024 reads.
      - run ``array_ecc``
      - bench run ``array_ecc`` passed (2026-12-21)
-   * - ECO-1
-     - A read frame of ECC_COUNT cut short after its command byte clears
-       the count, and the value is never shifted out. The core takes the
-       read about 0.1 us after the command byte, and the value leaves
-       ``spi_miso`` up to 3.2 us later. Release 1.0 says that a frame cut
-       short has no effect.
-     - serious
-     - The interface (section 9.3) states that a read of 03h or 04h
-       clears when the core takes it, whether or not the frame completes,
-       and narrows the cut-frame sentence and the sum rule to frames
-       clocked to their last data bit with no reset.
-     - run ``read_clear`` (``+test=read_clear``, and the last part of
-       the ``spi`` run), reads cut after byte 0 and after byte 3
-     - passed on the patched RTL and failed on release 1.0
-       (``make eco-bench``, ``make eco-bench-on-1.0``, 2026-12-22)
-   * - ECO-2
-     - A link reset inside a read frame, after the core took the read,
-       loses the count and still returns status 00h, with zeros or part
-       of the value followed by zeros. Release 1.0 speaks only of
-       status 01h.
-     - serious
-     - The interface (section 9.3) states the case, the status and data
-       returned, and that the controller, which drives ``link_rst_n``,
-       discards such a frame.
-     - run ``read_clear``: a link reset swept from -30 to 3,100 ns
-       across a read frame of 03h, and a core reset from 0 to 2,500 ns
-       inside one
-     - passed on the patched RTL: the count was kept for resets up to
-       30 ns after the command and cleared from 60 ns; a core reset gave
-       01h up to 60 ns and 00h with the whole value from 100 ns
-       (2026-12-22)
-   * - ECO-3
-     - UPSET_COUNT cannot be raised from the pins, so the top-level bench
-       cannot test half the change, and a wrong patch of it would pass
-       every planned check.
-     - serious
-     - A unit bench of the register block pulses the upset and
-       error-count inputs from two cycles before to two cycles after a
-       read of each counter, at saturation too.
-     - ``tb/core_regs_tb.sv`` of ``eco/tb.patch`` (``make eco-bench``)
-     - 450 reads checked on the patched RTL; failed on release 1.0
-       (2026-12-22)
-   * - ECO-4
-     - One register-map table cannot pass the register check for both
-       releases, since ID is 45534E01h in 1.0 and 45534E02h in 1.1.
-     - minor
-     - The table gives ID and the read clear for each revision, and the
-       check takes the revision and compares each release's RTL with its
-       own row.
-     - ``make check-registers`` for each release, and its bad cases with
-       the revisions swapped
-     - both releases passed and each swapped case failed (2026-12-22)
-   * - ECO-5
-     - The plan froze every flow script and also asked for the ECO stage
-       script to be corrected.
-     - minor
-     - The scripts that build the 1.0 database stay as released. The ECO
-       stage script, which release 1.0 never runs, is corrected.
-     - sign-off of both releases in one ``make signoff`` from a clean
-       clone, with the 1.0 DEF and GDS compared with run 14
-     - run 19
    * - DR-12
      - If one clock pin of a macro were gated in one mode, the macro's
        other port would be untimed in that mode.
@@ -414,7 +292,8 @@ The findings are listed below.
        stage script, which release 1.0 never runs, is corrected.
      - sign-off of both releases in one ``make signoff`` from a clean
        clone, with the 1.0 DEF and GDS compared with run 14
-     - run 19
+     - run 19 signed off both releases, with the 1.0 DEF and GDS equal
+       to run 14's; runs 20 and 21 passed the release 1.1 release run
 
 2 Protocol model cases
 ======================

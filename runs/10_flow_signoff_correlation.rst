@@ -2,9 +2,9 @@
 .. 10_flow_signoff_correlation.rst : flow timing against sign-off
 .. ===========================================================================
 
-=============================================
+==============================================
 Run 10: flow timing against sign-off, and fill
-=============================================
+==============================================
 
 Run 08 passed sign-off with a worst setup slack of +0.031 ns, while the
 flow's own final report on the same database read +0.387 ns. This run
@@ -31,16 +31,16 @@ router's timer for each combination. The last row is sign-off's.
 
 .. table:: Run 08 database, worst setup (func, slow) and hold (scan_shift, fast)
 
-   ========================  =============================  ==========  ==========
-   Standard-cell Liberty     Parasitics                     Setup (ns)  Hold (ns)
-   ========================  =============================  ==========  ==========
-   kit                       router, nominal (flow, run 08) +0.387      +0.075
-   kit                       router, 1.12 and 0.88          -0.048      +0.083
-   kit                       sign-off's SPEF                -0.076      +0.052
-   platform                  router, 1.12 and 0.88          +0.057      +0.104
-   platform                  sign-off's SPEF                +0.031      +0.076
-   sign-off                  sign-off                       +0.031      +0.074
-   ========================  =============================  ==========  ==========
+   ========================  ==============================  ==========  ==========
+   Standard-cell Liberty     Parasitics                      Setup (ns)  Hold (ns)
+   ========================  ==============================  ==========  ==========
+   kit                       router, nominal (flow, run 08)  +0.387      +0.075
+   kit                       router, 1.12 and 0.88           -0.048      +0.083
+   kit                       sign-off's SPEF                 -0.076      +0.052
+   platform                  router, 1.12 and 0.88           +0.057      +0.104
+   platform                  sign-off's SPEF                 +0.031      +0.076
+   sign-off                  sign-off                        +0.031      +0.074
+   ========================  ==============================  ==========  ==========
 
 With the same Liberty and parasitics the router's timer gave sign-off's
 setup slack to the picosecond, so the timers agree and the whole gap lay
@@ -56,14 +56,14 @@ bit that the PVC selects from its corrected line (``data_bit[0]``). Its
 
 .. table:: Worst path of run 08 at sign-off, by part
 
-   ========================================================  ==========
-   Part                                                      Delay (ns)
-   ========================================================  ==========
-   Register clock to output, driving 60 fF of wire           0.61
-   Three one-drive buffers on the index nets, 179 and 183 fF 2.44
-   Index decode (OR2, NOR2)                                  0.96
-   Bit select in the corrected words (AOI, NAND4 to NAND2)   2.37
-   ========================================================  ==========
+   =========================================================  ==========
+   Part                                                       Delay (ns)
+   =========================================================  ==========
+   Register clock to output, driving 60 fF of wire            0.61
+   Three one-drive buffers on the index nets, 179 and 183 fF  2.44
+   Index decode (OR2, NOR2)                                   0.96
+   Bit select in the corrected words (AOI, NAND4 to NAND2)    2.37
+   =========================================================  ==========
 
 The corrected words come from the macros of the west column (left edge
 at x = 400 um). The index register stood at x = 1,766 um, and its net ran
