@@ -22,3 +22,5 @@ run,record,stage,miss_entries,cells,core_um,wns_core_ns,tns_core_ns,wns_link_ns,
 17,17_eco_route.rst,eco,4,57184,2190.72 x 1644.30,0.566,0.000,,,0.087,0,0,1219065,release 1.1 edit on nine spare cells; 37 nets rerouted on a copy with every other net held (36 changed and 1 neighbour freed); 9 of 32 masks change (Metal1-5 and Via1-4)
 18,18_eco_layout_signoff.rst,sign-off,4,57184,2190.72 x 1644.30,0.566,0.000,,,0.087,0,0,1219065,first sign-off of the release 1.1 layout without the bench checks: every layout check passed (frozen 11 of 11; LVS; DRC 0); FAIL on design (13 bench runs of at most 12) and goals (throughput not measured)
 19,19_signoff_both_releases.rst,sign-off,4,57184,2190.72 x 1644.30,0.566,0.000,,,0.087,0,0,1219065,clean-clone make signoff of d152126: SIGNOFF PASS for release 1.0 (29 checks) and release 1.1 (30; frozen 11 of 11); every own check of both passed; 1.1 with fill +0.457/+0.082 ns; 9 of 32 masks changed; a first start from 974e30c stopped (patched sources not built)
+20,20_eco_release.rst,release,4,57184,2190.72 x 1644.30,0.566,0.000,,,0.087,0,0,1219065,make eco-release from a clean clone of a6fbbdd: SIGNOFF PASS for release 1.1 at the release bars (31 checks; frozen 11 of 11; record 19 of 19); every own and hand-off check passed; 3227 s; log lost with the machine
+21,20_eco_release.rst,release,4,57184,2190.72 x 1644.30,0.566,0.000,,,0.087,0,0,1219065,make eco-release repeated from a new clean clone of a6fbbdd on the new machine: SIGNOFF PASS (31 checks; frozen 11 of 11; record 19 of 19); hand-off checks passed and each damaged copy failed; DEF and GDS equal to runs 17 to 20; 4676 s
