@@ -125,7 +125,11 @@ SPI runs in mode 0, most significant bit first, at up to one eighth of the
 link clock (12.5 MHz). The SPI target samples ``spi_sck`` on the link
 clock, so ``link_in_clk`` must run for SPI to work, and a link reset ends
 any frame in progress. Frames, status bytes and the register map are in
-``doc/interface.rst`` section 9.
+``doc/interface.rst`` section 9. ID reads 45534E01h in release 1.0 and
+45534E02h in release 1.1. In release 1.1 a read of ECC_COUNT or
+UPSET_COUNT also clears it, at the edge at which the core takes the
+read, so software reads each counter once and adds the values; a link
+reset during such a read loses the count (interface, section 9.3).
 
 4 Monitor pads and keep-out
 ===========================
@@ -399,4 +403,22 @@ its figure in the release notes.
   (0.108 ns of setup at most, run 13).
 * The monitor is not part of this release. Its keep-out holds no cell,
   strap or wire of the chip, and the two monitor pads' core sides are open.
+
+10 Release 1.1
+==============
+
+Release 1.1 has the pads, pins, outline, keep-out, placement, clock
+trees and supply grid of release 1.0, so the pad table, pin timing,
+supply and test procedures above apply to it unchanged. Only Metal1 to
+Metal5 and Via1 to Via4 differ (release notes of release 1.1). ``make
+eco-release`` writes its hand-off views, the same set as in section 8,
+into ``build/esino_iommu_eco/handoff/`` from the changed database, and
+checks each against the sign-off of release 1.1 as section 8 describes.
+The register map view gives revision 02h and ID 45534E02h. In run 21 every hand-off check passed: the GDS
+checksum equals sign-off's (217,505,134 bytes), the LEF has 50 pins, the
+Liberty views gave 84 checks per corner with none failed, the netlist has
+57,245 instances of 62 cells, the same as release 1.0, the SDC holds three
+modes (func 12,492, scan_shift 148 and mbist 12,491 commands), the pad
+order has 68 pads, the register map 29 registers at revision 02h, and the
+12 SPEF slacks agree with sign-off's within 0.5 ps.
 

@@ -16,6 +16,16 @@ tag and four IOTLB macros on the east edge below the monitor keep-out, and
 the logic in the central column between the inbound pads (north) and the
 outbound pads (south).
 
+## Releases
+
+Two releases stand in this repository, each signed off by the installed
+`signoff` command at its release bars.
+
+| Release | Commit | Layout | Built and signed off by | Runs |
+|---|---|---|---|---|
+| 1.0 | fb72b93 (layout and views); 9bd3f28 and later reproduce it | the chip of the specification | `make release`, `make signoff` | 14, 15, 16 |
+| 1.1 | a6fbbdd | 1.0 with a metal-only change: error counters cleared by a read, ID 45534E02h | `make eco-release`, `make signoff` | 17 to 21 |
+
 ## Release 1.0
 
 Release 1.0 is commit fb72b93. `make release` from a clean clone of it
@@ -23,8 +33,10 @@ Release 1.0 is commit fb72b93. `make release` from a clean clone of it
 passed, nothing pending and the locked limits compared, and every project
 check and every hand-off check passed on the same database. A second
 `make signoff` from another clean clone of the same commit (run 15) wrote
-the same figures to `runs/signoff.csv`. The commits after it add run
-records, documents and an ignore rule only. The release notes
+the same figures to `runs/signoff.csv`. The commits after it change no
+RTL, constraint, flow script or tool script of release 1.0: they add run
+records and documents, the longer tool time-outs of run 16, the register
+check by revision, and release 1.1. The release notes
 (`doc/release_notes.rst`) list the contents, the checks that ran and did
 not run, and every listed miss; the integration notes
 (`doc/integration.rst`) give the pads, supplies, link timing, test
@@ -74,6 +86,53 @@ The RTL and the core outline (2,190.72 x 1,644.30 um in a die of
 2,991.36 x 2,445.66 um) are frozen; see the specification, section 15,
 which lists the RTL changes made after the freeze with their reasons.
 
+A `make signoff` of release 1.0 on a slower machine ran out of time in
+the layout extraction for LVS. Every tool now has eight times its base
+time-out (commit 9bd3f28), and a clean-clone `make signoff` of that
+commit (run 16) passed with the same DEF and GDS as run 14. The release
+notes, section 6, give the cause.
+
+## Release 1.1
+
+Release 1.1 is commit a6fbbdd. A read of ECC_COUNT or UPSET_COUNT now
+clears the register at the edge at which the core takes the read, so no
+error that is counted between a read and a clearing write is lost, and
+ID reads 45534E02h (interface, section 9.3). It is a metal-only change
+of the release 1.0 layout, made from its spare cells: the RTL and
+testbench changes are the patches in `eco/`, which make applies to a
+copy of the released sources, and the layout change is the ECO stage
+(`flow/eco.tcl` with `eco/edit.tcl`) on the release 1.0 final database.
+Every file that builds release 1.0 is unchanged, so `make` still
+rebuilds and signs off release 1.0.
+
+`make eco-release` from a clean clone (runs 20 and 21) gave **SIGNOFF PASS** at
+the release bars for release 1.1, with the frozen check holding every
+base layer, the placement, clock tree, pins and outline and the top four
+via and metal layers to release 1.0, and with every project and hand-off
+check passed. `make signoff` from another clean clone (run 19) signed off
+both releases in one run. The release notes (`doc/release_notes_1_1.rst`)
+give the change, the spare cells used, the masks, and the checks run and
+not run.
+
+| Item | Target | Release 1.1 | Run |
+|---|---|---|---|
+| Function | read clear of ECC_COUNT and UPSET_COUNT, ID 45534E02h | the new tests fail on 1.0 and pass on 1.1; sign-off's equivalence check passes against the resynthesized patched RTL | 19, 20 |
+| Metal-only | no cell added, removed, moved or resized; base layers kept | 0, 0, 0, 0; frozen check 11 of 11 (ports, clock tree, placement, base layers, pins, pin order, outline, TopVia1 to TopMetal2) | 20 |
+| Spare cells | the change from spares alone | 9 used (5 MUX2, 3 NOR2, 1 INV) of groups 45, 46, 53 and 89, 57 to 105 um from their pins; 1,095 left | 17, 20 |
+| Masks | as few as the change allows | 9 of 32 changed: Metal1 to Metal5, Via1 to Via4; 37 nets rerouted (36 changed, 1 moved) | 17, 20 |
+| Setup, slow corner, with fill | at least +0.10 ns in every mode | +0.457 ns (+0.566 ns without fill); changed registers +1.453 ns | 19, 17 |
+| Hold, fast corner, with fill | at least +0.05 ns in every mode | +0.082 ns (+0.087 ns without fill); changed registers +0.239 ns | 19, 17 |
+| Static IR drop, power | as release 1.0 | 0.364%, 125.22 mW (estimate) | 20 |
+| DRC, LVS | no violation, no error | 0 markers, pass | 20 |
+| Coverage, mutants | 90% lines and branches; 85% and 70% | 99.17% and 97.92%; 30 of 30 and 18 of 20 | 20 |
+| Hand-off views | checked against sign-off | GDS checksum equal to sign-off's (217,505,134 bytes); LEF 50 pins; Liberty 84 checks per corner, 0 failed; netlist 57,245 instances; SDC 3 modes (func 12,492, scan_shift 148, mbist 12,491 commands); pads 68; registers 29 at revision 02h; SPEF 12 slacks within 0.5 ps | 20, 21 |
+
+The new tests fail on release 1.0 and pass on release 1.1
+(`make eco-bench-on-1.0`, `make eco-bench`): the `read_clear` run from
+the pins, which the `spi` run of the sign-off bench goes on into, and a
+unit bench of the register block that pulses the error and upset inputs
+around each read, at saturation too.
+
 ## Building and testing
 
 The test command is `make ci` (what `.ci/run` runs after installing its
@@ -89,6 +148,18 @@ run's figures to `runs/signoff.csv`. `make census` counts the placed cells
 by kind. The kit's extra DRC rules run apart, in
 `signoff/esino_iommu_extra_drc.toml`, and the drop without decap in
 `signoff/esino_iommu_no_decap.toml` after `make no-decap`.
+
+`make eco` builds release 1.1 in `build/esino_iommu_eco/`: the patched
+sources (`make eco-source`), their synthesis (`make eco-synth`), the edit
+and route of the changed nets on the release 1.0 database, its final
+stage and its GDS. `make eco-cones` lists the registers whose next state
+the change reaches, with their cones in the released netlist, and
+`make eco-masks` compares the GDS with that of release 1.0 mask by mask.
+`make signoff` signs off release 1.1 after release 1.0, with its own
+checks (`make eco-checks`), and `make eco-release` runs the release of
+1.1 as `make release` does that of 1.0, with the hand-off views in
+`build/esino_iommu_eco/handoff/`. CI also runs the bench check of release
+1.1 and both of its new tests on both releases.
 
 `make release` runs the sign-off at the release bars, where nothing may be
 open and the figures are compared with `runs/signoff.csv` but not written,
@@ -122,5 +193,6 @@ repository.
 | `flow/` | layout scripts by stage |
 | `tools/` | tool bindings, synthesis script and tool notes |
 | `signoff/` | sign-off configuration and locked limits |
-| `doc/` | specification, interface, design review, integration notes, release notes |
+| `eco/` | release 1.1: patches of the RTL and testbench, the edit, make rules |
+| `doc/` | specification, interface, design review, integration notes, release notes of each release |
 | `runs/` | run table and run records |
