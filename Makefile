@@ -3,7 +3,8 @@
 # ============================================================================
 
 DESIGN  := esino_iommu
-BUILD   := build/$(DESIGN)
+CONFIG  := $(DESIGN)_r12
+BUILD   := build/$(CONFIG)
 CI_DIR  := build/ci
 
 RTL     := $(sort $(wildcard rtl/*.sv))
@@ -27,8 +28,8 @@ all: place
 
 include tools/tools.mk
 -include model/model.mk
-include eco/eco.mk
--include eco/bench.mk
+include earlier.mk
+include tb/bench.mk
 
 $(BUILD) $(CI_DIR):
 	mkdir -p $@
@@ -136,7 +137,7 @@ $(HANDOFF)/$(DESIGN)_%.spef: $(BUILD)/final.def
 
 # The checksum is written only when sign-off's record of the run names
 # this very GDS and DEF and passed them, so the hand-off follows sign-off.
-SIGNOFF_RUN := build/signoff/$(DESIGN)
+SIGNOFF_RUN := build/signoff/$(CONFIG)
 
 $(HANDOFF)/$(DESIGN).gds.sha256: $(HANDOFF)/$(DESIGN).gds $(SIGNOFF_RUN)/report.json scripts/check_gds.py
 	$(PYTHON) scripts/check_gds.py --gds $< --def $(BUILD)/final.def --report $(SIGNOFF_RUN)/report.json \
@@ -144,7 +145,7 @@ $(HANDOFF)/$(DESIGN).gds.sha256: $(HANDOFF)/$(DESIGN).gds $(SIGNOFF_RUN)/report.
 
 # Each release's RTL is held to the row of its own revision.
 REGISTER_RTL      := rtl
-REGISTER_REVISION := 01h
+REGISTER_REVISION := 03h
 REGISTER_MAP       = $(PYTHON) scripts/register_map.py --rtl $(REGISTER_RTL) --revision $(REGISTER_REVISION)
 
 $(HANDOFF)/$(DESIGN)_registers.csv: $(RTL) doc/interface.rst scripts/register_map.py
@@ -319,7 +320,7 @@ $(eval $(call bad_case,check-fill,bad_fill,check_fill))
 fill-timing: $(BUILD)/final.gds flow/fill_timing.tcl scripts/fill_shapes.py scripts/gds_layers.py
 	$(PYTHON) scripts/fill_shapes.py --gds $(BUILD)/final.gds --out $(BUILD)/fill_shapes.txt
 	$(LAYOUT) flow/fill_timing.tcl > $(BUILD)/fill_timing.log 2>&1; status=$$?; \
-	  sed -n '/^scene /,$$p' $(BUILD)/fill_timing.log; exit $$status
+	  grep ' transitions ' $(BUILD)/fill_timing.log; sed -n '/^scene /,$$p' $(BUILD)/fill_timing.log; exit $$status
 
 # The final layout without its decap cells, for the drop analysis before
 # decap (signoff/esino_iommu_no_decap.toml).
@@ -413,7 +414,7 @@ picture-final: $(BUILD)/final.def
 	convert $(BUILD)/final.png -resize 640x -colors 48 PNG8:doc/images/layout.png
 
 bench: | $(CI_DIR)
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/bench
+	signoff run signoff/$(CONFIG).toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/bench
 
 # The group table's own bench forces upsets into one copy, which the chip
 # bench cannot do from the pins. It passes only on a closing BENCH PASS.
@@ -425,26 +426,26 @@ group-table-bench: | $(CI_DIR)
 	grep -q "^BENCH PASS" $(CI_DIR)/group_table.log && ! grep -q "BENCH FAIL" $(CI_DIR)/group_table.log
 
 early: $(BUILD)/place.odb | $(CI_DIR)
-	signoff run signoff/$(DESIGN).toml --early $(BUILD)/place.def --out $(CI_DIR)/early
+	signoff run signoff/$(CONFIG).toml --early $(BUILD)/place.def --out $(CI_DIR)/early
 
 fourstate: | $(CI_DIR)
 	$(FOUR_STATE)
 
-ci: bench group-table-bench place equivalence early fourstate check-floorplan check-floorplan-bad \
-    eco-ci-bench eco-bench eco-bench-on-1.0
+ci: bench group-table-bench core-regs-bench place equivalence early fourstate check-floorplan \
+    check-floorplan-bad bench-on-1.1 earlier-ci
 
 # The project's own checks run after the sign-off command, whatever its
 # verdict, on the same database, and the target fails if either fails.
 OWN_CHECKS := check-spares check-fill scan-sim-final fill-timing timing-correlation check-spares-bad check-fill-bad
 
-# Release 1.1 is signed off in the same run, after release 1.0, on its
-# own configuration and with its own checks (eco/eco.mk).
-signoff: final $(if $(wildcard scripts/make_gds.sh),final.gds) eco
+# The earlier releases are signed off from their own commit (earlier.mk),
+# after release 1.2.
+signoff: signoff-1.2 earlier-signoff
+
+signoff-1.2: final $(if $(wildcard scripts/make_gds.sh),final.gds)
 	status=0; \
-	signoff run signoff/$(DESIGN).toml -j 8 --record --out build/signoff/$(DESIGN) || status=1; \
+	signoff run signoff/$(CONFIG).toml -j 8 --record --out $(SIGNOFF_RUN) || status=1; \
 	$(MAKE) -k -o $(BUILD)/final.def $(OWN_CHECKS) || status=1; \
-	signoff run signoff/$(ECO_DESIGN).toml -j 8 --record --out $(ECO_SIGNOFF) || status=1; \
-	$(MAKE) -k eco-checks || status=1; \
 	exit $$status
 
 # ---------------------------------------------------------------- release
@@ -457,11 +458,11 @@ RELEASE_CHECKS := $(OWN_CHECKS) check-floorplan check-floorplan-bad $(HANDOFF_CH
 
 release: final $(if $(wildcard scripts/make_gds.sh),final.gds)
 	status=0; \
-	signoff run signoff/$(DESIGN).toml -j 8 --release --out build/signoff/$(DESIGN) || status=1; \
+	signoff run signoff/$(CONFIG).toml -j 8 --release --out $(SIGNOFF_RUN) || status=1; \
 	$(MAKE) -k -o $(BUILD)/final.def handoff $(RELEASE_CHECKS) || status=1; \
 	exit $$status
 
-.PHONY: release
+.PHONY: release signoff-1.2
 
 clean:
 	rm -rf $(BUILD) $(CI_DIR)

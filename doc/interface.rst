@@ -405,9 +405,10 @@ zero when the status is not 00h.
 Registers are 32 bits wide.  ID and STATUS can always be read, and a
 write to either is ignored and returns status 00h.  The others are core
 registers.  An address that holds no register returns status 02h in every
-core state.  The map holds for revisions 01h and 02h, which differ only in
-the ID value and in the read clear of ECC_COUNT and UPSET_COUNT (section
-9.3).
+core state.  The map holds for revisions 01h, 02h and 03h.  Revisions
+01h and 02h differ only in the ID value and in the read clear of
+ECC_COUNT and UPSET_COUNT (section 9.3).  Revision 03h has the function
+of revision 02h and differs from it only in the ID value.
 
 .. table:: Register map
 
@@ -415,18 +416,21 @@ the ID value and in the read clear of ECC_COUNT and UPSET_COUNT (section
    Address    Name            Dir   Fields
    =========  ==============  ====  =========================================
    00h        ID              R     45534E01h in revision 01h,
-                                    45534E02h in revision 02h
+                                    45534E02h in revision 02h,
+                                    45534E03h in revision 03h
    01h        STATUS          R     [1:0] core state (0 reset, 1 initializing,
                                     2 BIST, 3 running), [2] link open,
                                     [3] BIST done, [4] BIST fail
    02h        SCRUB_INTERVAL  RW    [31:0] core cycles between scrub reads
    03h        ECC_COUNT       RW    [15:0] corrected, [31:16] uncorrectable
                                     codewords, saturating, cleared by any
-                                    write, and in revision 02h by a read
+                                    write, in revision 02h by a read, and
+                                    in revision 03h by a read
    04h        UPSET_COUNT     RW    [15:0] core cycles in which the
                                     group-table copies disagreed,
-                                    saturating, cleared by any write, and
-                                    in revision 02h by a read
+                                    saturating, cleared by any write, in
+                                    revision 02h by a read, and in
+                                    revision 03h by a read
    10h..1Fh   MASTER0..15     RW    [3] enable, [2:0] group
    20h..27h   GROUP0..7       RW    [31] table mode (1 two-level table,
                                     0 protection vector), [19:0] base page
@@ -456,8 +460,8 @@ design specification, section 13) and ECC_COUNT and UPSET_COUNT to 0.  A
 link reset keeps them.  After writing a GROUP register or moving a master
 to another group, the controller flushes the groups concerned.
 
-9.3 Error counters in revision 02h
-----------------------------------
+9.3 Error counters in revisions 02h and 03h
+-------------------------------------------
 
 Revision 02h (release 1.1) differs from revision 01h (release 1.0) in the
 ID value and in how ECC_COUNT and UPSET_COUNT are read.  In revision 01h a
@@ -471,7 +475,8 @@ the register and drops the errors counted at its edge, as in revision
 01h.  Over any sequence of read frames that are clocked to their last
 data bit, with no reset of either domain and no write, the values read
 plus the value left in the register equal the errors counted, as long as
-no field has saturated.
+no field has saturated.  Revision 03h (release 1.2) reads the counters
+exactly as revision 02h does.
 
 The core takes the read about 0.1 us after the last bit of the command
 byte, while the value leaves ``spi_miso`` from the third byte on, up to

@@ -36,7 +36,7 @@ module reg_bridge (
   input  logic         scan_select
 );
 
-  localparam logic [31:0] CHIP_ID        = 32'h4553_4E01;
+  localparam logic [31:0] CHIP_ID        = 32'h4553_4E03;
   localparam logic [1:0]  STATUS_OK      = 2'd0;
   localparam logic [1:0]  STATUS_NO_CORE = 2'd1;
   localparam logic [1:0]  STATUS_BAD     = 2'd2;

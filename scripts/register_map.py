@@ -11,12 +11,12 @@ import sys
 parser = argparse.ArgumentParser()
 parser.add_argument("--rtl", required=True, help="RTL folder")
 parser.add_argument("--doc", required=True, help="document with the register map table")
-parser.add_argument("--revision", required=True, choices=["01h", "02h"], help="silicon revision of the RTL")
+parser.add_argument("--revision", required=True, choices=["01h", "02h", "03h"], help="silicon revision of the RTL")
 parser.add_argument("--out", help="CSV view written on a pass")
 args = parser.parse_args()
 
 # Registers that a read clears, by revision
-READ_CLEARED = {"01h": set(), "02h": {"ECC_COUNT", "UPSET_COUNT"}}
+READ_CLEARED = {"01h": set(), "02h": {"ECC_COUNT", "UPSET_COUNT"}, "03h": {"ECC_COUNT", "UPSET_COUNT"}}
 
 faults = []
 
@@ -222,7 +222,7 @@ for select, (addresses, name) in selects.items():
         fail(f"core_regs.sv: read value of {select} is {32 - position} bits wide")
 
     # Clears by a write or a read, from the branches that name the select.
-    # A read in revision 02h keeps the events of its own edge, so any value
+    # A read from revision 02h on keeps the events of its own edge, so any value
     # that a read assigns counts as a clear.
     signals = {re.match(r"\w+", part).group(0) for _, _, part in fields}
     write_cleared = set()

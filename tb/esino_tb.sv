@@ -112,7 +112,11 @@ module esino_tb;
       "flush":      run_flush();
       "fill_ecc":   run_fill_ecc();
       "array_ecc":  run_array_ecc();
-      "spi":        run_spi();
+      "read_clear": run_read_clear();
+      "spi": begin
+        run_spi();
+        run_read_clear();
+      end
       "core_reset": run_core_reset();
       "link_reset": run_link_reset();
       "mbist":      run_mbist();
@@ -1290,6 +1294,8 @@ module esino_tb;
     if (tlb_way < 0 || !iotlb[tlb_way].word[tlb_set][0])
       ctrl.fail($sformatf("array_ecc: no valid IOTLB way in set %0d before the scrub test", tlb_set));
     if (ctrl.failed) return;
+
+    // the read clears what earlier tests left
     ctrl.spi_read(REGISTER_ECC, first_count, SPI_OK);
     foreach (sets[w]) fault_pkg::inject(pvc_s0[w], sets[w], 48'h11);
     fault_pkg::inject(iotlb[tlb_way], tlb_set, 48'h6);
@@ -1303,9 +1309,9 @@ module esino_tb;
       link_cycles(50);
     end
     ctrl.spi_read(REGISTER_ECC, last_count, SPI_OK);
-    if (last_count[31:16] < first_count[31:16] + 16'd3)
+    if (last_count[31:16] < 16'd3)
       ctrl.fail($sformatf("array_ecc: ECC_COUNT counted %0d uncorrectable words for 3 found by scrubbing",
-                          last_count[31:16] - first_count[31:16]));
+                          last_count[31:16]));
   endtask
 
   // =========================================================================
@@ -1318,12 +1324,13 @@ module esino_tb;
     logic [7:0]  status;
     logic [63:0] miso;
     int          id;
-    watchdog_us = 1500.0;
+    // The spi run goes on into read_clear.
+    watchdog_us = 3000.0;
     bring_up();
     link_cycles(20);
 
     // always readable
-    ctrl.spi_check(7'h00, 32'hffff_ffff, 32'h4553_4e01);
+    ctrl.spi_check(REGISTER_ID, 32'hffff_ffff, CHIP_ID);
     ctrl.spi_check(7'h01, 32'h0000_001f, 32'h0000_0007);
 
     // core registers
@@ -1352,7 +1359,7 @@ module esino_tb;
     // writes to ID and STATUS are ignored
     ctrl.spi_write(7'h00, 32'h0, SPI_OK);
     ctrl.spi_write(7'h01, 32'hffff_ffff, SPI_OK);
-    ctrl.spi_check(7'h00, 32'hffff_ffff, 32'h4553_4e01);
+    ctrl.spi_check(REGISTER_ID, 32'hffff_ffff, CHIP_ID);
     ctrl.spi_check(7'h01, 32'h0000_001f, 32'h0000_0007);
 
     // a frame cut short has no effect; one without its status byte does
@@ -1377,7 +1384,7 @@ module esino_tb;
     ctrl.auto_start = 1'b0;
     ctrl.assert_core_reset();
     #300;
-    ctrl.spi_check(7'h00, 32'hffff_ffff, 32'h4553_4e01);
+    ctrl.spi_check(REGISTER_ID, 32'hffff_ffff, CHIP_ID);
     ctrl.spi_check(7'h01, 32'h0000_0003, 32'h0000_0000);
     ctrl.spi_read(7'h13, data, SPI_IN_RESET);
     ctrl.spi_read(REGISTER_SCRUB, data, SPI_IN_RESET);
@@ -1493,6 +1500,247 @@ module esino_tb;
     if (rest[47:40] != 0) ctrl.fail($sformatf("spi: MISO %02h in the dummy byte of a STATUS read", rest[47:40]));
     data   = rest[39:8];
     status = rest[7:0];
+  endtask
+
+  // =========================================================================
+  // read_clear: error counters cleared by their reads
+  // =========================================================================
+
+  error_counters          counters = new();
+  fault_pkg::macro_record tlb_models[$];
+  longint                 injected_at;
+  int                     injected_ways[$];
+  int                     injected_sets[$];
+
+  // Single errors in 'singles' IOTLB words and double errors in 'doubles'
+  // more, one codeword each, starting at a random word
+  task automatic inject_tlb_errors(int singles, int doubles);
+    int first;
+    first = $urandom_range(1023, 0);
+    injected_ways.delete();
+    injected_sets.delete();
+    injected_at = $time;
+    for (int i = 0; i < singles + doubles; i++) begin
+      int word;
+      word = (first + i) % 1024;
+      injected_ways.push_back(word % 4);
+      injected_sets.push_back(word / 4);
+      fault_pkg::inject(tlb_models[word % 4], word / 4, (i < singles) ? 48'h20 : 48'h5000);
+    end
+    counters.ecc_edge(COUNTER_KEEP, singles, doubles);
+  endtask
+
+  // Every injected word has been rewritten by the scrubber
+  function automatic bit tlb_scrubbed();
+    foreach (injected_ways[i]) if (tlb_models[injected_ways[i]].written[injected_sets[i]] <= injected_at) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  task automatic wait_scrubbed(string what);
+    longint limit;
+    limit = $time + 100000;
+    while (!tlb_scrubbed()) begin
+      if ($time > limit) ctrl.fail($sformatf("read_clear: %s: injected IOTLB errors not scrubbed in 100 us", what));
+      if (ctrl.failed) return;
+      link_cycles(20);
+    end
+    link_cycles(20);
+  endtask
+
+  // A full read of ECC_COUNT against what was counted and not yet read
+  task automatic read_errors(string what, output logic [31:0] value);
+    string problem;
+    ctrl.spi_read(REGISTER_ECC, value, SPI_OK);
+    problem = counters.take_ecc(value);
+    if (problem != "") ctrl.fail($sformatf("read_clear: %s: %s", what, problem));
+  endtask
+
+  task automatic expect_left(string what);
+    logic [31:0] value;
+    logic [31:0] expected;
+    expected = counters.ecc_value();
+    ctrl.spi_read(REGISTER_ECC, value, SPI_OK);
+    if (value != expected)
+      ctrl.fail($sformatf("read_clear: %s: ECC_COUNT %08h, expected %08h", what, value, expected));
+    counters.ecc_edge(COUNTER_READ, 0, 0);
+  endtask
+
+  function automatic bit is_prefix(logic [31:0] data, logic [31:0] value);
+    for (int bits = 0; bits <= 32; bits++) begin
+      logic [31:0] mask;
+      mask = (bits == 0) ? 32'd0 : ~32'd0 << (32 - bits);
+      if (data == (value & mask)) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // A read frame of 03h whose last command bit rises 2 ns after a link
+  // clock edge, with a reset of one domain 'offset' ns after that bit
+  task automatic read_beside_reset(bit core, int offset, output logic [31:0] data, output logic [7:0] status);
+    logic [63:0] miso;
+    logic [63:0] rest;
+    ctrl.spi_select();
+    ctrl.spi_shift(64'({1'b1, REGISTER_ECC_COUNT} >> 1), 7, miso);
+    ctrl.spi_mosi = REGISTER_ECC_COUNT[0];
+    @(posedge link_in_clk);
+    fork
+      begin
+        #(42.0 + real'(offset));
+        if (core) ctrl.assert_core_reset();
+        else ctrl.assert_link_reset();
+        #(RESET_NS);
+        if (core) ctrl.core_rst_n = 1'b1;
+        else ctrl.link_rst_n = 1'b1;
+      end
+      begin
+        #42.0;
+        ctrl.spi_sck = 1'b1;
+        #40.0;
+        ctrl.spi_sck = 1'b0;
+        #5.0;
+        ctrl.miso_early       = spi_miso;
+        ctrl.miso_early_valid = 1'b1;
+        ctrl.spi_shift(64'd0, 48, rest);
+      end
+    join
+    ctrl.spi_deselect();
+    if (rest[47:40] != 0) ctrl.fail($sformatf("read_clear: MISO %02h in the dummy byte", rest[47:40]));
+    data   = rest[39:8];
+    status = rest[7:0];
+    ctrl.wait_ready(20000.0);
+    link_cycles(20);
+  endtask
+
+  task automatic run_read_clear();
+    logic [31:0] value;
+    logic [31:0] data;
+    logic [63:0] miso;
+    logic [7:0]  status;
+    int          reads;
+    int          partial;
+    int          link_offsets[$];
+    int          core_offsets[$];
+    int          first_cleared;
+    string       text;
+    watchdog_us = 1500.0;
+    bring_up();
+    link_cycles(20);
+    foreach (iotlb_ways[i]) tlb_models.push_back(model(iotlb_ways[i]));
+    if (ctrl.failed) return;
+
+    ctrl.spi_check(REGISTER_UPSET_COUNT, 32'hffff_ffff, 32'd0);
+    ctrl.spi_write(REGISTER_ECC, 32'd0, SPI_OK);
+    ctrl.spi_write(REGISTER_SCRUB, 32'd0, SPI_OK);
+
+    // Reads back to back while the scrubber counts an error every second
+    // core cycle, each round starting 2.9 ns later against the core clock,
+    // so that counts land before, at and after the edges that clear
+    reads   = 0;
+    partial = 0;
+    for (int round = 0; round < 6; round++) begin
+      inject_tlb_errors(1000, 24);
+      #(2.9 * real'(round));
+      while (!tlb_scrubbed()) begin
+        read_errors($sformatf("round %0d, read %0d", round, reads), value);
+        reads++;
+        if (value != 0 && !tlb_scrubbed()) partial++;
+        if (ctrl.failed) return;
+      end
+      link_cycles(20);
+      expect_left($sformatf("round %0d, after the scrub", round));
+      expect_left($sformatf("round %0d, read after the last", round));
+    end
+    $display("read_clear: %0d reads during counting, %0d of them with part of the count", reads, partial);
+    if (partial < 6) ctrl.fail($sformatf("read_clear: only %0d reads returned part of a count", partial));
+
+    // a write still clears
+    inject_tlb_errors(7, 2);
+    wait_scrubbed("before a write");
+    ctrl.spi_write(REGISTER_ECC, 32'h0000_0005, SPI_OK);
+    counters.ecc_edge(COUNTER_WRITE, 0, 0);
+    expect_left("after a write");
+
+    // cut after byte 0: cleared, nothing returned
+    inject_tlb_errors(5, 3);
+    wait_scrubbed("before a cut frame");
+    ctrl.spi_select();
+    ctrl.spi_shift(64'({1'b1, REGISTER_ECC_COUNT}), 8, miso);
+    ctrl.spi_deselect();
+    counters.ecc_edge(COUNTER_READ, 0, 0);
+    expect_left("after a read cut after its command byte");
+
+    // cut after byte 3: cleared, bits 31:16 returned
+    inject_tlb_errors(6, 2);
+    wait_scrubbed("before a cut frame");
+    value = counters.ecc_value();
+    ctrl.spi_select();
+    ctrl.spi_shift(64'({1'b1, REGISTER_ECC_COUNT, 24'd0}), 32, miso);
+    ctrl.spi_deselect();
+    if (miso[23:0] != {8'd0, value[31:16]})
+      ctrl.fail($sformatf("read_clear: read cut after byte 3 gave %06h, expected %06h", miso[23:0],
+                          {8'd0, value[31:16]}));
+    counters.ecc_edge(COUNTER_READ, 0, 0);
+    expect_left("after a read cut after byte 3");
+
+    // Link reset swept across a read frame: status 00h, zeros or a prefix
+    // of the value, and the count kept until the core took the read and
+    // cleared after it
+    link_offsets  = '{-30, 0, 30, 60, 80, 100, 120, 140, 160, 200, 300, 700, 1200, 1900, 2600, 3100};
+    first_cleared = -1;
+    text          = "";
+    foreach (link_offsets[i]) begin
+      if (counters.ecc_value() == 0) begin
+        inject_tlb_errors(37, 5);
+        wait_scrubbed("before a link reset");
+      end
+      value = counters.ecc_value();
+      read_beside_reset(1'b0, link_offsets[i], data, status);
+      if (status != SPI_OK)
+        ctrl.fail($sformatf("read_clear: link reset %0d ns into a read: status %02h", link_offsets[i], status));
+      if (!is_prefix(data, value))
+        ctrl.fail($sformatf("read_clear: link reset %0d ns into a read: data %08h is no prefix of %08h",
+                            link_offsets[i], data, value));
+      ctrl.spi_read(REGISTER_ECC, data, SPI_OK);
+      if (data == 0) begin
+        if (first_cleared < 0) first_cleared = i;
+        counters.ecc_edge(COUNTER_READ, 0, 0);
+      end else if (data == value) begin
+        if (first_cleared >= 0)
+          ctrl.fail($sformatf("read_clear: link reset %0d ns into a read kept the count, one at %0d ns cleared it",
+                              link_offsets[i], link_offsets[first_cleared]));
+        counters.ecc_edge(COUNTER_READ, 0, 0);
+      end else begin
+        ctrl.fail($sformatf("read_clear: link reset %0d ns into a read left %08h of %08h", link_offsets[i], data,
+                            value));
+      end
+      text = {text, $sformatf(" %0d:%s", link_offsets[i], (data == 0) ? string'("cleared") : string'("kept"))};
+      if (ctrl.failed) return;
+    end
+    $display("read_clear: link reset ns after the command:%s", text);
+    if (first_cleared <= 0) ctrl.fail("read_clear: the link reset sweep does not span the read being taken");
+
+    // core reset inside a read frame: both counts zero, status 01h with
+    // zero data or the whole value with 00h
+    core_offsets = '{0, 60, 100, 140, 200, 1000, 2500};
+    text         = "";
+    foreach (core_offsets[i]) begin
+      inject_tlb_errors(21, 4);
+      wait_scrubbed("before a core reset");
+      value = counters.ecc_value();
+      read_beside_reset(1'b1, core_offsets[i], data, status);
+      if (!((status == SPI_IN_RESET && data == 0) || (status == SPI_OK && data == value)))
+        ctrl.fail($sformatf("read_clear: core reset %0d ns into a read of %08h gave %08h with status %02h",
+                            core_offsets[i], value, data, status));
+      counters.clear();
+      ctrl.spi_check(REGISTER_ECC, 32'hffff_ffff, 32'd0);
+      ctrl.spi_check(REGISTER_UPSET_COUNT, 32'hffff_ffff, 32'd0);
+      ctrl.spi_write(REGISTER_SCRUB, 32'd0, SPI_OK);
+      text = {text, $sformatf(" %0d:%02h", core_offsets[i], status)};
+      if (ctrl.failed) return;
+    end
+    $display("read_clear: core reset ns after the command, status:%s", text);
+
+    ctrl.spi_check(REGISTER_ID, 32'hffff_ffff, CHIP_ID);
   endtask
 
   // =========================================================================

@@ -34,6 +34,12 @@ package ref_model;
   localparam logic [7:0] SPI_IN_RESET = 8'h01;
   localparam logic [7:0] SPI_BAD      = 8'h02;
 
+  // Register addresses and the ID of revision 03h
+  localparam logic [6:0]  REGISTER_ID          = 7'h00;
+  localparam logic [6:0]  REGISTER_ECC_COUNT   = 7'h03;
+  localparam logic [6:0]  REGISTER_UPSET_COUNT = 7'h04;
+  localparam logic [31:0] CHIP_ID              = 32'h4553_4e03;
+
   function automatic answer_t grant(logic [19:0] page);
     return '{result: RESULT_GRANT, reason: REASON_NONE, page: page};
   endfunction
@@ -323,6 +329,81 @@ package ref_model;
 
     function automatic logic [19:0] base(logic [3:0] id);
       return group[master[id][2:0]][19:0];
+    endfunction
+  endclass
+
+  // =========================================================================
+  // Error counters
+  // =========================================================================
+
+  localparam int COUNTER_KEEP  = 0;
+  localparam int COUNTER_READ  = 1;
+  localparam int COUNTER_WRITE = 2;
+
+  // ECC_COUNT and UPSET_COUNT as revisions 02h and 03h hold them. A read returns
+  // the value before its edge and keeps the events of that edge; a write
+  // drops them.
+  class error_counters;
+    logic [15:0] corrected;
+    logic [15:0] failed;
+    logic [15:0] upsets;
+
+    function new();
+      clear();
+    endfunction
+
+    function automatic void clear();
+      corrected = '0;
+      failed    = '0;
+      upsets    = '0;
+    endfunction
+
+    static function automatic logic [15:0] add(logic [15:0] count, int events);
+      return (int'(count) + events > 16'hffff) ? 16'hffff : 16'(int'(count) + events);
+    endfunction
+
+    function automatic logic [31:0] ecc_value();
+      return {failed, corrected};
+    endfunction
+
+    function automatic logic [31:0] upset_value();
+      return {16'd0, upsets};
+    endfunction
+
+    // One core clock edge with the access made at it, if any, and the
+    // events counted at it
+    function automatic void ecc_edge(int access, int new_corrected, int new_failed);
+      if (access != COUNTER_KEEP) begin
+        corrected = '0;
+        failed    = '0;
+      end
+      if (access == COUNTER_WRITE) return;
+      corrected = add(corrected, new_corrected);
+      failed    = add(failed, new_failed);
+    endfunction
+
+    function automatic void upset_edge(int access, int new_upsets);
+      if (access != COUNTER_KEEP) upsets = '0;
+      if (access == COUNTER_WRITE) return;
+      upsets = add(upsets, new_upsets);
+    endfunction
+
+    // A read whose edge is not known: it returns part of what was counted
+    // and leaves the rest. Returns an empty string when it could have.
+    function automatic string take_ecc(logic [31:0] value);
+      if (value[15:0] > corrected || value[31:16] > failed)
+        return $sformatf("ECC_COUNT read %08h, but only %08h was counted and not yet read", value, ecc_value());
+      corrected -= value[15:0];
+      failed    -= value[31:16];
+      return "";
+    endfunction
+
+    function automatic string take_upsets(logic [31:0] value);
+      if (value[31:16] != 0 || value[15:0] > upsets)
+        return $sformatf("UPSET_COUNT read %08h, but only %08h was counted and not yet read", value,
+                         upset_value());
+      upsets -= value[15:0];
+      return "";
     endfunction
   endclass
 

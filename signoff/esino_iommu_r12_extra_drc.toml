@@ -1,8 +1,8 @@
 # =============================================================================
-# esino_iommu_extra_drc.toml : the kit's extra DRC rules, in a run of their own
+# esino_iommu_r12_extra_drc.toml : the kit's extra DRC rules, in a run of their own
 # =============================================================================
-# The same design as esino_iommu.toml with the extra rules in, for
-#   signoff run signoff/esino_iommu_extra_drc.toml --only drc --out build/signoff/extra_drc
+# The same design as esino_iommu_r12.toml with the extra rules in, for
+#   signoff run signoff/esino_iommu_r12_extra_drc.toml --only drc --out build/signoff/extra_drc
 
 include = "signoff/esino_iommu.common.toml"
 design  = "design.json"
@@ -11,9 +11,9 @@ design  = "design.json"
 # Flow outputs
 # -----------------------------------------------------------------------------
 [files]
-synth = "build/esino_iommu/synth.v"
-def   = "build/esino_iommu/final.def"
-gds   = "build/esino_iommu/final.gds"
+synth = "build/esino_iommu_r12/synth.v"
+def   = "build/esino_iommu_r12/final.def"
+gds   = "build/esino_iommu_r12/final.gds"
 
 [decks]
 extra_rules = true
