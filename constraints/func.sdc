@@ -29,3 +29,5 @@ source $constraints_dir/link_in.sdc
 source $constraints_dir/link_out.sdc
 source $constraints_dir/misc_ports.sdc
 source $constraints_dir/crossings.sdc
+
+source $constraints_dir/limits.sdc

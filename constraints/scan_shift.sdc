@@ -17,3 +17,5 @@ set_case_analysis 1 [get_ports scan_en]
 
 source $constraints_dir/board.sdc
 source $constraints_dir/scan_ports.sdc
+
+source $constraints_dir/limits.sdc

@@ -5,6 +5,7 @@
 source [file dirname [info script]]/setup.tcl
 source $flow_dir/corners.tcl
 load_scenes place
+tighten_transition_limit
 set_routing_layers -signal $route_layers -clock $route_clock_layers
 run_hook cts
 
@@ -146,7 +147,7 @@ puts "clock nets mended with a buffer: $mended"
 # read and need no second reading now that the tree is built.
 estimate_parasitics -placement
 
-repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+repair_design_lifted -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 
 repair_timing -setup -setup_margin $repair_setup_margin
 macro_hold_margin $repair_macro_hold
@@ -162,3 +163,4 @@ check_supply_pins
 save_stage cts
 report_clock_trees cts
 report_corner_timing cts
+report_transitions cts

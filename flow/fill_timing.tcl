@@ -43,9 +43,11 @@ set no_decap [worst_slacks]
 unset ::env(EXTRACT_WITHOUT_DECAP)
 read_extracted_parasitics final
 set without [worst_slacks]
+report_transitions without_fill
 set ::env(EXTRACT_FILL) $build_dir/fill_shapes.txt
 read_extracted_parasitics final_fill
 set with [worst_slacks]
+set over_with_fill [report_transitions with_fill]
 
 # ---------------------------------------------------------------- results
 # Fill may cost no slack that sign-off needs: every slack with fill must
@@ -73,8 +75,12 @@ foreach {corner side aim} {slow max 0.10 fast min 0.05} {
   puts [format "aim %s %s with fill at least %.2f ns: worst %.3f ns, %s" $corner \
     [expr {$side eq "max" ? "setup" : "hold"}] $aim $worst [expr {$worst >= $aim ? "met" : "missed"}]]
 }
+if {$over_with_fill > 0} {
+  puts "FAIL fill-timing: $over_with_fill pins over the transition limit with fill"
+  incr failed
+}
 if {$failed > 0} {
-  puts "FAIL fill-timing: $failed slacks below zero with fill"
+  puts "FAIL fill-timing: $failed slacks below zero or transition faults with fill"
   exit 1
 }
-puts "PASS fill-timing: no slack below zero with fill"
+puts "PASS fill-timing: no slack below zero and no pin over the transition limit with fill"

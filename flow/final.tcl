@@ -23,6 +23,7 @@ drt::check_drc -output_file $build_dir/final_drc.rpt
 read_extracted_parasitics final
 report_clock_trees final
 report_corner_timing final
+report_transitions final
 
 # ---------------------------------------------------------------- fill keep-out
 # Nets on paths that lie close to the setup limit at the slow corner get
@@ -41,10 +42,37 @@ foreach mode $modes {
     }
   }
 }
+
+# Nets whose edges come near the transition limit at the slow corner are
+# listed by the timer against a limit lowered to the keep-out's figure.
+# The limit stays lowered for the rest of this session, which reads only
+# arrivals and slews from here on. The functional mode's test trees are
+# free here, as in the repair.
+set_mode func
+unset_case_analysis [get_ports $test_tree_ports]
+set near_limit 0
+foreach mode $modes {
+  set_mode $mode
+  set_max_transition $fill_keepout_slew [current_design]
+  utl::teeStringBegin
+  report_check_types -max_slew -violators -scenes ${mode}_slow
+  foreach line [split [utl::teeStringEnd] \n] {
+    if {[regexp {^\s*(\S+)\s+[-0-9.e]+\s+[-0-9.e]+\s+[-0-9.e]+\s+\(VIOLATED\)} $line -> pin]
+        && ![board_load_pin $pin]} {
+      set net [get_nets -quiet -of_objects [get_pins -quiet $pin]]
+      if {$net ne "" && ![dict exists $keepout [get_full_name $net]]} {
+        dict set keepout [get_full_name $net] 1
+        incr near_limit
+      }
+    }
+  }
+}
+set_mode func
 set handle [open $build_dir/final_fill_keepout.txt w]
 puts $handle [join [lsort [dict keys $keepout]] \n]
 close $handle
-puts [format "fill keep-out: %d nets on paths under %.2f ns of setup slack" [dict size $keepout] $fill_keepout_slack]
+puts [format "fill keep-out: %d nets, %d of them only for edges over %.2f ns, on paths under %.2f ns of setup slack or near the transition limit" \
+  [dict size $keepout] $near_limit $fill_keepout_slew $fill_keepout_slack]
 
 # ---------------------------------------------------------------- scan enable
 # scan_en is held by case analysis in every mode, so no mode times its

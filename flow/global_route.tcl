@@ -5,6 +5,7 @@
 source [file dirname [info script]]/setup.tcl
 source $flow_dir/corners.tcl
 load_scenes cts
+tighten_transition_limit
 propagate_clocks
 set_routing_layers -signal $route_layers -clock $route_clock_layers
 run_hook global_route
@@ -75,14 +76,25 @@ report_corner_timing global_route_before_repair
 
 # ---------------------------------------------------------------- repair
 global_route -start_incremental
-repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+repair_design_lifted -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_timing -setup -setup_margin $repair_setup_margin
 macro_hold_margin $repair_macro_hold
 repair_timing -hold -hold_margin $repair_hold_margin
 macro_hold_margin ""
+repair_design_lifted -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
+
+# Nets that the incremental route lays anew are timed on their own global
+# routes only now, so the repair goes round until none is over the limit.
+for {set round 1} {$round <= 3 && [report_transitions global_route_round_$round] > 0} {incr round} {
+  global_route -start_incremental
+  repair_design_lifted -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+}
 
 # ---------------------------------------------------------------- antennas
 repair_antennas $route_diode -ratio_margin $route_antenna_margin
@@ -99,3 +111,4 @@ save_stage global_route
 write_guides $build_dir/global_route.guide
 report_clock_trees global_route
 report_corner_timing global_route
+report_transitions global_route

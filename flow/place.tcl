@@ -4,6 +4,7 @@
 
 source [file dirname [info script]]/setup.tcl
 load_stage floorplan
+tighten_transition_limit
 set_routing_layers -signal $route_layers -clock $route_clock_layers
 check_constraints
 run_hook place
@@ -21,7 +22,7 @@ stitch_scan_chains
 
 # ---------------------------------------------------------------- repair
 estimate_parasitics -placement
-repair_design
+repair_design_lifted -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 
 # ---------------------------------------------------------------- spare cells
 # Spares go in after the repair, so that the count they are sized by is
@@ -37,4 +38,5 @@ check_supply_pins
 save_stage place
 write_verilog $build_dir/place.v
 report_placed_timing $place_clocks
+report_transitions place
 report_congestion $build_dir/place_congestion.rpt

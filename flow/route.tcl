@@ -17,13 +17,50 @@ detailed_route -output_drc $build_dir/route_drc.rpt -verbose 1
 # Nets that detour round the macros are seen only now. Decap fills the
 # rows by now, which leaves room for a few buffers only: hold is closed
 # before routing, and a hold repair here added 1,605 buffers for 9
-# endpoints and could not be placed.
+# endpoints and could not be placed. The transition limit is met before
+# routing, so this repair should find next to nothing; if it needs more
+# room than the rows have, legalization stops the flow.
 read_extracted_parasitics route
+report_transitions route_extracted
+set cells_before [llength [[ord::get_db_block] getInsts]]
+set masters_before [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
 global_route -start_incremental
-repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+repair_design_lifted -slew_margin $route_slew_margin -cap_margin $repair_cap_margin
 repair_timing -setup -setup_margin $route_setup_margin
 detailed_placement
+check_placement -verbose
 global_route -end_incremental
+set resized 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters_before $name] && [dict get $masters_before $name] ne [[$inst getMaster] getName]} {
+    incr resized
+  }
+}
+puts [format "repair on extracted wires: %d cells added, %d resized" \
+  [expr {[llength [[ord::get_db_block] getInsts]] - $cells_before}] $resized]
+
+# Hold after the repair
+# No hold repair follows this one, so a resized driver that takes hold
+# below zero at the fast corner stops the flow here.
+foreach mode $modes {
+  set_mode $mode
+  set worst ""
+  foreach path [find_timing_paths -path_delay min -scenes ${mode}_fast] {
+    set slack [get_property $path slack]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  puts [format "hold after the repair, %s: %.3f ns" ${mode}_fast $worst]
+  if {$worst < 0} {
+    utl::error FLW 70 "hold below zero after the repair on extracted wires: $worst ns in ${mode}_fast"
+  }
+}
+set_mode func
 detailed_route -output_drc $build_dir/route_drc.rpt -verbose 1
 
 # ---------------------------------------------------------------- antennas

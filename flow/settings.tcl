@@ -94,12 +94,22 @@ set cts_transmit_registers {u_link_tx.out_*}
 # 0.19 ns better than its extraction, so setup keeps 0.2 ns in hand until
 # routing. On extracted wires 0.15 ns keeps the aim of 0.1 ns in hand, and
 # metal fill keeps clear of the nets that end up near it (fill below).
-# Slew and load keep a little for nets that detailed routing lengthens;
-# repair on the extracted wires catches the rest.
+# Every repair up to global routing works to 0.8 ns in place of the
+# constraints' 1.0 ns, so that sizing for setup keeps a fifth in hand too:
+# the repair on extracted wires has almost no room left, since decap
+# leaves 1.44 um a gap there, less than the smallest buffer. Load keeps a
+# little for nets that detailed routing lengthens.
 set repair_setup_margin    0.2
 set route_setup_margin     0.15
-set repair_slew_margin     10
+set repair_slew_limit      0.8
+set repair_slew_margin     0
 set repair_cap_margin      5
+set route_slew_margin      0
+
+# Test trees
+# scan_en and test_mode are constant under every mode's case analysis, so
+# their trees are repaired and judged with the case lifted.
+set test_tree_ports        {scan_en test_mode}
 
 # Hold is repaired before routing to 0.1 ns, which routing brought down to
 # 0.087 ns at the worst register in run 11, above the aim of 0.05 ns.
@@ -125,8 +135,19 @@ set route_diode_reach      5.0
 
 # ---------------------------------------------------------------- metal fill
 # Fill stays clear of the nets on paths with less setup slack than this at
-# the slow corner: grounded fill cost up to 0.47 ns there in run 10.
+# the slow corner: grounded fill cost up to 0.47 ns there in run 10. It
+# also stays clear of nets whose edges come within 15% of the 1.0 ns
+# limit, since grounded fill slows them further.
 set fill_keepout_slack     0.8
+set fill_keepout_slew      0.85
+
+# ---------------------------------------------------------------- board loads
+# The output pads' outside pins and their ports drive the 10 pF board load
+# in about 2.5 ns. The timer holds them to the design's transition limit
+# too; the flow's own slew figures leave them out.
+set board_load_pins        {u_pad_s_link_out_*.u_cell/pad u_pad_w_spi_miso.u_cell/pad
+                            u_pad_w_mbist_done.u_cell/pad u_pad_w_mbist_fail.u_cell/pad
+                            link_out_* spi_miso mbist_done mbist_fail}
 
 # ---------------------------------------------------------------- spare cells
 # The share is of the final instances, fill, decap and antenna diodes left

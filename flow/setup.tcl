@@ -172,6 +172,94 @@ proc check_supply_pins {} {
   }
 }
 
+# ---------------------------------------------------------------- test trees
+# The functional mode's case analysis on scan_en and test_mode is lifted
+# while the repair runs, so that their trees are repaired like any other
+# net, and is put back after it.
+proc repair_design_lifted {args} {
+  if {[info exists ::modes]} {
+    set_mode func
+  }
+  set ports [get_ports $::test_tree_ports]
+  unset_case_analysis $ports
+  repair_design {*}$args
+  set_case_analysis 0 $ports
+}
+
+# ---------------------------------------------------------------- repair limit
+proc tighten_transition_limit {} {
+  foreach mode [expr {[info exists ::modes] ? $::modes : {{}}}] {
+    if {$mode ne ""} {
+      set_mode $mode
+    }
+    set_max_transition $::repair_slew_limit [current_design]
+  }
+  if {[info exists ::modes]} {
+    set_mode func
+  }
+}
+
+# ---------------------------------------------------------------- transitions
+# Pins over the constraints' transition limit in each scene, board loads
+# aside, with the functional mode's test trees free as in the repair.
+proc board_load_pin {name} {
+  foreach pattern $::board_load_pins {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc report_transitions {stage} {
+  set scenes [expr {[info exists ::modes] ? [concat {*}[lmap mode $::modes {list ${mode}_slow ${mode}_fast}]] : {{}}}]
+  if {[info exists ::modes]} {
+    set_mode func
+  }
+  set ports [get_ports $::test_tree_ports]
+  unset_case_analysis $ports
+  set total 0
+  foreach scene $scenes {
+    if {$scene ne ""} {
+      set_mode [regsub {_(slow|fast)$} $scene {}]
+    }
+    utl::teeStringBegin
+    if {$scene eq ""} {
+      report_check_types -max_slew -violators
+    } else {
+      report_check_types -max_slew -violators -scenes $scene
+    }
+    set text [utl::teeStringEnd]
+    set over [dict create]
+    foreach line [split $text \n] {
+      if {[regexp {^\s*(\S+)\s+([-0-9.e]+)\s+([-0-9.e]+)\s+([-0-9.e]+)\s+\(VIOLATED\)} $line -> pin limit slew]} {
+        if {![board_load_pin $pin]} {
+          dict set over $pin $slew
+        }
+      }
+    }
+    set worst ""
+    dict for {pin slew} $over {
+      if {$worst eq "" || $slew > $worst} {
+        set worst $slew
+        set worst_pin $pin
+      }
+    }
+    incr total [dict size $over]
+    if {$worst eq ""} {
+      puts [format "%s transitions %-16s no pin over the limit" $stage $scene]
+    } else {
+      puts [format "%s transitions %-16s %5d pins over the limit, worst %.3f ns at %s" \
+        $stage $scene [dict size $over] $worst $worst_pin]
+    }
+  }
+  if {[info exists ::modes]} {
+    set_mode func
+  }
+  set_case_analysis 0 $ports
+  return $total
+}
+
 # ---------------------------------------------------------------- loading
 proc load_netlist {netlist} {
   read_libraries

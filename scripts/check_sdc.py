@@ -34,7 +34,7 @@ CAPACITANCE_COMMANDS = {"set_load", "set_max_capacitance", "set_min_capacitance"
 PLAIN_COMMANDS = {"set_case_analysis", "set_timing_derate", "set_multicycle_path", "set_max_fanout",
                   "set_logic_zero", "set_logic_one", "set_port_fanout_number"}
 OBJECT_COMMANDS = {"get_ports", "get_pins", "get_cells", "get_nets", "get_clocks", "get_lib_cells",
-                   "get_lib_pins", "all_clocks", "all_inputs", "all_outputs", "all_registers"}
+                   "get_lib_pins", "all_clocks", "all_inputs", "all_outputs", "all_registers", "current_design"}
 failures = []
 
 

@@ -60,7 +60,7 @@ bench-on-1.1: $(BENCH_R11)/chip/bench
 	grep "ERROR\|BENCH FAIL" $(BENCH_R11)/spi.log | head -3
 	grep -q "^BENCH FAIL" $(BENCH_R11)/spi.log \
 	  || { echo "bench-on-1.1: the spi run did not fail on release 1.1"; exit 1; }
-	grep -q "SPI read 00h: 45534e02, expected 45534e03" $(BENCH_R11)/spi.log \
+	grep -q "SPI read 00: 45534e02, expected 45534e03" $(BENCH_R11)/spi.log \
 	  || { echo "bench-on-1.1: the spi run failed on release 1.1, but not on the ID"; exit 1; }
 
 .PHONY: core-regs-bench bench-on-1.1
