@@ -314,6 +314,26 @@ $(eval $(call bad_case,check-fill,bad_fill,check_fill))
 
 .PHONY: check-spares check-fill check-spares-bad check-fill-bad
 
+# Transitions of data, clock and test-tree nets on the final database, in
+# every mode at both corners, with the scan_en and test_mode trees timed
+# with their case analysis lifted.
+SLEW_REPORT = $(OPEN_LAYOUT) scripts/slew_report.tcl
+
+check-slew: $(BUILD)/final.def
+	SLEW_OUT=$(abspath $(BUILD)/slew_report.txt) $(SLEW_REPORT) > $(BUILD)/slew_report.log 2>&1; status=$$?; \
+	  grep "^PASS\|^FAIL\|^board-load:\|^slew-report" $(BUILD)/slew_report.log; exit $$status
+
+# One scan-enable buffer given the enables of twenty others must fail the
+# tree check; the target passes only then.
+check-slew-bad: $(BUILD)/final.def
+	if CHECK_CASE=$(abspath tests/cases/bad_slew.tcl) $(SLEW_REPORT) > $(BUILD)/slew_report_bad.log 2>&1; then \
+	  echo "slew_report passed a bad case"; exit 1; \
+	else \
+	  grep "^FAIL scan-enable-tree" $(BUILD)/slew_report_bad.log; \
+	fi
+
+.PHONY: check-slew check-slew-bad
+
 # Metal fill lies in the GDS alone, so its cost is timed here: the final
 # database is extracted with and without the fill's rectangles, and every
 # slack with fill must stay at zero or above.
@@ -436,7 +456,8 @@ ci: bench group-table-bench core-regs-bench place equivalence early fourstate ch
 
 # The project's own checks run after the sign-off command, whatever its
 # verdict, on the same database, and the target fails if either fails.
-OWN_CHECKS := check-spares check-fill scan-sim-final fill-timing timing-correlation check-spares-bad check-fill-bad
+OWN_CHECKS := check-spares check-fill scan-sim-final fill-timing timing-correlation check-slew check-spares-bad \
+              check-fill-bad check-slew-bad
 
 # The earlier releases are signed off from their own commit (earlier.mk),
 # after release 1.2.

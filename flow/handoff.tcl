@@ -157,6 +157,13 @@ if {$step eq "sdc"} {
   set handle [open $sdc_file w]
   puts $handle "# Units of the libraries that the constraints were written with"
   puts $handle $statement
+
+  # Board loads
+  # The writer keeps no comment, so the file states where the design's
+  # transition limit is not the one that holds.
+  puts $handle "# The design's transition limit below reaches every pin. The outside pins of"
+  puts $handle "# the 21 output pads and their ports drive the 10 pF board load in about"
+  puts $handle "# 2.5 ns at the slow corner and are held to the pads' delay tables instead."
   set body [open $sdc_file.body]
   fcopy $body $handle
   close $body
