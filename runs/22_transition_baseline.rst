@@ -2,9 +2,9 @@
 .. 22_transition_baseline.rst : transition limits timed on release 1.0
 .. ===========================================================================
 
-=====================================================
+=========================================================
 Run 22: transition limits timed on the release 1.0 layout
-=====================================================
+=========================================================
 
 Before any layout of release 1.2, the draft limits were timed on the
 release 1.0 final database, rebuilt from commit 352299d in a clone of its

@@ -24,3 +24,7 @@ run,record,stage,miss_entries,cells,core_um,wns_core_ns,tns_core_ns,wns_link_ns,
 19,19_signoff_both_releases.rst,sign-off,4,57184,2190.72 x 1644.30,0.566,0.000,,,0.087,0,0,1219065,clean-clone make signoff of d152126: SIGNOFF PASS for release 1.0 (29 checks) and release 1.1 (30; frozen 11 of 11); every own check of both passed; 1.1 with fill +0.457/+0.082 ns; 9 of 32 masks changed; a first start from 974e30c stopped (patched sources not built)
 20,20_eco_release.rst,release,4,57184,2190.72 x 1644.30,0.566,0.000,,,0.087,0,0,1219065,make eco-release from a clean clone of a6fbbdd: SIGNOFF PASS for release 1.1 at the release bars (31 checks; frozen 11 of 11; record 19 of 19); every own and hand-off check passed; 3227 s; log lost with the machine
 21,20_eco_release.rst,release,4,57184,2190.72 x 1644.30,0.566,0.000,,,0.087,0,0,1219065,make eco-release repeated from a new clean clone of a6fbbdd on the new machine: SIGNOFF PASS (31 checks; frozen 11 of 11; record 19 of 19); hand-off checks passed and each damaged copy failed; DEF and GDS equal to runs 17 to 20; 4676 s
+22,22_transition_baseline.rst,sign-off,4,57184,2190.72 x 1644.30,0.566,0.000,,,0.087,0,,1219065,draft limits timed on the release 1.0 layout (signoff --only timing): 1984 pins over 1.0 ns at slow and 294 at typical; 585 data nets over 1.0 ns and 16 over 2.0 ns; scan-enable tree 1.450 ns
+23,23_r12_first_layout.rst,route,4,,2190.72 x 1644.30,0.351,0.000,,,0.104,0,,,release 1.2 first layout with a 20% repair slew margin: 20 pins over 1.0 ns at global route and 56 after extraction (worst 1.580 ns); setup repair sized cells down past the margin; stopped on a hold check fault
+24,24_r12_repair_limit.rst,final,4,,2190.72 x 1644.30,0.532,0.000,,,0.083,0,,,every repair to 0.8 ns before routing: no data pin over 1.0 ns after extraction; 29 pins over 0.8 ns left at global route; clock pads 0.530 ns over the 0.5 ns clock limit
+25,25_r12_layout.rst,final,4,60674,2190.72 x 1644.30,0.516,0.000,,,0.073,0,,1246001,repair repeated on new global routes and 0.6 ns clock limit: no pin over the limits at global route or after extraction; repair on extracted wires none; signoff --only timing PASS
