@@ -394,6 +394,7 @@ check-liberty-bad: $(LIBERTY_VIEWS)
 	grep "^FAIL slow link_in_data\[0\] hold .*no arc" $(BUILD)/check_liberty_bad.log
 	grep "^FAIL slow link_in_valid setup .*optimistic" $(BUILD)/check_liberty_bad.log
 	grep "^FAIL corners" $(BUILD)/check_liberty_bad.log
+	grep "^FAIL slow limits .*link_in_valid" $(BUILD)/check_liberty_bad.log
 
 .PHONY: check-liberty check-liberty-bad
 

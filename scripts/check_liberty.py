@@ -232,6 +232,38 @@ if "slow" in outbound and "fast" in outbound and outbound["fast"] > args.fast_ra
          f"(at most {args.fast_ratio})")
 
 
+# ---------------------------------------------------------------- limits
+# Each model carries a transition limit on every pin, none looser than the
+# design limit of the constraints.
+with open(os.path.join(ROOT, "constraints", "limits.sdc")) as handle:
+    match = re.search(r"^set_max_transition\s+([\d.]+)\s+\[current_design\]", handle.read(), re.M)
+if not match:
+    fail("limits", "no design transition limit in constraints/limits.sdc")
+    finish()
+design_limit = float(match.group(1))
+for corner in args.corners:
+    with open(models[corner]) as handle:
+        text = handle.read()
+    starts = [(found.start(), found.group(1)) for found in re.finditer(r'\n\s*pin\("([^"]+)"\)\s*\{', text)]
+    bounds = [start for start, _ in starts[1:]] + [len(text)]
+    limits = {}
+    for (start, name), end in zip(starts, bounds):
+        found = re.search(r"\n\s*max_transition\s*:\s*([\d.]+)\s*;", text[start:end])
+        limits[name] = float(found.group(1)) if found else None
+    missing = sorted(name for name, value in limits.items() if value is None)
+    looser = sorted(name for name, value in limits.items() if value is not None and value > design_limit + 1e-6)
+    if not limits:
+        fail(f"{corner} limits", "no pin found")
+    elif missing:
+        fail(f"{corner} limits", f"{len(missing)} pins without a transition limit, such as {missing[0]}")
+    elif looser:
+        fail(f"{corner} limits", f"{len(looser)} pins looser than {design_limit:g} ns, such as {looser[0]} "
+             f"({limits[looser[0]]:g} ns)")
+    else:
+        print(f"{corner} limits: {len(limits)} pins, transition limits {min(limits.values()):g} to "
+              f"{max(limits.values()):g} ns, at most the design's {design_limit:g} ns")
+
+
 # ---------------------------------------------------------------- sessions
 def session(job):
     target, corner, drive = job

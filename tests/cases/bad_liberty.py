@@ -53,6 +53,10 @@ for first, last in zip(bounds, bounds[1:]):
         break
 slow = slow[:start] + block + slow[end:]
 
+# slow: no transition limit at link_in_valid
+start, end = pin_block(slow, "link_in_valid")
+slow = slow[:start] + re.sub(r"\n\s*max_transition\s*:[^;]*;", "", slow[start:end], count=1) + slow[end:]
+
 # fast: the outbound link's delays of the slow corner, as a model written
 # with both corners loaded holds them
 def first_delay(text):
@@ -73,5 +77,6 @@ with open(os.path.join(target, f"{design}_fast.lib"), "w") as handle:
     handle.write(fast)
 for name in (f"{design}_typ.lib", f"{design}.lef"):
     shutil.copyfile(os.path.join(source, name), os.path.join(target, name))
-print(f"damaged models in {target}: link_in_valid setup halved and link_in_data[0] hold removed (slow), "
+print(f"damaged models in {target}: link_in_valid setup halved and its transition limit removed, "
+      f"link_in_data[0] hold removed (slow), "
       f"link_out_data delays {factor:.2f} times longer (fast)")
