@@ -25,6 +25,7 @@ foreach mterm [$diode getMTerms] {
   }
 }
 set diodes 0
+set diode_pins [dict create]
 set clock_pins {}
 foreach pin [macro_clock_pins] {
   dict set clock_pins [get_full_name $pin] 1
@@ -55,6 +56,7 @@ foreach inst [$block getInsts] {
     $cell setPlacementStatus PLACED
     $region addInst $cell
     [$cell findITerm $diode_pin] connect $net
+    dict set diode_pins [$cell getName] [$inst getName]/[[$iterm getMTerm] getName]
   }
 }
 global_connect
@@ -95,6 +97,25 @@ for {set round 1} {$round <= 3 && [report_transitions global_route_round_$round]
   global_route -end_incremental
   estimate_parasitics -global_routing
 }
+
+# ---------------------------------------------------------------- macro input diodes, again
+# A repair buffer put in front of a macro input leaves that input's diode
+# on the buffer's input net, so each diode follows the net that now
+# reaches its pin.
+global_route -start_incremental
+set moved 0
+dict for {name pin} $diode_pins {
+  set net [[$block findITerm $pin] getNet]
+  set diode_iterm [[$block findInst $name] findITerm $diode_pin]
+  if {[$diode_iterm getNet] ne $net} {
+    $diode_iterm disconnect
+    $diode_iterm connect $net
+    incr moved
+  }
+}
+global_route -end_incremental
+estimate_parasitics -global_routing
+puts "macro input diodes moved to the net of their pin: $moved"
 
 # ---------------------------------------------------------------- antennas
 repair_antennas $route_diode -ratio_margin $route_antenna_margin

@@ -104,7 +104,11 @@ set route_setup_margin     0.15
 set repair_slew_limit      0.8
 set repair_slew_margin     0
 set repair_cap_margin      5
-set route_slew_margin      0
+
+# Detailed routing detours a few nets far past their global routes. The
+# repair on extracted wires keeps 5% in hand, which only resizing can
+# give there, so that no edge lies on the limit when fill comes beside it.
+set route_slew_margin      5
 
 # Test trees
 # scan_en and test_mode are constant under every mode's case analysis, so
