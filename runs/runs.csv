@@ -28,3 +28,5 @@ run,record,stage,miss_entries,cells,core_um,wns_core_ns,tns_core_ns,wns_link_ns,
 23,23_r12_first_layout.rst,route,4,,2190.72 x 1644.30,0.351,0.000,,,0.104,0,,,release 1.2 first layout with a 20% repair slew margin: 20 pins over 1.0 ns at global route and 56 after extraction (worst 1.580 ns); setup repair sized cells down past the margin; stopped on a hold check fault
 24,24_r12_repair_limit.rst,final,4,,2190.72 x 1644.30,0.532,0.000,,,0.083,0,,,every repair to 0.8 ns before routing: no data pin over 1.0 ns after extraction; 29 pins over 0.8 ns left at global route; clock pads 0.530 ns over the 0.5 ns clock limit
 25,25_r12_layout.rst,final,4,60674,2190.72 x 1644.30,0.516,0.000,,,0.073,0,,1246001,repair repeated on new global routes and 0.6 ns clock limit: no pin over the limits at global route or after extraction; repair on extracted wires none; signoff --only timing PASS
+26,26_r12_first_signoff.rst,sign-off,4,60674,2190.72 x 1644.30,0.517,0.000,,,0.073,0,,1246001,clean-clone make signoff-1.2 of 9281128 on the run 25 layout: antenna FAIL on one SRAM address net (328.8 of 200) whose diode a repair buffer had left behind; timing and electrical passed
+27,27_r12_diodes_margin.rst,final,4,,2190.72 x 1644.30,0.527,0.000,,,0.062,0,,,macro diodes follow their pins' nets (1171 moved) and the repair on extracted wires keeps 5%: antenna passed alone; worst data edge 0.949 ns and scan-enable edge 0.712 ns
