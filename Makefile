@@ -323,6 +323,13 @@ check-slew: $(BUILD)/final.def
 	SLEW_OUT=$(abspath $(BUILD)/slew_report.txt) $(SLEW_REPORT) > $(BUILD)/slew_report.log 2>&1; status=$$?; \
 	  grep "^PASS\|^FAIL\|^board-load:\|^slew-report" $(BUILD)/slew_report.log; exit $$status
 
+# The same with the extraction that puts the fill's rectangles on the
+# ground net, which fill-timing writes.
+check-slew-fill: fill-timing
+	SLEW_PARASITICS=final_fill SLEW_OUT=$(abspath $(BUILD)/slew_report_fill.txt) $(SLEW_REPORT) \
+	  > $(BUILD)/slew_report_fill.log 2>&1; status=$$?; \
+	  grep "^PASS\|^FAIL\|^board-load:\|^slew-report" $(BUILD)/slew_report_fill.log; exit $$status
+
 # One scan-enable buffer given the enables of twenty others must fail the
 # tree check; the target passes only then.
 check-slew-bad: $(BUILD)/final.def
@@ -332,7 +339,7 @@ check-slew-bad: $(BUILD)/final.def
 	  grep "^FAIL scan-enable-tree" $(BUILD)/slew_report_bad.log; \
 	fi
 
-.PHONY: check-slew check-slew-bad
+.PHONY: check-slew check-slew-fill check-slew-bad
 
 # Metal fill lies in the GDS alone, so its cost is timed here: the final
 # database is extracted with and without the fill's rectangles, and every
@@ -457,8 +464,8 @@ ci: bench group-table-bench core-regs-bench place equivalence early fourstate ch
 
 # The project's own checks run after the sign-off command, whatever its
 # verdict, on the same database, and the target fails if either fails.
-OWN_CHECKS := check-spares check-fill scan-sim-final fill-timing timing-correlation check-slew check-spares-bad \
-              check-fill-bad check-slew-bad
+OWN_CHECKS := check-spares check-fill scan-sim-final fill-timing timing-correlation check-slew check-slew-fill \
+              check-spares-bad check-fill-bad check-slew-bad
 
 # The earlier releases are signed off from their own commit (earlier.mk),
 # after release 1.2.

@@ -68,10 +68,12 @@ proc select_scene {scene} {
 }
 
 # The final stage is read from its DEF, because the layout tool writes an
-# .odb of a later schema than OpenROAD reads.
+# .odb of a later schema than OpenROAD reads. SLEW_PARASITICS names
+# another extraction of it, such as that with metal fill.
+set parasitics [expr {[info exists ::env(SLEW_PARASITICS)] ? $::env(SLEW_PARASITICS) : "final"}]
 set def_file [file join $build_dir final.def]
-set spef_max [file join $build_dir final_max.spef]
-set spef_min [file join $build_dir final_min.spef]
+set spef_max [file join $build_dir ${parasitics}_max.spef]
+set spef_min [file join $build_dir ${parasitics}_min.spef]
 foreach file [list $def_file $spef_max $spef_min] {
   if {![file readable $file]} {
     stop "cannot read $file"
