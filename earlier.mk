@@ -8,11 +8,11 @@
 # file of release 1.2 reaches either release.
 EARLIER_COMMIT := 352299da3ed774a75d587f340e40cea8c69744f7
 EARLIER        := build/earlier
-EARLIER_MAKE    = cd $(EARLIER) && env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL $(MAKE)
+EARLIER_MAKE    = env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL $(MAKE) -C $(EARLIER)
 
 # GDS as released
 EARLIER_GDS_1.0 := 17228b3e9bc4957d4f9a3c23fc7d5b307f1742d55622fec232c54b0121fa9fe7
-EARLIER_GDS_1.1 := fcb362966c5745c845b12eb51007ac01b6c464c0d26af3164d2bab497af76c70
+EARLIER_GDS_1.1 := fcb362966c5745c845b12eb51007ac01b6c464c0d26af3164d2bab497af76c7a
 
 $(EARLIER)/Makefile:
 	git cat-file -e $(EARLIER_COMMIT)^{commit} 2>/dev/null \
