@@ -44,7 +44,7 @@ from its start.
    PASS  goals        6 of 6 items passed, 0 s
    PASS  record       19 of 19 items passed, 0 s
    SIGNOFF PASS esino_iommu_eco: 31 passed; not applicable: rebuilt, levels, faults
-   build/esino_iommu_eco/final.gds recorded as fcb362966c5745c845b12eb51007ac01b6c464c0d26af3164d2bab497af76c70
+   build/esino_iommu_eco/final.gds recorded as fcb362966c5745c845b12eb51007ac01b6c464c0d26af3164d2bab497af76c7a
 
 The record check compares every figure of the run with the rows of
 ``runs/signoff.csv`` for release 1.1, which run 19 wrote, and all 19
