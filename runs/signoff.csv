@@ -33,3 +33,20 @@ esino_iommu_eco,setup_slack_ns,0.565887
 esino_iommu_eco,synth_cells,40005
 esino_iommu_eco,timed_endpoints,74519
 esino_iommu_eco,wire_length_um,4.76772e+06
+esino_iommu_r12,bench_hit_bound_link_cycles_per_request,2
+esino_iommu_r12,bench_link_cycles_per_request,2
+esino_iommu_r12,bench_mixed_link_cycles_per_request,21.467
+esino_iommu_r12,cell_area_um2,1.24603e+06
+esino_iommu_r12,core_area_um2,3.6022e+06
+esino_iommu_r12,die_area_um2,7.31585e+06
+esino_iommu_r12,excepted_endpoints,1524
+esino_iommu_r12,exceptions,28
+esino_iommu_r12,hold_slack_ns,0.061453
+esino_iommu_r12,max_delays_ns,7
+esino_iommu_r12,multicycles,3
+esino_iommu_r12,period_ns,7.142
+esino_iommu_r12,power_mw,123.992
+esino_iommu_r12,setup_slack_ns,0.528537
+esino_iommu_r12,synth_cells,40068
+esino_iommu_r12,timed_endpoints,74519
+esino_iommu_r12,wire_length_um,4.82103e+06
