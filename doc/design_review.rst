@@ -11,7 +11,8 @@ through it and recomputing its budgets. Each finding below is a fault that
 was shown with a failing case. Findings DR-1 to DR-14 came from the first
 reading, and R2-1 to R2-4 from a second reading of the fixed plan.
 ECO-1 to ECO-5 came from the review of the change of release 1.1 (read
-clear of the error counters, ID 45534E02h). Every fix is part of
+clear of the error counters, ID 45534E02h), and R12-1 to R12-5 from the
+review of release 1.2 (a new layout with transition limits). Every fix is part of
 ``doc/specification.rst`` and ``doc/interface.rst``.
 
 The covering test is a run of the top-level testbench (``+test=NAME``), a
@@ -294,6 +295,81 @@ The findings are listed below.
        clone, with the 1.0 DEF and GDS compared with run 14
      - run 19 signed off both releases, with the 1.0 DEF and GDS equal
        to run 14's; runs 20 and 21 passed the release 1.1 release run
+   * - R12-1
+     - A design transition limit of 1.0 ns reaches the 21 output pads,
+       whose outside pins drive the 10 pF board load in about 2.4 ns, so
+       the electrical check would fail on every output pad and the
+       hand-off SDC would carry the limit beside the 10 pF load.
+     - serious
+     - The draft constraints are timed on the release 1.0 layout before
+       any layout. Sign-off lists the pads' outside pins as board loads
+       and holds them to the pads' tables; the monitor pads' resistor
+       arc is taken out. The hand-off SDC and the integration notes
+       (section 11) give the pins that carry each limit.
+     - run 22 (``signoff run --only timing`` on the release 1.0
+       layout); sign-off's electrical check of release 1.2
+     - run 22: the 21 pad pins and ports not judged, 1,984 core pins
+       over 1.0 ns at the slow corner; run 29: electrical 28 of 28 with
+       the 21 pad pins held to their tables
+   * - R12-2
+     - Making the 1.1 change the source breaks releases 1.0 and 1.1: the
+       1.1 patch no longer applies, make builds the new function under
+       the 1.0 name, and the check that the 1.1 tests fail on 1.0 fails.
+     - serious
+     - The main line moves to release 1.2, and releases 1.0 and 1.1 are
+       built, checked and signed off from commit 352299d, unpacked into
+       a folder of their own (``earlier.mk``).
+     - ``make earlier-ci`` in CI (the bench checks of both releases as
+       before); ``make bench-on-1.1``; ``make earlier-signoff`` with the
+       released GDS compared
+     - CI passed on a clean clone of fb468a2, the release 1.1 tests
+       failing on 1.0 as before and the spi run failing on release 1.1
+       on the ID read; run 28 rebuilt release 1.0 (sign-off passed) and
+       release 1.1, both GDS equal to the released ones
+   * - R12-3
+     - The mode SDCs, the sign-off configuration and the record rows are
+       shared with releases 1.0 and 1.1, so a limit added there re-lays
+       release 1.0 and a ``max_slew_ns`` in the shared limits fails both
+       released SDCs.
+     - serious
+     - Release 1.2 has its own constraints on the main line, its own
+       configuration (``esino_iommu_r12``) with ``max_slew_ns`` and
+       ``max_fanout``, build folder and record rows. The locked limits
+       are unchanged.
+     - the lock check; ``make earlier-signoff``, which compares each
+       earlier GDS with the released one
+     - lock 1 of 1 passed in run 29; run 28: the release 1.0 and 1.1
+       GDS equal to the released ones byte for byte
+   * - R12-4
+     - The repair on extracted wires has 1.44 um of free row a gap, less
+       than the smallest buffer, and no hold repair follows it. At
+       1.0 ns it would have real work and fail to legalize or leave nets
+       over, and an upsized driver eats the hold margin unseen.
+     - serious
+     - Every repair up to global routing works to 0.8 ns, sizing for
+       setup included, and global routing repeats its repair on new
+       routes. The last repair reports what it changes, legalization
+       stops the flow if it needs room, and hold is checked after it.
+     - runs 23 to 25
+     - run 23 (margin on the design repair alone): 56 pins over 1.0 ns
+       after extraction; run 29: none, the last repair added 9 cells and
+       resized 6, all legal, hold +0.061 ns after it
+   * - R12-5
+     - Fill keeps clear only of nets on near-critical paths, so a net at
+       0.95 ns crosses the limit with fill beside it; and the scan-enable
+       tree, constant in every mode, is seen neither by the repair nor by
+       the timer's limit check.
+     - serious
+     - Fill keeps clear of nets over 0.85 ns, and the fill timing run
+       fails on any pin over the limit with grounded fill. The repair
+       lifts the case analysis on ``scan_en`` and ``test_mode``, and the
+       project's transition check times both trees with it lifted.
+     - ``make check-slew`` and ``make check-slew-bad``; ``make
+       fill-timing``
+     - run 22: the release 1.0 scan-enable tree at 1.450 ns; run 29:
+       scan-enable tree 0.712 ns (0.876 ns with fill), test-mode tree
+       0.804 ns (0.837 ns), data nets at most 0.971 ns with fill, none
+       over, and the bad case failed at 1.313 ns
 
 2 Protocol model cases
 ======================

@@ -411,9 +411,11 @@ Release 1.1 has the pads, pins, outline, keep-out, placement, clock
 trees and supply grid of release 1.0, so the pad table, pin timing,
 supply and test procedures above apply to it unchanged. Only Metal1 to
 Metal5 and Via1 to Via4 differ (release notes of release 1.1). ``make
-eco-release`` writes its hand-off views, the same set as in section 8,
-into ``build/esino_iommu_eco/handoff/`` from the changed database, and
-checks each against the sign-off of release 1.1 as section 8 describes.
+release-1.1`` builds it from commit 352299d in ``build/earlier`` and
+writes its hand-off views, the same set as in section 8, into
+``build/earlier/build/esino_iommu_eco/handoff/`` from the changed
+database, and checks each against the sign-off of release 1.1 as section
+8 describes.
 The register map view gives revision 02h and ID 45534E02h. In run 21 every hand-off check passed: the GDS
 checksum equals sign-off's (217,505,134 bytes), the LEF has 50 pins, the
 Liberty views gave 84 checks per corner with none failed, the netlist has
@@ -421,4 +423,50 @@ Liberty views gave 84 checks per corner with none failed, the netlist has
 modes (func 12,492, scan_shift 148 and mbist 12,491 commands), the pad
 order has 68 pads, the register map 29 registers at revision 02h, and the
 12 SPEF slacks agree with sign-off's within 0.5 ps.
+
+11 Release 1.2
+==============
+
+Release 1.2 is a new layout of the release 1.1 function with the pads,
+pins, outline, keep-out, macro placement and supply grid of release 1.0,
+so the pad table, pin timing budgets, supply and test procedures above
+apply to it. Its ID is 45534E03h. ``make release`` writes its hand-off
+views, the set of section 8, into ``build/esino_iommu_r12/handoff/``.
+
+Release 1.2 holds every edge inside the chip to the limits below, and its
+constraints and timing models carry them to the integrator's timer.
+
+.. table:: Transition and fanout limits by pin
+
+   ===============================  ==========  ==============================
+   Pins                             Limit       Where it is stated
+   ===============================  ==========  ==============================
+   Every pin of the design          1.0 ns      ``set_max_transition`` on the
+                                                design in each mode's SDC
+   Pins on clock paths              0.6 ns      ``set_max_transition
+                                                -clock_path`` on each clock
+   Every net                        fanout 8    ``set_max_fanout`` on the
+                                                design
+   Timing model input pins          0.667 ns    ``max_transition`` of each
+                                                pin in the Liberty views
+   Timing model output pins         1.0 ns      as above
+   Output pads' outside pins and    pad's own   the pad's delay tables, up to
+   ports (21) at 10 pF              tables      about 2.5 ns at the slow
+                                                corner
+   ===============================  ==========  ==============================
+
+The timer applies the design's 1.0 ns to every pin it times, the 21
+output pads' outside pins and their ports included. At the 10 pF board
+load these switch in about 2.5 ns at the slow corner, inside the pads'
+delay tables, and no form of the constraints can exempt them, since the
+timer takes the tightest of the design, port, clock and library limits.
+An integrator's timer reading the hand-off constraints will therefore
+list exactly these 42 pins over the limit, and each hand-off SDC says so
+in its header. Sign-off holds them to the pads' tables. The board's
+driver at the clock pads, ``sg13g2_buf_4`` in the constraints, gives a
+0.53 ns edge at the slow corner, under the 0.6 ns clock limit.
+
+The monitor pads' pad-to-pad arc is taken out of timing
+(``set_disable_timing``), since its typical table gives 200 ns edges and
+the monitor pins join nothing in the core.
 

@@ -1067,7 +1067,9 @@ timing or IR margin. The final stage therefore lists every net on a path
 that ends under 0.8 ns of setup slack at the slow corner, and fill keeps
 2 um from those nets' wires on their own layer and on the layers next to
 it. Without this keep-out, fill cost the worst path 0.47 ns (run 10);
-with it, 0.11 ns (run 11).
+with it, 0.11 ns (run 11). From release 1.2 on, fill also keeps clear of
+every net with an edge over 0.85 ns at the slow corner, the test trees
+included, because grounded fill slows edges too.
 
 Because the fill is not in the DEF that sign-off extracts, its cost is
 measured by the project's own timing run (``make fill-timing``). The
@@ -1079,7 +1081,9 @@ run fails if any slack with fill is negative. Fill joins no supply net
 and draws no current, so it leaves the static drop unchanged. Decap
 cells add only their leakage, and the drop without them is measured by
 sign-off's power and drop checks on the layout with the decap cells taken
-out (``signoff/esino_iommu_no_decap.toml``).
+out (``signoff/esino_iommu_r12_no_decap.toml``). The run also counts, in
+every mode at both corners, the pins over the transition limit of
+section 17.1 with fill, and fails if there is one.
 
 10.9 Pad order
 --------------
@@ -1281,7 +1285,10 @@ miss.
                                      worst hold (run 11); aim 0.05 ns
    Hold, macro clock pins   0.15 ns  the specification's 0.05 ns and 0.1 ns
                                      that routing takes at the macro pins
-   Slew, load               10%, 5%  nets that detailed routing lengthens;
+   Slew, before routing     0.8 ns   a fifth of the 1.0 ns limit in hand for
+                                     extraction (section 17.2); release 1.0
+                                     repaired to the library's limit less 10%
+   Load                     5%       nets that detailed routing lengthens;
                                      repair on routed wires follows
    ======================== ======== ==========================================
 
@@ -1547,7 +1554,8 @@ base layer and every mask above Metal5 stays as released. The files that
 build release 1.0 are unchanged. The RTL and testbench changes of 1.1 are
 the patches in ``eco/``, which make applies to a copy of the sources in
 ``build/eco/src``, and the change of the layout is the scripted stage
-``flow/eco.tcl`` with the edit ``eco/edit.tcl``.
+``flow/eco.tcl`` with the edit ``eco/edit.tcl``. These files stand in
+commit 352299d, from which releases 1.0 and 1.1 are built (section 17).
 
 16.1 Changed logic
 ------------------
@@ -1623,3 +1631,93 @@ the least setup slack is +1.453 ns at the slow corner and the least hold
 slack +0.239 ns at the fast corner, in every mode (run 17), and the
 whole chip keeps the slack of release 1.0, given with the sign-off runs
 in the release notes of release 1.1.
+
+
+17 Release 1.2
+==============
+
+Release 1.2 is a new layout, every mask, of the release 1.1 function, with
+ID 45534E03h (interface, section 9.2). It holds every data edge to
+1.0 ns. Releases 1.0 and 1.1 held data nets only to the slow library's
+own limit of 2.507 ns, its last table point, and the worst setup path of
+release 1.0 had an ``xor2_1`` driving 160 fF in 2.05 ns. Edges that slow
+fall in the coarse last interval of the delay tables (1.263 to
+2.507 ns), draw short-circuit current, take up noise and widen the window
+in which a transient pulse is captured.
+
+The main line of the repository is release 1.2. Releases 1.0 and 1.1 are
+built and signed off from commit 352299d, the last that holds their
+sources, constraints, flow and sign-off configuration: make unpacks that
+commit into ``build/earlier`` and runs its own Makefile there
+(``earlier.mk``). No file of release 1.2 reaches them, and each GDS is
+compared with the released one byte for byte. The outline, pad ring,
+macro placement, power grid, fences and spare-cell plan are those of
+release 1.0.
+
+17.1 Limits
+-----------
+
+Each mode's constraints source ``constraints/limits.sdc``, and sign-off's
+configuration of release 1.2 (``esino_iommu_r12``) holds them to 1.0 ns
+and a fanout of 8. The locked limits are unchanged.
+
+.. table:: Electrical limits of release 1.2
+
+   ==========================  =========  ====================================
+   Pins                        Limit      Reason
+   ==========================  =========  ====================================
+   Every pin (design)          1.0 ns     inside the slow tables' fine range,
+                                          under the 1.263 ns point
+   Clock paths                 0.6 ns     the board's ``sg13g2_buf_4`` gives
+                                          the clock pads 0.531 ns (run 22)
+   Fanout, every net           8          the kit's limit
+   Capacitance                 library    repaired with 5% in hand
+   Output pads at the board    pad        the 21 pads' outside pins and ports
+   load                        tables     switch in about 2.5 ns into 10 pF
+   ==========================  =========  ====================================
+
+The timer takes the tightest of the design, port, clock and library
+limits for each pin, and a port limit can only tighten. No form of the
+constraints therefore keeps the design's 1.0 ns off the output pads'
+outside pins and ports. Sign-off lists those pins as board loads, holds
+their load to the pads' delay tables and does not judge their slew, and
+the hand-off constraints and the integration notes (section 11) say so.
+The monitor pads' pad-to-pad arc, a resistor with a 200 ns table, is
+taken out of timing, since the monitor pins join nothing in the core.
+
+17.2 Repair
+-----------
+
+Every repair up to global routing works to 0.8 ns: the flow sets the
+design's limit to that value in its own sessions of placement, clock
+tree and global routing, so that the sizing and buffering for setup keep
+the margin too. With a slew margin on the design repair alone, the setup
+repair sized gates down to 1.0 ns and extraction took 56 pins over the
+limit, up to 1.580 ns (run 23). Global routing repeats its repair, up to
+three rounds, on the routes that the incremental router lays anew, until
+no pin is over 0.8 ns (run 25).
+
+The repair on extracted wires, after detailed routing, has 1.44 um of
+free row a gap, less than the smallest buffer, and no hold repair
+follows it. It keeps 5% of the constraints' 1.0 ns in hand, because a
+few nets that detailed routing lays far round their global routes come
+near the limit (0.999 ns in run 27). It reports the cells it adds and
+resizes, stops the flow through legalization if it needs more room than
+the rows have, and is followed by a hold check at the fast corner that
+stops the flow on a negative slack. In run 29 it added 9 cells and
+resized 6, and hold stayed at +0.061 ns.
+
+The repair at global routing puts buffers in front of about half of the
+macro inputs, each of which has a diode below its pin (section 11.1).
+Each diode is then moved to the
+net that reaches its pin, since an SRAM address net without one broke
+the antenna rule in sign-off (run 26).
+
+``scan_en`` and ``test_mode`` are constant under the case analysis of
+every mode, so neither the repair nor the timer's limit check would see
+their trees. Each repair lifts the case analysis on both ports in the
+functional mode and puts it back after. The project's own transition
+check (``make check-slew``) times both trees in scan shift with the case
+lifted, at both corners, and fails on any pin over 1.0 ns. On release
+1.0 the scan-enable tree reached 1.450 ns (run 22).
+
