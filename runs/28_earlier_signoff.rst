@@ -11,7 +11,8 @@ empty home folder. It unpacked commit 352299d into ``build/earlier`` and
 ran that commit's own ``make signoff``, which rebuilt release 1.0 from
 synthesis to the filled GDS, signed it off with its project checks, then
 made the release 1.1 change and signed that off. It ran beside the
-release 1.2 runs 26 and 29 and took 131 min.
+release 1.2 runs 26 and 29 and took 131 min, of which the release 1.1
+half did not finish (section 2).
 
 1 Release 1.0
 =============
@@ -47,6 +48,25 @@ sign-off check then failed for want of the sign-off report.
    PASS  macros       11 of 11 items passed, 863 s
    Killed
    FileNotFoundError: [Errno 2] No such file or directory: 'build/signoff/esino_iommu_eco/report.json'
+
+The second half of that commit's ``make signoff`` was then run again in
+the same folder: the sign-off of release 1.1 and its checks (``make
+eco-checks``). It started in the last checks of run 29's sign-off, with
+the kit's extra DRC rules stopped, ran beside the start of run 30, and
+took 46 min. Release 1.1 was signed off, every check
+of its own passed (spares used 9 and 1,095 left, 9 of 32 masks changed,
+new fill, decap and filler, scan shift, timing with fill, flow against
+sign-off within 0.5 ps) and each bad case failed, and the unpacked
+``runs/signoff.csv`` was written equal to the committed file.
+
+.. code-block:: text
+
+   PASS  frozen       11 of 11 items passed
+   PASS  lvs          25 of 25 items passed, 2390 s
+   SIGNOFF PASS esino_iommu_eco: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+   9 of 32 masks changed: Metal1 Metal2 Via1 Via2 Metal3 Via3 Metal4 Via4 Metal5 (34 s)
+   PASS fill-timing: no slack below zero with fill
+   largest difference 0.5 ps, within the aim of 20 ps
 
 3 GDS comparison
 ================
