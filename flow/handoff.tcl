@@ -246,6 +246,151 @@ proc add_bound_latency {lib ports} {
   close $handle
 }
 
+# ---------------------------------------------------------------- clock-to-output arcs
+# The model writer's clock-to-output arcs of the outbound link came out up
+# to 13 ps (rise) and 25 ps (fall) later at the slow corner than the same
+# session's own timing of the same paths at the same clock slew and load,
+# without derates (run 30 record, section 3). Each table point of those
+# arcs is therefore timed again here, without derates, with the clock
+# port's transition and the output's load at that point: the late groups
+# take the latest arrival at the port, and the early groups (those with
+# an sdf_cond, as the file's header says) the earliest. Only arcs from a
+# clock port to a data output are timed again; the forwarded clock's own
+# latency arc keeps the writer's values.
+proc arc_table_points {text template} {
+  set at [string first "lu_table_template($template) \{" $text]
+  set body [string range $text $at [string first "\}" $text $at]]
+  set variables {}
+  foreach {whole number name} [regexp -all -inline {variable_(\d) : (\w+);} $body] {
+    lappend variables $name
+  }
+  set indexes {}
+  foreach {whole number values} [regexp -all -inline {index_(\d)\("([^"]*)"\)} $body] {
+    lappend indexes [split $values ,]
+  }
+  if {$variables ne {input_net_transition total_output_net_capacitance} || [llength $indexes] != 2} {
+    return ""
+  }
+  return $indexes
+}
+
+proc clock_to_output_arrival {port clock_port edge side} {
+  set clocks {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      if {[get_full_name $source] eq $clock_port} {
+        lappend clocks $clock
+      }
+    }
+  }
+  if {$clocks eq ""} {
+    return ""
+  }
+  # The worst slack need not be the latest arrival where exceptions differ
+  # between paths, so every path to the port is read.
+  set paths [find_timing_paths -from $clocks -${edge}_to [get_ports $port] -path_delay $side \
+               -group_path_count 1000 -endpoint_path_count 1000 -unique_paths_to_endpoint]
+  if {[llength $paths] == 0} {
+    return ""
+  }
+  set arrivals [lmap path $paths {get_property $path arrival}]
+  return [expr {$side eq "max" ? [tcl::mathfunc::max {*}$arrivals] : [tcl::mathfunc::min {*}$arrivals]}]
+}
+
+proc retime_clock_arcs {lib clock_ports skip_ports} {
+  set handle [open $lib]
+  set text [read $handle]
+  close $handle
+
+  # First pass: every table to time again, by pin, group and edge
+  set tables {}
+  set pin_starts [regexp -all -indices -inline {\n    pin\("([^"]+)"\) \{\n\s*direction : output;} $text]
+  foreach {whole name} $pin_starts {
+    set port [string range $text {*}$name]
+    if {$port in $skip_ports} {
+      continue
+    }
+    set start [lindex $whole 0]
+    set end   [string first "\n    \}\n" $text $start]
+    set from $start
+    while {[set group [string first "      timing() \{" $text $from]] >= 0 && $group < $end} {
+      set close [string first "\n      \}" $text $group]
+      set body  [string range $text $group $close]
+      set from  $close
+      if {![regexp {related_pin : "(\w+)";\s*timing_type : rising_edge;} $body -> related]
+          || $related ni $clock_ports} {
+        continue
+      }
+      set side [expr {[string match "*sdf_cond*" $body] ? "min" : "max"}]
+      foreach {table edge} {cell_rise rise cell_fall fall} {
+        if {![regexp -indices "${table}\\((\\w+)\\) \\\{\\s*values\\((\[^)\]*)\\)" $body -> template values]} {
+          continue
+        }
+        set points [arc_table_points $text [string range $body {*}$template]]
+        if {$points eq ""} {
+          error "retime_clock_arcs: $port $table: unexpected template"
+        }
+        lappend tables [list [expr {$group + [lindex $values 0]}] [expr {$group + [lindex $values 1]}] \
+                             $port $related $edge $side {*}$points]
+      }
+    }
+  }
+
+  # Each slew and load pair is set once for every table that holds it
+  set pairs [dict create]
+  foreach table $tables {
+    lassign $table first last port related edge side slews loads
+    foreach slew $slews {
+      foreach load $loads {
+        dict lappend pairs [list $slew $load] [list $port $related $edge $side]
+      }
+    }
+  }
+  unset_timing_derate
+  set arrivals [dict create]
+  dict for {pair requests} $pairs {
+    lassign $pair slew load
+    foreach clock_port $clock_ports {
+      set_input_transition $slew [get_ports $clock_port]
+    }
+    foreach request [lsort -unique $requests] {
+      set_load $load [get_ports [lindex $request 0]]
+    }
+    foreach request [lsort -unique $requests] {
+      set value [clock_to_output_arrival {*}$request]
+      if {$value eq ""} {
+        error "retime_clock_arcs: no path for $request"
+      }
+      dict set arrivals [list {*}$pair {*}$request] $value
+    }
+  }
+
+  # Second pass: new values, later tables first so that earlier offsets hold
+  set largest 0.0
+  foreach table [lsort -integer -decreasing -index 0 $tables] {
+    lassign $table first last port related edge side slews loads
+    set rows {}
+    foreach slew $slews {
+      set row {}
+      foreach load $loads {
+        lappend row [format %.5f [dict get $arrivals [list $slew $load $port $related $edge $side]]]
+      }
+      lappend rows "\"[join $row ,]\""
+    }
+    set old [regexp -all -inline {[-\d.]+} [string range $text $first $last]]
+    set new [regexp -all -inline {[-\d.]+} [join $rows ,]]
+    foreach a $old b $new {
+      set largest [expr {max($largest, abs($a - $b))}]
+    }
+    set text [string replace $text $first $last [join $rows ",\\\n "]]
+  }
+  set handle [open $lib w]
+  puts -nonewline $handle $text
+  close $handle
+  puts [format "clock-to-output arcs timed again: %d tables, largest change %.1f ps" \
+          [llength $tables] [expr {$largest * 1000}]]
+}
+
 # ---------------------------------------------------------------- timing model
 # The board's driving cell would be counted into every arc of the model,
 # so the model is written from the functional constraints without it.
@@ -257,4 +402,5 @@ if {$step eq "model"} {
   read_spef $build_dir/final_[dict get {slow max typ nom fast min} $corner].spef
   write_timing_model -library_name ${design}_$corner $handoff_dir/${design}_$corner.lib
   add_bound_latency $handoff_dir/${design}_$corner.lib {spi_sck spi_cs_n spi_mosi core_rst_n link_rst_n}
+  retime_clock_arcs $handoff_dir/${design}_$corner.lib {core_clk link_in_clk} {link_out_clk}
 }
