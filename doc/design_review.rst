@@ -325,7 +325,9 @@ The findings are listed below.
      - CI passed on a clean clone of fb468a2, the release 1.1 tests
        failing on 1.0 as before and the spi run failing on release 1.1
        on the ID read; run 28 rebuilt release 1.0 (sign-off passed) and
-       release 1.1, both GDS equal to the released ones
+       release 1.1, both GDS equal to the released ones; run 31, one
+       ``make signoff`` from a clean clone, signed off releases 1.2, 1.0
+       and 1.1 with both earlier GDS equal to the released ones
    * - R12-3
      - The mode SDCs, the sign-off configuration and the record rows are
        shared with releases 1.0 and 1.1, so a limit added there re-lays
@@ -338,8 +340,8 @@ The findings are listed below.
        are unchanged.
      - the lock check; ``make earlier-signoff``, which compares each
        earlier GDS with the released one
-     - lock 1 of 1 passed in run 29; run 28: the release 1.0 and 1.1
-       GDS equal to the released ones byte for byte
+     - lock 1 of 1 passed in runs 29, 31 and 32; runs 28 and 31: the
+       release 1.0 and 1.1 GDS equal to the released ones byte for byte
    * - R12-4
      - The repair on extracted wires has 1.44 um of free row a gap, less
        than the smallest buffer, and no hold repair follows it. At

@@ -470,3 +470,32 @@ The monitor pads' pad-to-pad arc is taken out of timing
 (``set_disable_timing``), since its typical table gives 200 ns edges and
 the monitor pins join nothing in the core.
 
+
+11.1 Timing models of release 1.2
+---------------------------------
+
+The timing models of release 1.2 are written as in section 8, with one
+step more. The model writer's late clock-to-output arcs stood up to
+13.4 ps above the writer's own timing of the same paths at the same
+clock slew and load, without derates, on ``link_out_data[8]`` to
+``link_out_data[15]`` and ``link_out_valid`` at the slow corner (run 30);
+release 1.0's slow model had the same kind of offset at 5.4 ps
+(section 8.1). The hand-off step therefore times every table point of
+the arcs from ``core_clk`` and ``link_in_clk`` to the data outputs again
+after the model is written, without derates: the late groups take the
+latest arrival at the port, the early groups the earliest. The forwarded
+clock's latency arc keeps the writer's values. On the release 1.2
+database this moved 80 tables by up to 13.4 ps at the slow corner,
+4.0 ps at typical and 2.2 ps at fast, and the model check passed at every
+corner (runs 30 and 32). The largest optimism left is 8.7 ps on
+``spi_miso`` setup at the slow corner, where the model equals the
+writer's timing and sign-off's timer reads the path that much later, so
+the 10 ps margin of section 8.1 still stands.
+
+Every input pin of the models carries 0.667 ns, two thirds of the
+design's 1.0 ns: the writer gives each input two thirds of the tightest
+limit that reaches it (with the limits taken out of the constraints it
+wrote 2.333 ns, two thirds of the input pad's own 3.5 ns; run 30). The
+output pins carry 1.0 ns. An integrator's timer reading the models
+therefore holds the chip's inputs to 0.667 ns, tighter than the
+constraints ask.

@@ -30,5 +30,8 @@ run,record,stage,miss_entries,cells,core_um,wns_core_ns,tns_core_ns,wns_link_ns,
 25,25_r12_layout.rst,final,4,60674,2190.72 x 1644.30,0.516,0.000,,,0.073,0,,1246001,repair repeated on new global routes and 0.6 ns clock limit: no pin over the limits at global route or after extraction; repair on extracted wires none; signoff --only timing PASS
 26,26_r12_first_signoff.rst,sign-off,4,60674,2190.72 x 1644.30,0.517,0.000,,,0.073,0,,1246001,clean-clone make signoff-1.2 of 9281128 on the run 25 layout: antenna FAIL on one SRAM address net (328.8 of 200) whose diode a repair buffer had left behind; timing and electrical passed
 27,27_r12_diodes_margin.rst,final,4,,2190.72 x 1644.30,0.527,0.000,,,0.062,0,,,macro diodes follow their pins' nets (1171 moved) and the repair on extracted wires keeps 5%: antenna passed alone; worst data edge 0.949 ns and scan-enable edge 0.712 ns
-28,28_earlier_signoff.rst,sign-off,4,57184,2190.72 x 1644.30,0.566,0.000,,,0.087,0,0,1219065,make earlier-signoff of 150eb3b: release 1.0 rebuilt from 352299d and signed off (28 checks; lock not applicable in the unpacked folder) with equal DEF and GDS; release 1.1 rebuilt with equal GDS; its sign-off, ended by the kernel for memory, run again in the same folder: SIGNOFF PASS (29 checks) and every own check passed
+28,28_earlier_signoff.rst,sign-off,4,57184,2190.72 x 1644.30,0.566,0.000,,,0.087,0,0,1219065,make earlier-signoff of 150eb3b: release 1.0 rebuilt from 352299d and signed off (28 checks; lock not applicable in the unpacked folder) with equal DEF and GDS; release 1.1 rebuilt with equal GDS; its sign-off (ended by the kernel for memory) run again in the same folder: SIGNOFF PASS (29 checks) and every own check passed
 29,29_r12_signoff.rst,sign-off,4,60683,2190.72 x 1644.30,0.529,0.000,,,0.061,0,0,1246034,clean-clone make signoff-1.2 of fb468a2: SIGNOFF PASS with the lock (29 checks); every own check passed; no net over 1.0 ns with or without fill; setup +0.493 and hold +0.086 ns with fill; IR 0.336%; power 124.0 mW
+30,30_r12_release.rst,release,4,60683,2190.72 x 1644.30,0.529,0.000,,,0.061,0,0,1246034,make release of 98e6922 on a new machine: SIGNOFF PASS at the release bars (30 checks; record 19 of 19); DEF and GDS equal to runs 27 and 29; every own check passed; hand-off Liberty check FAIL on 9 slow outbound setup checks (14 ps unexplained: the writer's late arcs 13.4 ps above its own timing); kit's extra DRC rules beside it: 863 rules and 0 markers
+31,31_signoff_all_releases.rst,sign-off,4,60683,2190.72 x 1644.30,0.529,0.000,,,0.061,0,0,1246034,make -j 2 signoff of 98e6922 from a clean clone: SIGNOFF PASS for release 1.2 (29 checks with the lock; signoff.csv equal) and for releases 1.0 (28) and 1.1 (29; frozen 11 of 11) from 352299d; every own check passed; both earlier GDS equal to the released ones; 117 min
+32,32_r12_release.rst,release,4,60683,2190.72 x 1644.30,0.529,0.000,,,0.061,0,0,1246034,make release of 0df9892 from a clean clone: SIGNOFF PASS at the release bars (30 checks; record 19 of 19); DEF and GDS equal to runs 27 to 31; every own and hand-off check passed (Liberty 84 of 84 at each corner after the arcs were timed again); each damaged copy failed; 64 min

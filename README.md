@@ -6,25 +6,91 @@ masters against a protection vector or a two-level page table, with
 SEC-DED on every array word, a triplicated self-correcting group table
 and a scrubber. It is one flat chip on IHP SG13G2: a 140 MHz core, a
 100 MHz source-synchronous link in and out, eleven SRAM macros and a
-68-pad ring.
+68-pad ring. From release 1.2 on, every edge inside the chip is held to
+1.0 ns at the slow corner.
 
 ![Routed layout of the chip](doc/images/layout.png)
 
-The picture shows the released layout of run 14 (drawn by `make picture-final`
-from the final DEF): the six protection-vector macros on the west edge, the
-tag and four IOTLB macros on the east edge below the monitor keep-out, and
-the logic in the central column between the inbound pads (north) and the
-outbound pads (south).
+The picture shows the layout of release 1.2, run 27 (drawn by
+`make picture-final` from the final DEF): the six protection-vector macros
+on the west edge, the tag and four IOTLB macros on the east edge below the
+monitor keep-out, and the logic in the central column between the inbound
+pads (north) and the outbound pads (south). Releases 1.0 and 1.1 have the
+same floorplan.
 
 ## Releases
 
-Two releases stand in this repository, each signed off by the installed
-`signoff` command at its release bars.
+Three releases stand in this repository, each signed off by the installed
+`signoff` command at its release bars. The main line is release 1.2.
+Releases 1.0 and 1.1 are built and signed off from commit 352299d, the
+last that holds their sources, constraints, flow and sign-off
+configuration: make unpacks that commit whole into `build/earlier` and
+runs its own Makefile there (`earlier.mk`), so no file of release 1.2
+reaches them, and `make earlier-signoff` compares each GDS with the
+released one byte for byte.
 
 | Release | Commit | Layout | Built and signed off by | Runs |
 |---|---|---|---|---|
-| 1.0 | fb72b93 (layout and views); 9bd3f28 and later reproduce it | the chip of the specification | `make release`, `make signoff` | 14, 15, 16 |
-| 1.1 | a6fbbdd | 1.0 with a metal-only change: error counters cleared by a read, ID 45534E02h | `make eco-release`, `make signoff` | 17 to 21 |
+| 1.0 | fb72b93 (layout and views); 9bd3f28 to 352299d reproduce it | the chip of the specification | `make release-1.0`, `make earlier-signoff` | 14, 15, 16, 28 |
+| 1.1 | a6fbbdd; 352299d reproduces it | 1.0 with a metal-only change: error counters cleared by a read, ID 45534E02h | `make release-1.1`, `make earlier-signoff` | 17 to 21, 28 |
+| 1.2 | 0df9892 | a new layout of the 1.1 function with every edge held to 1.0 ns, ID 45534E03h | `make release`, `make signoff-1.2` | 22 to 27, 29 to 32 |
+
+`make signoff` runs `make signoff-1.2` and `make earlier-signoff`; run 31
+ran it once from a clean clone for all three releases.
+
+## Release 1.2
+
+Release 1.2 is commit 0df9892. It is a new layout, every mask, of the
+release 1.1 function, with ID 45534E03h (interface, section 9.2), the
+outline, pad ring, macro placement, power grid, fences and spare-cell
+plan of release 1.0, and a transition limit in every mode: 1.0 ns on every
+pin at the slow corner, inside the slow library's fine table range, and
+0.6 ns on clock paths (specification, section 17). Releases 1.0 and 1.1
+held data nets only to the library's 2.507 ns. The 21 output pads at the
+10 pF board load switch in about 2.5 ns and are held to their own delay
+tables, which sign-off does for pads listed as board loads; no form of
+the constraints keeps the design's limit off them, so the hand-off
+constraints and the integration notes (section 11) say so. Every repair
+before routing works to 0.8 ns, the repair on extracted wires keeps 5% in
+hand and is followed by a hold check, and the scan-enable and test-mode
+trees are repaired and checked with their case analysis lifted.
+
+`make release` from a clean clone (run 32) gave **SIGNOFF PASS** at the
+release bars with the locked limits compared, and every project and
+hand-off check passed; `make signoff-1.2` from another clean clone
+(run 29) wrote the figures to `runs/signoff.csv`. The first release run
+(run 30, commit 98e6922, the same layout) passed sign-off and every
+project check but failed the timing model check at the slow corner: the
+model writer's late clock-to-output arcs stood up to 13.4 ps above its
+own timing, for a cause inside the writer that was not found. Commit
+0df9892 has the hand-off step time those arcs again at every table
+point, and changes nothing else. The release notes
+(`doc/release_notes_1_2.rst`) give the limits, the figures against
+release 1.0, the checks run and not run, and the listed misses.
+
+| Target | Specification | Release 1.2 | Run | Release 1.0 (run 14) |
+|---|---|---|---|---|
+| Setup, slow corner, with OCV and uncertainty, every mode | at least +0.10 ns with fill | +0.529 ns; +0.493 ns with metal fill (grounded, own timing run); worst path from a PVC macro's read data to its register | 29 | +0.566 ns; +0.457 ns with fill |
+| Hold, fast corner, every mode | at least +0.05 ns with fill | +0.061 ns (tag macro BIST address); +0.086 ns with fill | 29 | +0.087 ns; +0.082 ns with fill |
+| Port budgets, link and other outputs | as specified, into 10 pF | met at every corner; least slack 0.379 ns (outbound hold, fast) | 29 | met; least slack 0.344 ns |
+| Data transitions, every mode and corner | at most 1.0 ns | 0 nets over 1.0 ns; largest 0.949 ns, 0.971 ns with fill | 29 | 585 nets over 1.0 ns, 325 over 1.263 ns, 16 over 2.0 ns; largest 2.216 ns (run 22) |
+| Scan-enable and test-mode trees, case lifted | at most 1.0 ns | 0.712 ns and 0.804 ns; 0.876 ns and 0.837 ns with fill | 29 | 1.450 ns (19 pins over) and 0.767 ns (run 22) |
+| Clock edges | at most 0.6 ns; 150 ps at typical | 0.531 ns at the clock pads from the board's driver; 106 ps at typical (sign-off) | 29 | 0.531 ns |
+| Output pads at the board load | pads' own tables | 2.545 ns, within the tables, not judged against 1.0 ns | 29 | 2.545 ns |
+| Repair on extracted wires | next to nothing, hold checked after it | 9 cells added, 6 resized; hold +0.061 ns after it | 27, 29 | not measured |
+| Placed cells and area | about 31,000 (first estimate) | 60,683 placed, 1,246,034 um2: 9,324 repair buffers for the limits, 198 for setup, 915 hold cells | 27 | 57,184, 1,219,065 um2: 5,235, 2,434 and 823 |
+| Static IR drop | 1.6% at the BIST load | 0.336% (4.03 mV) | 29 | 0.36% (4.37 mV) |
+| Power | at the BIST load | 124.0 mW at 1.2 V, 25 C (estimate, behavioural SRAM model) | 29 | 125.2 mW |
+| Spare cells | about 2% of instances, every flop within 150 um | 93 groups, 1,116 cells, 1.91% of 58,357 instances, farthest flop 146.0 um | 29 | 92 groups, 1,104 cells, 2.01%, 145.3 um |
+| Decap and filler | every empty site | no empty site; 83,897 decap and 67,755 filler cells | 29 | no empty site; 86,097 and 66,309 |
+| Fill cost | no timing or IR margin | at most 0.034 ns of setup, none of hold (upper bounds); no pin over the limit with fill | 29 | 0.108 ns and 0.005 ns |
+| Scan | 8 chains within 5% | 8 chains of 1,519 flops, shift simulated on the final netlist; scan enable settles in 8.46 ns | 29, 27 | 8 chains of 1,519; 8.39 ns |
+| DRC | no violation | 0 markers, metal density included; the kit's extra rules in a run of their own on the same GDS: 863 rules, 0 markers | 29, 30 | 0 markers; extra rules 0 markers (run 12) |
+| LVS | no error | pass | 29 | pass |
+| Coverage | 90% of lines and branches | 99.17% and 97.92% | 29 | 99.17% and 97.91% |
+| Mutants | 85% and 70% caught | 30 of 30 and 18 of 20 | 29 | 30 of 30 and 18 of 20 |
+| Equivalence | with the release 1.2 RTL | sign-off's check passed (6 of 6) | 29 | passed |
+| Hand-off views | checked against sign-off | GDS equal to sign-off's (217,042,148 bytes); LEF 50 pins; Liberty 84 checks per corner, 0 failed, every pin limited to at most 1.0 ns; netlist 60,744 instances; SDC 3 modes (func 12,501, scan_shift 154, mbist 12,500 commands) with the limits; pads 68; registers 29 at revision 03h; run 30 failed the Liberty check on 9 slow checks (14 ps unexplained), mended in 0df9892 | 32, 30 | every check passed |
 
 ## Release 1.0
 
@@ -33,10 +99,12 @@ Release 1.0 is commit fb72b93. `make release` from a clean clone of it
 passed, nothing pending and the locked limits compared, and every project
 check and every hand-off check passed on the same database. A second
 `make signoff` from another clean clone of the same commit (run 15) wrote
-the same figures to `runs/signoff.csv`. The commits after it change no
-RTL, constraint, flow script or tool script of release 1.0: they add run
-records and documents, the longer tool time-outs of run 16, the register
-check by revision, and release 1.1. The release notes
+the same figures to `runs/signoff.csv`. The commits after it, up to
+352299d, change no RTL, constraint, flow script or tool script of
+release 1.0: they add run records and documents, the longer tool
+time-outs of run 16, the register check by revision, and release 1.1.
+`make release-1.0` and `make earlier-signoff` build it from commit
+352299d (run 28). The release notes
 (`doc/release_notes.rst`) list the contents, the checks that ran and did
 not run, and every listed miss; the integration notes
 (`doc/integration.rst`) give the pads, supplies, link timing, test
@@ -102,8 +170,8 @@ of the release 1.0 layout, made from its spare cells: the RTL and
 testbench changes are the patches in `eco/`, which make applies to a
 copy of the released sources, and the layout change is the ECO stage
 (`flow/eco.tcl` with `eco/edit.tcl`) on the release 1.0 final database.
-Every file that builds release 1.0 is unchanged, so `make` still
-rebuilds and signs off release 1.0.
+These files stand in commit 352299d, from which `make release-1.1` and
+`make earlier-signoff` build and sign off release 1.1 (run 28).
 
 `make eco-release` from a clean clone (runs 20 and 21) gave **SIGNOFF PASS** at
 the release bars for release 1.1, with the frozen check holding every
@@ -136,51 +204,52 @@ around each read, at saturation too.
 ## Building and testing
 
 The test command is `make ci` (what `.ci/run` runs after installing its
-packages). It runs the sign-off command's lock, design, bench, coverage
-and mutant checks, the group table's own bench, the flow through global
-placement, the equivalence check of the placed netlist, the early
+packages, three targets side by side). For release 1.2 it runs the
+sign-off command's lock, design, bench, coverage and mutant checks, the
+group table's and the register block's own benches, the flow through
+global placement, the equivalence check of the placed netlist, the early
 sign-off of the placed design, a four-state reset simulation and the
-floorplan check with its failing case. `make signoff` runs the whole flow to
-the filled GDS with seal ring, the whole sign-off and the project's own
-checks (spare cells, decap and filler, scan shift on the final netlist,
-timing with metal fill, and flow timing against sign-off), and writes the
-run's figures to `runs/signoff.csv`. `make census` counts the placed cells
-by kind. The kit's extra DRC rules run apart, in
-`signoff/esino_iommu_extra_drc.toml`, and the drop without decap in
-`signoff/esino_iommu_no_decap.toml` after `make no-decap`.
+floorplan check with its failing case, and the `spi` run of the bench on
+the release 1.1 RTL, which must fail on the ID (`make bench-on-1.1`). For
+releases 1.0 and 1.1 it runs, from their commit, the bench checks that CI
+ran before release 1.2 (`make earlier-ci`), among them the two tests of
+release 1.1 that must fail on release 1.0.
 
-`make eco` builds release 1.1 in `build/esino_iommu_eco/`: the patched
-sources (`make eco-source`), their synthesis (`make eco-synth`), the edit
-and route of the changed nets on the release 1.0 database, its final
-stage and its GDS. `make eco-cones` lists the registers whose next state
-the change reaches, with their cones in the released netlist, and
-`make eco-masks` compares the GDS with that of release 1.0 mask by mask.
-`make signoff` signs off release 1.1 after release 1.0, with its own
-checks (`make eco-checks`), and `make eco-release` runs the release of
-1.1 as `make release` does that of 1.0, with the hand-off views in
-`build/esino_iommu_eco/handoff/`. CI also runs the bench check of release
-1.1 and both of its new tests on both releases.
+`make signoff-1.2` runs the whole flow to the filled GDS with seal ring,
+the whole sign-off and the project's own checks (spare cells, decap and
+filler, scan shift on the final netlist, timing and transitions with
+metal fill, flow timing against sign-off, and the transitions of every
+net with the test trees free, `make check-slew`), and writes the run's
+figures to `runs/signoff.csv`. `make earlier-signoff` rebuilds and signs
+off releases 1.0 and 1.1 from their commit and compares their GDS with
+the released ones. `make census` counts the placed cells by kind. The
+kit's extra DRC rules run apart, in
+`signoff/esino_iommu_r12_extra_drc.toml`, and the drop without decap in
+`signoff/esino_iommu_r12_no_decap.toml` after `make no-decap`.
 
-`make release` runs the sign-off at the release bars, where nothing may be
-open and the figures are compared with `runs/signoff.csv` but not written,
-then the project's own checks, the floorplan and scan target check, and
-`make handoff` with every hand-off check. `make handoff` writes the
-hand-off views to `build/esino_iommu/handoff/` (integration notes,
-section 8): the filled GDS and its checksum, a LEF abstract, the routed
-netlist with and without supply pins, the pad order, SPEF at the nominal,
-maximum and minimum RC corners, the constraints of each mode, a Liberty
-timing model for each of the slow, typical and fast corners, and the
-register map. The GDS checksum is written only against a passed sign-off
-of the same build, so `make handoff` follows `make signoff` or
-`make release`. `make check-handoff` runs the checks alone, and
-`make pad-table` writes the pad table of the integration notes from the
-pad order view. `make model` runs the protocol models.
+`make release` runs the sign-off of release 1.2 at the release bars,
+where nothing may be open and the figures are compared with
+`runs/signoff.csv` but not written, then the project's own checks, the
+floorplan and scan target check, and `make handoff` with every hand-off
+check. `make handoff` writes the hand-off views to
+`build/esino_iommu_r12/handoff/` (integration notes, sections 8 and 11):
+the filled GDS and its checksum, a LEF abstract, the routed netlist with
+and without supply pins, the pad order, SPEF at the nominal, maximum and
+minimum RC corners, the constraints of each mode with their limits, a
+Liberty timing model for each of the slow, typical and fast corners with
+a transition limit on every pin, and the register map. The GDS checksum
+is written only against a passed sign-off of the same build, so
+`make handoff` follows `make signoff-1.2` or `make release`.
+`make check-handoff` runs the checks alone, and `make pad-table` writes
+the pad table of the integration notes from the pad order view.
+`make release-1.0` and `make release-1.1` run the release of the earlier
+releases from their commit. `make model` runs the protocol models.
 
 The project needs the installed `signoff` command, which is its sign-off,
 and the synthesis, layout, simulation and equivalence tools named in
-`tools/README.rst`, with OpenROAD, KLayout and Verilator, and the IHP
-SG13G2 kit under `$PDK_ROOT`. Everything else is built from this
-repository.
+`tools/README.rst`, with OpenROAD, KLayout and Verilator, the IHP SG13G2
+kit under `$PDK_ROOT`, and git with the repository's history for the
+earlier releases. Everything else is built from this repository.
 
 ## Contents
 
@@ -193,6 +262,6 @@ repository.
 | `flow/` | layout scripts by stage |
 | `tools/` | tool bindings, synthesis script and tool notes |
 | `signoff/` | sign-off configuration and locked limits |
-| `eco/` | release 1.1: patches of the RTL and testbench, the edit, make rules |
+| `earlier.mk` | make rules that build releases 1.0 and 1.1 from their commit |
 | `doc/` | specification, interface, design review, integration notes, release notes of each release |
 | `runs/` | run table and run records |
