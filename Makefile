@@ -3,7 +3,7 @@
 # ============================================================================
 
 DESIGN  := esino_iommu
-CONFIG  := $(DESIGN)_r12
+CONFIG  := $(DESIGN)_c
 BUILD   := build/$(CONFIG)
 CI_DIR  := build/ci
 
@@ -460,18 +460,18 @@ fourstate: | $(CI_DIR)
 	$(FOUR_STATE)
 
 ci: bench group-table-bench core-regs-bench place equivalence early fourstate check-floorplan \
-    check-floorplan-bad bench-on-1.1 earlier-ci
+    check-floorplan-bad bench-on-1.1 r12-ci earlier-ci
 
 # The project's own checks run after the sign-off command, whatever its
 # verdict, on the same database, and the target fails if either fails.
 OWN_CHECKS := check-spares check-fill scan-sim-final fill-timing timing-correlation check-slew check-slew-fill \
               check-spares-bad check-fill-bad check-slew-bad
 
-# The earlier releases are signed off from their own commit (earlier.mk),
-# after release 1.2.
-signoff: signoff-1.2 earlier-signoff
+# The earlier releases are signed off from their own commits (earlier.mk),
+# beside release 2.0.
+signoff: signoff-2.0 r12-signoff earlier-signoff
 
-signoff-1.2: final $(if $(wildcard scripts/make_gds.sh),final.gds)
+signoff-2.0: final $(if $(wildcard scripts/make_gds.sh),final.gds)
 	status=0; \
 	signoff run signoff/$(CONFIG).toml -j 8 --record --out $(SIGNOFF_RUN) || status=1; \
 	$(MAKE) -k -o $(BUILD)/final.def $(OWN_CHECKS) || status=1; \
@@ -491,7 +491,7 @@ release: final $(if $(wildcard scripts/make_gds.sh),final.gds)
 	$(MAKE) -k -o $(BUILD)/final.def handoff $(RELEASE_CHECKS) || status=1; \
 	exit $$status
 
-.PHONY: release signoff-1.2
+.PHONY: release signoff-2.0
 
 clean:
 	rm -rf $(BUILD) $(CI_DIR)

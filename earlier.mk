@@ -1,5 +1,5 @@
 # ============================================================================
-# earlier.mk : releases 1.0 and 1.1 from their own commit
+# earlier.mk : releases 1.0, 1.1 and 1.2 from their own commits
 # ============================================================================
 
 # The commit below is the last that holds the sources, constraints, flow
@@ -56,3 +56,49 @@ release-1.1: $(EARLIER)/Makefile
 	$(EARLIER_MAKE) eco-release
 
 .PHONY: earlier-source earlier-ci earlier-signoff earlier-gds release-1.0 release-1.1
+
+# ---------------------------------------------------------------- release 1.2
+# Release 1.2 is its release commit, unpacked whole into a folder of its
+# own and built there by its own Makefile, as the two before it. Its
+# Makefile would unpack releases 1.0 and 1.1 from git, which the unpacked
+# folder does not hold, so only the targets of release 1.2 itself are run
+# there; releases 1.0 and 1.1 come from the targets above.
+R12_COMMIT := 0df98929cc2f9d7243ae585e2badbb0c459837f3
+R12        := build/r12
+R12_MAKE    = env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL $(MAKE) -C $(R12)
+R12_GDS    := ea486459c1a91a8ceeb9d5b9660149e16757942b70b1524b30e1a589a419b415
+
+$(R12)/Makefile:
+	git cat-file -e $(R12_COMMIT)^{commit} 2>/dev/null \
+	  || { echo "FAIL r12: commit $(R12_COMMIT) is not in this clone"; exit 1; }
+	rm -rf $(R12)
+	mkdir -p $(R12)/build
+	git archive $(R12_COMMIT) | tar -x -C $(R12)
+
+r12-source: $(R12)/Makefile
+
+# The bench checks that CI ran on release 1.2, but for its test of the
+# release 1.1 RTL, which needs the unpacked earlier releases and runs on
+# the main line (tb/bench.mk).
+r12-ci: $(R12)/Makefile
+	$(R12_MAKE) -k bench group-table-bench core-regs-bench
+
+# Its own make signoff-1.2 (the whole flow, sign-off and the project's own
+# checks), its floorplan check, and its GDS against the released checksum.
+r12-signoff: $(R12)/Makefile
+	status=0; \
+	$(R12_MAKE) -k signoff-1.2 check-floorplan check-floorplan-bad || status=1; \
+	$(MAKE) r12-gds || status=1; \
+	exit $$status
+
+r12-gds:
+	gds=$(R12)/build/esino_iommu_r12/final.gds; \
+	if [ ! -f $$gds ]; then echo "FAIL r12-gds: release 1.2 has no GDS ($$gds)"; exit 1; fi; \
+	found=$$(sha256sum $$gds | cut -d' ' -f1); \
+	if [ "$$found" = "$(R12_GDS)" ]; then echo "PASS r12-gds: release 1.2 GDS $$found"; \
+	else echo "FAIL r12-gds: release 1.2 GDS $$found, released $(R12_GDS)"; exit 1; fi
+
+release-1.2: $(R12)/Makefile
+	$(R12_MAKE) release
+
+.PHONY: r12-source r12-ci r12-signoff r12-gds release-1.2

@@ -1,8 +1,9 @@
 # =============================================================================
-# esino_iommu.common.toml : sign-off configuration shared by every run
+# esino_iommu_c.common.toml : sign-off configuration of release 2.0 shared
+# by every run of it
 # =============================================================================
-
-include = "signoff/esino_iommu.limits.toml"
+# It includes no limits file: each run's file includes the locked limits
+# of the compact die (esino_iommu_c.limits.toml) beside this one.
 
 # Every tool's time-out is eight times its base. The layout extraction
 # for LVS is the longest step: 32 min on the machine of runs 14 and 15

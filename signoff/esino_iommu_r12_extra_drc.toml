@@ -1,19 +1,0 @@
-# =============================================================================
-# esino_iommu_r12_extra_drc.toml : the kit's extra DRC rules, in a run of their own
-# =============================================================================
-# The same design as esino_iommu_r12.toml with the extra rules in, for
-#   signoff run signoff/esino_iommu_r12_extra_drc.toml --only drc --out build/signoff/extra_drc
-
-include = "signoff/esino_iommu.common.toml"
-design  = "design.json"
-
-# -----------------------------------------------------------------------------
-# Flow outputs
-# -----------------------------------------------------------------------------
-[files]
-synth = "build/esino_iommu_r12/synth.v"
-def   = "build/esino_iommu_r12/final.def"
-gds   = "build/esino_iommu_r12/final.gds"
-
-[decks]
-extra_rules = true
