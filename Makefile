@@ -232,7 +232,7 @@ VIEW_LEFS    := $(VIEW_LEF_DIR)/sg13g2_stdcell.lef $(VIEW_LEF_DIR)/sg13g2_io.lef
                 $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
 CHECK_LEF     = $(PYTHON) scripts/check_lef.py --def $(BUILD)/final.def \
                 --tech-lef $(VIEW_LEF_DIR)/sg13g2_tech.lef $(addprefix --cell-lef ,$(VIEW_LEFS))
-CHECK_PADS    = $(PYTHON) scripts/check_pads.py --spec doc/specification.rst
+CHECK_PADS    = $(PYTHON) scripts/check_pads.py --spec doc/specification.rst --pitch-section 18.2
 
 $(HANDOFF)/$(DESIGN)_pads.csv: $(HANDOFF)/$(DESIGN).lef ;
 
@@ -261,7 +261,13 @@ $(eval $(call bad_view,check-pads,$(HANDOFF)/$(DESIGN)_pads.csv,swap_pads,$(CHEC
 pad-table: $(HANDOFF)/$(DESIGN)_pads.csv $(BUILD)/final.def
 	$(PYTHON) scripts/pad_table.py --pads $< --def $(BUILD)/final.def --out doc/pads_generated.rst
 
-.PHONY: check-lef check-pads check-lef-bad check-pads-bad pad-table
+# The move of every pad from the die of releases 1.0 to 1.2 to the compact
+# die, from the two pad tables.
+pad-moves: doc/pads_generated.rst doc/pads_r12_generated.rst scripts/pad_moves.py
+	$(PYTHON) scripts/pad_moves.py --old doc/pads_r12_generated.rst --new doc/pads_generated.rst \
+	  --old-name 1.2 --new-name 2.0 --out doc/pads_moved_generated.rst
+
+.PHONY: check-lef check-pads check-lef-bad check-pads-bad pad-table pad-moves
 
 HANDOFF_CHECKS := check-gds check-lef check-liberty check-netlist check-sdc check-pads check-registers \
                   check-gds-bad check-lef-bad check-liberty-bad check-netlist-bad check-sdc-bad \
@@ -367,6 +373,17 @@ timing-correlation:
 	  --report $(SIGNOFF_RUN)/report.json
 
 .PHONY: fill-timing census timing-correlation no-decap
+
+# Cell density and routing demand by floorplan region (central column,
+# each macro channel, beside the keep-out) at global routing, from the
+# router's guides and congestion report.
+region-report: $(BUILD)/global_route.odb
+	CHECK_DEF=$(abspath $(BUILD)/global_route.def) REGION_GUIDE=$(abspath $(BUILD)/global_route.guide) \
+	  REGION_CONGESTION=$(abspath $(BUILD)/global_route_congestion.rpt) \
+	  $(OPEN_LAYOUT) scripts/region_report.tcl > $(BUILD)/region_report.log 2>&1; status=$$?; \
+	  sed -n '/^region /,$$p' $(BUILD)/region_report.log; [ $$status -eq 0 ] || { tail -5 $(BUILD)/region_report.log; exit 1; }
+
+.PHONY: region-report
 
 # Supply feed points for the drop analysis, printed for the sign-off
 # configuration.

@@ -1721,3 +1721,136 @@ check (``make check-slew``) times both trees in scan shift with the case
 lifted, at both corners, and fails on any pin over 1.0 ns. On release
 1.0 the scan-enable tree reached 1.450 ns (run 22).
 
+
+18 Release 2.0
+==============
+
+Release 2.0 is the release 1.2 function, ID 45534E03h included, on a
+smaller die: the same pads in the same order and sides, the same clocks,
+modes, constraints and limits (section 17.1), and 18% less silicon.
+Software cannot tell the two dies apart. The RTL and testbench are those
+of release 1.2 unchanged, and the answer queue keeps its 64 places: its
+Gray pointers need a power-of-two depth, and at four miss entries it
+must hold 32 Answers, 4 Fetches and 1 Ready.
+
+The main line of the repository is release 2.0. Release 1.2 is built and
+signed off from its release commit, 0df9892, as releases 1.0 and 1.1 are
+from commit 352299d: make unpacks the commit into ``build/r12`` and runs
+its own Makefile there (``earlier.mk``), and its GDS is compared with the
+released one byte for byte. The outline, pad positions, supply feed
+points, flow settings and sign-off configuration of release 2.0
+(``esino_iommu_c``, which includes the locked limits of the compact die
+and no other limits file) are its own.
+
+18.1 Outline
+------------
+
+Release 1.2's die is core-limited: its core was fixed at RTL freeze at
+53% starting utilization (section 10.1), and the cell rows outside the
+macros were 45% occupied in its final layout. The south side's 24 pads
+at 85 um need 2,040 um between the corner cells, which sets the smallest
+core width at 1,880 um. Release 2.0 takes the pad-limited core,
+1,900.32 x 1,425.06 um on the cell grid (3,959 sites by 3,393 rows, 4:3),
+which leaves the south side 20 um spare, with its lower-left corner at
+(400.32, 400.68) um as before. The die adds 400 um a side as in the base
+part and is 2,700.96 x 2,226.42 um, or 6.013 mm2, against 7.316 mm2
+(18% less). The locked goal holds the die to at most 6.3 mm2, which
+leaves one step of the outline, a core of about 1,960 x 1,470 um, for the
+case that the pad-limited core could not route or time; it was not
+needed (section 18.4).
+
+This is a change from the base part's 53% starting utilization. Over
+the core less the keep-out (2.646 mm2), the cells and macros fixed at
+RTL freeze (1.117 and 0.758 mm2) fill 71%, and release 1.2's placed
+cells (1.246 mm2) with the macros 76%. The area is budgeted by region
+as below; the rows of each region are those left by the macros, their
+10 um halos and the keep-out, as the project's region report measures
+them (``make region-report``, run 33).
+
+.. table:: Rows by region of the compact die
+
+   ==========================  ==========  ==================================
+   Region                      Rows        Holds
+   ==========================  ==========  ==================================
+   Central column              0.979 mm2   the data flow from the inbound to
+                                           the outbound pads: queues, lookup
+                                           pipeline, group table, miss engine
+   Six west channels           0.348 mm2   each PVC data macro's read and
+                                           address registers, its hold cells
+                                           and the PVC correction and compare
+   Five east channels          0.286 mm2   the same for the tag macro and the
+                                           IOTLB ways
+   Beside the keep-out         0.087 mm2   logic of the east units
+   ==========================  ==========  ==================================
+
+The central column is 687 um of rows between the macro halos, against
+978 um in release 1.2, and cannot hold all the logic at a routable
+density, so the channels under the macros, 118.7 um on the west and
+115.9 um on the east, are planned as logic rows. No soft blockage stands
+at a channel mouth: the congestion map of the trial (runs 33 to 35) calls
+for none.
+
+18.2 Pads and floorplan
+-----------------------
+
+The pads keep the order of section 10.9 on the same sides. The corner
+cells end 320 um from each die corner, so the length between them is
+2,060.96 um on the north and south sides and 1,586.42 um on the west and
+east sides, and each side's pads stand at an even pitch, each centred in
+its slot to within 1 um. The south side's pitch of 85.873 um keeps the
+5 um between pads that section 10.1 asks. Every pad moves towards the die
+centre by the change of its slot; the integration notes, section 12,
+give the coordinates.
+
+.. table:: Pad pitch
+
+   ====== ============ ==================
+   Side   Pitch (um)   First centre (um)
+   ====== ============ ==================
+   North  93.680       366.840
+   South  85.873       362.937
+   West   99.151       369.576
+   East   264.403      452.202
+   ====== ============ ==================
+
+The macros keep the arrangement of section 10.2: the six PVC data macros
+in a column on the west core edge and the tag and four IOTLB macros on
+the east edge below the keep-out, each R0 with its pins on the lower edge
+above a channel of its own. The west macros stand at a pitch of
+237.51 um and the east at 235.01 um. Each macro's read registers and the
+gates between its read data and those registers are held to a 30 um
+strip at its pin edge: left free, the placer drew one register's load
+mux 130 um up into the next channel (run 34). The group table's three
+copies stand in fences 20 um apart in the central column, and the
+250 x 250 um keep-out stays at the core's north-east corner.
+
+The project's floorplan check holds release 2.0 to its own targets:
+71% starting utilization within 5 points, the keep-out empty and
+obstructed on every routing layer, every port on its side with the
+supply pads counted by side, eleven R0 macros with their pins on the
+lower edge and at least 100 um of channel below, the fences at least
+15 um apart, eight chains within 5% and signal routing from Metal1 to at
+most TopMetal2. Release 1.2's targets (53%, 40 um channels) stay in its
+own commit and run there.
+
+18.3 Grid and reset trees
+-------------------------
+
+The grid is laid again for the smaller core from the same twelve core
+supply pads: Metal1 rails, Metal5 straps of 3 um at a 20 um pitch across
+each macro, TopMetal1 and TopMetal2 straps of 10 um at a 100 um pitch
+over the core from the 80 um core ring, and straps from the north and
+south supply pads to their rings. The drop is judged from feed points at
+the pad ends of the straps on the compact die's supply pads.
+
+Each net that drives more than 64 reset pins gets a placed buffer tree
+of its own, built as the scan-enable tree is, with buffers sized by
+level and kept from the repairs. Left to the repairs, the core reset
+reached the IOTLB's registers through 48 buffers in series and missed
+recovery by 0.59 ns at global routing (run 33), and with a tree that the
+repairs could still rework, 0.003 ns after routing (run 35).
+
+Hold is repaired at global routing after the repair rounds on new
+routes, since those rounds rebuffer the BIST nets that fan out to every
+macro and sped up paths into inputs whose hold time at the fast corner is
+0.395 ns (run 38).

@@ -24,6 +24,7 @@ read_extracted_parasitics final
 report_clock_trees final
 report_corner_timing final
 report_transitions final
+report_slew_histogram final
 
 # ---------------------------------------------------------------- fill keep-out
 # Nets on paths that lie close to the setup limit at the slow corner get

@@ -98,6 +98,20 @@ for {set round 1} {$round <= 3 && [report_transitions global_route_round_$round]
   estimate_parasitics -global_routing
 }
 
+# The rounds above rebuffer the BIST nets that fan out to every macro, and
+# speed up paths that the hold repair had slowed: the fast-corner hold at
+# a macro's BIST input, whose hold time there is 0.395 ns, fell from the
+# repair's margin to +0.073 ns at global routing and +0.024 ns after
+# routing (run 38). Hold is therefore repaired again after the last round.
+global_route -start_incremental
+macro_hold_margin $repair_macro_hold
+repair_timing -hold -hold_margin $repair_hold_margin
+macro_hold_margin ""
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_transitions global_route_after_hold
+
 # ---------------------------------------------------------------- macro input diodes, again
 # A repair buffer put in front of a macro input leaves that input's diode
 # on the buffer's input net, so each diode follows the net that now
@@ -133,3 +147,4 @@ write_guides $build_dir/global_route.guide
 report_clock_trees global_route
 report_corner_timing global_route
 report_transitions global_route
+report_slew_histogram global_route

@@ -53,7 +53,7 @@ proc place_column {names x_edge bottom top} {
     if {$channel < $::macro_channel} {
       utl::error FLW 21 "$name leaves a channel of $channel um under its pins"
     }
-    place_macro -macro_name $name -location [list $x $y] -orientation R0 -exact
+    place_macro -macro_name $name -location [list $x $y] -orientation $::macro_orientation -exact
     $inst setPlacementStatus FIRM
     lappend ::macro_channels [list $name $x [expr {$y - $channel}] [expr {$x + $width}] $y]
     incr index
@@ -82,6 +82,44 @@ foreach name $all_macros {
     [expr {min($core_t, [um [$box yMax]] + $macro_halo)}]]
 }
 
+# ---------------------------------------------------------------- read gates
+# The logic gates that a net drives on the way to the wrapper's read
+# registers, within the given depth of gates.
+proc read_gates {net wrapper depth} {
+  set found {}
+  foreach sink [$net getITerms] {
+    if {![$sink isInputSignal]} {
+      continue
+    }
+    set inst [$sink getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isSequential] || ![string match CORE* [$master getType]]} {
+      continue
+    }
+    set reaches 0
+    set below {}
+    foreach out [$inst getITerms] {
+      if {![$out isOutputSignal] || [$out getNet] eq "NULL"} {
+        continue
+      }
+      foreach load [[$out getNet] getITerms] {
+        set load_inst [$load getInst]
+        if {[$load isInputSignal] && [[$load_inst getMaster] isSequential]
+            && [string match "$wrapper.rdata*" [$load_inst getName]]} {
+          set reaches 1
+        }
+      }
+      if {$depth > 1} {
+        lappend below {*}[read_gates [$out getNet] $wrapper [expr {$depth - 1}]]
+      }
+    }
+    if {$reaches || [llength $below] > 0} {
+      lappend found $inst {*}$below
+    }
+  }
+  lsort -unique $found
+}
+
 # ---------------------------------------------------------------- read registers
 # The registers behind each macro's read data are held to a strip at its pin
 # edge: the macro's clock-to-output leaves little of the cycle for wire.
@@ -102,6 +140,26 @@ foreach channel $macro_channels {
   if {$count == 0} {
     utl::error FLW 23 "no read registers found for $name"
   }
+
+  # The gates between the macro's read data and those registers join the
+  # strip too: left free on the compact die, the placer drew the load
+  # mux of one register 130 um up into the next channel, and the read
+  # took two load buffers and 0.56 ns more than in release 1.2 (run 34).
+  set macro [$block findInst $name]
+  set gates 0
+  foreach iterm [$macro getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL"} {
+      continue
+    }
+    foreach first [read_gates $net $wrapper 2] {
+      if {[$first getRegion] eq "NULL"} {
+        $region addInst $first
+        incr gates
+      }
+    }
+  }
+  puts "read strip of $wrapper: $count registers and $gates gates"
 }
 
 # ---------------------------------------------------------------- fences

@@ -19,6 +19,7 @@ global_placement -timing_driven -density $place_density -keep_resize_below_overf
 # ---------------------------------------------------------------- scan chains
 source $flow_dir/scan.tcl
 stitch_scan_chains
+build_reset_trees
 
 # ---------------------------------------------------------------- repair
 estimate_parasitics -placement
@@ -39,4 +40,5 @@ save_stage place
 write_verilog $build_dir/place.v
 report_placed_timing $place_clocks
 report_transitions place
+report_slew_histogram place
 report_congestion $build_dir/place_congestion.rpt

@@ -249,7 +249,11 @@ proc split_sinks {sinks size} {
          [split_sinks [lrange $sorted $half end] $size]
 }
 
-proc build_enable_tree {root iterms} {
+# Masters go by level, the last serving every level above; with keep set,
+# the tree's buffers and nets are kept from the repairs, and a root
+# buffer beside the driver drives the top.
+proc build_enable_tree {root iterms {prefix scan_enable} {label "scan: enable tree"}
+                        {masters {sg13g2_buf_2 sg13g2_buf_4}} {keep 0}} {
   set block [ord::get_db_block]
   set sinks {}
   foreach iterm $iterms {
@@ -258,13 +262,16 @@ proc build_enable_tree {root iterms} {
 
   set level   0
   set buffers 0
+  set made    {}
+  set made_nets {}
   while {[llength $sinks] > 8} {
-    set master [[ord::get_db] findMaster [expr {$level == 0 ? "sg13g2_buf_2" : "sg13g2_buf_4"}]]
+    set master [[ord::get_db] findMaster [lindex $masters [expr {min($level, [llength $masters] - 1)}]]]
     set next   {}
     set index  0
     foreach group [split_sinks $sinks 8] {
-      set name    "scan_enable_${level}_${index}"
+      set name    "${prefix}_${level}_${index}"
       set net     [odb::dbNet_create $block $name]
+      lappend made_nets $net
       set buffer  [odb::dbInst_create $block $master "${name}_buffer"]
       set x       0.0
       set y       0.0
@@ -280,6 +287,7 @@ proc build_enable_tree {root iterms} {
       $buffer setLocation [dbu $x] [dbu $y]
       $buffer setPlacementStatus PLACED
       [$buffer findITerm X] connect $net
+      lappend made $buffer
 
       # A buffer whose sinks all lie in one fence joins that fence.
       set regions [lsort -unique $regions]
@@ -293,10 +301,85 @@ proc build_enable_tree {root iterms} {
     set sinks $next
     incr level
   }
+  if {$keep} {
+    set driver ""
+    foreach iterm [$root getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      utl::error FLW 31 "$label: no driver on [$root getName]"
+    }
+    set name   "${prefix}_root"
+    set net    [odb::dbNet_create $block $name]
+    lappend made_nets $net
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $masters end]] "${name}_buffer"]
+    lassign [location_of $driver] x y
+    $buffer setLocation [dbu $x] [dbu $y]
+    $buffer setPlacementStatus PLACED
+    lappend made $buffer
+    [$buffer findITerm X] connect $net
+    [$buffer findITerm A] connect $root
+    set root $net
+    incr buffers
+  }
   foreach sink $sinks {
     set iterm [lindex $sink 2]
     $iterm disconnect
     $iterm connect $root
   }
-  puts "scan: enable tree of $buffers buffers in $level levels"
+  if {$keep} {
+    foreach buffer $made {
+      $buffer setDoNotTouch 1
+    }
+    foreach net $made_nets {
+      $net setDoNotTouch 1
+    }
+  }
+  puts "$label of $buffers buffers in $level levels"
+}
+
+# ---------------------------------------------------------------- reset trees
+# Synthesis leaves each reset net with one driver for all its flops, and
+# the repair then buffers it as a chain: on the compact die the core
+# reset reached the IOTLB's registers through 48 buffers in series and
+# missed recovery by 0.59 ns at global route (run 33). Every net that
+# drives more than reset_tree_min reset pins gets a placed tree of its
+# own, built as the scan-enable tree is, before the repair. Left free,
+# the repairs removed a sixth of its buffers and strung the rest into
+# chains again, 0.003 ns short of recovery after routing (run 35). With
+# the buffers kept, the repairs still strung up to 20 repeaters on one
+# net of the tree and missed recovery by 0.88 ns at global route (run
+# 36), so its buffers are sized by level for the span of their nets and
+# both buffers and nets are kept from the repairs.
+proc build_reset_trees {} {
+  set block [ord::get_db_block]
+  set index 0
+  set nets {}
+  foreach net [$block getNets] {
+    lappend nets $net
+  }
+  foreach net $nets {
+    if {[$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    # Only the reset pins go on the tree; other loads, such as macro
+    # inputs that take a diode later, stay on the net.
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {RESET_B SET_B}} {
+        lappend sinks $iterm
+      }
+    }
+    set resets [llength $sinks]
+    if {$resets > $::reset_tree_min} {
+      build_enable_tree $net $sinks reset_tree_$index "reset: tree of [$net getName] ($resets reset pins)" \
+        $::reset_tree_masters 1
+      incr index
+    }
+  }
+  if {$index == 0} {
+    utl::error FLW 30 "no reset net drives more than $::reset_tree_min reset pins"
+  }
 }

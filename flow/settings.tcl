@@ -3,11 +3,16 @@
 # ============================================================================
 
 # ---------------------------------------------------------------- floorplan
-# Fixed at RTL freeze: 1.117 mm2 of placed cells with scan and 0.758 mm2 of macros at 53%, plus
-# the keep-out, need 3.600 mm2, or 2,190.72 x 1,644.30 um at 4:3; the die adds 400 um a side.
-set fp_core_area        {400.32 400.68 2591.04 2044.98}
-set fp_die_area         {0 0 2991.36 2445.66}
-set fp_utilization      0.53
+# Release 2.0, the compact die. The south side's 24 pads at 85 um need
+# 2,040 um between the corner cells, so the pad-limited core is 1,900.32 um
+# wide on the cell grid (3,959 sites) and 1,425.06 um high at 4:3 (3,393
+# rows); the die adds 400 um a side as in the base part: 140 um to the pad
+# row, 180 um of pad and 80 um for the core supply ring. The cells and
+# macros fixed at RTL freeze (1.117 and 0.758 mm2) fill 71% of the core
+# less the keep-out, against 53% in the base part.
+set fp_core_area        {400.32 400.68 2300.64 1825.74}
+set fp_die_area         {0 0 2700.96 2226.42}
+set fp_utilization      0.71
 set fp_aspect           0.75
 set fp_keepout_size     250.0
 set fp_ring_gap         80.0
@@ -49,8 +54,13 @@ set pad_side(west)  {u_pad_w_vss_0* u_pad_w_vdd_0* u_pad_w_mbist_* u_pad_w_scan_
 set pad_side(east)  {u_pad_e_vss_0* u_pad_e_vdd_0* u_pad_e_vss_1* u_pad_e_vdd_1* u_pad_e_mon_*}
 
 # ---------------------------------------------------------------- macros
+# Release 2.0 keeps the R0 columns of the base part with their pins on
+# the lower edge. The channels under the macros (118.7 um on the west,
+# 115.9 on the east) are planned as logic rows for each macro's own unit,
+# so the floorplan holds each to at least 100 um.
 set macro_halo          10.0
-set macro_channel       40.0
+set macro_channel       100.0
+set macro_orientation   R0
 set macro_west          {*u_pvc*u_data_w*}
 set macro_east          {*u_iotlb*u_way* *u_pvc*u_tag*}
 set macro_read_depth    30.0
@@ -161,8 +171,15 @@ set board_load_pins        {u_pad_s_link_out_*.u_cell/pad u_pad_w_spi_miso.u_cel
 set spare_share         0.02
 set spare_growth        1.12
 
+# ---------------------------------------------------------------- reset trees
+# Nets that drive more reset pins than this get a placed buffer tree.
+set reset_tree_min      64
+# The link reset's flops lie far apart, and a buf_2 on its first level
+# drove 0.87 ns (runs 37 and 38).
+set reset_tree_masters  {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 sg13g2_buf_16}
+
 # ---------------------------------------------------------------- placement
-set place_density       0.60
+set place_density       0.72
 set place_clocks        {core_clk link_clk link_out_clk}
 
 # The monitor pins are analog: their pads join nothing in the core, so no

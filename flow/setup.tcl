@@ -260,6 +260,45 @@ proc report_transitions {stage} {
   return $total
 }
 
+# Output pins by their largest transition over the scenes loaded, with
+# the functional mode's test trees free and board loads aside, for the
+# run records.
+proc report_slew_histogram {stage} {
+  if {[info exists ::modes]} {
+    set_mode func
+  }
+  set ports [get_ports $::test_tree_ports]
+  unset_case_analysis $ports
+  set bins {0.2 0.4 0.6 0.8 1.0 1.263}
+  set counts [lrepeat [expr {[llength $bins] + 1}] 0]
+  set largest 0.0
+  foreach pin [get_pins -hierarchical -filter "direction == output"] {
+    set name [get_full_name $pin]
+    if {[board_load_pin $name]} {
+      continue
+    }
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew eq "INF"} {
+      continue
+    }
+    set index 0
+    while {$index < [llength $bins] && $slew > [lindex $bins $index]} {
+      incr index
+    }
+    lset counts $index [expr {[lindex $counts $index] + 1}]
+    set largest [expr {max($largest, $slew)}]
+  }
+  set text "$stage slew histogram (output pins, ns):"
+  set low 0
+  foreach bin $bins count [lrange $counts 0 end-1] {
+    append text " $low-$bin:$count"
+    set low $bin
+  }
+  append text " >$low:[lindex $counts end] largest [format %.3f $largest]"
+  puts $text
+  set_case_analysis 0 $ports
+}
+
 # ---------------------------------------------------------------- loading
 proc load_netlist {netlist} {
   read_libraries

@@ -167,7 +167,8 @@ result [expr {[llength $macros] == 11}] macros "[llength $macros] macros (plan 1
 foreach inst $macros {
   set name [$inst getName]
   set box  [$inst getBBox]
-  result [expr {[$inst getOrient] eq "R0"}] orientation "$name [$inst getOrient]"
+  result [expr {[$inst getOrient] eq $macro_orientation}] orientation \
+    "$name [$inst getOrient] (target $macro_orientation)"
 
   # Pins on the bottom edge face a channel clear of other macros.
   set low 1

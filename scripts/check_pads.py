@@ -12,6 +12,9 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--pads", required=True)
 parser.add_argument("--spec", required=True)
 parser.add_argument("--slot-tolerance-um", type=float, default=1.0)
+# The section whose Pad pitch table the placement is held to, where a die
+# of another size keeps the pad order of section 10.
+parser.add_argument("--pitch-section")
 args = parser.parse_args()
 
 SIDES = ("north", "south", "west", "east")
@@ -86,7 +89,8 @@ if order_section is None:
     sys.exit(1)
 
 order_table = simple_table(section_lines(spec_lines, order_section), "Pad order")
-pitch_table = simple_table(section_lines(spec_lines, order_section), "Pad pitch")
+pitch_section = args.pitch_section or order_section
+pitch_table = simple_table(section_lines(spec_lines, pitch_section), "Pad pitch")
 count_table = simple_table(section_lines(spec_lines, "10.1"), "Pads per side")
 for title, table in (("Pad order", order_table), ("Pad pitch", pitch_table), ("Pads per side", count_table)):
     if table is None or not table[1]:

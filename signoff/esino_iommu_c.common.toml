@@ -84,54 +84,49 @@ reason = "board load of 10 pF on an output pad, within the pad's delay tables"
 # is judged from the pad end of each strap on or beside a supply pad. The
 # I/O supplies have no wires outside the pads and are fed on the pins of
 # their own pads. The points are those that make power-sources prints for
-# the final DEF.
+# the final DEF of the compact die (run 39).
 [power]
 sources.VDD = [
-  ["TopMetal2", 2691.00, 873.50],  # u_pad_e_vdd_0.g_vdd.u_cell
-  ["TopMetal2", 2691.00, 823.50],  # u_pad_e_vdd_0.g_vdd.u_cell
-  ["TopMetal2", 2691.00, 715.00],  # u_pad_e_vdd_0.g_vdd.u_cell
-  ["TopMetal2", 2691.00, 672.50],  # u_pad_e_vdd_0.g_vdd.u_cell
-  ["TopMetal2", 2691.00, 1475.49],  # u_pad_e_vdd_1.g_vdd.u_cell
-  ["TopMetal2", 2691.00, 1425.49],  # u_pad_e_vdd_1.g_vdd.u_cell
-  ["TopMetal2", 2691.00, 1316.99],  # u_pad_e_vdd_1.g_vdd.u_cell
-  ["TopMetal2", 2691.00, 1274.49],  # u_pad_e_vdd_1.g_vdd.u_cell
-  ["TopMetal2", 2511.00, 2144.25],  # u_pad_n_vdd_0.g_vdd.u_cell
-  ["TopMetal2", 2426.00, 300.75],  # u_pad_s_vdd_0.g_vdd.u_cell
-  ["TopMetal2", 300.00, 534.00],  # u_pad_w_vdd_0.g_vdd.u_cell
-  ["TopMetal2", 300.00, 421.00],  # u_pad_w_vdd_0.g_vdd.u_cell
-  ["TopMetal2", 300.00, 377.74],  # u_pad_w_vdd_0.g_vdd.u_cell
-  ["TopMetal2", 300.00, 582.00],  # u_pad_w_vdd_0.g_vdd.u_cell
-  ["TopMetal2", 300.00, 2000.99],  # u_pad_w_vdd_1.g_vdd.u_cell
-  ["TopMetal2", 300.00, 1887.99],  # u_pad_w_vdd_1.g_vdd.u_cell
-  ["TopMetal2", 300.00, 2048.99],  # u_pad_w_vdd_1.g_vdd.u_cell
+  ["TopMetal2", 2400.00, 818.50],   # u_pad_e_vdd_0.g_vdd.u_cell
+  ["TopMetal2", 2400.00, 768.50],   # u_pad_e_vdd_0.g_vdd.u_cell
+  ["TopMetal2", 2400.00, 647.00],   # u_pad_e_vdd_0.g_vdd.u_cell
+  ["TopMetal2", 2400.00, 604.50],   # u_pad_e_vdd_0.g_vdd.u_cell
+  ["TopMetal2", 2400.00, 1347.49],   # u_pad_e_vdd_1.g_vdd.u_cell
+  ["TopMetal2", 2400.00, 1297.49],   # u_pad_e_vdd_1.g_vdd.u_cell
+  ["TopMetal2", 2400.00, 1175.99],   # u_pad_e_vdd_1.g_vdd.u_cell
+  ["TopMetal2", 2400.00, 1133.49],   # u_pad_e_vdd_1.g_vdd.u_cell
+  ["TopMetal2", 2240.00, 1925.25],   # u_pad_n_vdd_0.g_vdd.u_cell
+  ["TopMetal2", 2166.00, 300.75],   # u_pad_s_vdd_0.g_vdd.u_cell
+  ["TopMetal2", 300.00, 377.42],   # u_pad_w_vdd_0.g_vdd.u_cell
+  ["TopMetal2", 300.00, 547.00],   # u_pad_w_vdd_0.g_vdd.u_cell
+  ["TopMetal2", 300.00, 1835.99],   # u_pad_w_vdd_1.g_vdd.u_cell
+  ["TopMetal2", 300.00, 1640.83],   # u_pad_w_vdd_1.g_vdd.u_cell
 ]
 sources.VSS = [
-  ["TopMetal2", 2681.00, 587.50],  # u_pad_e_vss_0.g_vss.u_cell
-  ["TopMetal2", 2681.00, 539.15],  # u_pad_e_vss_0.g_vss.u_cell
-  ["TopMetal2", 2681.00, 399.15],  # u_pad_e_vss_0.g_vss.u_cell
-  ["TopMetal2", 2681.00, 476.65],  # u_pad_e_vss_0.g_vss.u_cell
-  ["TopMetal2", 2681.00, 1189.49],  # u_pad_e_vss_1.g_vss.u_cell
-  ["TopMetal2", 2681.00, 1141.15],  # u_pad_e_vss_1.g_vss.u_cell
-  ["TopMetal2", 2681.00, 1023.59],  # u_pad_e_vss_1.g_vss.u_cell
-  ["TopMetal2", 2681.00, 990.15],  # u_pad_e_vss_1.g_vss.u_cell
-  ["TopMetal2", 2681.00, 1078.65],  # u_pad_e_vss_1.g_vss.u_cell
-  ["TopMetal1", 486.00, 2135.00],  # u_pad_n_vss_0.g_vss.u_cell
-  ["TopMetal1", 586.00, 310.00],  # u_pad_s_vss_0.g_vss.u_cell
-  ["TopMetal2", 310.00, 428.58],  # u_pad_w_vss_0.g_vss.u_cell
-  ["TopMetal2", 310.00, 402.79],  # u_pad_w_vss_0.g_vss.u_cell
-  ["TopMetal2", 310.00, 479.00],  # u_pad_w_vss_0.g_vss.u_cell
-  ["TopMetal2", 310.00, 2008.59],  # u_pad_w_vss_1.g_vss.u_cell
-  ["TopMetal2", 310.00, 1952.50],  # u_pad_w_vss_1.g_vss.u_cell
+  ["TopMetal2", 2390.00, 569.50],   # u_pad_e_vss_0.g_vss.u_cell
+  ["TopMetal2", 2390.00, 521.15],   # u_pad_e_vss_0.g_vss.u_cell
+  ["TopMetal2", 2390.00, 402.58],   # u_pad_e_vss_0.g_vss.u_cell
+  ["TopMetal2", 2390.00, 458.65],   # u_pad_e_vss_0.g_vss.u_cell
+  ["TopMetal2", 2390.00, 1098.49],   # u_pad_e_vss_1.g_vss.u_cell
+  ["TopMetal2", 2390.00, 1050.15],   # u_pad_e_vss_1.g_vss.u_cell
+  ["TopMetal2", 2390.00, 918.59],   # u_pad_e_vss_1.g_vss.u_cell
+  ["TopMetal2", 2390.00, 885.15],   # u_pad_e_vss_1.g_vss.u_cell
+  ["TopMetal2", 2390.00, 987.65],   # u_pad_e_vss_1.g_vss.u_cell
+  ["TopMetal1", 442.00, 1916.00],   # u_pad_n_vss_0.g_vss.u_cell
+  ["TopMetal1", 542.00, 310.00],   # u_pad_s_vss_0.g_vss.u_cell
+  ["TopMetal2", 310.00, 402.33],   # u_pad_w_vss_0.g_vss.u_cell
+  ["TopMetal2", 310.00, 458.00],   # u_pad_w_vss_0.g_vss.u_cell
+  ["TopMetal2", 310.00, 1747.00],   # u_pad_w_vss_1.g_vss.u_cell
 ]
 sources.IOVDD = [
-  ["TopMetal1", 373.00, 2198.75],  # u_pad_n_iovdd_0.g_iovdd.u_cell
-  ["TopMetal1", 368.00, 246.25],  # u_pad_s_iovdd_0.g_iovdd.u_cell
-  ["TopMetal1", 2622.00, 246.25],  # u_pad_s_iovdd_1.g_iovdd.u_cell
+  ["TopMetal1", 366.00, 1979.75],  # u_pad_n_iovdd_0.g_iovdd.u_cell
+  ["TopMetal1", 362.00, 246.25],  # u_pad_s_iovdd_0.g_iovdd.u_cell
+  ["TopMetal1", 2338.00, 246.25],  # u_pad_s_iovdd_1.g_iovdd.u_cell
 ]
 sources.IOVSS = [
-  ["TopMetal1", 2617.00, 2285.25],  # u_pad_n_iovss_0.g_iovss.u_cell
-  ["TopMetal1", 466.00, 159.75],  # u_pad_s_iovss_0.g_iovss.u_cell
-  ["TopMetal1", 2524.00, 159.75],  # u_pad_s_iovss_1.g_iovss.u_cell
+  ["TopMetal1", 2334.00, 2066.25],  # u_pad_n_iovss_0.g_iovss.u_cell
+  ["TopMetal1", 448.00, 159.75],  # u_pad_s_iovss_0.g_iovss.u_cell
+  ["TopMetal1", 2252.00, 159.75],  # u_pad_s_iovss_1.g_iovss.u_cell
 ]
 
 # -----------------------------------------------------------------------------
