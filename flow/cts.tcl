@@ -48,7 +48,8 @@ set mux_scan_pin [$block findITerm $cts_link_mux/$cts_link_mux_scan_pin]
 $mux_scan_pin disconnect
 
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
-  -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew -no_gate_clones
+  -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew -no_gate_clones \
+  -max_sink_slew $cts_max_sink_slew -sink_clustering_max_diameter $cts_cluster_diameter
 propagate_clocks
 estimate_parasitics -placement
 

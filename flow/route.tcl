@@ -66,12 +66,18 @@ detailed_route -output_drc $build_dir/route_drc.rpt -verbose 1
 # ---------------------------------------------------------------- antennas
 # Decap fills the rows round a gate, so the router finds no place for a
 # diode there. Decap beside each input of a net that still breaks the rule
-# is taken out, and the net gets its diode and is routed again.
+# is taken out, and the net gets its diode and is routed again. A round
+# can leave a rerouted net over the limit again, and one round left a
+# hold buffer's input at a ratio of 928 on TopMetal1 (run 39, sign-off's
+# antenna check), so the rounds go on up to three times, and the flow
+# stops if a net still breaks the rule.
 set reach [dbu $route_diode_reach]
-if {[check_antennas -report_file $build_dir/route_antennas.rpt] > 0} {
+set ::pin_diodes 0
+for {set round 1} {$round <= 3 && [check_antennas -report_file $build_dir/route_antennas.rpt] > 0} {incr round} {
   set report [open $build_dir/route_antennas.rpt]
   set names  [regexp -all -inline -line {^Net: (\S+)} [read $report]]
   close $report
+  puts "antenna round $round: [expr {[llength $names] / 2}] nets"
   foreach {line name} $names {
     foreach iterm [[[ord::get_db_block] findNet $name] getITerms] {
       if {![$iterm isInputSignal]} {
@@ -88,11 +94,42 @@ if {[check_antennas -report_file $build_dir/route_antennas.rpt] > 0} {
       }
     }
   }
-  repair_antennas $route_diode -ratio_margin $route_antenna_margin
+  # The repair bridges on a higher layer first. A net that breaks the
+  # rule on TopMetal1, the highest signal layer, has none, and the repair
+  # added no diode there either: two inbound link pad nets were left at
+  # ratios of 227 and 792 after three rounds (runs 43 and 44). From the
+  # second round on, each gate pin that the report names gets a diode
+  # beside it, which legalization then places in the room that the decap
+  # left.
+  if {$round == 1} {
+    repair_antennas $route_diode -ratio_margin $route_antenna_margin
+  } else {
+    set report [open $build_dir/route_antennas.rpt]
+    set pins [regexp -all -inline -line {^\s+Pin:\s+(\S+)/(\S+)\s} [read $report]]
+    close $report
+    set diode [[ord::get_db] findMaster $route_diode]
+    foreach {line inst_name pin_name} $pins {
+      set inst [[ord::get_db_block] findInst $inst_name]
+      set net  [[$inst findITerm $pin_name] getNet]
+      set cell [odb::dbInst_create [ord::get_db_block] $diode antenna_pin_[incr ::pin_diodes]]
+      $cell setLocation [[$inst getBBox] xMin] [[$inst getBBox] yMin]
+      $cell setPlacementStatus PLACED
+      foreach mterm [$diode getMTerms] {
+        if {[$mterm getSigType] eq "SIGNAL"} {
+          [$cell findITerm [$mterm getName]] connect $net
+        }
+      }
+      puts "antenna round $round: diode [$cell getName] on [$net getName] beside $inst_name/$pin_name"
+    }
+    global_connect
+  }
   detailed_placement
   detailed_route -output_drc $build_dir/route_drc.rpt -verbose 1
 }
-check_antennas
+set left [check_antennas -report_file $build_dir/route_antennas.rpt]
+if {$left > 0} {
+  utl::error FLW 71 "$left antenna violations left after three rounds of repair"
+}
 
 # ---------------------------------------------------------------- fill
 if {[file exists $flow_dir/filler.tcl]} {

@@ -364,6 +364,19 @@ proc build_reset_trees {} {
     if {[$net getSigType] ne "SIGNAL"} {
       continue
     }
+    # A net driven by a tie cell is a constant, such as the one that
+    # holds the reset pins of the flops without a reset: it needs no tree
+    # (in runs 34 to 39 it took 696 buffers), and the flow's tie cells
+    # serve it.
+    set tied 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [string match *tie* [[[$iterm getInst] getMaster] getName]]} {
+        set tied 1
+      }
+    }
+    if {$tied} {
+      continue
+    }
     # Only the reset pins go on the tree; other loads, such as macro
     # inputs that take a diode later, stay on the net.
     set sinks {}

@@ -91,6 +91,18 @@ set cts_buffers            {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_root_buffer        sg13g2_buf_16
 set cts_cluster_size       8
 set cts_max_skew           0.3
+# Sign-off holds clock edges at registers to 150 ps at the typical corner.
+# In the crowded channel under the PVC macro w1_s0 four read registers
+# got 161.6 ps (run 40), so the tree aims at 0.25 ns at the slow corner,
+# where it is built.
+set cts_max_sink_slew      0.25
+# A leaf cluster may not span a macro: one of run 45 joined two read
+# registers under the PVC macro w1_s0 with six registers above it, 155 um
+# apart, and its edge at the typical corner was 164.6 ps; the aim above
+# did not see the way round the macro. A macro with its halos is 139 um
+# tall. At 60 um the tree took 3,484 buffers in place of 1,597 and setup
+# fell to +0.208 ns (run 46).
+set cts_cluster_diameter   120
 
 set cts_link_mux           u_link_clock_mux.u_cell
 set cts_link_mux_link_pin  A0
@@ -130,8 +142,10 @@ set test_tree_ports        {scan_en test_mode}
 set repair_hold_margin     0.1
 
 # Hold uncertainty at the macro clock pins while hold is repaired: the
-# specification's 0.05 ns and 0.1 ns for what routing takes.
-set repair_macro_hold      0.15
+# specification's 0.05 ns and 0.1 ns for what routing takes, and on the
+# compact die 0.1 ns more, since a BIST address input went from its
+# repaired margin at global routing to +0.041 ns after routing (run 42).
+set repair_macro_hold      0.25
 
 # ---------------------------------------------------------------- routing
 # Signals and clocks stay off TopMetal2. Beside the grid's 10 um straps

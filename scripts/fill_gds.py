@@ -31,10 +31,18 @@ NO_FILL       = 23
 
 # ---------------------------------------------------------------- patterns
 # Sizes and spaces in um, inside the kit's filler rules. The front-end tile
-# holds one Activ block and one GatPoly bar 1.1 um from it on both sides,
-# sized so that both layers reach their global minimum with some margin.
+# holds one Activ block, a GatPoly bar across it that passes its ends by
+# 0.8 um (the kit's end cap is 0.18 um, and its own fill lays GatPoly fill
+# across Activ fill too), and a second GatPoly bar 0.8 um from the first
+# and from the next tile's. Activ fills 34.8% of the tile and GatPoly
+# 68.4%. A tile with the GatPoly bar beside the Activ block, 29.3% of
+# GatPoly, left the compact die at 12.5% of GatPoly against the kit's
+# global minimum of 15% (run 40): its macros and pads, which sign-off
+# reads as black boxes, and the bond pads beyond the pad ring cover more
+# of the smaller die.
 FRONT_PITCH = (8.6, 5.0)
-FRONT_SHAPES = [(ACTIV, (0.0, 0.0, 3.4, 4.4)), (GATPOLY, (4.5, 0.0, 7.5, 4.2))]
+FRONT_SHAPES = [(ACTIV, (0.8, 0.0, 4.2, 4.4)), (GATPOLY, (0.0, 0.1, 5.0, 4.3)),
+                (GATPOLY, (5.8, 0.1, 7.8, 4.3))]
 
 # Metal fill comes in large squares first and smaller ones in what is left,
 # each pass given as size and pitch. Metal2 carries the least drawn metal
