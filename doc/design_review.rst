@@ -12,7 +12,9 @@ was shown with a failing case. Findings DR-1 to DR-14 came from the first
 reading, and R2-1 to R2-4 from a second reading of the fixed plan.
 ECO-1 to ECO-5 came from the review of the change of release 1.1 (read
 clear of the error counters, ID 45534E02h), and R12-1 to R12-5 from the
-review of release 1.2 (a new layout with transition limits). Every fix is part of
+review of release 1.2 (a new layout with transition limits), and R20-1
+to R20-4 from the review of release 2.0 (the release 1.2 function on a
+compact die). Every fix is part of
 ``doc/specification.rst`` and ``doc/interface.rst``.
 
 The covering test is a run of the top-level testbench (``+test=NAME``), a
@@ -372,6 +374,69 @@ The findings are listed below.
        scan-enable tree 0.712 ns (0.876 ns with fill), test-mode tree
        0.804 ns (0.837 ns), data nets at most 0.971 ns with fill, none
        over, and the bad case failed at 1.313 ns
+   * - R20-1
+     - The central column of the compact die cannot hold the logic: 0.98
+       mm2 of rows against about 1.20 mm2 of release 1.2's cells, and the
+       first draft of the die goal left no room to widen it.
+     - serious
+     - The macro channels are planned as logic rows for each macro's own
+       unit, with soft blockages only where the congestion map calls for
+       them; the pad-limited outline goes to global routing first with
+       density by region recorded; the locked goal leaves one outline
+       step, taken only on a recorded cause.
+     - ``make region-report``; runs 33 to 35 (the trial at global
+       routing) and 39 (the layout)
+     - run 33: the pad-limited core placed and routed globally without
+       overflow (central column 76.3%, channels 49 to 75%); run 47:
+       central column 76.4%, channels 46.7 to 75.1%, 0 routing
+       violations; run 48: SIGNOFF PASS with setup +0.177 ns and hold
+       +0.080 ns (+0.158 and +0.070 ns with fill); no soft blockage and
+       no larger outline were needed
+   * - R20-2
+     - The compact outline departs from the specification's floorplan
+       (71% against 53%), and the floorplan check in CI holds 53% and R0
+       macros with 40 um channels, so every 2.0 landing would fail it.
+     - serious
+     - The specification states the 2.0 outline as a change from the
+       base part's (section 18). The floorplan check takes its targets
+       from the flow settings of the release it runs in: 71% within
+       5 points, R0, at least 100 um of channel; release 1.2's stay in
+       its commit and run there.
+     - ``make check-floorplan`` and ``make check-floorplan-bad`` in CI;
+       ``make r12-signoff`` runs release 1.2's own check
+     - release 2.0 (run 39's placement, the same floorplan as run 47):
+       72.2% of the core less the keep-out, 11 macros R0 with 100 um
+       clear, fences 22.7 um apart, 8 chains within 5%; the bad case
+       failed on 8 items
+   * - R20-3
+     - Release 1.2 stops being reproducible once 2.0 edits the shared
+       RTL, flow settings or sign-off part, which hold its only outline
+       and its feed points.
+     - serious
+     - The main line moves to 2.0; release 1.2 is unpacked from its
+       release commit 0df9892 and built, signed off and released there
+       by its own Makefile (``earlier.mk``), with its GDS compared with
+       the released checksum. Release 2.0 has its own outline, pad
+       positions, feed points, flow settings and sign-off configuration
+       (``esino_iommu_c``, including the locked compact-die limits).
+     - ``make r12-ci`` in CI; ``make r12-signoff``
+     - run 41: release 1.2 rebuilt from its commit in a clean clone,
+       SIGNOFF PASS (28 checks) and its GDS equal to the released one
+       byte for byte; run 48: release 2.0 signed off with its own
+       configuration
+   * - R20-4
+     - The answer queue cannot shrink to 32 or 40 places: its Gray
+       pointers need a power-of-two depth, and at four miss entries it
+       must hold 37 entries.
+     - serious
+     - The item is dropped: the RTL of release 2.0 is that of release
+       1.2 and the queue keeps its 64 places.
+     - the locked testbench of release 1.2, run unchanged on 2.0
+       (``make bench``); sign-off's equivalence check
+     - the RTL is unchanged from release 1.2 (no file of ``rtl/``
+       differs from commit 0df9892); run 48: bench 16 of 16, coverage
+       99.17% and 97.92%, mutants 30 of 30 and 18 of 20, equivalence 6
+       of 6
 
 2 Protocol model cases
 ======================

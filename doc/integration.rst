@@ -34,7 +34,9 @@ placed layout (section 8).
 
 Every pad is listed below with its side, its position on that side, its
 cell and the centre of the pad cell in um from the lower-left corner of the
-die, as the pad order view of run 14 gives them.
+die, as the pad order view of release 2.0 gives them (layout of run 39).
+Section 12 gives the move of each pad from the die of releases 1.0 to
+1.2, whose table stands in ``doc/pads_r12_generated.rst``.
 
 .. include:: pads_generated.rst
 
@@ -499,3 +501,41 @@ wrote 2.333 ns, two thirds of the input pad's own 3.5 ns; run 30). The
 output pins carry 1.0 ns. An integrator's timer reading the models
 therefore holds the chip's inputs to 0.667 ns, tighter than the
 constraints ask.
+
+12 Release 2.0, the compact die
+===============================
+
+Release 2.0 is the release 1.2 function, ID 45534E03h included, on a
+die of 2,700.96 x 2,226.42 um (6.013 mm2) in place of
+2,991.36 x 2,445.66 um (7.316 mm2), 18% less silicon. Software cannot
+tell the two dies apart: the register map, the ID, the pins, their
+functions and timing budgets, the supplies, the test modes and
+procedures, and the limits of section 11 are those of release 1.2. What
+changes for a board or package is the die size and the position of every
+pad; what changes inside is the layout (specification, section 18).
+
+The pads keep their order and sides. Each side's pads stand at an even
+pitch between the corner cells, which end 320 um from each die corner,
+as before: 93.680 um on the north side (106.880 before), 85.873 um on
+the south (97.973), 99.151 um on the west (112.854) and 264.403 um on
+the east (300.943). The pad ring stands 140 um inside the die edge, the
+core supply ring 80 um outside the core, and the 250 x 250 um keep-out
+for the monitor at the core's north-east corner, now at x 2,050.64 to
+2,300.64 um and y 1,575.74 to 1,825.74 um. The monitor pads are the two
+northern pads of the east side, as before.
+
+Every pad moves: the north pads by 219 um and the east pads by 291 um
+across their sides, since the die is smaller, and every pad along its
+side by the change of its slot, from 6 to 284 um. The table below,
+generated from the pad tables of both dies (``make pad-moves``), gives
+each pad's centre on both dies in um from the lower-left die corner and
+its move along and across its side.
+
+.. include:: pads_moved_generated.rst
+
+``make release`` writes the hand-off views of the compact die, the set
+of section 8, into ``build/esino_iommu_c/handoff/``; its LEF abstract has
+the compact die's pin positions and its timing models, constraints and
+register map follow release 1.2's. The release run of release 2.0 from a
+clean clone, which writes and checks those views, had not run when these
+notes were written; the figures of the layout come from runs 39 and 40.

@@ -1843,14 +1843,42 @@ over the core from the 80 um core ring, and straps from the north and
 south supply pads to their rings. The drop is judged from feed points at
 the pad ends of the straps on the compact die's supply pads.
 
-Each net that drives more than 64 reset pins gets a placed buffer tree
-of its own, built as the scan-enable tree is, with buffers sized by
-level and kept from the repairs. Left to the repairs, the core reset
-reached the IOTLB's registers through 48 buffers in series and missed
-recovery by 0.59 ns at global routing (run 33), and with a tree that the
-repairs could still rework, 0.003 ns after routing (run 35).
+Each net that drives more than 64 reset pins, but for nets driven by a
+tie cell, gets a placed buffer tree of its own, built as the scan-enable
+tree is, with buffers sized by level and kept from the repairs: the core
+reset (956 buffers) and the link reset (91). Left to the repairs, the
+core reset reached the IOTLB's registers through 48 buffers in series and
+missed recovery by 0.59 ns at global routing (run 33), and with a tree
+that the repairs could still rework, 0.003 ns after routing (run 35).
 
 Hold is repaired at global routing after the repair rounds on new
 routes, since those rounds rebuffer the BIST nets that fan out to every
 macro and sped up paths into inputs whose hold time at the fast corner is
-0.395 ns (run 38).
+0.395 ns (run 38), and with 0.25 ns of hold uncertainty at the macros'
+clock pins (run 42).
+
+18.4 Layout rules of the compact die
+------------------------------------
+
+Three more rules follow from the first sign-off of the compact die
+(run 40):
+
+- Clock leaf clusters span at most 120 um, more than a macro with its
+  halos, so that no leaf net crosses a macro: one that did reached
+  164.6 ps at the typical corner against sign-off's 150 ps (run 45). A
+  span of 60 um doubled the tree (run 46).
+- The antenna repair after detailed routing goes round up to three
+  times, the later rounds with a diode beside each gate that the report
+  names, and the flow stops on any net left. The pads' LEF gives their
+  outputs no diffusion area, and two inbound pad nets on TopMetal1 could
+  not be bridged (runs 43 and 44).
+- The front-end fill lays its GatPoly fill across its Activ fill, as the
+  kit's own fill does. The smaller die's macros and pads, which sign-off
+  reads as black boxes, and its bond pads leave less room for fill, and
+  the denser rows hold far fewer decap cells than release 1.2's: with
+  the fill of release 1.2 the die held 12.5% of GatPoly against the
+  kit's global minimum of 15% (run 40), with this fill 17.0% (run 45).
+  Activ stands at 35.5% against its minimum of 35%.
+
+The pad-limited outline routed and timed with these rules, so the larger
+outline of section 18.1 was not taken.

@@ -35,3 +35,18 @@ run,record,stage,miss_entries,cells,core_um,wns_core_ns,tns_core_ns,wns_link_ns,
 30,30_r12_release.rst,release,4,60683,2190.72 x 1644.30,0.529,0.000,,,0.061,0,0,1246034,make release of 98e6922 on a new machine: SIGNOFF PASS at the release bars (30 checks; record 19 of 19); DEF and GDS equal to runs 27 and 29; every own check passed; hand-off Liberty check FAIL on 9 slow outbound setup checks (14 ps unexplained: the writer's late arcs 13.4 ps above its own timing); kit's extra DRC rules beside it: 863 rules and 0 markers
 31,31_signoff_all_releases.rst,sign-off,4,60683,2190.72 x 1644.30,0.529,0.000,,,0.061,0,0,1246034,make -j 2 signoff of 98e6922 from a clean clone: SIGNOFF PASS for release 1.2 (29 checks with the lock; signoff.csv equal) and for releases 1.0 (28) and 1.1 (29; frozen 11 of 11) from 352299d; every own check passed; both earlier GDS equal to the released ones; 117 min
 32,32_r12_release.rst,release,4,60683,2190.72 x 1644.30,0.529,0.000,,,0.061,0,0,1246034,make release of 0df9892 from a clean clone: SIGNOFF PASS at the release bars (30 checks; record 19 of 19); DEF and GDS equal to runs 27 to 31; every own and hand-off check passed (Liberty 84 of 84 at each corner after the arcs were timed again); each damaged copy failed; 64 min
+33,33_c_trial_outline.rst,global route,4,,1900.32 x 1425.06,0.113,0.000,,,0.103,0,,,trial of the pad-limited outline with the release 1.2 flow: recovery -0.590 ns on a reset net of 48 buffers in series; 1417 gcell edges over the adjusted capacity and no overflow; central column 76.3%
+34,34_c_reset_trees.rst,global route,4,,1900.32 x 1425.06,-0.097,-0.157,,,0.066,0,,,placed reset trees: setup missed at a PVC read register whose load mux the placer drew 130 um into the next channel
+35,35_c_read_strips.rst,final,4,,1900.32 x 1425.06,0.139,0.000,,,0.054,0,0,,read gates in the read strips: +0.521 ns at global route; recovery -0.003 ns after routing since the repairs reworked the reset trees
+36,36_c_kept_tree_buffers.rst,global route,4,,1900.32 x 1425.06,0.152,0.000,,,0.069,0,,,reset tree buffers kept: recovery -0.883 ns at global route from repeaters strung on the tree's nets; stopped
+37,37_c_kept_tree_nets.rst,global route,4,,1900.32 x 1425.06,,,,,,,,,reset tree nets kept: stopped on a diode joined to a kept net (the constant net's tree took a macro input)
+38,38_c_first_final.rst,final,4,,1900.32 x 1425.06,0.287,0.000,,,0.024,0,0,,kept trees to the final stage: recovery +3.663 ns; hold +0.024 ns at a macro BIST input after the repair rounds
+39,39_c_layout.rst,final,4,59181,1900.32 x 1425.06,0.429,0.000,2.966,1.084,0.082,0,0,1239250,hold repaired again after the rounds: every flow figure met; a 696-buffer tree on the constant-one net found after the run
+40,40_c_first_signoff.rst,sign-off,4,59181,1900.32 x 1425.06,0.429,0.000,,,0.082,0,1,1239250,make signoff-2.0 of b6b3e31 from a clean clone: SIGNOFF FAIL on antenna (a pad net at 928) and clock edges at typical (161.6 ps) and GatPoly density (12.5%); every other and every own check passed
+41,41_r12_signoff_from_commit.rst,sign-off,4,60683,2190.72 x 1644.30,0.529,0.000,,,0.061,0,0,1246034,make r12-signoff of 8f6e2dd from a clean clone: release 1.2 built from 0df9892 and SIGNOFF PASS (28 checks); every own check passed; GDS equal to the released one
+42,42_c_constant_net.rst,final,4,,1900.32 x 1425.06,0.649,0.000,,,0.041,0,0,,no tree on the tie-driven constant net: hold +0.041 ns at a macro BIST address
+43,43_c_macro_hold.rst,route,4,,1900.32 x 1425.06,0.402,0.000,,,0.103,0,,,0.25 ns hold margin at the macros: stopped after three antenna rounds on two inbound pad nets
+44,44_c_antenna_diodes.rst,route,4,,1900.32 x 1425.06,,,,,,,,,later antenna rounds with diodes alone: no diode added and stopped again
+45,45_c_clock_aim.rst,final,4,,1900.32 x 1425.06,0.487,0.000,,,0.082,0,0,,clock aim 0.25 ns and own diodes and GatPoly fill across Activ fill: antenna and DRC passed and clock edges at typical 164.6 ps on a leaf across a macro
+46,46_c_cluster_diameter.rst,final,4,,1900.32 x 1425.06,0.208,0.000,,,0.063,0,0,,leaf clusters of 60 um: tree doubled to 3484 buffers and two pins at 1.030 ns; not signed off
+47,47_c_layout.rst,final,4,60287,1900.32 x 1425.06,0.177,0.000,3.131,1.054,0.080,0,0,1249893,leaf clusters of 120 um: clock and antenna checks passed; the layout of release 2.0

@@ -9,38 +9,96 @@ and a scrubber. It is one flat chip on IHP SG13G2: a 140 MHz core, a
 68-pad ring. From release 1.2 on, every edge inside the chip is held to
 1.0 ns at the slow corner.
 
-![Routed layout of the chip](doc/images/layout.png)
+![Routed layout of the compact die](doc/images/layout.png)
 
-The picture shows the layout of release 1.2, run 27 (drawn by
-`make picture-final` from the final DEF): the six protection-vector macros
-on the west edge, the tag and four IOTLB macros on the east edge below the
-monitor keep-out, and the logic in the central column between the inbound
-pads (north) and the outbound pads (south). Releases 1.0 and 1.1 have the
-same floorplan.
+The picture shows the layout of release 2.0, the compact die, run 39
+(drawn by `make picture-final` from the final DEF): the six
+protection-vector macros on the west edge, the tag and four IOTLB macros
+on the east edge below the monitor keep-out, the logic in the central
+column between the inbound pads (north) and the outbound pads (south) and
+in the channels under the macros. Releases 1.0 to 1.2 stand on a larger
+die with the same floorplan (`doc/images/layout_r12.png`).
 
 ## Releases
 
-Three releases stand in this repository, each signed off by the installed
-`signoff` command at its release bars. The main line is release 1.2.
+Four releases stand in this repository. The main line is release 2.0.
 Releases 1.0 and 1.1 are built and signed off from commit 352299d, the
 last that holds their sources, constraints, flow and sign-off
-configuration: make unpacks that commit whole into `build/earlier` and
-runs its own Makefile there (`earlier.mk`), so no file of release 1.2
-reaches them, and `make earlier-signoff` compares each GDS with the
+configuration, and release 1.2 from its release commit 0df9892: make
+unpacks each commit whole into a folder of its own (`build/earlier`,
+`build/r12`) and runs its own Makefile there (`earlier.mk`), so no file of
+a later release reaches an earlier one, and each GDS is compared with the
 released one byte for byte.
 
 | Release | Commit | Layout | Built and signed off by | Runs |
 |---|---|---|---|---|
-| 1.0 | fb72b93 (layout and views); 9bd3f28 to 352299d reproduce it | the chip of the specification | `make release-1.0`, `make earlier-signoff` | 14, 15, 16, 28 |
-| 1.1 | a6fbbdd; 352299d reproduces it | 1.0 with a metal-only change: error counters cleared by a read, ID 45534E02h | `make release-1.1`, `make earlier-signoff` | 17 to 21, 28 |
-| 1.2 | 0df9892 | a new layout of the 1.1 function with every edge held to 1.0 ns, ID 45534E03h | `make release`, `make signoff-1.2` | 22 to 27, 29 to 32 |
+| 1.0 | fb72b93 (layout and views); 9bd3f28 to 352299d reproduce it | the chip of the specification | `make release-1.0`, `make earlier-signoff` | 14, 15, 16, 28, 31 |
+| 1.1 | a6fbbdd; 352299d reproduces it | 1.0 with a metal-only change: error counters cleared by a read, ID 45534E02h | `make release-1.1`, `make earlier-signoff` | 17 to 21, 28, 31 |
+| 1.2 | 0df9892 | a new layout of the 1.1 function with every edge held to 1.0 ns, ID 45534E03h | `make release-1.2`, `make r12-signoff` | 22 to 27, 29 to 32, 41 |
+| 2.0 | main line | the 1.2 function on a compact, pad-limited die, 18% less silicon | `make release`, `make signoff-2.0` | 33 to 40, 42 to 48, 50 |
 
-`make signoff` runs `make signoff-1.2` and `make earlier-signoff`; run 31
-ran it once from a clean clone for all three releases.
+`make signoff` runs `make signoff-2.0`, `make r12-signoff` and
+`make earlier-signoff`. Run 31 ran the form it had before release 2.0
+once from a clean clone of 98e6922, for releases 1.2, 1.0 and 1.1; the
+present form has not yet run in one invocation: runs 48, 41 and 49 ran
+its three parts from clean clones.
+
+## Release 2.0 (main line)
+
+Release 2.0 is the release 1.2 function, ID 45534E03h included, with the
+same pads in the same order and sides, the same clocks, modes,
+constraints and limits, on the pad-limited die: a core of
+1,900.32 x 1,425.06 um in a die of 2,700.96 x 2,226.42 um, 6.013 mm2
+against 7.316 mm2 (specification, section 18). Software cannot tell the
+two dies apart. The RTL and testbench are release 1.2's unchanged; the
+testbench is locked. The cells and macros fixed at RTL freeze fill 71% of
+the core less the keep-out (53% on the base part), so the channels under
+the macros hold logic rows for each macro's unit, each large reset net
+gets a placed buffer tree kept from the repairs, each macro's read gates
+stay in its read strip, hold is repaired once more after the repair
+rounds at global routing, clock leaf clusters never cross a macro, the
+antenna repair after routing repeats until no net is left, and the
+front-end fill lays GatPoly across its Activ fill. Its sign-off
+configuration (`signoff/esino_iommu_c.toml`) includes the locked limits
+of the compact die and no other limits file.
+
+`make signoff-2.0` from a clean clone (run 48) gave
+**SIGNOFF PASS** (28 checks) and wrote the figures to `runs/signoff.csv`;
+every project check passed on the same database. Runs 33 to 47 record
+each outline and layout tried, failed ones too; the release notes
+(`doc/release_notes_2_0.rst`) give the figures against release 1.2, the
+checks run and not run, and the listed misses; the integration notes,
+section 12, give the die and the move of every pad.
+
+| Target | Specification | Release 2.0 | Run | Release 1.2 |
+|---|---|---|---|---|
+| Die area | at most 6,300,000 um2 (locked goal) | 6,013,471 um2 (2,700.96 x 2,226.42 um), 18% less | 48 | 7,315,849 um2 |
+| Core, utilization | pad-limited core; 71% starting | 1,900.32 x 1,425.06 um; 71% at RTL freeze figures, 67.9% from the netlist; rows 72.4% occupied at the end (central column 76.4%, channels 46.7 to 75.1%) | 47, 33 | 2,190.72 x 1,644.30 um; 53%; rows about 45% |
+| Setup, slow corner, with OCV and uncertainty, every mode | at least +0.10 ns with fill | +0.177 ns; +0.158 ns with metal fill (grounded, own timing run) | 48 | +0.529 ns; +0.493 ns |
+| Hold, fast corner, every mode | at least +0.05 ns with fill | +0.080 ns; +0.070 ns with fill | 48 | +0.061 ns; +0.086 ns |
+| Port budgets | as specified, into 10 pF | met at every corner; least slack 0.333 ns (outbound hold, fast) | 48 | least 0.379 ns |
+| Data transitions, every mode and corner | at most 1.0 ns | 0 nets over; largest 0.936 ns, 0.937 ns with fill | 48 | 0.949 ns, 0.971 ns |
+| Scan-enable and test-mode trees, case lifted | at most 1.0 ns | 0.806 and 0.777 ns; 0.888 and 0.799 ns with fill | 48 | 0.712 and 0.804 ns |
+| Clock edges | at most 0.6 ns; 150 ps at typical | 0.531 ns at the clock pads; 90.4 ps at typical | 48 | 0.531 ns; 106 ps |
+| Output pads at the board load | pads' own tables | 2.545 ns, held to the tables as in 1.2 | 48 | the same |
+| Placed cells and area | reported | 60,287, 1,249,893 um2 (+0.3%): 5,388 limit and 2,652 setup buffers, 1,186 hold cells, 2,947 clock and 1,047 reset tree buffers | 47 | 60,683, 1,246,034 um2 |
+| Wire length | reported | 4,845,066 um | 47 | 4,821,027 um |
+| Static IR drop | 1.6% at the BIST load | 0.293% (3.52 mV) | 48 | 0.336% |
+| Power | at the BIST load | 123.3 mW at 1.2 V, 25 C (estimate, behavioural SRAM model) | 48 | 124.0 mW |
+| Spare cells | about 2% of instances, every flop within 150 um | 74 groups, 1,110 cells, 1.92%, farthest flop 140.8 um | 48 | 1.91%, 146.0 um |
+| Decap and filler | every empty site | no empty site; 18,445 decap and 39,888 filler cells | 48 | 83,897 and 67,755 |
+| Fill cost | no timing margin | 0.019 ns of setup, 0.010 ns of hold (upper bounds) | 48 | 0.034 ns, none |
+| Scan | 8 chains within 5% | 8 chains of 1,519 flops, shift simulated on the final netlist | 48 | the same |
+| DRC, LVS | no violation | 0 markers with density (GatPoly 17.0% of the die); the kit's extra rules in a run of their own; LVS pass | 48, 45 | 0 markers; extra rules 0 |
+| Coverage, mutants | 90%; 85% and 70% | 99.17% and 97.92%; 30 of 30 and 18 of 20 | 48 | the same |
+| Equivalence | with the release 2.0 RTL | sign-off's check passed (6 of 6) | 48 | passed |
+| Hand-off views | checked against sign-off | see run 50 | 50 | every check passed (run 32) |
 
 ## Release 1.2
 
-Release 1.2 is commit 0df9892. It is a new layout, every mask, of the
+Release 1.2 is commit 0df9892. Since release 2.0 it is built from that
+commit by `make release-1.2` and `make r12-signoff`; the targets named
+below are those of its own Makefile there. It is a new layout, every mask, of the
 release 1.1 function, with ID 45534E03h (interface, section 9.2), the
 outline, pad ring, macro placement, power grid, fences and spare-cell
 plan of release 1.0, and a transition limit in every mode: 1.0 ns on every
@@ -204,46 +262,52 @@ around each read, at saturation too.
 ## Building and testing
 
 The test command is `make ci` (what `.ci/run` runs after installing its
-packages, three targets side by side). For release 1.2 it runs the
+packages, three targets side by side). For release 2.0 it runs the
 sign-off command's lock, design, bench, coverage and mutant checks, the
 group table's and the register block's own benches, the flow through
 global placement, the equivalence check of the placed netlist, the early
 sign-off of the placed design, a four-state reset simulation and the
-floorplan check with its failing case, and the `spi` run of the bench on
-the release 1.1 RTL, which must fail on the ID (`make bench-on-1.1`). For
-releases 1.0 and 1.1 it runs, from their commit, the bench checks that CI
-ran before release 1.2 (`make earlier-ci`), among them the two tests of
-release 1.1 that must fail on release 1.0.
+floorplan check of the compact die with its failing case, and the `spi`
+run of the bench on the release 1.1 RTL, which must fail on the ID
+(`make bench-on-1.1`). For release 1.2 it runs, from its commit, the
+bench checks that CI ran on it (`make r12-ci`), and for releases 1.0 and
+1.1, from theirs, the bench checks that CI ran before release 1.2
+(`make earlier-ci`), among them the two tests of release 1.1 that must
+fail on release 1.0.
 
-`make signoff-1.2` runs the whole flow to the filled GDS with seal ring,
+`make signoff-2.0` runs the whole flow to the filled GDS with seal ring,
 the whole sign-off and the project's own checks (spare cells, decap and
 filler, scan shift on the final netlist, timing and transitions with
 metal fill, flow timing against sign-off, and the transitions of every
 net with the test trees free, `make check-slew`), and writes the run's
-figures to `runs/signoff.csv`. `make earlier-signoff` rebuilds and signs
-off releases 1.0 and 1.1 from their commit and compares their GDS with
-the released ones. `make census` counts the placed cells by kind. The
-kit's extra DRC rules run apart, in
-`signoff/esino_iommu_r12_extra_drc.toml`, and the drop without decap in
-`signoff/esino_iommu_r12_no_decap.toml` after `make no-decap`.
+figures to `runs/signoff.csv`. `make r12-signoff` rebuilds and signs off
+release 1.2 from its commit with its own checks and floorplan check, and
+compares its GDS with the released one; `make earlier-signoff` does the
+same for releases 1.0 and 1.1. `make census` counts the placed cells by
+kind, and `make region-report` gives cell density and routing demand by
+floorplan region at global routing. The kit's extra DRC rules run apart,
+in `signoff/esino_iommu_c_extra_drc.toml`, and the drop without decap in
+`signoff/esino_iommu_c_no_decap.toml` after `make no-decap`.
 
-`make release` runs the sign-off of release 1.2 at the release bars,
+`make release` runs the sign-off of release 2.0 at the release bars,
 where nothing may be open and the figures are compared with
 `runs/signoff.csv` but not written, then the project's own checks, the
 floorplan and scan target check, and `make handoff` with every hand-off
 check. `make handoff` writes the hand-off views to
-`build/esino_iommu_r12/handoff/` (integration notes, sections 8 and 11):
+`build/esino_iommu_c/handoff/` (integration notes, sections 8 and 12):
 the filled GDS and its checksum, a LEF abstract, the routed netlist with
 and without supply pins, the pad order, SPEF at the nominal, maximum and
 minimum RC corners, the constraints of each mode with their limits, a
 Liberty timing model for each of the slow, typical and fast corners with
 a transition limit on every pin, and the register map. The GDS checksum
 is written only against a passed sign-off of the same build, so
-`make handoff` follows `make signoff-1.2` or `make release`.
-`make check-handoff` runs the checks alone, and `make pad-table` writes
-the pad table of the integration notes from the pad order view.
-`make release-1.0` and `make release-1.1` run the release of the earlier
-releases from their commit. `make model` runs the protocol models.
+`make handoff` follows `make signoff-2.0` or `make release`.
+`make check-handoff` runs the checks alone, `make pad-table` writes the
+pad table of the integration notes from the pad order view, and
+`make pad-moves` the move of each pad from the die of releases 1.0 to
+1.2. `make release-1.0`, `make release-1.1` and `make release-1.2` run
+the release of the earlier releases from their commits. `make model`
+runs the protocol models.
 
 The project needs the installed `signoff` command, which is its sign-off,
 and the synthesis, layout, simulation and equivalence tools named in
