@@ -537,5 +537,7 @@ its move along and across its side.
 of section 8, into ``build/esino_iommu_c/handoff/``; its LEF abstract has
 the compact die's pin positions and its timing models, constraints and
 register map follow release 1.2's. The release run of release 2.0 from a
-clean clone, which writes and checks those views, had not run when these
-notes were written; the figures of the layout come from runs 39 and 40.
+clean clone (run 50) wrote every view and passed every check against
+sign-off: the timing models of the three corners carried 84 port checks
+each with none failed, and every pin's transition limit lies between
+0.667 and 1.0 ns, as in release 1.2 (section 11.1).

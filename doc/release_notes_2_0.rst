@@ -11,11 +11,11 @@ compact, pad-limited die: 2,700.96 x 2,226.42 um (6.013 mm2) in place of
 2,991.36 x 2,445.66 um (7.316 mm2), 18% less silicon. The pads keep their
 order and sides, and the clocks, modes, constraints, limits, register map
 and pin functions are release 1.2's, so software cannot tell the two dies
-apart. Its figures come from run 48, ``make signoff-2.0`` from a clean
-clone of commit fe40a30, which wrote them to ``runs/signoff.csv``, and
-from runs 39 to 47 of the layout. The run records are in ``runs/``.
-
-Status: the release run of 2.0 (run 50) is given in section 4.
+apart. Release 2.0 is commit 25ee5c9. Its figures come from the release
+run 50, ``make release`` from a clean clone of that commit, and from
+run 48, ``make signoff-2.0`` from a clean clone of commit fe40a30, which
+wrote them to ``runs/signoff.csv``; the layout of both is run 47's, byte
+for byte. The run records are in ``runs/``.
 
 1 Contents
 ==========
@@ -131,7 +131,7 @@ release 1.2 are those of runs 29 and 32.
                                                              of hold                0.010 ns hold
    Scan chains                  8 within 5%                  8 of 1,519             8 of 1,519
    DRC, density                 no violation                 0 markers              0 markers
-   Kit's extra DRC rules        no violation                 863 rules, 0 markers   run of its own, section 4.2
+   Kit's extra DRC rules        no violation                 863 rules, 0 markers   863 rules, 0 markers
    LVS                          no error                     pass                   pass
    Coverage                     90% lines and branches       99.17%, 97.92%         99.17%, 97.92%
    Mutants                      85% and 70% caught           30 of 30, 18 of 20     30 of 30, 18 of 20
@@ -160,6 +160,19 @@ release 1.2's.
 4.1 Checks run
 --------------
 
+``make release`` from a clean clone (run 50) signed release 2.0 off at
+the release bars with ``signoff run signoff/esino_iommu_c.toml
+--release``: 30 checks passed, the lock and the record of 19 figures
+among them. It then wrote every hand-off view from the 2.0 database and
+checked each against sign-off: the GDS that sign-off passed
+(188,584,456 bytes, SHA-256 b91fc846...0082da), the LEF with the compact
+die's 50 pin positions, the Liberty models of three corners (84 port
+checks a corner, 0 failed), the netlists (60,348 instances), the SDC of
+three modes, the pad order (68 pads within 0.96 um of their slots) and
+the register map (29 registers at revision 03h); each damaged copy
+failed. The kit's extra DRC rules ran on the same GDS in a run of their
+own: 863 rules, 0 markers, 6,104 s.
+
 ``make signoff-2.0`` from a clean clone (run 48) signed release 2.0 off
 with ``signoff run signoff/esino_iommu_c.toml --record``: SIGNOFF PASS,
 28 checks, the electrical check at ``max_slew_ns = 1.0`` and
@@ -180,9 +193,8 @@ theirs (run 49).
 4.2 Checks not run
 ------------------
 
-* The release run of 2.0, ``make release`` from a clean clone, with every
-  hand-off view rewritten from the 2.0 database and checked against
-  sign-off: see run 50.
+* The kit's extra DRC rules inside the release run, which leaves them
+  out over 10,000 cells; they ran beside it on the same GDS (section 4.1).
 * One ``make signoff`` for all four releases in one invocation. Its
   parts ran from clean clones side by side: ``make signoff-2.0`` (run 48),
   ``make r12-signoff`` (run 41) and ``make earlier-signoff`` (run 49).

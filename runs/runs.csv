@@ -50,3 +50,6 @@ run,record,stage,miss_entries,cells,core_um,wns_core_ns,tns_core_ns,wns_link_ns,
 45,45_c_clock_aim.rst,final,4,,1900.32 x 1425.06,0.487,0.000,,,0.082,0,0,,clock aim 0.25 ns and own diodes and GatPoly fill across Activ fill: antenna and DRC passed and clock edges at typical 164.6 ps on a leaf across a macro
 46,46_c_cluster_diameter.rst,final,4,,1900.32 x 1425.06,0.208,0.000,,,0.063,0,0,,leaf clusters of 60 um: tree doubled to 3484 buffers and two pins at 1.030 ns; not signed off
 47,47_c_layout.rst,final,4,60287,1900.32 x 1425.06,0.177,0.000,3.131,1.054,0.080,0,0,1249893,leaf clusters of 120 um: clock and antenna checks passed; the layout of release 2.0
+48,48_c_signoff.rst,sign-off,4,60287,1900.32 x 1425.06,0.177,0.000,3.131,1.054,0.080,0,0,1249893,make signoff-2.0 of fe40a30 from a clean clone: SIGNOFF PASS (28 checks; lock not applicable outside the workspace); every own check passed; setup +0.158 and hold +0.070 ns with fill; IR 0.293%; power 123.3 mW
+49,49_earlier_signoff.rst,sign-off,4,,,,,,,,,,,make earlier-signoff of 4c55759 from a clean clone: releases 1.0 (28 checks) and 1.1 (29; frozen 11 of 11) SIGNOFF PASS from 352299d; both GDS equal to the released ones
+50,50_c_release.rst,release,4,60287,1900.32 x 1425.06,0.177,0.000,3.131,1.054,0.080,0,0,1249893,make release of 25ee5c9 from a clean clone: SIGNOFF PASS at the release bars (30 checks with the lock; record 19 of 19); DEF and GDS equal to runs 47 and 48; every own and hand-off check passed; extra DRC rules beside it 863 rules and 0 markers

@@ -35,7 +35,7 @@ released one byte for byte.
 | 1.0 | fb72b93 (layout and views); 9bd3f28 to 352299d reproduce it | the chip of the specification | `make release-1.0`, `make earlier-signoff` | 14, 15, 16, 28, 31 |
 | 1.1 | a6fbbdd; 352299d reproduces it | 1.0 with a metal-only change: error counters cleared by a read, ID 45534E02h | `make release-1.1`, `make earlier-signoff` | 17 to 21, 28, 31 |
 | 1.2 | 0df9892 | a new layout of the 1.1 function with every edge held to 1.0 ns, ID 45534E03h | `make release-1.2`, `make r12-signoff` | 22 to 27, 29 to 32, 41 |
-| 2.0 | main line | the 1.2 function on a compact, pad-limited die, 18% less silicon | `make release`, `make signoff-2.0` | 33 to 40, 42 to 48, 50 |
+| 2.0 | 25ee5c9 | the 1.2 function on a compact, pad-limited die, 18% less silicon | `make release`, `make signoff-2.0` | 33 to 40, 42 to 48, 50 |
 
 `make signoff` runs `make signoff-2.0`, `make r12-signoff` and
 `make earlier-signoff`. Run 31 ran the form it had before release 2.0
@@ -43,7 +43,7 @@ once from a clean clone of 98e6922, for releases 1.2, 1.0 and 1.1; the
 present form has not yet run in one invocation: runs 48, 41 and 49 ran
 its three parts from clean clones.
 
-## Release 2.0 (main line)
+## Release 2.0
 
 Release 2.0 is the release 1.2 function, ID 45534E03h included, with the
 same pads in the same order and sides, the same clocks, modes,
@@ -62,6 +62,10 @@ front-end fill lays GatPoly across its Activ fill. Its sign-off
 configuration (`signoff/esino_iommu_c.toml`) includes the locked limits
 of the compact die and no other limits file.
 
+Release 2.0 is commit 25ee5c9. `make release` from a clean clone of it
+(run 50) gave **SIGNOFF PASS** at the release bars with the locked
+limits compared (30 checks, record 19 of 19), and every project and
+hand-off check passed, each damaged copy failing as it must.
 `make signoff-2.0` from a clean clone (run 48) gave
 **SIGNOFF PASS** (28 checks) and wrote the figures to `runs/signoff.csv`;
 every project check passed on the same database. Runs 33 to 47 record
@@ -89,10 +93,10 @@ section 12, give the die and the move of every pad.
 | Decap and filler | every empty site | no empty site; 18,445 decap and 39,888 filler cells | 48 | 83,897 and 67,755 |
 | Fill cost | no timing margin | 0.019 ns of setup, 0.010 ns of hold (upper bounds) | 48 | 0.034 ns, none |
 | Scan | 8 chains within 5% | 8 chains of 1,519 flops, shift simulated on the final netlist | 48 | the same |
-| DRC, LVS | no violation | 0 markers with density (GatPoly 17.0% of the die); the kit's extra rules in a run of their own; LVS pass | 48, 45 | 0 markers; extra rules 0 |
+| DRC, LVS | no violation | 0 markers with density (GatPoly 17.0% of the die); the kit's extra rules in a run of their own on the same GDS: 863 rules, 0 markers; LVS pass | 48, 45, 50 | 0 markers; extra rules 0 |
 | Coverage, mutants | 90%; 85% and 70% | 99.17% and 97.92%; 30 of 30 and 18 of 20 | 48 | the same |
 | Equivalence | with the release 2.0 RTL | sign-off's check passed (6 of 6) | 48 | passed |
-| Hand-off views | checked against sign-off | see run 50 | 50 | every check passed (run 32) |
+| Hand-off views | checked against sign-off | GDS equal to sign-off's (188,584,456 bytes); LEF 50 pins at the compact die's positions; Liberty 84 checks per corner, 0 failed; netlist 60,348 instances; SDC 3 modes (func 12,463, scan_shift 154, mbist 12,462 commands); pads 68 within 0.96 um of their slots; registers 29 at revision 03h | 50 | every check passed (run 32) |
 
 ## Release 1.2
 
