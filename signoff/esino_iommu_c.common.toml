@@ -56,6 +56,17 @@ name  = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 model = ["tb/sram_models.sv"]
 
 # -----------------------------------------------------------------------------
+# Synchronizer model
+# -----------------------------------------------------------------------------
+# The model file replaces the kit flop of the synchronizers by its Liberty
+# function and, being read ahead of the RTL, puts its own sync_cell in
+# place of the RTL's in every RTL run: each chain may then take one more
+# destination edge on a change. The netlists are flat and hold no
+# sync_cell, so gate-level runs keep two plain flops per chain.
+[sim]
+models = ["tb/sync_skew.sv"]
+
+# -----------------------------------------------------------------------------
 # Pads
 # -----------------------------------------------------------------------------
 # The kit's list of LEF views has no pad cells, so the pad LEF that the

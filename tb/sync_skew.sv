@@ -1,0 +1,181 @@
+// ===========================================================================
+// sync_skew.sv : synchronizer model that may take one more edge
+// ===========================================================================
+
+// Sign-off reads this file as the simulation model of the kit flop
+// sg13g2_dfrbpq_1 and includes it ahead of the RTL, so the sync_cell below
+// is the first definition of that module and stands in every RTL run (the
+// later one in rtl/sync_cell.sv is ignored). The project's own bench builds
+// list this file first for the same reason. The flat netlists hold no
+// sync_cell, so gate-level runs keep the kit's flops, modelled here by
+// their Liberty function.
+//
+// A first stage that samples a changing input, or leaves reset with its
+// input high, can resolve either way in silicon, so each bit draws per
+// event whether its change takes two or three destination edges. A later
+// change of the same bit never overtakes an earlier one.
+//
+// Plusargs:
+//   +seed=N                     the run's seed, mixed with the instance path
+//   +sync_skew_force=NAME[,..]  every change of the named chains takes the
+//                               extra edge; NAME is the end of the instance
+//                               path, with [BIT] for one bit of a bus
+//   +sync_skew_off              no random draws (forced chains still lag)
+
+package sync_skew_pkg;
+
+  int chains;
+  int forced_chains;
+  int unmatched_reported;
+
+endpackage
+
+// kit flop, as its Liberty function
+module sg13g2_dfrbpq_1 (
+  output logic Q,
+  input  logic CLK,
+  input  logic D,
+  input  logic RESET_B
+);
+
+  always_ff @(posedge CLK or negedge RESET_B) begin
+    if (!RESET_B) begin
+      Q <= 1'b0;
+    end else begin
+      Q <= D;
+    end
+  end
+
+endmodule
+
+module sync_cell #(
+  parameter int WIDTH = 1
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic [WIDTH-1:0] d,
+  output logic [WIDTH-1:0] q
+);
+
+  logic [WIDTH-1:0] first;
+  logic [WIDTH-1:0] held;
+  logic [WIDTH-1:0] late;
+  logic [WIDTH-1:0] forced;
+  logic [31:0]      state;
+  bit               drawing;
+  bit               force_given;
+
+  // xorshift32, one stream per instance
+  function automatic bit draw();
+    state = state ^ (state << 13);
+    state = state ^ (state >> 17);
+    state = state ^ (state << 5);
+    return state[31];
+  endfunction
+
+  function automatic bit name_matches(string path, string name);
+    if (name.len() > path.len()) return 1'b0;
+    if (path.substr(path.len() - name.len(), path.len() - 1) != name) return 1'b0;
+    return (name.len() == path.len()) || (path.getc(path.len() - name.len() - 1) == ".");
+  endfunction
+
+  // seed, forced chains
+  initial begin : setup
+    string path;
+    string list;
+    string name;
+    int    seed;
+    int    hash;
+    int    start;
+    int    bracket;
+    int    bit_index;
+
+    // %m names this block, one level below the instance
+    path = $sformatf("%m");
+    for (int i = path.len() - 1; i > 0; i--) begin
+      if (path.getc(i) == ".") begin
+        path = path.substr(0, i - 1);
+        break;
+      end
+    end
+    sync_skew_pkg::chains += WIDTH;
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    hash = 32'h811c9dc5;
+    for (int i = 0; i < path.len(); i++) begin
+      hash = (hash ^ int'(path.getc(i))) * 32'h01000193;
+    end
+    state   = 32'(hash) ^ (32'(seed) * 32'h9e3779b9);
+    if (state == '0) state = 32'h1;
+    drawing = !$test$plusargs("sync_skew_off");
+    forced  = '0;
+
+    force_given = $value$plusargs("sync_skew_force=%s", list);
+    if (force_given) begin
+      start = 0;
+      for (int i = 0; i <= list.len(); i++) begin
+        if (i == list.len() || list.getc(i) == ",") begin
+          name    = list.substr(start, i - 1);
+          start   = i + 1;
+          bracket = -1;
+          for (int j = 0; j < name.len(); j++) begin
+            if (name.getc(j) == "[") bracket = j;
+          end
+          if (bracket > 0) begin
+            bit_index = name.substr(bracket + 1, name.len() - 2).atoi();
+            name      = name.substr(0, bracket - 1);
+            if (name_matches(path, name) && bit_index < WIDTH) begin
+              forced[bit_index] = 1'b1;
+            end
+          end else if (name_matches(path, name)) begin
+            forced = '1;
+          end
+        end
+      end
+      if (forced != '0) begin
+        sync_skew_pkg::forced_chains++;
+        $display("sync skew: extra edge forced on %s, bits %b", path, forced);
+      end
+    end
+  end
+
+  // A forced name that matches no chain must not pass unseen.
+  initial begin
+    #1;
+    if (force_given && sync_skew_pkg::forced_chains == 0 && sync_skew_pkg::unmatched_reported == 0) begin
+      sync_skew_pkg::unmatched_reported = 1;
+      $error("sync skew: +sync_skew_force names no synchronizer chain");
+    end
+  end
+
+  // first stage, one edge late on a drawn change
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      first <= '0;
+      held  <= '0;
+      late  <= '0;
+    end else begin
+      for (int i = 0; i < WIDTH; i++) begin
+        if (late[i]) begin
+          first[i] <= held[i];
+          held[i]  <= d[i];
+          late[i]  <= (d[i] != held[i]);
+        end else if ((d[i] != first[i]) && (forced[i] || (drawing && draw()))) begin
+          held[i] <= d[i];
+          late[i] <= 1'b1;
+        end else begin
+          first[i] <= d[i];
+        end
+      end
+    end
+  end
+
+  // second stage
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      q <= '0;
+    end else begin
+      q <= first;
+    end
+  end
+
+endmodule
