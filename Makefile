@@ -477,7 +477,7 @@ fourstate: | $(CI_DIR)
 	$(FOUR_STATE)
 
 ci: bench group-table-bench core-regs-bench place equivalence early fourstate check-floorplan \
-    check-floorplan-bad bench-on-1.1 r12-ci earlier-ci
+    check-floorplan-bad bench-on-1.1 r20-ci r12-ci earlier-ci
 
 # The project's own checks run after the sign-off command, whatever its
 # verdict, on the same database, and the target fails if either fails.

@@ -1,5 +1,5 @@
 # ============================================================================
-# earlier.mk : releases 1.0, 1.1 and 1.2 from their own commits
+# earlier.mk : releases 1.0 to 2.0 from their own commits
 # ============================================================================
 
 # The commit below is the last that holds the sources, constraints, flow
@@ -57,48 +57,59 @@ release-1.1: $(EARLIER)/Makefile
 
 .PHONY: earlier-source earlier-ci earlier-signoff earlier-gds release-1.0 release-1.1
 
-# ---------------------------------------------------------------- release 1.2
-# Release 1.2 is its release commit, unpacked whole into a folder of its
-# own and built there by its own Makefile, as the two before it. Its
-# Makefile would unpack releases 1.0 and 1.1 from git, which the unpacked
-# folder does not hold, so only the targets of release 1.2 itself are run
-# there; releases 1.0 and 1.1 come from the targets above.
-R12_COMMIT := 0df98929cc2f9d7243ae585e2badbb0c459837f3
-R12        := build/r12
-R12_MAKE    = env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL $(MAKE) -C $(R12)
-R12_GDS    := ea486459c1a91a8ceeb9d5b9660149e16757942b70b1524b30e1a589a419b415
+# ---------------------------------------------------------------- releases 1.2 and 2.0
+# Each of these is its release commit, unpacked whole into a folder of its
+# own and built there by its own Makefile. Release 1.2's Makefile would
+# unpack releases 1.0 and 1.1 from git, which the unpacked folder does not
+# hold, so only the targets of the release itself are run there; releases
+# 1.0 and 1.1 come from the targets above. The CI targets run the bench
+# checks that CI ran on the release (release 1.2's test of the release 1.1
+# RTL needs the earlier releases and runs on the main line, tb/bench.mk).
+# The sign-off targets run the release's own make signoff-N (the whole
+# flow, sign-off and the project's own checks) and its floorplan check,
+# and compare its GDS with the released checksum.
+#
+# Arguments: tag, release, commit, level, GDS checksum.
+define release_commit
+$(1)_MAKE = env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL $$(MAKE) -C build/$(1)
 
-$(R12)/Makefile:
-	git cat-file -e $(R12_COMMIT)^{commit} 2>/dev/null \
-	  || { echo "FAIL r12: commit $(R12_COMMIT) is not in this clone"; exit 1; }
-	rm -rf $(R12)
-	mkdir -p $(R12)/build
-	git archive $(R12_COMMIT) | tar -x -C $(R12)
+build/$(1)/Makefile:
+	git cat-file -e $(3)^{commit} 2>/dev/null \
+	  || { echo "FAIL $(1): commit $(3) is not in this clone"; exit 1; }
+	rm -rf build/$(1)
+	mkdir -p build/$(1)/build
+	git archive $(3) | tar -x -C build/$(1)
 
-r12-source: $(R12)/Makefile
+$(1)-source: build/$(1)/Makefile
 
-# The bench checks that CI ran on release 1.2, but for its test of the
-# release 1.1 RTL, which needs the unpacked earlier releases and runs on
-# the main line (tb/bench.mk).
-r12-ci: $(R12)/Makefile
-	$(R12_MAKE) -k bench group-table-bench core-regs-bench
+$(1)-ci: build/$(1)/Makefile
+	$$($(1)_MAKE) -k bench group-table-bench core-regs-bench
 
-# Its own make signoff-1.2 (the whole flow, sign-off and the project's own
-# checks), its floorplan check, and its GDS against the released checksum.
-r12-signoff: $(R12)/Makefile
+$(1)-signoff: build/$(1)/Makefile
 	status=0; \
-	$(R12_MAKE) -k signoff-1.2 check-floorplan check-floorplan-bad || status=1; \
-	$(MAKE) r12-gds || status=1; \
-	exit $$status
+	$$($(1)_MAKE) -k signoff-$(2) check-floorplan check-floorplan-bad || status=1; \
+	$$(MAKE) $(1)-gds || status=1; \
+	exit $$$$status
 
-r12-gds:
-	gds=$(R12)/build/esino_iommu_r12/final.gds; \
-	if [ ! -f $$gds ]; then echo "FAIL r12-gds: release 1.2 has no GDS ($$gds)"; exit 1; fi; \
-	found=$$(sha256sum $$gds | cut -d' ' -f1); \
-	if [ "$$found" = "$(R12_GDS)" ]; then echo "PASS r12-gds: release 1.2 GDS $$found"; \
-	else echo "FAIL r12-gds: release 1.2 GDS $$found, released $(R12_GDS)"; exit 1; fi
+$(1)-gds:
+	gds=build/$(1)/build/$(4)/final.gds; \
+	if [ ! -f $$$$gds ]; then echo "FAIL $(1)-gds: release $(2) has no GDS ($$$$gds)"; exit 1; fi; \
+	found=$$$$(sha256sum $$$$gds | cut -d' ' -f1); \
+	if [ "$$$$found" = "$(5)" ]; then echo "PASS $(1)-gds: release $(2) GDS $$$$found"; \
+	else echo "FAIL $(1)-gds: release $(2) GDS $$$$found, released $(5)"; exit 1; fi
 
-release-1.2: $(R12)/Makefile
-	$(R12_MAKE) release
+release-$(2): build/$(1)/Makefile
+	$$($(1)_MAKE) release
 
-.PHONY: r12-source r12-ci r12-signoff r12-gds release-1.2
+.PHONY: $(1)-source $(1)-ci $(1)-signoff $(1)-gds release-$(2)
+endef
+
+R12_COMMIT := 0df98929cc2f9d7243ae585e2badbb0c459837f3
+R12_GDS    := ea486459c1a91a8ceeb9d5b9660149e16757942b70b1524b30e1a589a419b415
+R20_COMMIT := 25ee5c9eb4ef9b3e62e81b42feb0226172249ad0
+R20_GDS    := b91fc84697207a17d456c2b630a3c9ae177e5c427d0225de5a55f8cecb0082da
+R12        := build/r12
+R20        := build/r20
+
+$(eval $(call release_commit,r12,1.2,$(R12_COMMIT),esino_iommu_r12,$(R12_GDS)))
+$(eval $(call release_commit,r20,2.0,$(R20_COMMIT),esino_iommu_c,$(R20_GDS)))
