@@ -405,10 +405,12 @@ zero when the status is not 00h.
 Registers are 32 bits wide.  ID and STATUS can always be read, and a
 write to either is ignored and returns status 00h.  The others are core
 registers.  An address that holds no register returns status 02h in every
-core state.  The map holds for revisions 01h, 02h and 03h.  Revisions
+core state.  The map holds for revisions 01h to 04h.  Revisions
 01h and 02h differ only in the ID value and in the read clear of
 ECC_COUNT and UPSET_COUNT (section 9.3).  Revision 03h has the function
-of revision 02h and differs from it only in the ID value.
+of revision 02h and differs from it only in the ID value.  Revision 04h
+differs from revision 03h in the ID value and in the time at which
+STATUS shows BIST done (section 11).
 
 .. table:: Register map
 
@@ -417,20 +419,23 @@ of revision 02h and differs from it only in the ID value.
    =========  ==============  ====  =========================================
    00h        ID              R     45534E01h in revision 01h,
                                     45534E02h in revision 02h,
-                                    45534E03h in revision 03h
+                                    45534E03h in revision 03h,
+                                    45534E04h in revision 04h
    01h        STATUS          R     [1:0] core state (0 reset, 1 initializing,
                                     2 BIST, 3 running), [2] link open,
                                     [3] BIST done, [4] BIST fail
    02h        SCRUB_INTERVAL  RW    [31:0] core cycles between scrub reads
    03h        ECC_COUNT       RW    [15:0] corrected, [31:16] uncorrectable
                                     codewords, saturating, cleared by any
-                                    write, in revision 02h by a read, and
-                                    in revision 03h by a read
+                                    write, in revision 02h by a read, in
+                                    revision 03h by a read, and in
+                                    revision 04h by a read
    04h        UPSET_COUNT     RW    [15:0] core cycles in which the
                                     group-table copies disagreed,
                                     saturating, cleared by any write, in
-                                    revision 02h by a read, and in
-                                    revision 03h by a read
+                                    revision 02h by a read, in revision
+                                    03h by a read, and in revision 04h by
+                                    a read
    10h..1Fh   MASTER0..15     RW    [3] enable, [2:0] group
    20h..27h   GROUP0..7       RW    [31] table mode (1 two-level table,
                                     0 protection vector), [19:0] base page
@@ -558,3 +563,11 @@ clock edge and then hold until the next core reset, so they are read as
 levels, with ``mbist_fail`` taken 15 ns or more after ``mbist_done`` is
 seen high.  Their output timing is given two core cycles for this reason.
 BIST ends only with another core reset.
+
+STATUS bits 3 and 4 show the same result in the link domain.  From
+revision 04h on, bit 3 (BIST done) is set in the link domain from a copy
+of done taken three core cycles after ``mbist_done`` rises, so a STATUS
+read that shows BIST done also shows BIST fail when the test failed.  In
+revisions 01h to 03h both bits crossed from the same core edge on
+separate synchronizers, and a read in one link cycle around the rise of
+done could show done without fail.

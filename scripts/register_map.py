@@ -11,12 +11,13 @@ import sys
 parser = argparse.ArgumentParser()
 parser.add_argument("--rtl", required=True, help="RTL folder")
 parser.add_argument("--doc", required=True, help="document with the register map table")
-parser.add_argument("--revision", required=True, choices=["01h", "02h", "03h"], help="silicon revision of the RTL")
+parser.add_argument("--revision", required=True, choices=["01h", "02h", "03h", "04h"], help="silicon revision of the RTL")
 parser.add_argument("--out", help="CSV view written on a pass")
 args = parser.parse_args()
 
 # Registers that a read clears, by revision
-READ_CLEARED = {"01h": set(), "02h": {"ECC_COUNT", "UPSET_COUNT"}, "03h": {"ECC_COUNT", "UPSET_COUNT"}}
+READ_CLEARED = {"01h": set(), "02h": {"ECC_COUNT", "UPSET_COUNT"}, "03h": {"ECC_COUNT", "UPSET_COUNT"},
+                "04h": {"ECC_COUNT", "UPSET_COUNT"}}
 
 faults = []
 
