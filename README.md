@@ -11,7 +11,7 @@ and a scrubber. It is one flat chip on IHP SG13G2: a 140 MHz core, a
 
 ![Routed layout of the compact die](doc/images/layout.png)
 
-The picture shows the layout of release 2.0, the compact die, run 39
+The picture shows the layout of release 2.0, the compact die, run 47
 (drawn by `make picture-final` from the final DEF): the six
 protection-vector macros on the west edge, the tag and four IOTLB macros
 on the east edge below the monitor keep-out, the logic in the central
