@@ -621,8 +621,13 @@ module esino_controller (
     if (forbid_ready) fail($sformatf("Ready (epoch %02h) while memory BIST runs", epoch));
     if (!expect_ready) fail($sformatf("Ready (epoch %02h) without a reset before it", epoch));
     if (header[13:8] != 6'(CREDITS)) fail($sformatf("Ready grants %0d credits, not %0d", header[13:8], CREDITS));
-    if (epoch != (both_in_reset ? 8'd1 : last_epoch + 8'd1))
+    if (both_overlap && !both_in_reset) begin
+      if (epoch != 8'd1 && epoch != last_epoch + 8'd1)
+        fail($sformatf("Ready has epoch %02h after both reset pins were low for less than %0.1f ns, expected 01 or %02h",
+                       epoch, BOTH_RESET_NS, last_epoch + 8'd1));
+    end else if (epoch != (both_in_reset ? 8'd1 : last_epoch + 8'd1))
       fail($sformatf("Ready has epoch %02h, expected %02h", epoch, both_in_reset ? 8'd1 : last_epoch + 8'd1));
+    epoch_cleared = (epoch == 8'd1);
 
     // everything sent before it is void
     foreach (outstanding[i]) begin
@@ -641,6 +646,7 @@ module esino_controller (
     ready_seen   = 1'b1;
     expect_ready = 1'b0;
     both_in_reset = 1'b0;
+    both_overlap  = 1'b0;
     last_epoch   = epoch;
     ready_count++;
     if (auto_start) open_link(epoch);
@@ -671,15 +677,35 @@ module esino_controller (
   // Resets
   // =========================================================================
 
-  // Both reset pins low together restart the epoch count at 1
-  bit both_in_reset = 1'b1;
+  // Both reset pins low together for at least BOTH_RESET_NS restart the
+  // epoch count at 1. A shorter overlap may or may not clear it.
+  localparam real BOTH_RESET_NS = 5.0;
+
+  bit     both_in_reset = 1'b1;
+  bit     both_overlap  = 1'b0;
+  bit     epoch_cleared = 1'b0;
+  realtime both_low_since;
+  realtime last_overlap_ns = 0.0;
+  bit     both_low      = 1'b1;
 
   initial begin
     core_rst_n = 1'b0;
     link_rst_n = 1'b0;
   end
 
-  always @(core_rst_n or link_rst_n) if (!core_rst_n && !link_rst_n) both_in_reset = 1'b1;
+  always @(core_rst_n or link_rst_n) begin
+    if (!core_rst_n && !link_rst_n) begin
+      if (!both_low) both_low_since = $realtime;
+      both_low = 1'b1;
+    end else if (both_low) begin
+      both_low        = 1'b0;
+      last_overlap_ns = $realtime - both_low_since;
+      if (last_overlap_ns >= BOTH_RESET_NS) both_in_reset = 1'b1;
+      else both_overlap = 1'b1;
+    end
+  end
+
+  initial both_low_since = 0.0;
 
   // Voids the controller's view: answers may still leave for a short grace
   // time while the queues are blocked, and none after it.

@@ -538,6 +538,9 @@ module esino_tb;
     logic [31:0] line;
     logic [31:0] first;
     logic [31:0] second;
+    int          fetched_line;
+    int          fetched_first;
+    int          fetched_second;
     watchdog_us = 600.0;
     bring_up();
     build_working_set(4, 8);
@@ -552,6 +555,9 @@ module esino_tb;
     second = second_of(5, table_page);
     ctrl.hold(line);
     ctrl.hold(first);
+    fetched_line   = ctrl.fetch_total(line);
+    fetched_first  = ctrl.fetch_total(first);
+    fetched_second = ctrl.fetch_total(second);
 
     // 20 requests into the line, 11 to the page, one hit
     for (int i = 0; i < 20; i++) begin
@@ -574,17 +580,18 @@ module esino_tb;
     ctrl.release_hold(line);
     ctrl.release_hold(first);
     ctrl.wait_idle(20000.0, "joins");
-    if (ctrl.fetch_total(line) != 1)
-      ctrl.fail($sformatf("joins: %0d Fetches for one line, expected 1", ctrl.fetch_total(line)));
-    if (ctrl.fetch_total(first) != 1 || ctrl.fetch_total(second) != 1)
+    // A warm page can share the first-level word, so the counts start here
+    if (ctrl.fetch_total(line) - fetched_line != 1)
+      ctrl.fail($sformatf("joins: %0d Fetches for one line, expected 1", ctrl.fetch_total(line) - fetched_line));
+    if (ctrl.fetch_total(first) - fetched_first != 1 || ctrl.fetch_total(second) - fetched_second != 1)
       ctrl.fail($sformatf("joins: %0d and %0d Fetches for one page's two levels, expected 1 and 1",
-                          ctrl.fetch_total(first), ctrl.fetch_total(second)));
+                          ctrl.fetch_total(first) - fetched_first, ctrl.fetch_total(second) - fetched_second));
 
     // the line and page are now cached
     ctrl.send_request(master_of(1), line_page | 20'd77, 1'b0, id);
     ctrl.send_request(master_of(5), table_page, 1'b0, id);
     ctrl.wait_idle(5000.0, "joins after fill");
-    if (ctrl.fetch_total(line) != 1 || ctrl.fetch_total(second) != 1)
+    if (ctrl.fetch_total(line) - fetched_line != 1 || ctrl.fetch_total(second) - fetched_second != 1)
       ctrl.fail("joins: the filled line or page missed again");
 
     // lookups of one set while its line installs, with hits beside them
@@ -838,7 +845,10 @@ module esino_tb;
   // the Fills (pipeline-v7). B reaches cycle 5 after the Flush has marked
   // A's entry stale, so it may fetch the line into an entry of its own.
   // Only such an entry installs, so C fetches the line only when B joined
-  // A, and the line stays in one way.
+  // A, and the line stays in one way. A chain one edge slower can bring A
+  // to its allocation in the cycle of the Flush's pop or after it, and A's
+  // entry is then not stale: it installs, B joins it and C hits, with the
+  // line fetched once in all.
   task automatic joined_pair_before_flush(logic [7:0] set);
     int          id;
     int          fetched;
@@ -860,7 +870,7 @@ module esino_tb;
     ctrl.wait_idle(5000.0, "pair before a flush");
     ctrl.send_request(master_of(1), page | 20'd5, 1'b0, id);
     ctrl.wait_idle(5000.0, "request after a stale pair");
-    if (ctrl.fetch_total(line) != 2)
+    if (!(ctrl.fetch_total(line) == 2 || (fetched == 1 && ctrl.fetch_total(line) == 1)))
       ctrl.fail($sformatf("flush: line fetched %0d times after a pair fetched it %0d times (stale install?)",
                           ctrl.fetch_total(line), fetched));
     check_pvc_single_way(set, "flush");
@@ -1429,22 +1439,25 @@ module esino_tb;
   endtask
 
   // STATUS read across a core reset
-  // The answer queue's hold and both state bits cross two-flop
-  // synchronizers, each two edges in the simulation. The link closes at the
-  // edge after the hold is seen, and the state filter takes the new state
-  // one edge later, at its second agreeing sample. As the fall moves one
-  // link cycle at a time past the end of the command, the reads must show
-  // 00h, then 03h exactly once, then 07h, and no code that the core never had.
+  // The answer queue's hold, both state bits and the SPI clock each cross a
+  // chain of two or three edges, drawn anew in every read. The link closes
+  // at the edge after the hold is seen, and the state filter takes the new
+  // state one edge after its second agreeing sample. With every chain at
+  // two edges the reads go 00h, 03h, 07h with 03h at offset 0 alone. One
+  // more edge on the hold moves the close one cycle later, one more on a
+  // state bit the new state, and one more on the SPI clock the sample. So
+  // offsets up to -2 must read 00h, offsets from +2 07h, offset -1 00h or
+  // 03h, offset 0 any of the three and offset +1 03h or 07h.
   task automatic status_across_core_reset();
     logic [31:0] values[$];
     logic [31:0] data;
     logic [7:0]  status;
     string       text;
-    int          closed_running[$];
+    int          offset;
     ctrl.auto_start = 1'b1;
     link_cycles(20);
     ctrl.spi_check(7'h01, 32'h0000_001f, 32'h0000_0007);
-    for (int offset = -3; offset <= 3; offset++) begin
+    for (offset = -3; offset <= 3; offset++) begin
       status_beside_core_reset(offset, data, status);
       if (status != SPI_OK) ctrl.fail($sformatf("spi: STATUS read across a core reset gave status %02h", status));
       values.push_back(data);
@@ -1456,16 +1469,14 @@ module esino_tb;
     foreach (values[i]) text = {text, $sformatf(" %02h", values[i])};
     $display("spi: STATUS with the core reset 3 link cycles before to 3 after the command's end:%s", text);
     foreach (values[i]) begin
+      offset = i - 3;
       if (!(values[i] inside {32'h0, 32'h3, 32'h7}))
         ctrl.fail($sformatf("spi: STATUS %02h across a core reset, a state that the core never had", values[i]));
-      if (i > 0 && values[i] < values[i - 1])
-        ctrl.fail($sformatf("spi: STATUS across a core reset went from %02h back to %02h", values[i - 1], values[i]));
+      if ((offset <= -2 && values[i] != 32'h0) || (offset >= 2 && values[i] != 32'h7)
+          || (offset == -1 && values[i] == 32'h7) || (offset == 1 && values[i] == 32'h0))
+        ctrl.fail($sformatf("spi: STATUS %02h with the core reset %0d link cycles after the command's end",
+                            values[i], offset));
     end
-    if (values[0] != 32'h0 || values[$] != 32'h7) ctrl.fail("spi: STATUS reads do not span the core reset");
-    closed_running = values.find_index(x) with (x == 32'h3);
-    if (closed_running.size() != 1)
-      ctrl.fail($sformatf("spi: STATUS showed the link closed with the core running in %0d reads, not in 1",
-                          closed_running.size()));
   endtask
 
   // The last command bit rises 2 ns after a link clock edge, and core_rst_n
@@ -1844,6 +1855,77 @@ module esino_tb;
     flush_queued_at_core_reset();
     old_start_after_core_reset();
     answer_queue_reset_sweep();
+    reset_crossing_sweep(1'b1);
+  endtask
+
+  // Reset-domain crossings
+  // The second reset pin falls at a time relative to the first one's
+  // 300 ns, nested, with overlaps of 5 ns, 1 ns and 1 ps, and with gaps
+  // that end inside the first reset's handshake. Every queue is busy when
+  // the first pin falls: requests, hits and misses, Fills and Answers in
+  // flight, and a read of SCRUB_INTERVAL in the register bridge, sent by a
+  // frame cut after its command byte. A reset voids what it meets, the
+  // next access through the bridge must succeed, and a whole credit window
+  // is answered after Start. Both pins low for 5 ns or more must restart
+  // the epoch at 1, no overlap must keep it, and a shorter overlap may do
+  // either (the controller checks the epoch).
+  task automatic reset_crossing_sweep(bit core_first);
+    real         second_at[6] = '{100.0, 295.0, 299.0, 299.999, 302.0, 450.0};
+    real         overlap;
+    logic [19:0] page;
+    logic [63:0] miso;
+    string       text;
+    int          id;
+    ctrl.auto_start = 1'b1;
+    text = "";
+    foreach (second_at[trial]) begin
+      // master 15 in group 7, whose reset value checks a vector at page 0
+      ctrl.spi_write(7'h1f, 32'h0000_000f, SPI_OK);
+      ctrl.fill_delay_min = 2;
+      ctrl.fill_delay_max = 8;
+      for (int i = 0; i < 24; i++) begin
+        page = 20'($urandom);
+        if (i % 3 == 0) begin
+          ctrl.store_line(line_address(20'd0, page), {$urandom, $urandom, $urandom, $urandom});
+          ctrl.send_request(4'd15, page, 1'($urandom), id);
+        end else begin
+          ctrl.send_request(4'($urandom_range(14, 0)), page, 1'($urandom), id);
+        end
+      end
+      link_cycles(12);
+      ctrl.spi_select();
+      ctrl.spi_shift(64'({1'b1, REGISTER_SCRUB[6:0]}), 8, miso);
+      fork
+        begin
+          #(20.0 + 3.0 * real'(trial));
+          if (core_first) ctrl.assert_core_reset();
+          else ctrl.assert_link_reset();
+          #300.0;
+          if (core_first) ctrl.core_rst_n = 1'b1;
+          else ctrl.link_rst_n = 1'b1;
+        end
+        begin
+          #(20.0 + 3.0 * real'(trial) + second_at[trial]);
+          if (core_first) ctrl.assert_link_reset();
+          else ctrl.assert_core_reset();
+          #120.0;
+          if (core_first) ctrl.link_rst_n = 1'b1;
+          else ctrl.core_rst_n = 1'b1;
+        end
+        ctrl.spi_deselect();
+      join
+      ctrl.wait_ready(20000.0);
+      overlap = (second_at[trial] < 300.0) ? 300.0 - second_at[trial] : 0.0;
+      if (overlap > 120.0) overlap = 120.0;
+      text = {text, $sformatf(" %0.3f:%s", overlap, ctrl.epoch_cleared ? "cleared" : "kept")};
+      ctrl.fill_delay_min = 20;
+      ctrl.fill_delay_max = 20;
+      link_cycles(10);
+      for (int i = 0; i < 32; i++) ctrl.send_request(4'($urandom_range(15, 0)), 20'($urandom), 1'($urandom), id);
+      ctrl.wait_idle(10000.0, "credit window after both resets");
+    end
+    ctrl.spi_check(REGISTER_SCRUB, 32'hffff_ffff, 32'h0020_0000);
+    $display("%s: both pins low (ns) and the epoch:%s", test_name, text);
   endtask
 
   task automatic core_reset_pulse();
@@ -2141,6 +2223,7 @@ module esino_tb;
     link_reset_under_answers();
     phantom_after_release();
     fills_across_link_reset();
+    reset_crossing_sweep(1'b0);
   endtask
 
   // Fills in flight across a link reset
@@ -2277,19 +2360,31 @@ module esino_tb;
   // mbist: memory BIST at the core clock
   // =========================================================================
 
+  realtime done_rose_at = 0.0;
+
+  always @(posedge mbist_done) done_rose_at = $realtime;
+
   task automatic run_mbist();
-    longint limit;
-    logic [31:0] data;
+    longint                 limit;
+    realtime                started;
+    realtime                done_after;
+    realtime                released;
+    logic [31:0]            data;
+    fault_pkg::macro_record array;
     watchdog_us = 400.0;
     ctrl.forbid_ready = 1'b1;
     power_up(1'b1);
+    released = $realtime;
+    array = model("u_pvc.u_data_w0_s0");
+    bist_started(array, 0, started);
     limit = $time + 200000;
     while (mbist_done !== 1'b1) begin
       if (mbist_fail === 1'b1) ctrl.fail("mbist: mbist_fail rose before mbist_done");
       if ($time > limit) ctrl.fail("mbist: mbist_done did not rise within 200 us");
       @(posedge core_clk);
     end
-    $display("mbist: done after %0d ns", $time);
+    done_after = done_rose_at - started;
+    $display("mbist: done after %0d ns, %0.3f ns after the first write", $time, done_after);
     if (mbist_fail !== 1'b0) ctrl.fail("mbist: mbist_fail is high on a fault-free array");
     ctrl.spi_check(7'h01, 32'h0000_001b, 32'h0000_000a);
     ctrl.spi_read(7'h10, data, SPI_IN_RESET);
@@ -2298,20 +2393,146 @@ module esino_tb;
       if (mbist_done !== 1'b1 || mbist_fail !== 1'b0) ctrl.fail("mbist: done or fail changed after the end");
     end
 
-    // a cell flipped in the middle of a second BIST
-    ctrl.assert_core_reset();
-    #(RESET_NS);
-    ctrl.core_rst_n = 1'b1;
-    #(core_period * 1500.0);
-    if (mbist_done !== 1'b0) ctrl.fail("mbist: mbist_done still high in a second BIST");
-    fault_pkg::inject(model("u_pvc.u_tag"), 100, 48'h1);
-    limit = $time + 200000;
-    while (mbist_done !== 1'b1) begin
-      if ($time > limit) ctrl.fail("mbist: second BIST did not finish within 200 us");
+    bist_result_pair(array, started - released, done_after);
+  endtask
+
+  // The core clock edge at which the first write of word 0 of an array
+  // after 'since' is seen, which starts the March test's first element.
+  // Times are compared as real numbers, because the link and core clock
+  // edges fall between whole nanoseconds.
+  task automatic bist_started(fault_pkg::macro_record array, realtime since, output realtime started);
+    longint limit;
+    limit = $time + 100000;
+    while (real'(array.written[0]) <= since) begin
+      if ($time > limit) ctrl.fail("mbist: no BIST write within 100 us of the reset");
       @(posedge core_clk);
     end
-    if (mbist_fail !== 1'b1) ctrl.fail("mbist: mbist_fail low after a cell flipped during BIST");
-    ctrl.spi_check(7'h01, 32'h0000_001b, 32'h0000_001a);
+    started = $realtime;
+  endtask
+
+  // BIST result pair
+  // Done and fail rise at one core edge and cross on two bits of one
+  // synchronizer, so either bit can take one link edge more. Each trial is
+  // a BIST on an array with a cell flipped halfway, with the draws held and
+  // one bit forced late, and a STATUS read whose last command bit rises a
+  // link cycle later than in the trial before, across the rise of done in
+  // the link domain. No read may show done without fail. From revision 04h
+  // the link domain takes done three core cycles after the pin. An earlier
+  // read in each trial, three link cycles later from trial to trial,
+  // crosses the change from initializing (1) to BIST (2) with one state bit
+  // forced late, which the state filter must hide.
+  localparam int BIST_STEPS  = 3;
+  localparam int BIST_FIRST  = -3;
+  localparam int STATE_FIRST = -11;
+
+  task automatic bist_result_pair(fault_pkg::macro_record array, realtime start_after, realtime done_after);
+    string       late_bits[2] = '{"u_sync_core_status[3],u_sync_core_status[0]",
+                                  "u_sync_core_status[2],u_sync_core_status[1]"};
+    string       text;
+    string       state_text;
+    logic [31:0] state;
+    int          state_low;
+    int          state_high;
+    realtime     released;
+    realtime     started;
+    realtime     done_at;
+    logic [31:0] data;
+    int          done_low;
+    int          done_high;
+    for (int order = 0; order < 2; order++) begin
+      done_low   = 0;
+      done_high  = 0;
+      state_low  = 0;
+      state_high = 0;
+      text       = "";
+      state_text = "";
+      for (int step = 0; step < BIST_STEPS; step++) begin
+        void'(sync_skew_pkg::force_late(late_bits[order]));
+        sync_skew_pkg::hold_draws(1'b1);
+        ctrl.assert_core_reset();
+        #(RESET_NS);
+        @(posedge core_clk);
+        #1.0;
+        ctrl.core_rst_n = 1'b1;
+        released = $realtime;
+        #(core_period * 20.0);
+        if (mbist_done !== 1'b0 || mbist_fail !== 1'b0) ctrl.fail("mbist: done or fail high in a new BIST");
+        fork
+          status_beside_bist_done(released + start_after + 10.0 * real'(3 * step + STATE_FIRST), state);
+          bist_started(array, released, started);
+        join
+        state_text = {state_text, $sformatf(" %02h", state)};
+        if (!(state[1:0] inside {2'd1, 2'd2}))
+          ctrl.fail($sformatf("mbist: STATUS %02h as BIST starts, a state that the core never had (%s late)",
+                              state, late_bits[order]));
+        if (state[1:0] == 2'd2) state_high++;
+        else state_low++;
+        done_at = started + done_after;
+        if (CHIP_ID[7:0] >= 8'h04) done_at += 3.0 * core_period;
+        fork
+          begin
+            while (mbist_done !== 1'b1) begin
+              if (mbist_fail === 1'b1) ctrl.fail("mbist: mbist_fail rose before mbist_done");
+              @(posedge core_clk);
+            end
+            if (done_rose_at - started - done_after > 0.01 || started + done_after - done_rose_at > 0.01)
+              ctrl.fail($sformatf("mbist: mbist_done rose %0.3f ns after the first write, not %0.3f",
+                                  done_rose_at - started, done_after));
+          end
+        join_none
+        // in the third element, after it has passed the word
+        #(started + 1000.0 * core_period - $realtime);
+        fault_pkg::inject(model("u_pvc.u_tag"), 100 + step, 48'h1);
+        status_beside_bist_done(done_at + 10.0 * real'(step + BIST_FIRST), data);
+        while (mbist_done !== 1'b1) begin
+          if (mbist_fail === 1'b1) ctrl.fail("mbist: mbist_fail rose before mbist_done");
+          if ($realtime > done_at + 1000.0) ctrl.fail("mbist: mbist_done did not rise when expected");
+          @(posedge core_clk);
+        end
+        if (mbist_fail !== 1'b1) ctrl.fail("mbist: mbist_fail low after a cell flipped during BIST");
+        text = {text, $sformatf(" %02h", data)};
+        if (data[3] && !data[4])
+          ctrl.fail($sformatf("mbist: STATUS %02h shows BIST done without fail (%s late, read %0d of %0d)",
+                              data, late_bits[order], step + 1, BIST_STEPS));
+        if ((data & 32'h0000_0007) != 32'h0000_0002)
+          ctrl.fail($sformatf("mbist: STATUS %02h in BIST, expected state 2 and the link closed", data));
+        if (data[3]) done_high++;
+        else done_low++;
+      end
+      sync_skew_pkg::hold_draws(1'b0);
+      sync_skew_pkg::release_late();
+      $display("mbist: STATUS as BIST starts, %s late:%s", late_bits[order], state_text);
+      $display("mbist: STATUS across the rise of BIST done, %s late:%s", late_bits[order], text);
+      if (state_low == 0 || state_high == 0)
+        ctrl.fail($sformatf("mbist: STATUS reads with %s late do not span the start of BIST", late_bits[order]));
+      if (done_low == 0 || done_high == 0)
+        ctrl.fail($sformatf("mbist: STATUS reads with %s late do not span the rise of BIST done", late_bits[order]));
+      ctrl.spi_check(7'h01, 32'h0000_001b, 32'h0000_001a);
+    end
+  endtask
+
+  // A STATUS read whose last command bit rises 2 ns after the first link
+  // clock edge at or after 'at'
+  task automatic status_beside_bist_done(realtime at, output logic [31:0] data);
+    logic [63:0] miso;
+    logic [63:0] rest;
+    while ($realtime < at - 1000.0) @(posedge link_in_clk);
+    ctrl.spi_select();
+    ctrl.spi_shift(64'(8'h81 >> 1), 7, miso);
+    ctrl.spi_mosi = 1'b1;
+    while ($realtime < at) @(posedge link_in_clk);
+    #2.0;
+    ctrl.spi_sck = 1'b1;
+    #40.0;
+    ctrl.spi_sck = 1'b0;
+    #5.0;
+    ctrl.miso_early       = spi_miso;
+    ctrl.miso_early_valid = 1'b1;
+    ctrl.spi_shift(64'd0, 48, rest);
+    ctrl.spi_deselect();
+    if (rest[47:40] != 0) ctrl.fail($sformatf("mbist: MISO %02h in the dummy byte of a STATUS read", rest[47:40]));
+    if (rest[7:0] != SPI_OK) ctrl.fail($sformatf("mbist: STATUS read in BIST gave status %02h", rest[7:0]));
+    data = rest[39:8];
   endtask
 
   // =========================================================================

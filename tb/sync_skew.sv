@@ -21,12 +21,83 @@
 //                               extra edge; NAME is the end of the instance
 //                               path, with [BIT] for one bit of a bus
 //   +sync_skew_off              no random draws (forced chains still lag)
+//
+// A bench can also force chains while it runs, with the same names, and
+// hold the random draws for a while (force_late, release_late,
+// hold_draws). A netlist has no chains, so there these calls do nothing
+// and the check that uses them runs without the lag.
 
 package sync_skew_pkg;
 
-  int chains;
-  int forced_chains;
-  int unmatched_reported;
+  class chain_record;
+    string      path;
+    int         width;
+    bit [63:0]  runtime_forced;
+  endclass
+
+  int          chains;
+  int          forced_chains;
+  int          unmatched_reported;
+  chain_record records[$];
+  bit          draws_held;
+
+  function automatic bit name_matches(string path, string name);
+    if (name.len() == 0 || name.len() > path.len()) return 1'b0;
+    if (path.substr(path.len() - name.len(), path.len() - 1) != name) return 1'b0;
+    return (name.len() == path.len()) || (path.getc(path.len() - name.len() - 1) == ".");
+  endfunction
+
+  // bits of one chain that a list of NAME or NAME[BIT] entries names
+  function automatic bit [63:0] mask_of(string list, string path, int width);
+    bit [63:0] mask;
+    string     name;
+    int        start;
+    int        bracket;
+    int        bit_index;
+    mask  = '0;
+    start = 0;
+    for (int i = 0; i <= list.len(); i++) begin
+      if (i == list.len() || list.getc(i) == ",") begin
+        name    = list.substr(start, i - 1);
+        start   = i + 1;
+        bracket = -1;
+        for (int j = 0; j < name.len(); j++) begin
+          if (name.getc(j) == "[") bracket = j;
+        end
+        if (bracket > 0) begin
+          bit_index = name.substr(bracket + 1, name.len() - 2).atoi();
+          name      = name.substr(0, bracket - 1);
+          if (name_matches(path, name) && bit_index < width) mask[bit_index] = 1'b1;
+        end else if (name_matches(path, name)) begin
+          mask = (width >= 64) ? '1 : ((64'd1 << width) - 64'd1);
+        end
+      end
+    end
+    return mask;
+  endfunction
+
+  // Replaces the chains forced at run time; the plusarg's chains stay
+  // forced. In a model with chains, a list that names none is an error.
+  function automatic int force_late(string list);
+    int matched;
+    matched = 0;
+    foreach (records[i]) begin
+      records[i].runtime_forced = mask_of(list, records[i].path, records[i].width);
+      if (records[i].runtime_forced != '0) matched++;
+    end
+    if (list != "" && records.size() != 0 && matched == 0)
+      $error("sync skew: force_late(%s) names no synchronizer chain", list);
+    return matched;
+  endfunction
+
+  function automatic void release_late();
+    foreach (records[i]) records[i].runtime_forced = '0;
+  endfunction
+
+  // No random draws while held; forced chains still lag
+  function automatic void hold_draws(bit hold);
+    draws_held = hold;
+  endfunction
 
 endpackage
 
@@ -64,6 +135,7 @@ module sync_cell #(
   logic [31:0]      state;
   bit               drawing;
   bit               force_given;
+  sync_skew_pkg::chain_record record;
 
   // xorshift32, one stream per instance
   function automatic bit draw();
@@ -73,22 +145,12 @@ module sync_cell #(
     return state[31];
   endfunction
 
-  function automatic bit name_matches(string path, string name);
-    if (name.len() > path.len()) return 1'b0;
-    if (path.substr(path.len() - name.len(), path.len() - 1) != name) return 1'b0;
-    return (name.len() == path.len()) || (path.getc(path.len() - name.len() - 1) == ".");
-  endfunction
-
   // seed, forced chains
   initial begin : setup
     string path;
     string list;
-    string name;
     int    seed;
     int    hash;
-    int    start;
-    int    bracket;
-    int    bit_index;
 
     // %m names this block, one level below the instance
     path = $sformatf("%m");
@@ -111,31 +173,17 @@ module sync_cell #(
 
     force_given = $value$plusargs("sync_skew_force=%s", list);
     if (force_given) begin
-      start = 0;
-      for (int i = 0; i <= list.len(); i++) begin
-        if (i == list.len() || list.getc(i) == ",") begin
-          name    = list.substr(start, i - 1);
-          start   = i + 1;
-          bracket = -1;
-          for (int j = 0; j < name.len(); j++) begin
-            if (name.getc(j) == "[") bracket = j;
-          end
-          if (bracket > 0) begin
-            bit_index = name.substr(bracket + 1, name.len() - 2).atoi();
-            name      = name.substr(0, bracket - 1);
-            if (name_matches(path, name) && bit_index < WIDTH) begin
-              forced[bit_index] = 1'b1;
-            end
-          end else if (name_matches(path, name)) begin
-            forced = '1;
-          end
-        end
-      end
+      forced = WIDTH'(sync_skew_pkg::mask_of(list, path, WIDTH));
       if (forced != '0) begin
         sync_skew_pkg::forced_chains++;
         $display("sync skew: extra edge forced on %s, bits %b", path, forced);
       end
     end
+
+    record       = new();
+    record.path  = path;
+    record.width = WIDTH;
+    sync_skew_pkg::records.push_back(record);
   end
 
   // A forced name that matches no chain must not pass unseen.
@@ -147,7 +195,7 @@ module sync_cell #(
     end
   end
 
-  // first stage, one edge late on a drawn change
+  // first stage, one edge late on a drawn or forced change
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       first <= '0;
@@ -159,7 +207,8 @@ module sync_cell #(
           first[i] <= held[i];
           held[i]  <= d[i];
           late[i]  <= (d[i] != held[i]);
-        end else if ((d[i] != first[i]) && (forced[i] || (drawing && draw()))) begin
+        end else if ((d[i] != first[i]) && (forced[i] || record.runtime_forced[i]
+                                            || (drawing && !sync_skew_pkg::draws_held && draw()))) begin
           held[i] <= d[i];
           late[i] <= 1'b1;
         end else begin
