@@ -46,7 +46,8 @@
       "tb/fault_pkg.sv",
       "tb/ref_model.sv",
       "tb/controller.sv",
-      "tb/esino_tb.sv"
+      "tb/esino_tb.sv",
+      "tb/cdc_checks.sv"
     ],
     "inc": [],
     "data": [],
