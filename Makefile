@@ -30,6 +30,9 @@ include tools/tools.mk
 -include model/model.mk
 include earlier.mk
 include tb/bench.mk
+include tb/cdc.mk
+include formal/formal.mk
+include eco/eco.mk
 
 $(BUILD) $(CI_DIR):
 	mkdir -p $@
@@ -458,7 +461,9 @@ picture-final: $(BUILD)/final.def
 	mkdir -p doc/images
 	convert $(BUILD)/final.png -resize 640x -colors 48 PNG8:doc/images/layout.png
 
-bench: | $(CI_DIR)
+# The sign-off configuration is that of release 2.1, whose sources are
+# the patched copies in build/eco/src.
+bench: eco-source | $(CI_DIR)
 	signoff run signoff/$(CONFIG).toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/bench
 
 # The group table's own bench forces upsets into one copy, which the chip
@@ -477,21 +482,23 @@ fourstate: | $(CI_DIR)
 	$(FOUR_STATE)
 
 ci: bench group-table-bench core-regs-bench place equivalence early fourstate check-floorplan \
-    check-floorplan-bad bench-on-1.1 r20-ci r12-ci earlier-ci
+    check-floorplan-bad bench-on-1.1 bench-on-2.0 soak cdc-bench cdc-soak cdc-short-reset r20-ci r12-ci earlier-ci
 
-# The project's own checks run after the sign-off command, whatever its
-# verdict, on the same database, and the target fails if either fails.
-OWN_CHECKS := check-spares check-fill scan-sim-final fill-timing timing-correlation check-slew check-slew-fill \
-              check-spares-bad check-fill-bad check-slew-bad
+# ---------------------------------------------------------------- sign-off
+# Release 2.1 is the metal-only change of eco/eco.mk on the release 2.0
+# database that the stages above rebuild. The project's own checks run
+# after the sign-off command, whatever its verdict, on the same database,
+# and the target fails if either fails. Releases 2.0, 1.2, 1.1 and 1.0
+# are signed off from their own commits (earlier.mk).
+signoff: signoff-2.1 r20-signoff r12-signoff earlier-signoff
 
-# The earlier releases are signed off from their own commits (earlier.mk),
-# beside release 2.0.
-signoff: signoff-2.0 r12-signoff earlier-signoff
+# The queue's proofs and soak runs and the bench's soak runs go with it.
+SIGNOFF_21_CHECKS := eco-checks soak cdc-soak cdc-bench-bad cdc-short-reset formal formal-bad formal-faults
 
-signoff-2.0: final $(if $(wildcard scripts/make_gds.sh),final.gds)
+signoff-2.1: eco
 	status=0; \
-	signoff run signoff/$(CONFIG).toml -j 8 --record --out $(SIGNOFF_RUN) || status=1; \
-	$(MAKE) -k -o $(BUILD)/final.def $(OWN_CHECKS) || status=1; \
+	signoff run signoff/$(CONFIG).toml -j 8 --record --out $(ECO_SIGNOFF) || status=1; \
+	$(MAKE) -k $(SIGNOFF_21_CHECKS) || status=1; \
 	exit $$status
 
 # ---------------------------------------------------------------- release
@@ -499,16 +506,10 @@ signoff-2.0: final $(if $(wildcard scripts/make_gds.sh),final.gds)
 # the figures are compared with runs/signoff.csv but not recorded, so the
 # record comes from a make signoff of the same commit. The project's own
 # checks, the hand-off views and their checks then run on the same
-# database and against this run's reports.
-RELEASE_CHECKS := $(OWN_CHECKS) check-floorplan check-floorplan-bad $(HANDOFF_CHECKS)
+# database and against this run's reports (eco-release).
+release: eco-release
 
-release: final $(if $(wildcard scripts/make_gds.sh),final.gds)
-	status=0; \
-	signoff run signoff/$(CONFIG).toml -j 8 --release --out $(SIGNOFF_RUN) || status=1; \
-	$(MAKE) -k -o $(BUILD)/final.def handoff $(RELEASE_CHECKS) || status=1; \
-	exit $$status
-
-.PHONY: release signoff-2.0
+.PHONY: release signoff-2.1
 
 clean:
 	rm -rf $(BUILD) $(CI_DIR)

@@ -177,8 +177,8 @@ reason = "reset handshake of each queue, passed between its two sides"
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_core.core_state", "u_core.u_mbist.done", "u_core.u_mbist.fail"]
-reason = "core state and BIST result, read by the link domain for status and for the receiver"
+from   = ["u_core.core_state", "u_core.u_mbist.fail"]
+reason = "core state and BIST fail, read by the link domain for status and for the receiver"
 
 [[crossing]]
 scheme = "qualified"

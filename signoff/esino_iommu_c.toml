@@ -1,21 +1,22 @@
 # =============================================================================
-# esino_iommu_c.toml : sign-off configuration of release 2.0
+# esino_iommu_c.toml : sign-off configuration of release 2.1
 # =============================================================================
-# The locked limits of the compact die, transition and fanout limits
-# among them, and the shared part of release 2.0, which the runs of their
-# own include too; this file adds the design, the flow outputs and the
-# decks' setting.
+# Release 2.1 is a metal-only change of the release 2.0 layout. It is
+# judged against the locked limits of the compact die and the shared part
+# of release 2.0, on the patched sources that make copies to
+# build/eco/src, with the release 2.0 layout as the frozen start.
 
 include = ["signoff/esino_iommu_c.limits.toml", "signoff/esino_iommu_c.common.toml"]
-design  = "design.json"
+design  = "build/eco/src/design.json"
 
 # -----------------------------------------------------------------------------
 # Flow outputs
 # -----------------------------------------------------------------------------
+# The reference for equivalence is the patched RTL, synthesized again.
 [files]
-synth = "build/esino_iommu_c/synth.v"
-def   = "build/esino_iommu_c/final.def"
-gds   = "build/esino_iommu_c/final.gds"
+synth = "build/esino_iommu_c_eco/synth.v"
+def   = "build/esino_iommu_c_eco/final.def"
+gds   = "build/esino_iommu_c_eco/final.gds"
 
 # -----------------------------------------------------------------------------
 # Decks
@@ -26,3 +27,81 @@ gds   = "build/esino_iommu_c/final.gds"
 # verdict prints it.
 [decks]
 extra_rules = false
+
+# -----------------------------------------------------------------------------
+# Frozen start
+# -----------------------------------------------------------------------------
+# The start is the release 2.0 final layout, which make rebuilds from the
+# released sources. Cells, fill cells, clock tree, pins and outline stay,
+# and so do the top vias and metals: the change is wired on Metal1 to
+# Metal5.
+[frozen]
+start  = "build/esino_iommu_c/final.def"
+keep   = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
+layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+reason = "release 2.1 rewires spare cells of release 2.0 in metal alone"
+
+# -----------------------------------------------------------------------------
+# Crossings
+# -----------------------------------------------------------------------------
+# BIST done now reaches the link domain from the last of three core-clock
+# flops, which are spare flops of release 2.0 and keep their names.
+[[crossing]]
+scheme = "synchroniser"
+from   = ["spare_g33_sdfrbpq_1_9"]
+reason = "BIST done, delayed three core cycles, read by the link domain for status"
+
+# -----------------------------------------------------------------------------
+# Goals of the change
+# -----------------------------------------------------------------------------
+[[goal]]
+figure = "cells_added"
+max    = 0
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "cells_resized"
+max    = 0
+
+# -----------------------------------------------------------------------------
+# Faults
+# -----------------------------------------------------------------------------
+# Done and fail of the BIST crossing as a pair again: the mbist run reads
+# STATUS with done and without fail.
+[[fault]]
+patch = "tests/cases/fault_bist_pair.patch"
+build = "make eco-source"
+fails = "bench"
+
+# The four faults of the queues' reset handshake, each caught by the
+# handshake proof of the queue (specification, section 19.5).
+[[fault]]
+name    = "write_released_stuck"
+patch   = "tests/cases/formal_fault_write_released_stuck.patch"
+command = "make formal-handshake"
+says    = "FAIL handshake_1"
+
+[[fault]]
+name    = "read_ack_no_reset"
+patch   = "tests/cases/formal_fault_read_ack_no_reset.patch"
+command = "make formal-handshake"
+says    = "FAIL handshake_1"
+
+[[fault]]
+name    = "write_ack_no_reset"
+patch   = "tests/cases/formal_fault_write_ack_no_reset.patch"
+command = "make formal-handshake"
+says    = "FAIL handshake_1"
+
+[[fault]]
+name    = "echo_alone"
+patch   = "tests/cases/formal_fault_echo_alone.patch"
+command = "make formal-handshake"
+says    = "FAIL handshake_1"

@@ -17,3 +17,12 @@ gds   = "build/esino_iommu_c/final.gds"
 
 [decks]
 extra_rules = true
+
+# -----------------------------------------------------------------------------
+# Crossings
+# -----------------------------------------------------------------------------
+# In the release 2.0 layout BIST done crosses straight from the BIST.
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core.u_mbist.done"]
+reason = "BIST done, read by the link domain for status"
