@@ -46,8 +46,7 @@
       "tb/fault_pkg.sv",
       "tb/ref_model.sv",
       "tb/controller.sv",
-      "tb/esino_tb.sv",
-      "tb/cdc_checks.sv"
+      "tb/esino_tb.sv"
     ],
     "inc": [],
     "data": [],

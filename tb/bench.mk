@@ -65,14 +65,16 @@ bench-on-1.1: $(BENCH_R11)/chip/bench
 
 # ---------------------------------------------------------------- chip bench
 # The synchronizer model is read first, so its sync_cell replaces the
-# RTL's, as in sign-off's RTL runs.
+# RTL's, as in sign-off's RTL runs. The queue checker is bound into every
+# queue here; sign-off's bench may not reach inside the design, so it
+# runs only in these builds and in the queue's unit bench.
 BENCH_FILES = $(PYTHON) -c "import json, sys; design = json.load(open(sys.argv[1] + '/design.json')); \
   print(' '.join(sys.argv[1] + '/' + name for name in design['bench']['files'] + ['tb/sram_models.sv'] + design['files']))"
 
 define chip_bench
 	files=$$($(BENCH_FILES) $(1)) || exit 1; \
 	$(BENCH_VERILATOR) --x-initial unique --x-assign unique --top-module esino_tb -Mdir $(2) -o bench \
-	  $(1)/tb/sync_skew.sv $(BENCH_CELLS) $(1)/tb/sg13g2_slgcp_1.sv $$files > $(2).log 2>&1 \
+	  $(1)/tb/sync_skew.sv $(BENCH_CELLS) $(1)/tb/sg13g2_slgcp_1.sv $$files $(1)/tb/cdc_checks.sv > $(2).log 2>&1 \
 	  || { tail -20 $(2).log; exit 1; }
 endef
 

@@ -2,13 +2,14 @@
 // sync_skew.sv : synchronizer model that may take one more edge
 // ===========================================================================
 
-// Sign-off reads this file as the simulation model of the kit flop
-// sg13g2_dfrbpq_1 and includes it ahead of the RTL, so the sync_cell below
-// is the first definition of that module and stands in every RTL run (the
-// later one in rtl/sync_cell.sv is ignored). The project's own bench builds
-// list this file first for the same reason. The flat netlists hold no
-// sync_cell, so gate-level runs keep the kit's flops, modelled here by
-// their Liberty function.
+// Sign-off reads a model file only for a kit cell that the file defines,
+// and includes it ahead of the RTL. This file defines the core supply pad,
+// which has no function, so the sync_cell below is the first definition
+// of that module and stands in every RTL run (the later one in
+// rtl/sync_cell.sv is ignored), while every flop of a netlist keeps the
+// kit's own model. The project's own bench builds list this file first
+// for the same reason. The flat netlists hold no sync_cell, so the
+// gate-level runs have no skew.
 //
 // A first stage that samples a changing input, or leaves reset with its
 // input high, can resolve either way in silicon, so each bit draws per
@@ -101,22 +102,8 @@ package sync_skew_pkg;
 
 endpackage
 
-// kit flop, as its Liberty function
-module sg13g2_dfrbpq_1 (
-  output logic Q,
-  input  logic CLK,
-  input  logic D,
-  input  logic RESET_B
-);
-
-  always_ff @(posedge CLK or negedge RESET_B) begin
-    if (!RESET_B) begin
-      Q <= 1'b0;
-    end else begin
-      Q <= D;
-    end
-  end
-
+// core supply pad, which has no function
+module sg13g2_IOPadVdd ();
 endmodule
 
 module sync_cell #(
