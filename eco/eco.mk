@@ -228,10 +228,15 @@ eco-release: eco
 	signoff run signoff/$(ECO_CONFIG).toml -j 8 --release --out $(ECO_SIGNOFF) || status=1; \
 	$(MAKE) -k eco-spare-census eco-spare-census-bad eco-check-spares eco-check-spares-bad eco-masks eco-masks-bad \
 	  eco-edit-bad || status=1; \
-	$(ECO_MAKE) -k handoff $(ECO_RELEASE_CHECKS) || status=1; \
+	$(MAKE) eco-handoff || status=1; \
 	exit $$status
 
+# The hand-off views of the change and their checks, against the last
+# sign-off run of the same build.
+eco-handoff:
+	$(ECO_MAKE) -k handoff $(ECO_RELEASE_CHECKS)
+
 .PHONY: picture-eco eco-spare-census eco-spare-census-bad eco-source eco-synth eco-cones eco eco-masks eco-masks-bad eco-edit-bad \
-        eco-check-spares eco-check-spares-bad eco-checks eco-release
+        eco-check-spares eco-check-spares-bad eco-checks eco-release eco-handoff
 
 endif

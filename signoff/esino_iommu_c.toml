@@ -105,3 +105,10 @@ name    = "echo_alone"
 patch   = "tests/cases/formal_fault_echo_alone.patch"
 command = "make formal-handshake"
 says    = "FAIL handshake_1"
+
+# The core-state filter taken out: the mbist run reads the passing state
+# code as BIST starts.
+[[fault]]
+patch = "tests/cases/bench_state_filter.patch"
+build = "make eco-source"
+fails = "bench"

@@ -2368,13 +2368,11 @@ module esino_tb;
     longint                 limit;
     realtime                started;
     realtime                done_after;
-    realtime                released;
     logic [31:0]            data;
     fault_pkg::macro_record array;
     watchdog_us = 400.0;
     ctrl.forbid_ready = 1'b1;
     power_up(1'b1);
-    released = $realtime;
     array = model("u_pvc.u_data_w0_s0");
     bist_started(array, 0, started);
     limit = $time + 200000;
@@ -2393,7 +2391,7 @@ module esino_tb;
       if (mbist_done !== 1'b1 || mbist_fail !== 1'b0) ctrl.fail("mbist: done or fail changed after the end");
     end
 
-    bist_result_pair(array, started - released, done_after);
+    bist_result_pair(array, done_after);
   endtask
 
   // The core clock edge at which the first write of word 0 of an array
@@ -2404,10 +2402,17 @@ module esino_tb;
     longint limit;
     limit = $time + 100000;
     while (real'(array.written[0]) <= since) begin
-      if ($time > limit) ctrl.fail("mbist: no BIST write within 100 us of the reset");
+      if ($time > limit) ctrl.fail($sformatf("mbist: no write of %s within 100 us of the reset", array.path));
       @(posedge core_clk);
     end
     started = $realtime;
+  endtask
+
+  // The edge of that write itself, which the loop above can see one edge
+  // late; the model stamps a write in whole nanoseconds.
+  task automatic first_write(fault_pkg::macro_record array, realtime since, output realtime at);
+    bist_started(array, since, at);
+    at -= core_period * real'($rtoi((at - real'(array.written[0])) / core_period + 0.5));
   endtask
 
   // BIST result pair
@@ -2417,15 +2422,23 @@ module esino_tb;
   // one bit forced late, and a STATUS read whose last command bit rises a
   // link cycle later than in the trial before, across the rise of done in
   // the link domain. No read may show done without fail. From revision 04h
-  // the link domain takes done three core cycles after the pin. An earlier
-  // read in each trial, three link cycles later from trial to trial,
-  // crosses the change from initializing (1) to BIST (2) with one state bit
-  // forced late, which the state filter must hide.
+  // the link domain takes done three core cycles after the pin.
+  //
+  // An earlier read in each trial crosses the change from initializing (1)
+  // to BIST (2) with one state bit forced late, one link cycle later from
+  // trial to trial. Without the state filter the link domain shows 3 or 0
+  // for exactly one link cycle, and the reads stand on that cycle and the
+  // two after it, where the filter shows 1, 1 and 2. The reads are timed
+  // from the core edge that enters state 2, 256 slots after the first
+  // write of initialization, because the link reset's release moves that
+  // write by a cycle or so from trial to trial, and because only a whole
+  // number of link periods from that edge meets the same link cycle at any
+  // phase of the two clocks.
   localparam int BIST_STEPS  = 3;
   localparam int BIST_FIRST  = -3;
-  localparam int STATE_FIRST = -11;
+  localparam int STATE_FIRST = -1;
 
-  task automatic bist_result_pair(fault_pkg::macro_record array, realtime start_after, realtime done_after);
+  task automatic bist_result_pair(fault_pkg::macro_record array, realtime done_after);
     string       late_bits[2] = '{"u_sync_core_status[3],u_sync_core_status[0]",
                                   "u_sync_core_status[2],u_sync_core_status[1]"};
     string       text;
@@ -2434,6 +2447,7 @@ module esino_tb;
     int          state_low;
     int          state_high;
     realtime     released;
+    realtime     initialized;
     realtime     started;
     realtime     done_at;
     logic [31:0] data;
@@ -2455,11 +2469,16 @@ module esino_tb;
         #1.0;
         ctrl.core_rst_n = 1'b1;
         released = $realtime;
-        #(core_period * 20.0);
-        if (mbist_done !== 1'b0 || mbist_fail !== 1'b0) ctrl.fail("mbist: done or fail high in a new BIST");
         fork
-          status_beside_bist_done(released + start_after + 10.0 * real'(3 * step + STATE_FIRST), state);
-          bist_started(array, released, started);
+          begin
+            first_write(model("u_pvc.u_tag"), released, initialized);
+            status_beside_bist_done(initialized + 256.0 * core_period + 10.0 * real'(step + STATE_FIRST), state);
+          end
+          begin
+            #(core_period * 20.0);
+            if (mbist_done !== 1'b0 || mbist_fail !== 1'b0) ctrl.fail("mbist: done or fail high in a new BIST");
+            bist_started(array, released, started);
+          end
         join
         state_text = {state_text, $sformatf(" %02h", state)};
         if (!(state[1:0] inside {2'd1, 2'd2}))
