@@ -12,9 +12,10 @@ was shown with a failing case. Findings DR-1 to DR-14 came from the first
 reading, and R2-1 to R2-4 from a second reading of the fixed plan.
 ECO-1 to ECO-5 came from the review of the change of release 1.1 (read
 clear of the error counters, ID 45534E02h), and R12-1 to R12-5 from the
-review of release 1.2 (a new layout with transition limits), and R20-1
+review of release 1.2 (a new layout with transition limits), R20-1
 to R20-4 from the review of release 2.0 (the release 1.2 function on a
-compact die). Every fix is part of
+compact die), and R21-1 to R21-5 from the review of release 2.1 (the
+clock crossings under synchronizer skew). Every fix is part of
 ``doc/specification.rst`` and ``doc/interface.rst``.
 
 The covering test is a run of the top-level testbench (``+test=NAME``), a
@@ -437,6 +438,71 @@ The findings are listed below.
        differs from commit 0df9892); run 48: bench 16 of 16, coverage
        99.17% and 97.92%, mutants 30 of 30 and 18 of 20, equivalence 6
        of 6
+   * - R21-1
+     - Checks written for two-edge chains fail on correct RTL once a
+       chain may take three edges: the ``spi`` run wants STATUS to read
+       03h in exactly one of seven reads across a core reset, and a Gray
+       check would fire when a held side clears its pointer in one edge.
+     - serious
+     - Every check and figure that counted two edges was listed and
+       restated for n or n+1 edges before the model went on, the Gray
+       check exempts the clear of a held side, and each failure on the
+       unchanged RTL was judged against the specification
+       (specification, section 19.2).
+     - ``spi``, ``flush`` and ``joins`` runs with the model on, seeds 1
+       to 20, on the release 2.0 RTL
+     - run 51: 24 of 240 runs failed with the release 2.0 checks (13
+       ``spi``, 10 ``flush``: checks too exact; 1 ``joins``: a fault of
+       the bench); after the restatement 240 of 240 on the release 2.1
+       sources
+   * - R21-2
+     - Done and fail of the BIST are set at one core edge and cross on
+       separate chains; with done at two edges and fail at three, STATUS
+       reads done without fail on a failing array for one link cycle.
+     - serious
+     - The link domain takes done three core cycles after it rises, from
+       three spare core-clock flops laid in metal (release 2.1,
+       specification, sections 19.4 and 19.7).
+     - ``mbist`` run, STATUS read stepped one link cycle at a time across
+       the rise of done on a failing array, each draw order forced;
+       ``make bench-on-2.0``; the sign-off fault entry of the pair
+     - run 51: release 2.0 reads 0Ah (done without fail) in every seed;
+       release 2.1 reads 12h 1Ah 1Ah and 12h 12h 1Ah; run 55: sign-off of the change, 30 checks passed, fault check passed alone (6 of 6)
+   * - R21-3
+     - A mutant proved harmless cannot also be a sign-off fault entry,
+       and the queue's own ports are the wrong boundary: mutant 90 lets
+       the fill queue present old words after a link reset.
+     - serious
+     - Only caught faults become fault entries. The four handshake faults
+       are caught at the queue's boundary by the handshake proof, and
+       mutant 90 also by the queue's unit bench, so each is a fault entry;
+       the two mutants stay survivors of the chip bench within the bar
+       (specification, section 19.6).
+     - ``make formal-handshake``, ``make formal-faults``, ``make
+       cdc-bench``; the sign-off fault entries
+     - run 53: each of the four fails ``handshake_1`` and ``handshake_2``
+       (mutant 90 also ``hold``, ``order`` and ``old``); the fill queue's
+       data miter with mutant 90 differs at step 38, three steps after a
+       write reset with a word stored
+   * - R21-4
+     - A metal-only change cannot add link-clock state, and the queues'
+       link sides run on the link clock.
+     - serious
+     - The spare flops were counted by clock net before the fix was
+       chosen; the fix needs core-clock flops only.
+     - ``make eco-spare-census``
+     - run 54: 148 spare flops, all on the core clock over 137 leaf nets;
+       the fix uses three of them
+   * - R21-5
+     - The bench cannot grow: coverage and mutants repeat it once per
+       mutant, and it already has the most runs allowed.
+     - serious
+     - The new checks go into the existing twelve runs; soak runs of a
+       fixed length stand outside the mutant path and run in CI and
+       ``make signoff``.
+     - ``make ci`` and the mutant check timed before and after
+     - run 51: twelve runs, 43.8 s before and 47.0 s after (7% over,
+       listed); run 57: CI 26 min 2 s against 6 min 13 s, the mutant check 1,472 s against 173 s, mostly the compiler
 
 2 Protocol model cases
 ======================
@@ -480,9 +546,19 @@ link cycles. Every case passed in the bench runs of run 05.
 
 The receiver's alignment after a link reset (DR-6) and the reset of the
 queues' stored words (R2-2) are fixed in the RTL and covered by the cases
-named in their rows. The points below remain open. Run 13 gives the
-figures and the reasoning for each surviving mutant.
+named in their rows. The points below remain open.
 
-* Two mutants survive the testbench (30 of 30 and 18 of 20 are caught),
-  and both are argued equivalent at the pins in the record of run 13.
-  12 lines and 11 branches are neither covered nor excluded.
+* Two mutants survive the chip bench, mutant 90 (the fill queue's
+  ``write_released`` stuck at 1) and mutant 102 (the answer queue's
+  ``read_ack`` never reset). The argument of run 13, which counted edges
+  between separate chains, is withdrawn. Both are caught at the queue's
+  boundary by the handshake proof and are sign-off fault entries
+  (run 53); neither changes a pin in the bench runs of run 51, and
+  neither has a proof of equivalence at the pins.
+* The bench takes 7% longer than in release 2.0 (run 51).
+* The ``flush`` run's restated fetch count accepts one Fetch where the
+  pair was fetched once, so a stale install in that case goes unseen.
+* The model gives a bit its extra edge however long before the edge it
+  changed, which the 7.0 ns crossing limit rules out in silicon, so the
+  queue checker holds each copied bit to the model's own two or three
+  edges rather than to the Gray neighbours of the pointer.

@@ -541,3 +541,42 @@ clean clone (run 50) wrote every view and passed every check against
 sign-off: the timing models of the three corners carried 84 port checks
 each with none failed, and every pin's transition limit lies between
 0.667 and 1.0 ns, as in release 1.2 (section 11.1).
+
+13 Release 2.1
+==============
+
+Release 2.1 is release 2.0 with one change that software can see: STATUS
+shows BIST done only when it can also show the result. The pins, their
+functions and timing budgets, the die, the pad positions, the supplies,
+the test procedures and the limits of section 11 are those of release
+2.0. The layout is release 2.0's with a metal-only change (specification,
+section 19).
+
+What software sees differently is listed below.
+
+.. table:: Release 2.1 against release 2.0 at the registers
+
+   ======================= ================================ ================================
+   Item                    Release 2.0 (revision 03h)       Release 2.1 (revision 04h)
+   ======================= ================================ ================================
+   ID                      45534E03h                        45534E04h
+   STATUS bit 3, BIST done set in the link domain from the  set from a copy of done taken
+                           core's done at the edge that     three core cycles (21.4 ns)
+                           sets fail                        after ``mbist_done`` rises
+   STATUS after BIST on a  one read in one link cycle       every read that shows done
+   failing array           around the rise of done can      shows fail (1Ah in state 2)
+                           show done without fail (0Ah)
+   ======================= ================================ ================================
+
+Software for release 2.0 parts that judges BIST from STATUS must read
+STATUS once more after the first read that shows done, and take the
+result from that second read. With release 2.1 the first read that shows
+done is final. The ``mbist_done`` and ``mbist_fail`` pins are unchanged in
+every release.
+
+Two rules that hold for every release are now stated as figures. Both
+reset pins must be low together for at least 5 ns to clear the count of
+Readys (interface, section 10); a shorter overlap may or may not clear
+it. A STATUS read whose command ends within one link cycle of the fall
+of ``core_rst_n`` can read 00h, 03h or 07h, since each synchronizer can
+take one edge more than another (interface, section 9.2).

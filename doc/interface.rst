@@ -231,8 +231,9 @@ chip has sent since power-on, this one included, modulo 256.  The first
 Ready after power-on therefore carries epoch 1, and each later Ready
 carries the epoch of the one before it plus 1.  A reset of either domain
 alone keeps the count.  Only a reset with both reset pins low at the same
-time clears it, for however short an overlap, and the chip then starts
-as at power-on.  The controller answers each Ready with a Start carrying
+time clears it, when both are low together for at least 5 ns, and the
+chip then starts as at power-on.  A shorter overlap may or may not clear
+it.  The controller answers each Ready with a Start carrying
 the same epoch.
 
 The chip drops every inbound message until it receives a Start whose
@@ -446,7 +447,13 @@ is set in the ``link_in_clk`` cycle after the one that captures the last
 beat of a Start with the epoch of the last Ready.  It is cleared as the
 second beat of each Ready is sent, at once by a link reset, and by the
 fifth rising edge of ``link_in_clk`` at or after the fall of
-``core_rst_n``.
+``core_rst_n``.  The core state, bit 2 and the reset reach STATUS through
+synchronizers of their own, each of which takes two or three link
+cycles, so a read across the fall of ``core_rst_n`` can see them change
+in either order.  A read whose command ends two or more link cycles
+after the fall returns 00h, and one that ends two or more cycles before
+it returns the value before the reset (07h while running).  Between
+these, the read can return 03h, as well as either of those values.
 
 A scrub read is requested SCRUB_INTERVAL + 2 core cycles after the one
 before it was granted, and waits for a free slot, so a value of 0 gives
@@ -543,8 +550,9 @@ other clock.
   release.  A low level during the reset does not count.  A core reset
   keeps the receiver's framing.  After either reset the receiver drops
   messages until Start.
-* Both reset pins low at the same time also clear the count of Readys
-  that gives the epoch (section 5).
+* Both reset pins low together for at least 5 ns also clear the count of
+  Readys that gives the epoch (section 5).  A shorter overlap may or may
+  not clear it.
 * The SPI target ignores ``spi_sck`` until it has seen ``spi_cs_n`` high.
 
 11 Test modes

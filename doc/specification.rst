@@ -502,19 +502,23 @@ and every 20 ns of it needs one more credit.
    ================================================================ ========
    Request on the inbound link, 2 beats                             20.0 ns
    Capture, framing and write into the request queue, 2 link cycles 20.0 ns
-   Write pointer into the core domain, 3 core cycles                21.4 ns
+   Write pointer into the core domain, 3 or 4 core cycles           21.4 to
+                                                                    28.6 ns
    Lookup, cycles 0 to 6                                            50.0 ns
-   Answer queue pointer into the link domain, 3 link cycles         30.0 ns
+   Answer queue pointer into the link domain, 3 or 4 link cycles    30.0 to
+                                                                    40.0 ns
    Answer on the outbound link, 2 beats, and transmit register      30.0 ns
-   Total                                                            171.4 ns
+   Total                                                            171.4 to
+                                                                    188.5 ns
    ================================================================ ========
 
-The loop is about 170 ns, or 9 request slots of 20 ns, so 9 credits keep
-the link busy on a stream of hits. Every miss and every joined request
-holds its credit until its fill has been answered. With 12 entries and 10
-joins outstanding, 22 credits are held and 31 are needed, so 32 credits
-(the whole 5-bit tag space) cover the loop at the largest accepted
-``MISS_ENTRIES``. More joins than that take credits from the hit stream
+Each pointer crossing takes one cycle more when a bit of its synchronizer
+resolves late (section 7.2). The loop is 171 to 189 ns, or 9 to 10
+request slots of 20 ns, so 10 credits keep the link busy on a stream of
+hits. Every miss and every joined request holds its credit until its
+fill has been answered. With 12 entries and 10 joins outstanding, 22
+credits are held and 32 are needed, so 32 credits (the whole 5-bit tag
+space) just cover the loop at the largest accepted ``MISS_ENTRIES``. More joins than that take credits from the hit stream
 and lower the rate only while the miss is outstanding.
 
 6.2 Throughput
@@ -665,10 +669,22 @@ pass Gray-coded pointers through ``sync_cell``, and through the
 synchronizers of the reset handshakes and of the status bits. Each
 crossing path carries a maximum delay of
 7.0 ns, the specification's limit for crossings and asynchronous inputs.
-This keeps every bit of one pointer within one core period of the others,
-so the receiving synchronizers never see two bits of a Gray-coded pointer
-change at once. The same limit applies from the reset, SPI and test pads
-to their synchronizers.
+This keeps every bit of one pointer within one core period of the others.
+The same limit applies from the reset, SPI and test pads to their
+synchronizers.
+
+A first stage that samples its input while it changes can resolve either
+way, so each chain passes a change in two or three edges of its own
+clock, independently of every other chain and of the other bits of its
+bus. A Gray-coded pointer changes one bit per source edge, so its copy is
+always the old value or the new one. When the source runs faster than the
+destination, a late bit can arrive together with the next change, and the
+copy then skips a value, which the queues allow: the read side compares
+the pointers only for inequality and loads one word a cycle, and the
+write side only counts the words in use. Two bits that change at one edge
+and cross on separate chains, such as the core state or the BIST result
+pair, can arrive one destination cycle apart, and each such pair is
+handled in section 8.2 or section 19.4.
 
 The read side of each queue copies the head word into a register of its
 own domain, so the crossing ends at that register. The word leaves the
@@ -796,13 +812,14 @@ queued when the core enters state 3, and never in BIST. While
 BIST, which only a core reset ends.
 
 The state crosses into the link domain through a two-flop synchronizer
-per bit. The changes from 0 to 1, from 1 to 3 and from 3 to 1 change one
-bit. The change from 1 to 2 and the change from 3 to 0 at a core reset
-change both bits, which can arrive one link cycle apart and show a
-passing code, 3 at the change from 1 to 2. The link domain therefore
-takes a state only when two consecutive samples agree. This hides the
-passing code from STATUS, the receiver and the register bridge, and
-delays every change by one link cycle.
+per bit, each of which takes two or three link edges. The changes from 0
+to 1, from 1 to 3 and from 3 to 1 change one bit. The change from 1 to 2
+and the change from 3 to 0 at a core reset change both bits, which can
+arrive one link cycle apart and show a passing code, 3 or 0 at the change
+from 1 to 2. The link domain therefore takes a state only when two
+consecutive samples agree. This hides the passing code from STATUS, the
+receiver and the register bridge, and the link domain takes each change
+three or four link edges after the core edge that made it.
 
 9 Modes
 =======
@@ -1427,19 +1444,32 @@ listed below.
                the failed way, answer from a good way
    spi         every register, status bytes, reads at the fastest spi_sck,
                STATUS read with a core reset falling from 3 link cycles
-               before to 3 after the end of the command (00h, then 03h
-               exactly once, then 07h, and no other code)
+               before to 3 after the end of the command (00h with the
+               fall 2 or more cycles before the end, 00h or 03h at 1
+               before, 00h, 03h or 07h at the end, 03h or 07h at 1
+               after, 07h at 2 or more after, and no other code)
    core_reset  core reset alone in mid-traffic with both queues partly full,
                a late fill, an access in the first cycle after, a core
                reset at 60 placements across the write of one answer
-               into the empty answer queue
+               into the empty answer queue, the link reset pin falling
+               inside the core reset (120 ns), overlapping it by 5 ns,
+               1 ns and 1 ps and after it by 2 ns and 150 ns with every
+               queue busy, then a full credit window answered once and
+               the epoch rule of the reset overlap
    link_reset  link reset during a fill, a request and an SPI write, two
                resets back to back, a late fill, an access in the first
                cycle after, a release inside a Fill with link_in_valid
                held high past the next Ready, four Fills cut by a link
                reset at 12 points and each line fetched exactly once more,
-               bursts of Fills that wrap the fill queue's pointers
-   mbist       memory BIST to done, and the load of the IR-drop check
+               bursts of Fills that wrap the fill queue's pointers, and
+               the core reset pin at the overlaps and gaps of the
+               core_reset run, link reset first
+   mbist       memory BIST to done, and the load of the IR-drop check; a
+               failing array, with STATUS read one link cycle at a time
+               across the rise of BIST done, done's and then fail's
+               synchronizer forced late, never done without fail; a
+               read across the change from state 1 to 2 with one state
+               bit forced late shows 1 or 2
    directed    writes into the three group-table copies, codewords of PVC
                and IOTLB installs in the macros, a single error at every
                bit of both codewords of both ways of one set, failed fills
@@ -1488,28 +1518,34 @@ ways.
 -------------------------
 
 Coverage and mutants are measured by sign-off over the testbench's
-twelve runs. The results of run 13 (``runs/13_closure_signoff.rst``) are
-given below.
+twelve runs, from release 2.1 with the synchronizer model of section 19.1
+in every run, on the release 2.1 sources. The results of run 57 are
+given below, beside those of release 2.0 (run 48).
 
-.. table:: Coverage and mutants, run 13
+.. table:: Coverage and mutants, run 57
 
-   ======================= =========== ======== ========
-   Measure                 Result      Percent  Floor
-   ======================= =========== ======== ========
-   Lines                   1,431/1,443 99.17    90
-   Branches                515/526     97.91    90
-   Mutants, all modules    30/30       100.0    85
-   Mutants, control logic  18/20       90.0     70
-   ======================= =========== ======== ========
+   ======================= =========== ======== ======== ===========
+   Measure                 Result      Percent  Floor    Release 2.0
+   ======================= =========== ======== ======== ===========
+   Lines                   1,445/1,453 99.45    90       99.17
+   Branches                524/530     98.87    90       97.92
+   Mutants, all modules    30/30       100.0    85       100.0
+   Mutants, control logic  18/20       90.0     70       90.0
+   ======================= =========== ======== ======== ===========
 
 Before the ``directed`` run joined the testbench, 21 of 30 and 14 of 20
 mutants were caught (run 06). Two code points are excluded from coverage
-with their reasons in ``signoff/esino_iommu.toml``. The STATUS sweep of
-the ``spi`` run catches the mutant that takes out the filter on the core
-state, which survived up to run 12. The two mutants that survive, one
-that keeps the fill queue's write side released and one that leaves the
-answer queue's read acknowledge without a reset, are shown equivalent at
-the pins in the record of run 13.
+with their reasons in ``signoff/esino_iommu_c.common.toml``, and three
+mutants of the draw were proved equivalent and replaced. Mutant 24,
+which takes out the filter on the core state (section 8.2), survived the
+restated ``spi`` check (run 54) and is caught by the ``mbist`` run's
+read, which steps one link cycle at a time across the start of BIST.
+Mutants 90 and 102, the fill queue's ``write_released`` stuck at 1 and
+the answer queue's ``read_ack`` never reset, change no pin in the bench
+runs (run 51). Both break the queue's reset handshake at its own ports,
+are caught by the handshake proof and are sign-off fault entries
+(section 19.6). The argument of run 13, which counted edges between
+separate chains, is withdrawn.
 
 15 RTL freeze
 =============
@@ -1882,3 +1918,336 @@ Three more rules follow from the first sign-off of the compact die
 
 The pad-limited outline routed and timed with these rules, so the larger
 outline of section 18.1 was not taken.
+
+
+19 Release 2.1
+==============
+
+Release 2.1 is release 2.0 with one fault of a clock crossing mended and
+the ID set to 45534E04h. In release 2.0 a STATUS read could show BIST
+done without BIST fail on a failing array for one link cycle, because
+the two bits are set at one core edge and cross on synchronizers of their
+own, each of which can take two or three link edges. From release 2.1 on
+the link domain takes done three core cycles after it rises (section
+19.4). The change needs three core-clock flops and is made as a
+metal-only change of the release 2.0 layout from its spare cells
+(section 19.6). Everything else is release 2.0's: pads, outline, grid,
+clocks, modes, constraints and limits.
+
+The main line of the repository is release 2.1. Its RTL and testbench
+changes are patches in ``eco/``, which make applies to a copy of the
+sources in ``build/eco/src``, and the files that build release 2.0's
+layout are unchanged, so make rebuilds release 2.0's database as the
+start of the change. Release 2.0 itself is built and signed off from its
+release commit, 25ee5c9, as release 1.2 is from 0df9892 (section 18).
+
+19.1 Synchronizer skew in simulation
+------------------------------------
+
+A first stage that samples a changing input, or that leaves reset with
+its input high, can resolve either way, so in silicon each chain of a
+``sync_cell`` takes two or three destination edges to pass a change,
+independently of every other chain and of every other bit of a bus.
+Until release 2.0 every simulation took exactly two.
+
+The testbench's synchronizer model (``tb/sync_skew.sv``) gives each bit
+of each chain one more edge on a drawn change, or at the end of its
+reset when its input is high. The draw is made per event from the run's
+seed and the instance name. A later change of a bit never overtakes an
+earlier one. ``+sync_skew_force=NAME[BIT]`` gives every change of the
+named chain the extra edge, and the bench can name chains while it runs,
+so that a check never rests on a seed. Sign-off reads the model as the
+simulation model of the kit flop ahead of the RTL, so its ``sync_cell``
+stands in for the RTL's in every RTL run of the bench, coverage and
+mutant checks. The netlists are flat and hold no ``sync_cell``, so the
+gate-level runs keep two plain flops a chain. Synthesis reads only
+``rtl/``, and the synthesized netlist of release 2.0 is the same file,
+byte for byte, with the model in place (run 51).
+
+19.2 Figures restated for two or three edges
+--------------------------------------------
+
+Every check of the testbench and every figure of this document and of
+``doc/interface.rst`` that counted two edges a chain was read again
+before the model went on. The ones that change are listed below, each
+restated for n or n+1 edges; the others already allowed the extra edge
+(the outbound window after a core reset of section 8.1, the fifth edge
+that clears STATUS bit 2, the MISO hold of 45 ns, the reset grace of
+200 ns of the bench, and the order check of the register reads around a
+link reset, whose offsets stand at least 20 ns apart).
+
+.. table:: Checks and figures restated
+
+   ============================ ========================= =========================
+   Check or figure              Two edges a chain         n or n+1 edges
+   ============================ ========================= =========================
+   ``spi`` run, STATUS read     00h, then 03h exactly     by the fall's offset from
+   across the fall of           once, then 07h            the end of the command:
+   ``core_rst_n``                                         00h at -2 or earlier,
+                                                          00h or 03h at -1, any of
+                                                          the three at 0, 03h or
+                                                          07h at +1, 07h at +2 or
+                                                          later (interface 9.2)
+   ``flush`` run, fetches of a  2                         2, or 1 when the pair was
+   pair ahead of a Flush                                  fetched once
+   Epoch after both reset pins  1 after any overlap       1 after an overlap of
+   low                                                    5 ns or more, 1 or the
+                                                          next after a shorter one
+                                                          (interface 5 and 10)
+   Credit loop of a hit         171.4 ns, 9 credits       171.4 to 188.5 ns, 10
+   (section 6.1)                                          credits
+   Core state in the link       arrives one cycle later   three or four link edges
+   domain (section 8.2)                                   after the core edge
+   Gray pointer copy (7.2)      never two bits at once    old or new value; a late
+                                                          bit can arrive with the
+                                                          next change
+   ============================ ========================= =========================
+
+With the model on and the checks as they stood in release 2.0, 24 of the
+240 runs of seeds 1 to 20 failed on the unchanged release 2.0 RTL (run
+51): 13 ``spi`` runs on the STATUS count, 10 ``flush`` runs on the fetch
+count and one ``joins`` run, in which a page used earlier in the run
+shared the test page's first-level word, so that its fetches were counted
+from the start of the run. Each passed with the model off on the same
+seed. The first two were checks too exact for the part and were
+restated; the third was a fault of the bench, which now counts from the
+start of the test. None was a fault of the part. After the restatement
+the same 240 runs passed but for the 20 ``mbist`` runs, which fail on the
+fault of section 19.4, and all 240 pass on the release 2.1 sources.
+
+19.3 Checks by crossing kind
+----------------------------
+
+Sign-off's crossing check proves the structure only: every signal from
+the other domain enters a two-flop chain, and every queue word is read
+under a synchronized Gray pointer. The other properties of each crossing
+are checked as listed below. The checks of the chip bench's runs run in
+every RTL run under the model of section 19.1, so the coverage and mutant
+checks repeat them too. The queue checker is bound into every queue,
+which sign-off's bench may not do, so it runs in the project's own builds
+of the chip bench (``make soak``) and in the queue's unit bench.
+
+.. table:: Checks by crossing kind
+
+   ================= ============================ ===================================
+   Kind              Crossings                    Check
+   ================= ============================ ===================================
+   Gray coding       the write and read pointers  the checker bound into every queue
+                     of the five queues           (``tb/cdc_checks.sv``): at most one
+                                                  bit of a pointer changes at a
+                                                  source edge while neither side is
+                                                  held, and each bit of the copy is
+                                                  the pointer's bit as sampled two
+                                                  or three edges before; the proof
+                                                  ``gray`` (section 19.5)
+   Data stability    the words of the five        the same checker: a word is not
+                     queues                       changed or written again from its
+                                                  write until the read side copies
+                                                  it, and the read side presents
+                                                  only unread words; the proofs
+                                                  ``order`` and ``old``
+   Reconvergence     each queue's reset           the proofs ``release``, ``hold``
+                     handshake                    and ``handshake``; the queue's
+                                                  unit bench (``make cdc-bench``)
+                     core state, two bits         the ``mbist`` and ``spi`` runs
+                                                  (section 8.2)
+                     BIST done and fail           the ``mbist`` run, both draw
+                                                  orders forced (section 19.4)
+                     SPI pins, three bits         the ``spi`` run under the model,
+                                                  with the MISO hold check
+   Reset domains     both reset pins, either      the ``core_reset`` and
+                     order, any overlap, with     ``link_reset`` runs, the unit
+                     traffic                      bench's reset episodes and the
+                                                  proofs, whose resets fall at any
+                                                  time
+   Pulse width       reset pins, at least         ``make cdc-short-reset`` and the
+                     100 ns; both reset pins      proofs' short-reset cases show
+                     low together, at least       the fault that a shorter reset
+                     5 ns for the Ready count;    gives; the epoch check of the
+                     ``spi_sck`` at its fastest   reset runs; the ``spi`` run
+   ================= ============================ ===================================
+
+The soak runs of the model stand outside the sign-off bench, so that its
+time and its twelve runs stay as they were for the coverage and mutant
+checks: ``make soak`` runs the ``spi``, ``core_reset``, ``link_reset``
+and ``directed`` runs at eight seeds, and ``make cdc-soak`` the queue's
+unit bench at eight seeds. CI and ``make signoff`` run both.
+
+19.4 The BIST result pair
+-------------------------
+
+The memory BIST sets done and fail at one core edge, and both go to the
+link domain on ``u_sync_core_status`` with the core state, one chain a
+bit. When done's chain takes two link edges and fail's three, a STATUS
+read in that link cycle returns BIST done without fail on a failing
+array (0Ah in state 2), which the interface does not allow: a read that
+shows done shows the result. The ``mbist`` run reads STATUS one link
+cycle at a time across the rise of done on a failing array, first with
+done's chain forced late and then fail's, and fails on release 2.0 (run
+51).
+
+From release 2.1 the link domain takes done from the last of three core
+flops (``bist_done_delay``) that follow the BIST's done. Fail reaches its
+first synchronizer stage at most 7.0 ns after the edge that set it (the
+crossing limit of section 7.2) and is held there from the first link
+edge after it, or from the next when that first sample resolves late,
+which is at most 17.0 ns after the edge plus the flop's sampling window.
+Done reaches its first stage three core cycles, 21.4 ns, after that edge
+at the earliest, so it is sampled high only after fail is, however either
+chain resolves. The pins ``mbist_done`` and ``mbist_fail`` are taken
+before the delay and are unchanged.
+
+19.5 Proofs of the queue
+------------------------
+
+The queue ``cdc_fifo`` alone is proved with SymbiYosys (``make formal``)
+at ADDR_BITS 1 and 2, with two free-running clocks, each rising at most
+twice between two rises of the other, which covers 7.142 ns against
+10 ns. Each bit of each chain passes a change in two or three edges of
+its own clock, chosen freely per change, and never overtakes an earlier
+change. Each reset, once asserted, covers at least 10 rising edges of
+both clocks and falls at any time relative to the other reset and to
+traffic. This is the interface's minimum of 100 ns on each reset pin with
+both clocks running, since the reset synchronizers assert at once and
+release two or three own edges after the pin.
+
+The queue never examines the data that it carries. ``write_data``
+reaches only the storage words and the head register, and no control
+decision depends on a stored value. One tracked word among words written
+as zero, pushed at a freely chosen position, shows any loss, doubling,
+reordering or stale read of any push, so a width of one bit stands for
+every width. The pointers and their Gray code work alike from one address
+bit up, and the proofs at one and two address bits reach the empty and
+full queue and a full pointer wrap, which are the cases of the 2- to
+64-place queues of the chip. The reset assumption involves no data and
+leaves this argument as it is.
+
+.. table:: Properties of the queue
+
+   ========== ================================================= ============
+   Property   Statement                                         Result
+   ========== ================================================= ============
+   release    each side is free from its 17th own rising edge   unbounded,
+              after the later of both resets ends               both widths
+   hold       neither side moves a pointer while the other is   unbounded,
+              held                                              both widths
+   gray       a pointer changes at most one bit at an own edge  unbounded,
+              while neither side is held; the clear of a held   both widths
+              side is exempt
+   order      no word is lost, doubled or reordered between     unbounded,
+              resets                                            both widths
+   old        no word written before a reset of either side is  unbounded,
+              read after it, but for a copy made before the     both widths
+              reset reached the read side (section 8.1)
+   handshake  a side's released flag rises only after the other unbounded,
+              side has answered this side's latest reset with   both widths
+              an acknowledge, and after the echo of it was seen
+              at two own edges in a row; a side takes a word
+              only while released and not seeing the other
+              side held, and sees the other side released only
+              after it was
+   ========== ================================================= ============
+
+Every property is proved unbounded by property-directed reachability, so
+no depth limits it; a cover shows a full pointer wrap followed by the
+tracked word at index twice the depth in 60 steps at both widths. A
+release bound of 16 edges fails. Each property fails on a bad input of
+its own (``make formal-bad``), and a property that no engine decides
+within its time-out fails the target. With a reset of one own edge the
+``old`` and ``order`` properties fail at steps 35 and 41: the read side
+reads a slot that was never written, as the unit bench showed (run 52).
+Run 53 gives the times.
+
+19.6 Faults of the reset handshake
+----------------------------------
+
+Four faults of the queues' reset handshake passed every bench run up to
+release 2.0: two mutants of sign-off's draw, mutant 90 (the fill queue's
+``write_released`` stuck at 1) and mutant 102 (the answer queue's
+``read_ack`` never reset), and two faults made by hand (``write_ack``
+without reset, and the released flag set on the echo alone). Release 1.0
+argued the two mutants harmless at the pins by counting edges between
+separate chains (run 13), which the skew model does not allow. What each
+fault now meets is listed below (runs 51 to 53).
+
+.. table:: Faults of the reset handshake
+
+   ================================ ================ ================ ================
+   Fault                            Chip bench       Unit bench       Proofs
+   ================================ ================ ================ ================
+   ``write_released`` stuck at 1    passes           caught: a word   ``handshake``,
+   (mutant 90)                                       written before   ``hold``,
+                                                     a write reset    ``order``, ``old``
+                                                     read after it
+   ``read_ack`` never reset         passes           passes           ``handshake``
+   (mutant 102)
+   ``write_ack`` without reset      passes           passes           ``handshake``
+   released on the echo alone       passes           caught only with ``handshake``
+                                                     resets under the
+                                                     minimum
+   ================================ ================ ================ ================
+
+The chip bench cannot see them from the pins. With mutant 90 the fill
+queue offers its stale head three core edges after a link reset at the
+earliest, while ``link_rst`` rises within two or three, and the core
+frees every entry while ``link_rst`` is high, so the stale words drain
+with no entry waiting. The other three move a side's release or the
+rise of ``write_ready`` by one cycle at the end of a handshake, when
+nothing is queued. Each of them breaks the handshake of section 8.1 at
+the queue's own ports, however: the side releases on an acknowledge that
+answered an earlier reset, or on one sample of the echo. So each fault
+is a sign-off fault entry that must fail ``make formal-handshake``, and
+mutant 90 also fails the unit bench. The two mutants stay survivors of
+sign-off's mutant check, which runs the chip bench only, within its bar.
+
+19.7 The metal-only change
+--------------------------
+
+The patched RTL is synthesized as release 2.0 was, and sign-off's
+equivalence check compares it with the release 2.0 layout
+(``make eco-cones``). The next state of 4 of 12,152 registers differs:
+bits 2:0 of the bridge's ``result_data``, which carry the ID, and the
+first stage of the BIST done synchronizer. The spare flops of release
+2.0, 148 in all, are on the core clock alone, spread over 137 leaf nets
+(``make eco-spare-census``), so a change that needs core-clock flops only
+can be made in metal. The edit is listed below. Gate names are those of
+the release 2.0 database, and the edit stops if a gate there does not
+have the cell and inputs that it expects.
+
+.. table:: Edit of release 2.1
+
+   ======================== ================================== ==============================
+   Function                 Change in the release 2.0 logic    Spare cells
+   ======================== ================================== ==============================
+   ``bist_done_delay[2:0]`` three flops from the BIST's done;  three scan flops of groups 32
+                            the last drives the data pin of    and 33 on their own clock
+                            the done synchronizer's first      leaves, 80 to 116 um from the
+                            stage                              synchronizer, with scan select
+                                                               and scan data kept tied low
+   their reset              the core reset from a tree net     one buffer of group 32
+                            with a load to spare and no wire
+                            above Metal5
+   ID bits 0 and 1 to 0     the select of address 00h on each  a spare tie-low net of group
+                            bit's gate is tied low             33, 3 and 4 um away
+   ID bit 2 to 1            the select of address 00h joins    one MUX2 of group 33, 56 um
+                            that bit's gate through a          away
+                            multiplexer
+   ======================== ================================== ==============================
+
+Every core reset net near the new flops already drives the fanout limit
+of 8, and the upper nets of the reset tree run on TopMetal1, which the
+change keeps, so the reset reaches the spare buffer on a branch of about
+980 um on Metal1 to Metal5. The three flops are not on a scan chain.
+Five spare cells are used and 1,105 remain.
+
+No cell is added, removed, moved or resized, and filler and decap stay
+where they are. As for release 1.1 (section 16.2), the router works on a
+copy of the design in which every other net is held as fixed special
+wiring: the 16 changed nets are routed whole, and 12 held nets were given
+back to the router in a second round where they blocked the way to a pin.
+The masks that change are Metal1 to Metal5 and Via1 to Via4, 9 of the 32
+in the GDS; TopVia1, TopMetal1, TopVia2, TopMetal2 and every base layer
+are unchanged (``make eco-masks`` and sign-off's frozen check). Metal
+fill is drawn again on Metal1 to Metal5 and kept as released on the other
+layers. ``make picture-eco`` draws the changed wires over the cells
+(``doc/images/layout_r21.png``).

@@ -53,3 +53,10 @@ run,record,stage,miss_entries,cells,core_um,wns_core_ns,tns_core_ns,wns_link_ns,
 48,48_c_signoff.rst,sign-off,4,60287,1900.32 x 1425.06,0.177,0.000,3.131,1.054,0.080,0,0,1249893,make signoff-2.0 of fe40a30 from a clean clone: SIGNOFF PASS (28 checks; lock not applicable outside the workspace); every own check passed; setup +0.158 and hold +0.070 ns with fill; IR 0.293%; power 123.3 mW
 49,49_earlier_signoff.rst,sign-off,4,,,,,,,,,,,make earlier-signoff of 4c55759 from a clean clone: releases 1.0 (28 checks) and 1.1 (29; frozen 11 of 11) SIGNOFF PASS from 352299d; both GDS equal to the released ones
 50,50_c_release.rst,release,4,60287,1900.32 x 1425.06,0.177,0.000,3.131,1.054,0.080,0,0,1249893,make release of 25ee5c9 from a clean clone: SIGNOFF PASS at the release bars (30 checks with the lock; record 19 of 19); DEF and GDS equal to runs 47 and 48; every own and hand-off check passed; extra DRC rules beside it 863 rules and 0 markers
+51,51_bench_skew.rst,bench,4,,,,,,,,,,,bench under synchronizer skew: 24 of 240 runs failed on the release 2.0 RTL with the 2.0 checks (too exact or a bench fault); after restating 240 of 240 on 2.1; the BIST result pair fails on 2.0 in every seed
+52,52_queue_bench.rst,bench,4,,,,,,,,,,,queue unit bench and checker: cdc-bench 14 of 14 and cdc-soak 56 of 56 with resets at the minimum; a one-edge reset reads an unwritten slot
+53,53_queue_proofs.rst,proof,4,,,,,,,,,,,cdc_fifo proofs at 1 and 2 address bits all unbounded (make formal 345 s); the four handshake faults fail the handshake proof
+54,54_r21_eco.rst,eco,4,60287,1900.32 x 1425.06,0.167,0.000,,,0.080,0,0,1249893,metal-only change from 5 spares; first sign-off FAIL (crossings entry, bench comparison, flop model of gate-level runs); trials after the fixes passed bench, coverage, mutants, gatesim and faults
+55,55_r21_signoff.rst,sign-off,4,60287,1900.32 x 1425.06,0.167,0.000,,,0.080,0,0,1249893,sign-off of release 2.1 with --record: 30 checks passed; faults failed under make's dry-run flag and passed alone 6 of 6; IR 0.299%; power 126.2 mW
+56,56_signoff_all_attempt.rst,sign-off,4,,,,,,,,,,,make signoff of every release from a clean clone stopped for memory and time; releases 2.0 and 1.2 rebuilt their GDS equal to the released ones
+57,57_ci.rst,ci,4,,,,,,,,,,,.ci/run on a clean clone of c265cb6: exit 0 in 26 min 2 s; mutants 30 of 30 and 18 of 20

@@ -18,21 +18,21 @@ esino_iommu,timed_endpoints,74519
 esino_iommu,wire_length_um,4.76524e+06
 esino_iommu_c,bench_hit_bound_link_cycles_per_request,2
 esino_iommu_c,bench_link_cycles_per_request,2
-esino_iommu_c,bench_mixed_link_cycles_per_request,21.467
+esino_iommu_c,bench_mixed_link_cycles_per_request,23.145
 esino_iommu_c,cell_area_um2,1.24989e+06
 esino_iommu_c,core_area_um2,2.70807e+06
 esino_iommu_c,die_area_um2,6.01347e+06
 esino_iommu_c,excepted_endpoints,1524
 esino_iommu_c,exceptions,28
-esino_iommu_c,hold_slack_ns,0.079944
+esino_iommu_c,hold_slack_ns,0.079945
 esino_iommu_c,max_delays_ns,7
 esino_iommu_c,multicycles,3
 esino_iommu_c,period_ns,7.142
-esino_iommu_c,power_mw,123.342
-esino_iommu_c,setup_slack_ns,0.177422
-esino_iommu_c,synth_cells,40068
-esino_iommu_c,timed_endpoints,74519
-esino_iommu_c,wire_length_um,4.84507e+06
+esino_iommu_c,power_mw,126.235
+esino_iommu_c,setup_slack_ns,0.166559
+esino_iommu_c,synth_cells,40138
+esino_iommu_c,timed_endpoints,74537
+esino_iommu_c,wire_length_um,4.84682e+06
 esino_iommu_eco,bench_hit_bound_link_cycles_per_request,2
 esino_iommu_eco,bench_link_cycles_per_request,2
 esino_iommu_eco,bench_mixed_link_cycles_per_request,21.467

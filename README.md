@@ -7,12 +7,14 @@ SEC-DED on every array word, a triplicated self-correcting group table
 and a scrubber. It is one flat chip on IHP SG13G2: a 140 MHz core, a
 100 MHz source-synchronous link in and out, eleven SRAM macros and a
 68-pad ring. From release 1.2 on, every edge inside the chip is held to
-1.0 ns at the slow corner.
+1.0 ns at the slow corner, and from release 2.1 on every clock crossing
+is simulated with synchronizers that may take one edge more.
 
 ![Routed layout of the compact die](doc/images/layout.png)
 
 The picture shows the layout of release 2.0, the compact die, run 47
-(drawn by `make picture-final` from the final DEF): the six
+(drawn by `make picture-final` from the final DEF), which release 2.1
+keeps but for its metal change (`doc/images/layout_r21.png`, run 54): the six
 protection-vector macros on the west edge, the tag and four IOTLB macros
 on the east edge below the monitor keep-out, the logic in the central
 column between the inbound pads (north) and the outbound pads (south) and
@@ -21,27 +23,81 @@ die with the same floorplan (`doc/images/layout_r12.png`).
 
 ## Releases
 
-Four releases stand in this repository. The main line is release 2.0.
+Five releases stand in this repository. The main line is release 2.1, a
+metal-only change of release 2.0's layout, whose database make rebuilds
+from the unchanged sources of this line as the start of the change.
 Releases 1.0 and 1.1 are built and signed off from commit 352299d, the
 last that holds their sources, constraints, flow and sign-off
-configuration, and release 1.2 from its release commit 0df9892: make
-unpacks each commit whole into a folder of its own (`build/earlier`,
-`build/r12`) and runs its own Makefile there (`earlier.mk`), so no file of
-a later release reaches an earlier one, and each GDS is compared with the
-released one byte for byte.
+configuration, and releases 1.2 and 2.0 from their release commits
+0df9892 and 25ee5c9: make unpacks each commit whole into a folder of its
+own (`build/earlier`, `build/r12`, `build/r20`) and runs its own Makefile
+there (`earlier.mk`), so no file of a later release reaches an earlier
+one, and each GDS is compared with the released one byte for byte.
 
 | Release | Commit | Layout | Built and signed off by | Runs |
 |---|---|---|---|---|
 | 1.0 | fb72b93 (layout and views); 9bd3f28 to 352299d reproduce it | the chip of the specification | `make release-1.0`, `make earlier-signoff` | 14, 15, 16, 28, 31 |
 | 1.1 | a6fbbdd; 352299d reproduces it | 1.0 with a metal-only change: error counters cleared by a read, ID 45534E02h | `make release-1.1`, `make earlier-signoff` | 17 to 21, 28, 31 |
 | 1.2 | 0df9892 | a new layout of the 1.1 function with every edge held to 1.0 ns, ID 45534E03h | `make release-1.2`, `make r12-signoff` | 22 to 27, 29 to 32, 41 |
-| 2.0 | 25ee5c9 | the 1.2 function on a compact, pad-limited die, 18% less silicon | `make release`, `make signoff-2.0` | 33 to 40, 42 to 48, 50 |
+| 2.0 | 25ee5c9 | the 1.2 function on a compact, pad-limited die, 18% less silicon | `make release-2.0`, `make r20-signoff` | 33 to 40, 42 to 48, 50 |
+| 2.1 | this line | 2.0 with a metal-only change: STATUS shows BIST done only with its result, ID 45534E04h | `make release`, `make signoff-2.1` | 51 to 56 |
 
-`make signoff` runs `make signoff-2.0`, `make r12-signoff` and
-`make earlier-signoff`. Run 31 ran the form it had before release 2.0
-once from a clean clone of 98e6922, for releases 1.2, 1.0 and 1.1; the
-present form has not yet run in one invocation: runs 48, 41 and 49 ran
-its three parts from clean clones.
+`make signoff` runs `make signoff-2.1`, `make r20-signoff`,
+`make r12-signoff` and `make earlier-signoff`. This form has not run in
+one invocation: run 56 started it from a clean clone and stopped it for
+memory and time after releases 2.0 and 1.2 had rebuilt their GDS, both
+equal to the released ones. Release 2.1's sign-off ran in the working
+tree (run 55), and the last sign-offs of the other releases are runs 48,
+50, 41 and 49.
+
+## Release 2.1
+
+Release 2.1 is release 2.0 with one fault of a clock crossing mended.
+The memory BIST sets done and fail at one core edge, and both cross to
+the link domain on synchronizers of their own, each of which takes two
+or three link edges; in release 2.0 a STATUS read could therefore show
+BIST done without fail on a failing array. From release 2.1 the link
+domain takes done three core cycles after it rises, from three spare
+core-clock flops of the release 2.0 layout wired in metal (specification,
+section 19; interface, section 11). The ID reads 45534E04h. Pins, die,
+pads, clocks, modes, constraints and limits are release 2.0's, and
+software sees only the ID and the STATUS change (integration notes,
+section 13).
+
+The fault was found by the bench under a synchronizer model that gives
+each bit of each chain one more edge, drawn per event from the seed or
+forced by name (`tb/sync_skew.sv`), which every RTL run of the bench
+now uses. Checks written for two-edge chains were restated for two or
+three edges first, and the 20-seed run on the unchanged release 2.0 RTL
+judged each failure (run 51). Beside the bench, the queue's unit bench
+(`make cdc-bench`, `make cdc-soak`, run 52) and unbounded proofs of the
+queue at one and two address bits (`make formal`, run 53) cover Gray
+coding, data stability, the reset handshake and reset-domain crossings;
+the four faults of the queues' reset handshake that passed every earlier
+bench fail the handshake proof and are sign-off fault entries.
+
+**Release 2.1 is not signed off.** Its sign-off (run 55) passed 30
+checks, the frozen check, equivalence, DRC, LVS, timing, IR drop, bench,
+gate-level runs, coverage and mutants among them, and failed the fault
+check: that run was started under make's dry-run flag, which its fault
+commands inherited. The fault check alone passed 6 of 6 entries on the
+present sources (run 55). `make release` of release 2.1 from a clean
+clone has not run, so its hand-off views are not yet written or
+checked. CI passed on a clean clone in 26 minutes (run 57).
+
+| Target | Specification | Release 2.1 | Run | Release 2.0 |
+|---|---|---|---|---|
+| Function | STATUS never shows BIST done without fail; ID 45534E04h | `mbist` run passes both draw orders; fails on release 2.0 (`make bench-on-2.0`) | 51, 57 | reads 0Ah on a failing array |
+| Metal-only | no cell added, removed, moved or resized | 0, 0, 0, 0; frozen check 11 of 11; 9 of 32 masks (Metal1 to Metal5, Via1 to Via4); 19 nets rerouted; 5 spares used | 54, 55 | not applicable |
+| Setup, slow corner | at least +0.10 ns | +0.167 ns | 55 | +0.177 ns |
+| Hold, fast corner | at least +0.05 ns | +0.080 ns | 55 | +0.080 ns |
+| Static IR drop | 1.6% at the BIST load | 0.299% (3.59 mV) | 55 | 0.293% |
+| Power | at the BIST load | 126.2 mW (estimate; the mbist run now runs six more BISTs) | 55 | 123.3 mW |
+| DRC, LVS | no violation | 0 markers; LVS pass | 55 | 0; pass |
+| Coverage, mutants | 90%; 85% and 70% | 99.45% and 98.87%; 30 of 30 and 18 of 20 | 57 | 99.17% and 97.92%; 30 of 30 and 18 of 20 |
+| Fault entries | each fails its check | 6 of 6 in a run of their own; 0 of 5 in run 55 (dry-run flag) | 55 | none |
+| Queue proofs | unbounded where possible | 12 proofs unbounded at one and two address bits, wrap cover at 60 steps | 53 | none |
+| CI | about 20 minutes | 26 min 2 s | 57 | 6 min 13 s |
 
 ## Release 2.0
 
@@ -266,52 +322,60 @@ around each read, at saturation too.
 ## Building and testing
 
 The test command is `make ci` (what `.ci/run` runs after installing its
-packages, three targets side by side). For release 2.0 it runs the
-sign-off command's lock, design, bench, coverage and mutant checks, the
-group table's and the register block's own benches, the flow through
-global placement, the equivalence check of the placed netlist, the early
-sign-off of the placed design, a four-state reset simulation and the
-floorplan check of the compact die with its failing case, and the `spi`
-run of the bench on the release 1.1 RTL, which must fail on the ID
-(`make bench-on-1.1`). For release 1.2 it runs, from its commit, the
-bench checks that CI ran on it (`make r12-ci`), and for releases 1.0 and
-1.1, from theirs, the bench checks that CI ran before release 1.2
-(`make earlier-ci`), among them the two tests of release 1.1 that must
-fail on release 1.0.
+packages, three targets side by side). For release 2.1 it runs the
+sign-off command's lock, design, bench, coverage and mutant checks on
+the release 2.1 sources (`make eco-source` copies `rtl/` and `tb/` with
+the patches of `eco/` applied), the group table's and the register
+block's own benches, the flow through global placement, the equivalence
+check of the placed netlist, the early sign-off of the placed design, a
+four-state reset simulation and the floorplan check with its failing
+case, the soak runs of the chip bench under the synchronizer model with
+the queue checker bound in (`make soak`), the queue's unit bench and soak
+(`make cdc-bench`, `make cdc-soak`) and the short-reset case that must
+fail (`make cdc-short-reset`), the `spi` run on the release 1.1 RTL,
+which must fail on the ID (`make bench-on-1.1`), and the `mbist` run on
+the release 2.0 RTL, which must fail on the BIST result pair
+(`make bench-on-2.0`). For releases 2.0 and 1.2 it runs, from their
+commits, the bench checks that CI ran on them (`make r20-ci`,
+`make r12-ci`), and for releases 1.0 and 1.1, from theirs, the bench
+checks that CI ran before release 1.2 (`make earlier-ci`).
 
-`make signoff-2.0` runs the whole flow to the filled GDS with seal ring,
-the whole sign-off and the project's own checks (spare cells, decap and
-filler, scan shift on the final netlist, timing and transitions with
-metal fill, flow timing against sign-off, and the transitions of every
-net with the test trees free, `make check-slew`), and writes the run's
-figures to `runs/signoff.csv`. `make r12-signoff` rebuilds and signs off
-release 1.2 from its commit with its own checks and floorplan check, and
-compares its GDS with the released one; `make earlier-signoff` does the
-same for releases 1.0 and 1.1. `make census` counts the placed cells by
-kind, and `make region-report` gives cell density and routing demand by
-floorplan region at global routing. The kit's extra DRC rules run apart,
-in `signoff/esino_iommu_c_extra_drc.toml`, and the drop without decap in
-`signoff/esino_iommu_c_no_decap.toml` after `make no-decap`.
+`make signoff-2.1` rebuilds release 2.0's database, makes the change
+(`make eco`), runs the whole sign-off with `signoff/esino_iommu_c.toml`
+and writes the figures to `runs/signoff.csv`, then runs the project's
+own checks on the changed database (spare cells against the used list,
+decap and filler, scan shift on the final netlist, timing and
+transitions with metal fill, flow timing against sign-off, masks against
+release 2.0, each with its failing case), the soak runs, the queue's bad
+inputs and the proofs (`make formal`, `make formal-bad`,
+`make formal-faults`). `make r20-signoff`, `make r12-signoff` and
+`make earlier-signoff` rebuild and sign off releases 2.0, 1.2, 1.1 and
+1.0 from their commits with their own checks and floorplan checks, and
+compare each GDS with the released one. `make census` counts the placed
+cells by kind, and `make region-report` gives cell density and routing
+demand by floorplan region at global routing. The kit's extra DRC rules
+run apart, in `signoff/esino_iommu_c_extra_drc.toml`, and the drop
+without decap in `signoff/esino_iommu_c_no_decap.toml` after
+`make no-decap`, both on the release 2.0 database.
 
-`make release` runs the sign-off of release 2.0 at the release bars,
+`make release` runs the sign-off of release 2.1 at the release bars,
 where nothing may be open and the figures are compared with
-`runs/signoff.csv` but not written, then the project's own checks, the
-floorplan and scan target check, and `make handoff` with every hand-off
-check. `make handoff` writes the hand-off views to
-`build/esino_iommu_c/handoff/` (integration notes, sections 8 and 12):
-the filled GDS and its checksum, a LEF abstract, the routed netlist with
-and without supply pins, the pad order, SPEF at the nominal, maximum and
-minimum RC corners, the constraints of each mode with their limits, a
-Liberty timing model for each of the slow, typical and fast corners with
-a transition limit on every pin, and the register map. The GDS checksum
-is written only against a passed sign-off of the same build, so
-`make handoff` follows `make signoff-2.0` or `make release`.
-`make check-handoff` runs the checks alone, `make pad-table` writes the
-pad table of the integration notes from the pad order view, and
-`make pad-moves` the move of each pad from the die of releases 1.0 to
-1.2. `make release-1.0`, `make release-1.1` and `make release-1.2` run
-the release of the earlier releases from their commits. `make model`
-runs the protocol models.
+`runs/signoff.csv` but not written, then the project's own checks and
+`make handoff` with every hand-off check on the changed database.
+`make handoff` writes the hand-off views (integration notes, sections 8
+and 13): the filled GDS and its checksum, a LEF abstract, the routed
+netlist with and without supply pins, the pad order, SPEF at the
+nominal, maximum and minimum RC corners, the constraints of each mode
+with their limits, a Liberty timing model for each of the slow, typical
+and fast corners with a transition limit on every pin, and the register
+map at revision 04h. The GDS checksum is written only against a passed
+sign-off of the same build, so the views follow `make signoff-2.1` or
+`make release`. `make pad-table` writes the pad table of the integration
+notes from the pad order view, and `make pad-moves` the move of each pad
+from the die of releases 1.0 to 1.2. `make release-1.0`,
+`make release-1.1`, `make release-1.2` and `make release-2.0` run the
+release of the earlier releases from their commits. `make model` runs
+the protocol models.
 
 The project needs the installed `signoff` command, which is its sign-off,
 and the synthesis, layout, simulation and equivalence tools named in
@@ -324,12 +388,14 @@ earlier releases. Everything else is built from this repository.
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog of the chip, one module per file |
-| `tb/` | self-checking testbench and reference model |
+| `tb/` | self-checking testbench, reference model, synchronizer model, the queue's unit bench |
+| `formal/` | proofs of the clock-crossing queue |
+| `eco/` | the change of release 2.1: RTL and bench patches, edit, make rules |
 | `model/` | protocol models |
 | `constraints/` | timing constraints by mode and interface |
 | `flow/` | layout scripts by stage |
 | `tools/` | tool bindings, synthesis script and tool notes |
 | `signoff/` | sign-off configuration and locked limits |
-| `earlier.mk` | make rules that build releases 1.0 and 1.1 from their commit |
+| `earlier.mk` | make rules that build releases 1.0 to 2.0 from their commits |
 | `doc/` | specification, interface, design review, integration notes, release notes of each release |
 | `runs/` | run table and run records |
