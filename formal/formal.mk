@@ -16,6 +16,10 @@ FORMAL_FAULTS := $(patsubst tests/cases/formal_fault_%.patch,%,$(wildcard tests/
 FORMAL_FAULT_TASKS   := release_1 release_2 hold_1 hold_2 handshake_1 handshake_2 gray_1 gray_2 \
                         old_1 old_2 order_1 order_2 miter_1 miter_2
 FORMAL_FAULT_SECONDS := 120
+# Every fault task runs at once. With fewer jobs than tasks, a task that
+# has found its counterexample waits for a job to write its trace behind
+# the queued proofs, and its time limit ends it as undecided (run 58).
+FORMAL_FAULT_JOBS    := $(words $(FORMAL_FAULT_TASKS))
 
 # Reset handshake check for the fault entries, one verdict line per task
 FORMAL_HANDSHAKE_TASKS   := handshake_1 handshake_2 hold_1 hold_2
@@ -69,7 +73,7 @@ formal-faults: $(FORMAL_SRC)
 	  cp formal/*.sv formal/queue.sby formal/summary.py $$folder/formal/; \
 	  patch -s $$folder/rtl/cdc_fifo.sv < tests/cases/formal_fault_$$name.patch || exit 1; \
 	  sed -i 's/^proof: timeout .*/proof: timeout $(FORMAL_FAULT_SECONDS)/' $$folder/formal/queue.sby; \
-	  (cd $$folder/formal && sby -f -j $(FORMAL_JOBS) queue.sby $(FORMAL_FAULT_TASKS) > sby.log 2>&1; \
+	  (cd $$folder/formal && sby -f -j $(FORMAL_FAULT_JOBS) queue.sby $(FORMAL_FAULT_TASKS) > sby.log 2>&1; \
 	   $(PYTHON) summary.py $(FORMAL_FAULT_TASKS) > summary.txt); \
 	  caught=$$(awk '$$6 == "FAIL" {print $$1}' $$folder/formal/summary.txt | tr '\n' ' '); \
 	  echo "fault $$name: failed by $${caught:-no task}"; \
