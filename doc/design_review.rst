@@ -467,7 +467,8 @@ The findings are listed below.
        the rise of done on a failing array, each draw order forced;
        ``make bench-on-2.0``; the sign-off fault entry of the pair
      - run 51: release 2.0 reads 0Ah (done without fail) in every seed;
-       release 2.1 reads 12h 1Ah 1Ah and 12h 12h 1Ah; run 55: sign-off of the change, 30 checks passed, fault check passed alone (6 of 6)
+       release 2.1 reads 12h 1Ah 1Ah and 12h 12h 1Ah; run 58: sign-off of the change in ``make signoff``, SIGNOFF PASS
+       with 30 checks in one verdict, the fault entries 6 of 6
    * - R21-3
      - A mutant proved harmless cannot also be a sign-off fault entry,
        and the queue's own ports are the wrong boundary: mutant 90 lets
@@ -556,6 +557,10 @@ named in their rows. The points below remain open.
   (run 53); neither changes a pin in the bench runs of run 51, and
   neither has a proof of equivalence at the pins.
 * The bench takes 7% longer than in release 2.0 (run 51).
+* In run 58 two of the project's checks failed for faults of the make
+  rules: the transitions check read an extraction file that another
+  target was writing again, and the fault proofs ran 14 tasks on 3 jobs,
+  so a found counterexample timed out; the second is fixed.
 * The ``flush`` run's restated fetch count accepts one Fetch where the
   pair was fetched once, so a stale install in that case goes unseen.
 * The model gives a bit its extra edge however long before the edge it

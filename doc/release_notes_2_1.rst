@@ -10,10 +10,13 @@ Release 2.1 is release 2.0 with the BIST result crossing mended: a STATUS
 read that shows BIST done now also shows BIST fail when the test failed.
 The ID reads 45534E04h. It is a metal-only change of the release 2.0
 layout made from its spare cells, so the die, pads, clocks, modes,
-constraints and limits are release 2.0's. Release 2.1 is not signed off:
-its sign-off (run 55) passed every check but the fault entries, which
-ran under make's dry-run flag there and passed alone, and its release run
-has not been made. The run records are in ``runs/``.
+constraints and limits are release 2.0's. Release 2.1 is signed off:
+``make signoff`` of every release in one invocation from a clean clone
+gave SIGNOFF PASS for release 2.1 with every check in one verdict, the
+fault entries among them, and for each earlier release (run 58).
+``make release`` of release 2.1 (run 59) was started from a clean clone
+and did not finish in the session, so its hand-off views at revision 04h
+are not yet written or checked. The run records are in ``runs/``.
 
 1 Contents
 ==========
@@ -27,7 +30,7 @@ one, and makes the change on it with ``flow/eco.tcl`` and ``eco/edit.tcl``
 into ``build/esino_iommu_c_eco``. The sign-off configuration
 ``signoff/esino_iommu_c.toml`` includes the locked limits of the compact
 die, names the release 2.0 DEF as its frozen start, holds cells added,
-removed, moved and resized to 0, and lists the five faults that the
+removed, moved and resized to 0, and lists the six faults that the
 bench and the proofs must catch. Release 2.0 is built and signed off
 from commit 25ee5c9, release 1.2 from 0df9892 and releases 1.0 and 1.1
 from 352299d.
@@ -71,8 +74,8 @@ release 2.0's RTL as well; the faults they found are listed in section
 3 Figures against release 2.0
 =============================
 
-The figures of run 55 are given below against those of release 2.0
-(run 48).
+The figures of run 58 are given below against those of release 2.0
+in the same run; run 55 gave the same figures.
 
 .. table:: Release 2.1 against release 2.0
 
@@ -94,27 +97,32 @@ The figures of run 55 are given below against those of release 2.0
 4.1 Checks run
 --------------
 
-Sign-off of release 2.1 (run 55): 30 checks passed, among them the
-frozen check (11 of 11 against the release 2.0 DEF), equivalence (6 of
-6), DRC, LVS, slack in every mode and corner, electrical limits, IR drop,
-the bench, the gate-level runs (24 of 24), coverage, mutants and the
-goals of the change (0 cells added, removed, moved or resized). The fault
-check failed there for the dry-run flag and passed alone, 6 of 6. CI
-passed on a clean clone (run 57). The queue's unit bench, soak and short
-reset case (run 52), the proofs (run 53) and the own checks of the change
-(run 54) passed.
+Sign-off of release 2.1 in ``make signoff`` (run 58): SIGNOFF PASS, 30
+checks passed in one verdict, among them the frozen check (11 of 11
+against the release 2.0 DEF), equivalence (6 of 6), DRC, LVS, slack in
+every mode and corner, electrical limits, IR drop, the bench, the
+gate-level runs (24 of 24), coverage, mutants, the goals of the change
+(0 cells added, removed, moved or resized) and the fault entries (6 of
+6). The project's own checks of the change ran on the same database in
+the same invocation: the spare, mask and edit checks, the scan shift on
+the final netlist, timing and transitions with fill, the flow against
+sign-off slack, the queue's unit bench, soak and proofs passed; the
+transitions check without fill failed on a race of the make rules, and
+the fault proofs on their job count, which is fixed and passed after
+(run 58, section 3).
+The queue's unit bench, soak and short reset case (run 52) and the proofs
+(run 53) ran again in run 58. CI passed on a clean clone (run 57).
 
 4.2 Checks not run
 ------------------
 
-* A sign-off of release 2.1 whose every check passes in one verdict.
+* The kit's extra DRC rules on the GDS of release 2.1; they ran on the
+  release 2.0 GDS (run 50), whose base layers and top metals the change
+  keeps.
 * ``make release`` of release 2.1, and with it the hand-off views at
-  revision 04h and their checks.
-* ``make signoff`` of every release in one invocation (run 56 stopped).
-* The project's own checks on the changed database in ``make
-  signoff-2.1`` (fill timing, scan shift, transitions with fill): only
-  ``eco-checks``' spare, mask and edit checks ran (run 54).
-* The kit's extra DRC rules on the GDS of release 2.1.
+  revision 04h and their checks (run 59 was started and did not finish).
+* ``make formal-faults`` with its fixed job count inside ``make
+  signoff``; it ran alone in the working tree.
 
 5 Listed misses and weaknesses
 ==============================
@@ -150,4 +158,12 @@ Release 2.1 keeps the misses of release 2.0 (its release notes, section
    Reset branch of the change       the new flops' reset comes through a branch
                                     of about 980 um, since every nearby reset
                                     net drives the fanout limit
+   Make rules of the own checks     in ``make signoff`` (run 58) the transitions
+                                    check read an extraction file that another
+                                    target was writing again (passed alone
+                                    after); the cause is not found
+   Fault proofs' job count          with 3 jobs for 14 tasks a found
+                                    counterexample timed out waiting to write
+                                    its trace (run 58); fixed with one job a
+                                    task, not yet run inside ``make signoff``
    ================================ ============================================

@@ -60,3 +60,6 @@ run,record,stage,miss_entries,cells,core_um,wns_core_ns,tns_core_ns,wns_link_ns,
 55,55_r21_signoff.rst,sign-off,4,60287,1900.32 x 1425.06,0.167,0.000,,,0.080,0,0,1249893,sign-off of release 2.1 with --record: 30 checks passed; faults failed under make's dry-run flag and passed alone 6 of 6; IR 0.299%; power 126.2 mW
 56,56_signoff_all_attempt.rst,sign-off,4,,,,,,,,,,,make signoff of every release from a clean clone stopped for memory and time; releases 2.0 and 1.2 rebuilt their GDS equal to the released ones
 57,57_ci.rst,ci,4,,,,,,,,,,,.ci/run on a clean clone of c265cb6: exit 0 in 26 min 2 s; mutants 30 of 30 and 18 of 20
+58,58_signoff_all.rst,sign-off,4,60287,1900.32 x 1425.06,0.167,0.000,,,0.080,0,0,1249893,make signoff of every release in one invocation from a clean clone: SIGNOFF PASS for 2.1 (30 checks with the faults 6 of 6) 2.0 1.2 1.1 and 1.0; earlier GDS equal; check-slew (race on the extraction files) and formal-faults (job count) failed
+59,59_r21_release_started.rst,release,4,,,,,,,,,,,make release of 2.1 from a clean clone started and ended by the session before its verdict; hand-off views not written
+60,60_ci.rst,ci,4,,,,,,,,,,,.ci/run on a clean clone of e258823: exit 0 in 26 min 49 s beside runs 58 and 59

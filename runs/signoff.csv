@@ -28,7 +28,7 @@ esino_iommu_c,hold_slack_ns,0.079945
 esino_iommu_c,max_delays_ns,7
 esino_iommu_c,multicycles,3
 esino_iommu_c,period_ns,7.142
-esino_iommu_c,power_mw,126.235
+esino_iommu_c,power_mw,126.236
 esino_iommu_c,setup_slack_ns,0.166559
 esino_iommu_c,synth_cells,40138
 esino_iommu_c,timed_endpoints,74537

@@ -36,19 +36,18 @@ one, and each GDS is compared with the released one byte for byte.
 
 | Release | Commit | Layout | Built and signed off by | Runs |
 |---|---|---|---|---|
-| 1.0 | fb72b93 (layout and views); 9bd3f28 to 352299d reproduce it | the chip of the specification | `make release-1.0`, `make earlier-signoff` | 14, 15, 16, 28, 31 |
-| 1.1 | a6fbbdd; 352299d reproduces it | 1.0 with a metal-only change: error counters cleared by a read, ID 45534E02h | `make release-1.1`, `make earlier-signoff` | 17 to 21, 28, 31 |
-| 1.2 | 0df9892 | a new layout of the 1.1 function with every edge held to 1.0 ns, ID 45534E03h | `make release-1.2`, `make r12-signoff` | 22 to 27, 29 to 32, 41 |
-| 2.0 | 25ee5c9 | the 1.2 function on a compact, pad-limited die, 18% less silicon | `make release-2.0`, `make r20-signoff` | 33 to 40, 42 to 48, 50 |
-| 2.1 | this line | 2.0 with a metal-only change: STATUS shows BIST done only with its result, ID 45534E04h | `make release`, `make signoff-2.1` | 51 to 56 |
+| 1.0 | fb72b93 (layout and views); 9bd3f28 to 352299d reproduce it | the chip of the specification | `make release-1.0`, `make earlier-signoff` | 14, 15, 16, 28, 31, 58 |
+| 1.1 | a6fbbdd; 352299d reproduces it | 1.0 with a metal-only change: error counters cleared by a read, ID 45534E02h | `make release-1.1`, `make earlier-signoff` | 17 to 21, 28, 31, 58 |
+| 1.2 | 0df9892 | a new layout of the 1.1 function with every edge held to 1.0 ns, ID 45534E03h | `make release-1.2`, `make r12-signoff` | 22 to 27, 29 to 32, 41, 58 |
+| 2.0 | 25ee5c9 | the 1.2 function on a compact, pad-limited die, 18% less silicon | `make release-2.0`, `make r20-signoff` | 33 to 40, 42 to 48, 50, 58 |
+| 2.1 | this line | 2.0 with a metal-only change: STATUS shows BIST done only with its result, ID 45534E04h | `make release`, `make signoff-2.1` | 51 to 60 |
 
 `make signoff` runs `make signoff-2.1`, `make r20-signoff`,
-`make r12-signoff` and `make earlier-signoff`. This form has not run in
-one invocation: run 56 started it from a clean clone and stopped it for
-memory and time after releases 2.0 and 1.2 had rebuilt their GDS, both
-equal to the released ones. Release 2.1's sign-off ran in the working
-tree (run 55), and the last sign-offs of the other releases are runs 48,
-50, 41 and 49.
+`make r12-signoff` and `make earlier-signoff`. Run 58 ran it in one
+invocation (`make -k -j2 signoff`) from a clean clone of commit e258823:
+**SIGNOFF PASS** for each of releases 2.1, 2.0, 1.2, 1.1 and 1.0, every
+earlier GDS equal to the released one byte for byte, and the project checks of release 2.1 ran on its database (two
+failed on faults of the make rules, section 3 of run 58).
 
 ## Release 2.1
 
@@ -76,26 +75,30 @@ coding, data stability, the reset handshake and reset-domain crossings;
 the four faults of the queues' reset handshake that passed every earlier
 bench fail the handshake proof and are sign-off fault entries.
 
-**Release 2.1 is not signed off.** Its sign-off (run 55) passed 30
-checks, the frozen check, equivalence, DRC, LVS, timing, IR drop, bench,
-gate-level runs, coverage and mutants among them, and failed the fault
-check: that run was started under make's dry-run flag, which its fault
-commands inherited. The fault check alone passed 6 of 6 entries on the
-present sources (run 55). `make release` of release 2.1 from a clean
-clone has not run, so its hand-off views are not yet written or
-checked. CI passed on a clean clone in 26 minutes (run 57).
+**Release 2.1 is signed off.** In `make signoff` from a clean clone
+(run 58) its sign-off gave **SIGNOFF PASS** with 30 checks passed in one
+verdict: the frozen check, equivalence, DRC, LVS, timing, IR drop, bench,
+gate-level runs, coverage, mutants, the goals of the change and the six
+fault entries among them; the project's own checks then passed on the
+same database, but for two checks that failed on faults of the make rules
+(a race on the extraction files and the job count of the fault proofs,
+the latter fixed; run 58, section 3). `make release` of release 2.1 from
+a clean clone was started (run 59) and did not finish, so its hand-off
+views at revision 04h are not yet written or checked. CI passed on a
+clean clone in 26 minutes (run 57) and in 27 minutes on the present
+machine beside two other runs (run 60).
 
 | Target | Specification | Release 2.1 | Run | Release 2.0 |
 |---|---|---|---|---|
 | Function | STATUS never shows BIST done without fail; ID 45534E04h | `mbist` run passes both draw orders; fails on release 2.0 (`make bench-on-2.0`) | 51, 57 | reads 0Ah on a failing array |
-| Metal-only | no cell added, removed, moved or resized | 0, 0, 0, 0; frozen check 11 of 11; 9 of 32 masks (Metal1 to Metal5, Via1 to Via4); 19 nets rerouted; 5 spares used | 54, 55 | not applicable |
-| Setup, slow corner | at least +0.10 ns | +0.167 ns | 55 | +0.177 ns |
-| Hold, fast corner | at least +0.05 ns | +0.080 ns | 55 | +0.080 ns |
-| Static IR drop | 1.6% at the BIST load | 0.299% (3.59 mV) | 55 | 0.293% |
-| Power | at the BIST load | 126.2 mW (estimate; the mbist run now runs six more BISTs) | 55 | 123.3 mW |
-| DRC, LVS | no violation | 0 markers; LVS pass | 55 | 0; pass |
-| Coverage, mutants | 90%; 85% and 70% | 99.45% and 98.87%; 30 of 30 and 18 of 20 | 57 | 99.17% and 97.92%; 30 of 30 and 18 of 20 |
-| Fault entries | each fails its check | 6 of 6 in a run of their own; 0 of 5 in run 55 (dry-run flag) | 55 | none |
+| Metal-only | no cell added, removed, moved or resized | 0, 0, 0, 0; frozen check 11 of 11; 9 of 32 masks (Metal1 to Metal5, Via1 to Via4); 19 nets rerouted; 5 spares used | 54, 58 | not applicable |
+| Setup, slow corner | at least +0.10 ns | +0.167 ns | 58 | +0.177 ns |
+| Hold, fast corner | at least +0.05 ns | +0.080 ns | 58 | +0.080 ns |
+| Static IR drop | 1.6% at the BIST load | 0.299% (3.59 mV) | 58 | 0.293% |
+| Power | at the BIST load | 126.2 mW (estimate; the mbist run now runs six more BISTs) | 58 | 123.3 mW |
+| DRC, LVS | no violation | 0 markers; LVS pass | 58 | 0; pass |
+| Coverage, mutants | 90%; 85% and 70% | 99.45% and 98.87%; 30 of 30 and 18 of 20 | 57, 58 | 99.17% and 97.92%; 30 of 30 and 18 of 20 |
+| Fault entries | each fails its check | 6 of 6 | 58 | none |
 | Queue proofs | unbounded where possible | 12 proofs unbounded at one and two address bits, wrap cover at 60 steps | 53 | none |
 | CI | about 20 minutes | 26 min 2 s | 57 | 6 min 13 s |
 
