@@ -42,3 +42,24 @@
    localparam logic [1:0]  STATUS_OK      = 2'd0;
    localparam logic [1:0]  STATUS_NO_CORE = 2'd1;
    localparam logic [1:0]  STATUS_BAD     = 2'd2;
+--- a/rtl/spi_target.sv
++++ b/rtl/spi_target.sv
+@@ -33,6 +33,9 @@
+   // All three pins pass equal chains, so MOSI is taken as it stood at the
+   // detected clock edge. The clock runs at one eighth of the link clock at
+   // most, so MOSI is stable for four link cycles around that edge.
++  // The chains are kept out of the link reset. Both clocks run through a
++  // reset, so the chains follow the pins, and a chip select that is high
++  // when the target leaves reset is seen high at once.
+   logic sck_seen;
+   logic cs_n_seen;
+   logic mosi_seen;
+@@ -41,7 +44,7 @@
+     .WIDTH (3)
+   ) u_sync_spi_pins (
+     .clk   (clk),
+-    .rst_n (rst_n),
++    .rst_n (1'b1),
+     .d     ({spi_sck, spi_cs_n, spi_mosi}),
+     .q     ({sck_seen, cs_n_seen, mosi_seen})
+   );
