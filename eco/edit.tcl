@@ -3,8 +3,8 @@
 # ============================================================================
 
 # The change is read from the patched sources beside the released ones:
-# the length of the BIST done delay, the synchronizer bit that it feeds
-# and the chip ID. The gates and nets are found from the registers that
+# the length of the BIST done delay, the synchronizer bit that it feeds,
+# the chip ID and the SPI pin synchronizer's reset. The gates and nets are found from the registers that
 # the change reaches (make eco-cones lists their cones), and each edit
 # first checks that a gate still has the cell and pins found there, so
 # that the script stops on any other database or patch.
@@ -265,19 +265,27 @@ proc eco_nearest {spares target} {
   return $best
 }
 
-# The nearest tie-low net with a load to spare gives a constant 0.
-proc eco_tie_low {inst} {
+# The nearest tie net with a load to spare gives a constant.
+proc eco_tie {inst kind pin level} {
   set ties {}
-  foreach tie [eco_free_spares tielow] {
-    if {[eco_loads [eco_pin_net $tie L_LO]] < $::eco_max_fanout} {
+  foreach tie [eco_free_spares $kind] {
+    if {[eco_loads [eco_pin_net $tie $pin]] < $::eco_max_fanout} {
       lappend ties $tie
     }
   }
   set tie [eco_nearest $ties $inst]
-  set net [eco_pin_net $tie L_LO]
-  puts [format "eco: %s ties a pin of %s low, %.1f um away, %d loads before" [$tie getName] [$inst getName] \
-    [um [eco_distance $tie $inst]] [eco_loads $net]]
+  set net [eco_pin_net $tie $pin]
+  puts [format "eco: %s ties a pin of %s %s, %.1f um away, %d loads before" [$tie getName] [$inst getName] \
+    $level [um [eco_distance $tie $inst]] [eco_loads $net]]
   return $net
+}
+
+proc eco_tie_low {inst} {
+  return [eco_tie $inst tielow L_LO low]
+}
+
+proc eco_tie_high {inst} {
+  return [eco_tie $inst tiehigh L_HI high]
 }
 
 # ---------------------------------------------------------------- BIST done delay
@@ -478,6 +486,35 @@ for {set bit 0} {$bit < 32} {incr bit} {
 if {$changed == 0} {
   utl::error FLW 79 "eco: the ID does not change"
 }
+
+# ---------------------------------------------------------------- SPI pin chains
+# The patched target ties the reset of its pin synchronizer high. Each
+# stage must still be a scan flop on the link reset tree, and its reset
+# pin moves to the nearest spare tie-high net.
+set spi_text [eco_read $patched_rtl/spi_target.sv]
+if {![regexp {WIDTH\s*\(\s*(\d+)\s*\)\s*\)\s*u_sync_spi_pins\s*\((.*?)\);} $spi_text -> spi_width ports]} {
+  utl::error FLW 78 "eco: no u_sync_spi_pins in the patched SPI target"
+}
+if {![regexp {\.rst_n\s*\(\s*1'b1\s*\)} $ports]} {
+  utl::error FLW 78 "eco: the patched u_sync_spi_pins keeps a reset"
+}
+set spi_resets {}
+for {set bit 0} {$bit < $spi_width} {incr bit} {
+  foreach stage {0 1} {
+    set flop [eco_register u_spi_target.u_sync_spi_pins.g_bit\[$bit\].u_stage_$stage]
+    if {![string match sg13g2_sdfrbpq_* [[$flop getMaster] getName]]} {
+      utl::error FLW 72 "eco: [$flop getName] is [[$flop getMaster] getName], not a scan flop with reset"
+    }
+    set reset [eco_pin_net $flop RESET_B]
+    if {![regexp {^sg13g2_(buf|inv)_} [[[eco_driver $reset] getMaster] getName]]} {
+      utl::error FLW 73 "eco: [eco_name $flop RESET_B] is on [$reset getName], not on the reset tree"
+    }
+    lappend spi_resets [$reset getName]
+    eco_connect $flop RESET_B [eco_tie_high $flop]
+    puts "eco: [eco_name $flop RESET_B] leaves [$reset getName] for a tie high"
+  }
+}
+puts "eco: [expr {2 * $spi_width}] SPI pin synchronizer stages leave [llength [lsort -unique $spi_resets]] reset nets"
 
 set eco_nets [lsort -unique $eco_nets]
 puts "eco: [llength $eco_used] spare cells used, [llength $eco_nets] nets to route"
