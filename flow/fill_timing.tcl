@@ -36,12 +36,13 @@ proc worst_slacks {} {
 # ---------------------------------------------------------------- timing
 # The same database is extracted three times: with its decap cells taken
 # out, as it is, and with the fill of the final GDS on the ground net
-# (extract.tcl).
+# (extract.tcl). Each extraction has files of its own, because other
+# checks and the hand-off read the final stage's while this one runs.
 set ::env(EXTRACT_WITHOUT_DECAP) 1
 read_extracted_parasitics final_no_decap
 set no_decap [worst_slacks]
 unset ::env(EXTRACT_WITHOUT_DECAP)
-read_extracted_parasitics final
+read_extracted_parasitics final_unfilled
 set without [worst_slacks]
 report_transitions without_fill
 set ::env(EXTRACT_FILL) $build_dir/fill_shapes.txt
