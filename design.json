@@ -62,6 +62,7 @@
       "+test=spi",
       "+test=core_reset",
       "+test=link_reset",
+      "+test=spi_after_link_reset",
       "+test=mbist",
       "+test=directed"
     ]

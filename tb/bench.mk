@@ -81,7 +81,10 @@ endef
 # ---------------------------------------------------------------- release 2.0 RTL
 # The RTL of rtl/ is release 2.0's. Its BIST done and fail cross on
 # separate bits, and the mbist run must end in BENCH FAIL on the read that
-# shows done without fail; the target passes only then.
+# shows done without fail. Its link reset also clears the SPI pin
+# synchronizers, and the spi_after_link_reset run must end in BENCH FAIL
+# on a frame ignored after the least time, which reads as a false
+# success. The target passes only then.
 BENCH_R20 := $(BENCH_BUILD)/r20
 
 $(BENCH_R20)/chip/bench: design.json $(RTL) $(wildcard tb/*.sv) $(BENCH_CELLS)
@@ -95,6 +98,13 @@ bench-on-2.0: $(BENCH_R20)/chip/bench
 	  || { echo "bench-on-2.0: the mbist run did not fail on release 2.0"; exit 1; }
 	grep -q "ERROR mbist: STATUS .. shows BIST done without fail" $(BENCH_R20)/mbist.log \
 	  || { echo "bench-on-2.0: the mbist run failed on release 2.0, but not on the BIST result pair"; exit 1; }
+	$(BENCH_R20)/chip/bench +test=spi_after_link_reset +period_ns=7.142 > $(BENCH_R20)/spi_after_link_reset.log 2>&1 || true
+	grep "ERROR\|BENCH FAIL" $(BENCH_R20)/spi_after_link_reset.log | head -3
+	grep -q "^BENCH FAIL" $(BENCH_R20)/spi_after_link_reset.log \
+	  || { echo "bench-on-2.0: the spi_after_link_reset run did not fail on release 2.0"; exit 1; }
+	grep -q "ERROR spi_after_link_reset: .* first: .* ignored (status 00h .*), a false success" \
+	  $(BENCH_R20)/spi_after_link_reset.log \
+	  || { echo "bench-on-2.0: the spi_after_link_reset run failed on release 2.0, but not on an ignored frame"; exit 1; }
 
 # ---------------------------------------------------------------- soak
 # The runs that meet the most crossings, under the synchronizer model with

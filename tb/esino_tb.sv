@@ -119,6 +119,7 @@ module esino_tb;
       end
       "core_reset": run_core_reset();
       "link_reset": run_link_reset();
+      "spi_after_link_reset": run_spi_after_link_reset();
       "mbist":      run_mbist();
       "directed":   run_directed();
       default:      ctrl.fail($sformatf("unknown test %s", test_name));
@@ -2354,6 +2355,149 @@ module esino_tb;
     ctrl.auto_start      = 1'b1;
     repeat (40) send_warm_request(id);
     ctrl.wait_idle(5000.0, "after a release inside a held-high stream");
+  endtask
+
+  // =========================================================================
+  // spi_after_link_reset: a frame that starts just after a link reset
+  // =========================================================================
+
+  // spi_cs_n must stay high for three link cycles after link_rst_n rises. A
+  // frame that starts earlier may be ignored whole, and then reads as
+  // status 00h with zero data, the same as a false success.
+  localparam int SPI_LEAST_NS = 30;
+
+  // link_rst_n rises 3.5 ns after a rising link clock edge, so no offset
+  // in steps of 3 ns puts the fall of spi_cs_n on an edge.
+  localparam real SPI_RELEASE_PHASE_NS = 3.5;
+
+  // From the fall of spi_cs_n to the rising sck of the last data bit of a
+  // write, where the write takes effect
+  localparam real SPI_WRITE_TAKEN_NS = 3195.0;
+
+  // After a link reset the core initializes with the link closed and no
+  // BIST result
+  localparam logic [31:0] STATUS_INITIALIZING = 32'h0000_0001;
+
+  // Each write case starts from the value that the one before read back,
+  // so no frame is spent restoring it.
+  logic [31:0] scrub_before;
+  string       after_reset_misses[$];
+
+  task automatic run_spi_after_link_reset();
+    int cases = 0;
+    watchdog_us = 1000.0;
+    power_up(1'b0);
+    ctrl.wait_ready(20000.0);
+    link_cycles(20);
+    ctrl.spi_check(7'h01, 32'h0000_001f, 32'h0000_0007);
+    ctrl.spi_read(REGISTER_SCRUB, scrub_before, SPI_OK);
+
+    for (int offset = 0; offset <= 60; offset += 3) begin
+      for (int kind = 0; kind < 3; kind++) begin
+        frame_after_link_reset(offset, kind);
+        cases++;
+      end
+    end
+
+    // link open and answering, every master still disabled
+    ctrl.spi_check(7'h01, 32'h0000_001f, 32'h0000_0007);
+    ctrl.spi_check(REGISTER_ID, 32'hffff_ffff, CHIP_ID);
+    for (int i = 0; i < 4; i++) ask(i, 20'($urandom));
+    ctrl.wait_idle(5000.0, "after the link resets");
+
+    if (after_reset_misses.size() != 0)
+      ctrl.fail($sformatf("spi_after_link_reset: %0d of %0d cases missed, first: %s", after_reset_misses.size(),
+                          cases, after_reset_misses[0]));
+  endtask
+
+  // One link reset and one frame of 'kind' (0 ID read, 1 STATUS read,
+  // 2 SCRUB_INTERVAL write), whose spi_cs_n falls 'offset' ns after
+  // link_rst_n rises
+  task automatic frame_after_link_reset(int offset, int kind);
+    string       name;
+    string       outcome;
+    string       problem;
+    logic [31:0] previous;
+    logic [31:0] written;
+    logic [31:0] data;
+    logic [7:0]  status;
+    bit          ignored;
+    bit          correct;
+    bit          running;
+
+    name     = (kind == 0) ? "ID read" : (kind == 1) ? "STATUS read" : "SCRUB_INTERVAL write";
+    previous = scrub_before;
+    written  = 32'h00c0_0000 | 32'(offset);
+
+    // reset with both clocks running, spi_cs_n high
+    link_cycles(4);
+    ctrl.assert_link_reset();
+    #(RESET_NS);
+    @(posedge link_in_clk);
+    #(SPI_RELEASE_PHASE_NS);
+    ctrl.link_rst_n = 1'b1;
+    #(real'(offset));
+
+    // frame
+    running = 1'b0;
+    if (kind == 2) begin
+      fork
+        begin
+          #(SPI_WRITE_TAKEN_NS - 100.0);
+          running = (ctrl.ready_count > ctrl.ready_count_at_reset);
+        end
+        ctrl.spi_access(1'b0, REGISTER_SCRUB, written, data, status);
+      join
+    end else begin
+      ctrl.spi_access(1'b1, (kind == 0) ? REGISTER_ID : 7'h01, 32'd0, data, status);
+    end
+
+    // the write's effect, read once the core runs again
+    ctrl.wait_ready(20000.0);
+    link_cycles(20);
+    if (kind == 2) begin
+      ctrl.spi_read(REGISTER_SCRUB, data, SPI_OK);
+      scrub_before = data;
+    end
+
+    // judgement
+    problem = "";
+    if (kind == 0) begin
+      ignored = (status == SPI_OK && data == 32'd0);
+      correct = (status == SPI_OK && data == CHIP_ID);
+    end else if (kind == 1) begin
+      ignored = (status == SPI_OK && data == 32'd0);
+      correct = (status == SPI_OK && data == STATUS_INITIALIZING);
+    end else begin
+      // The core runs again about 256 core cycles after the release, well
+      // before the write takes effect, but neither the queue handshake
+      // before initialization nor the crossing of the core state has a
+      // stated bound. Status 01h without the effect is therefore accepted
+      // unless Ready had arrived 100 ns before the write took effect.
+      ignored = (status == SPI_OK && data == previous);
+      correct = (status == SPI_OK && data == written)
+                || (status == SPI_IN_RESET && data == previous && !running);
+      if (status == SPI_IN_RESET && data == previous && running)
+        problem = "returned status 01h after Ready had arrived";
+      else if (status == SPI_IN_RESET && data == written)
+        problem = "returned status 01h and took effect";
+      else if (data != written && data != previous)
+        problem = $sformatf("left SCRUB_INTERVAL at %08h, neither %08h nor %08h", data, previous, written);
+    end
+
+    if (correct) outcome = "taken";
+    else if (ignored) outcome = "ignored";
+    else outcome = "wrong";
+
+    if (!correct && ignored && offset >= SPI_LEAST_NS)
+      problem = (kind == 2) ? "was ignored (status 00h without its effect), a false success"
+                            : "was ignored (status 00h with zero data), a false success";
+    else if (!correct && !ignored && problem == "")
+      problem = $sformatf("gave status %02h with data %08h", status, data);
+
+    if (problem != "") outcome = {outcome, ", MISS"};
+    $display("spi_after_link_reset: +%2d ns  status %02hh  data %08hh  %s %s", offset, status, data, name, outcome);
+    if (problem != "") after_reset_misses.push_back($sformatf("%s at +%0d ns %s", name, offset, problem));
   endtask
 
   // =========================================================================
