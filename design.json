@@ -62,7 +62,6 @@
       "+test=spi",
       "+test=core_reset",
       "+test=link_reset",
-      "+test=spi_after_link_reset",
       "+test=mbist",
       "+test=directed"
     ]

@@ -118,7 +118,10 @@ module esino_tb;
         run_read_clear();
       end
       "core_reset": run_core_reset();
-      "link_reset": run_link_reset();
+      "link_reset": begin
+        run_link_reset();
+        spi_frames_after_link_reset();
+      end
       "spi_after_link_reset": run_spi_after_link_reset();
       "mbist":      run_mbist();
       "directed":   run_directed();
@@ -2383,12 +2386,18 @@ module esino_tb;
   logic [31:0] scrub_before;
   string       after_reset_misses[$];
 
+  // The bench has no room for another run, so the link_reset run goes on
+  // into these cases; this run holds them alone.
   task automatic run_spi_after_link_reset();
-    int cases = 0;
     watchdog_us = 1000.0;
     power_up(1'b0);
     ctrl.wait_ready(20000.0);
     link_cycles(20);
+    spi_frames_after_link_reset();
+  endtask
+
+  task automatic spi_frames_after_link_reset();
+    int cases = 0;
     ctrl.spi_check(7'h01, 32'h0000_001f, 32'h0000_0007);
     ctrl.spi_read(REGISTER_SCRUB, scrub_before, SPI_OK);
 
