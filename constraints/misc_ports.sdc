@@ -6,10 +6,11 @@
 set_output_delay -clock link_clk -max 5.0 [get_ports spi_miso]
 set_output_delay -clock link_clk -min 0.0 [get_ports spi_miso]
 
-# MISO is sampled on the next rising spi_sck, eight link cycles or more
-# after the edge that launched it, and holds from four link cycles after
-# that edge. The bench's SPI master fails a bit that moves later, so two
-# link cycles are given for the setup check, and hold stays at launch.
+# MISO is sampled on the next rising spi_sck, at least four link cycles
+# after the edge that launched it at the pins (3.3 with the input path's
+# bound), and holds from four link cycles after that edge. The bench's SPI
+# master fails a bit that moves later, so two link cycles are given for
+# the setup check, and hold stays at launch.
 set_multicycle_path 2 -setup -end -to [get_ports spi_miso]
 set_multicycle_path 1 -hold -end -to [get_ports spi_miso]
 

@@ -47,6 +47,9 @@ through an I/O pad of the chip's ring.
    mon_tid, mon_temp    analog  east   monitor pads, not connected in the core
    ===================  ======  =====  ==========================================
 
+``core_clk`` runs at 140 MHz and ``link_in_clk`` at 100 MHz.  Other
+frequencies are outside this specification.
+
 The core supply enters on six VDD and six VSS pads, the pad ring supply
 on three IOVDD and three IOVSS pads.
 
@@ -160,6 +163,9 @@ when the status is 1, and their contents are then ignored.
 4 Outbound messages
 ===================
 
+The outbound message types are listed below.  Reserved fields are sent
+as zero.
+
 .. table:: Outbound message types
 
    ====  =======  =====  ===============================================
@@ -203,6 +209,10 @@ when the status is 1, and their contents are then ignored.
    1     15:0    physical byte address[31:16]
    2     15:0    physical byte address[15:0]
    ====  ======  ==================================================
+
+Each Fetch of an entry carries the number of its previous Fetch plus 1,
+modulo 4.  After a core reset the first carries 1, and a link reset keeps
+the count.
 
 The controller answers each Fetch with exactly one Fill carrying the same
 entry, fetch number and length, unless a Ready arrives first (section 5).
@@ -281,8 +291,8 @@ The first-level word of page P is at B x 4096 + P[19:10] x 8.  Its bit 0
 is valid and bits 31:12 are the page number T of the second-level table.
 The second-level word is at T x 4096 + P[9:0] x 8.  Its bit 0 is valid,
 bit 1 allows reads, bit 2 allows writes and bits 31:12 are the physical
-page.  Bits 63:32 of both words, and bits 11:3 of the first-level word,
-are reserved.
+page.  Bits 63:32 of both words, bits 11:1 of the first-level word and
+bits 11:3 of the second-level word are reserved and ignored.
 
 6.3 SEC-DED codes
 -----------------
@@ -335,7 +345,9 @@ requests waiting on it are denied with reason 3 at once.
 8 Ordering
 ==========
 
-Answers may leave in any order, but for the rules below.
+Answers may leave in any order, but for the rules below.  A Request
+that hits, with no other traffic, has the last beat of its Answer captured
+at most 190 ns after its first beat is launched.
 
 * A Flush is answered only after every Request and Flush that arrived
   before it has been answered.
@@ -344,7 +356,14 @@ Answers may leave in any order, but for the rules below.
   them when it sent the Flush.
 * Requests to the same page, or to the same vector line, that miss
   together share one fetch; each is answered from the filled data.  Their
-  order among themselves is free.
+  order among themselves is free.  A Request of the same key that arrives
+  up to T after the last beat of the Fill may be answered from it, or
+  from its failure, and one that arrives later is looked up again.  T is
+  the time until the entry is released, which is once its install has
+  been written and every Request waiting on it has been answered.  Those
+  Answers are written one per core cycle behind the Answers of hits, so T
+  grows with the hit traffic.  With no other traffic and 32 Requests
+  waiting, T is under 300 ns.
 * A Request that hits a cached line or entry is answered from it without
   waiting for older Requests that missed.  These include older Requests
   to the same line or entry that are still to be answered from its fill
@@ -394,11 +413,22 @@ of a write's status byte, which happens only when a reset falls inside the
 frame; such a write may still have taken effect.  A write takes effect at the end of its
 last data byte whether or not the status byte is clocked, and a write
 frame cut short before its last data byte has no effect.  A read is sent
-to the register at the end of its command byte.  A read frame cut short
+to the register at the end of its command byte.  ID and STATUS are
+sampled at the fourth rising edge of ``link_in_clk`` after the rising
+``spi_sck`` of the command's last bit, or the fifth when a synchronizer
+resolves late.  A read frame cut short
 after its command byte therefore has the effect of a read, which in
 revision 02h clears ECC_COUNT and UPSET_COUNT (section 9.3), and a read
 frame cut short within its command byte has no effect.  Read data is
 zero when the status is not 00h.
+
+The target samples all three input pins through synchronizers on the
+link clock, so each level must last a few link cycles.  ``spi_sck`` is
+high and low for at least four link cycles each.  ``spi_mosi`` changes
+only while ``spi_sck`` is low.  ``spi_cs_n`` falls at least four link
+cycles before the first rising ``spi_sck``, rises at least four after the
+last falling ``spi_sck``, and stays high at least four link cycles
+between frames.
 
 9.2 Register map
 ----------------
@@ -410,8 +440,9 @@ core state.  The map holds for revisions 01h to 04h.  Revisions
 01h and 02h differ only in the ID value and in the read clear of
 ECC_COUNT and UPSET_COUNT (section 9.3).  Revision 03h has the function
 of revision 02h and differs from it only in the ID value.  Revision 04h
-differs from revision 03h in the ID value and in the time at which
-STATUS shows BIST done (section 11).
+differs from revision 03h in the ID value, in the time at which STATUS
+shows BIST done (section 11) and in the least time from a link reset to
+the first SPI frame (section 10).
 
 .. table:: Register map
 
@@ -441,6 +472,9 @@ STATUS shows BIST done (section 11).
    20h..27h   GROUP0..7       RW    [31] table mode (1 two-level table,
                                     0 protection vector), [19:0] base page
    =========  ==============  ====  =========================================
+
+Bits outside the listed fields read as zero, and writes to them are
+ignored.
 
 STATUS bit 2 is 1 while the chip takes Requests, Flushes and Fills.  It
 is set in the ``link_in_clk`` cycle after the one that captures the last
@@ -543,8 +577,10 @@ other clock.
 * After a core reset, messages already in the answer queue can still
   leave for a few cycles.  ``link_out_valid`` is low from the seventh
   rising edge of ``link_in_clk`` at or after the fall of ``core_rst_n`` at
-  the latest, so at most six beats leave after the fall.  A link reset
-  stops the outbound link at once and can cut a message short.
+  the latest, so at most six beats leave after the fall.  These can
+  include a Ready queued before the reset, and a Start that answers it is
+  dropped.  The Ready after initialization follows.  A link reset stops
+  the outbound link at once and can cut a message short.
 * After a link reset the receiver drops beats until it has captured
   ``link_in_valid`` low at a rising edge of ``link_in_clk`` after the
   release.  A low level during the reset does not count.  A core reset
@@ -554,6 +590,12 @@ other clock.
   Readys that gives the epoch (section 5).  A shorter overlap may or may
   not clear it.
 * The SPI target ignores ``spi_sck`` until it has seen ``spi_cs_n`` high.
+  Its pin synchronizers are not reset, so ``spi_cs_n`` held high through
+  a link reset is seen as soon as the target's own reset ends.  That
+  reset ends two or three link cycles after ``link_rst_n`` rises, so
+  ``spi_cs_n`` must stay high for at least three link cycles (30 ns)
+  after the rise.  A frame that starts earlier can be ignored whole, and
+  its ``spi_miso`` then reads as status 00h with zero data.
 
 11 Test modes
 =============

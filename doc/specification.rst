@@ -513,9 +513,12 @@ and every 20 ns of it needs one more credit.
    ================================================================ ========
 
 Each pointer crossing takes one cycle more when a bit of its synchronizer
-resolves late (section 7.2). The loop is 171 to 189 ns, or 9 to 10
-request slots of 20 ns, so 10 credits keep the link busy on a stream of
-hits. Every miss and every joined request holds its credit until its
+resolves late (section 7.2). The sum is an estimate, and its low end is
+long. From the launch of a Request's first beat to the capture of its
+Answer's last beat, the bench's ``core_reset`` run measured 156 to 166 ns
+for an answer that leaves the pipeline in the cycle of a hit (run 58,
+eight seeds). The loop is therefore 156 to 189 ns, or 8 to 10 request
+slots of 20 ns, so 10 credits keep the link busy on a stream of hits. Every miss and every joined request holds its credit until its
 fill has been answered. With 12 entries and 10 joins outstanding, 22
 credits are held and 32 are needed, so 32 credits (the whole 5-bit tag
 space) just cover the loop at the largest accepted ``MISS_ENTRIES``. More joins than that take credits from the hit stream
@@ -608,7 +611,11 @@ or sees the core leave state 3.
 
 The SPI target samples ``spi_sck``, ``spi_cs_n`` and ``spi_mosi`` through
 equal two-flop synchronizers on the link clock and acts on every detected
-rising edge of ``spi_sck``. A read is started at the end of its command
+rising edge of ``spi_sck``. The synchronizers are not reset. Both clocks
+run through a reset, so they follow the pins, and a ``spi_cs_n`` held high
+through a link reset is seen high as soon as the target leaves reset. The
+target ignores ``spi_sck`` until it has seen ``spi_cs_n`` high, so a reset
+inside a frame cannot start a frame part way. A read is started at the end of its command
 byte and a write at the end of its last data byte. ID and STATUS are
 answered in the link domain. A write to either is ignored and returns
 status 00h. An address that holds no register returns status 02h in every
@@ -675,8 +682,9 @@ synchronizers.
 
 A first stage that samples its input while it changes can resolve either
 way, so each chain passes a change in two or three edges of its own
-clock, independently of every other chain and of the other bits of its
-bus. A Gray-coded pointer changes one bit per source edge, so its copy is
+clock. Bits that change at one source edge pass independently, but a
+change never arrives after a later change of another bit of its bus,
+because the crossing bound is under the source period. A Gray-coded pointer changes one bit per source edge, so its copy is
 always the old value or the new one. When the source runs faster than the
 destination, a late bit can arrive together with the next change, and the
 copy then skips a value, which the queues allow: the read side compares
@@ -716,9 +724,9 @@ pad delay.
 The other outputs are timed against half the period of their own clock
 into 10 pF, which is less than the output pad's own delay of about 4.3 ns
 at the slow corner. None of them is read in the cycle after it changes.
-``spi_miso`` is sampled on the next rising ``spi_sck``, at least eight
-link cycles after the edge that launched it, and holds from four link
-cycles after that edge. ``mbist_done`` and ``mbist_fail`` change once, on
+``spi_miso`` is sampled on the next rising ``spi_sck``, at least four
+link cycles after the edge that launched it at the pins (3.3 with the
+input path's bound), and holds from four link cycles after that edge. ``mbist_done`` and ``mbist_fail`` change once, on
 one core clock edge, and are read as levels. Each of the three therefore
 has a two-cycle setup path, with hold at the launching edge, and the
 testbench fails any change of them that the two cycles would not cover.
@@ -1463,7 +1471,12 @@ listed below.
                reset at 12 points and each line fetched exactly once more,
                bursts of Fills that wrap the fill queue's pointers, and
                the core reset pin at the overlaps and gaps of the
-               core_reset run, link reset first
+               core_reset run, link reset first, and an ID read, a STATUS
+               read and a SCRUB_INTERVAL write whose ``spi_cs_n`` falls 0
+               to 60 ns after ``link_rst_n`` rises, in steps of 3 ns
+               (from 30 ns on each gives its result, the write status 00h
+               with its effect or 01h without it, and an earlier frame
+               may be ignored whole)
    mbist       memory BIST to done, and the load of the IR-drop check; a
                failing array, with STATUS read one link cycle at a time
                across the rise of BIST done, done's and then fail's
@@ -1923,15 +1936,18 @@ outline of section 18.1 was not taken.
 19 Release 2.1
 ==============
 
-Release 2.1 is release 2.0 with one fault of a clock crossing mended and
-the ID set to 45534E04h. In release 2.0 a STATUS read could show BIST
+Release 2.1 is release 2.0 with two faults mended and the ID set to
+45534E04h. In release 2.0 a STATUS read could show BIST
 done without BIST fail on a failing array for one link cycle, because
 the two bits are set at one core edge and cross on synchronizers of their
 own, each of which can take two or three link edges. From release 2.1 on
 the link domain takes done three core cycles after it rises (section
-19.4). The change needs three core-clock flops and is made as a
-metal-only change of the release 2.0 layout from its spare cells
-(section 19.6). Everything else is release 2.0's: pads, outline, grid,
+19.4). In release 2.0 the SPI pin synchronizers were cleared by the
+link reset, so a frame that started within about 40 ns after the rise of
+``link_rst_n`` was ignored and read as status 00h. From release 2.1 they
+are not reset (section 6.4). The changes need three core-clock flops and
+a tie-high net and are made as a metal-only change of the release 2.0
+layout from its spare cells (section 19.7). Everything else is release 2.0's: pads, outline, grid,
 clocks, modes, constraints and limits.
 
 The main line of the repository is release 2.1. Its RTL and testbench
@@ -1946,8 +1962,10 @@ release commit, 25ee5c9, as release 1.2 is from 0df9892 (section 18).
 
 A first stage that samples a changing input, or that leaves reset with
 its input high, can resolve either way, so in silicon each chain of a
-``sync_cell`` takes two or three destination edges to pass a change,
-independently of every other chain and of every other bit of a bus.
+``sync_cell`` takes two or three destination edges to pass a change.
+Bits that change at one source edge pass independently, but a change
+never arrives after a later change of another bit of its bus, because
+the crossing bound is under the source period.
 Until release 2.0 every simulation took exactly two.
 
 The testbench's synchronizer model (``tb/sync_skew.sv``) gives each bit
@@ -2207,7 +2225,8 @@ The patched RTL is synthesized as release 2.0 was, and sign-off's
 equivalence check compares it with the release 2.0 layout
 (``make eco-cones``). The next state of 4 of 12,152 registers differs:
 bits 2:0 of the bridge's ``result_data``, which carry the ID, and the
-first stage of the BIST done synchronizer. The spare flops of release
+first stage of the BIST done synchronizer. The six stages of the SPI pin
+synchronizer differ in their reset alone. The spare flops of release
 2.0, 148 in all, are on the core clock alone, spread over 137 leaf nets
 (``make eco-spare-census``), so a change that needs core-clock flops only
 can be made in metal. The edit is listed below. Gate names are those of
@@ -2232,6 +2251,9 @@ have the cell and inputs that it expects.
    ID bit 2 to 1            the select of address 00h joins    one MUX2 of group 33, 56 um
                             that bit's gate through a          away
                             multiplexer
+   SPI pin synchronizer     the reset pins of its six stages   the spare tie-high net of
+                            leave two nets of the link reset   group 33, 61 to 141 um away
+                            tree for a constant 1
    ======================== ================================== ==============================
 
 Every core reset net near the new flops already drives the fanout limit
@@ -2243,7 +2265,7 @@ Five spare cells are used and 1,105 remain.
 No cell is added, removed, moved or resized, and filler and decap stay
 where they are. As for release 1.1 (section 16.2), the router works on a
 copy of the design in which every other net is held as fixed special
-wiring: the 16 changed nets are routed whole, and 12 held nets were given
+wiring: the 18 changed nets are routed whole, and 12 held nets were given
 back to the router in a second round where they blocked the way to a pin.
 The masks that change are Metal1 to Metal5 and Via1 to Via4, 9 of the 32
 in the GDS; TopVia1, TopMetal1, TopVia2, TopMetal2 and every base layer

@@ -14,7 +14,10 @@
 // A first stage that samples a changing input, or leaves reset with its
 // input high, can resolve either way in silicon, so each bit draws per
 // event whether its change takes two or three destination edges. A later
-// change of the same bit never overtakes an earlier one.
+// change of the same bit never overtakes an earlier one. The draw takes no
+// account of how early the change came, so a change can arrive after a
+// later change of another bit of its bus, which the crossing bound rules
+// out in silicon.
 //
 // Plusargs:
 //   +seed=N                     the run's seed, mixed with the instance path
