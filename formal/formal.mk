@@ -19,7 +19,11 @@ FORMAL_FAULT_SECONDS := 120
 # Every fault task runs at once. With fewer jobs than tasks, a task that
 # has found its counterexample waits for a job to write its trace behind
 # the queued proofs, and its time limit ends it as undecided (run 58).
+# The solver runner joins the job pool of a parallel make and then runs
+# only as many tasks as make has jobs, so it is started outside that
+# pool (run 63).
 FORMAL_FAULT_JOBS    := $(words $(FORMAL_FAULT_TASKS))
+FORMAL_OWN_JOBS      := env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL
 
 # Reset handshake check for the fault entries, one verdict line per task
 FORMAL_HANDSHAKE_TASKS   := handshake_1 handshake_2 hold_1 hold_2
@@ -73,7 +77,7 @@ formal-faults: $(FORMAL_SRC)
 	  cp formal/*.sv formal/queue.sby formal/summary.py $$folder/formal/; \
 	  patch -s $$folder/rtl/cdc_fifo.sv < tests/cases/formal_fault_$$name.patch || exit 1; \
 	  sed -i 's/^proof: timeout .*/proof: timeout $(FORMAL_FAULT_SECONDS)/' $$folder/formal/queue.sby; \
-	  (cd $$folder/formal && sby -f -j $(FORMAL_FAULT_JOBS) queue.sby $(FORMAL_FAULT_TASKS) > sby.log 2>&1; \
+	  (cd $$folder/formal && $(FORMAL_OWN_JOBS) sby -f -j $(FORMAL_FAULT_JOBS) queue.sby $(FORMAL_FAULT_TASKS) > sby.log 2>&1; \
 	   $(PYTHON) summary.py $(FORMAL_FAULT_TASKS) > summary.txt); \
 	  caught=$$(awk '$$6 == "FAIL" {print $$1}' $$folder/formal/summary.txt | tr '\n' ' '); \
 	  echo "fault $$name: failed by $${caught:-no task}"; \
