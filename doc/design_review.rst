@@ -14,8 +14,9 @@ ECO-1 to ECO-5 came from the review of the change of release 1.1 (read
 clear of the error counters, ID 45534E02h), and R12-1 to R12-5 from the
 review of release 1.2 (a new layout with transition limits), R20-1
 to R20-4 from the review of release 2.0 (the release 1.2 function on a
-compact die), and R21-1 to R21-5 from the review of release 2.1 (the
-clock crossings under synchronizer skew). Every fix is part of
+compact die), R21-1 to R21-5 from the review of release 2.1 (the
+clock crossings under synchronizer skew), and R21-6, a fault of the SPI
+target found after that review. Every fix is part of
 ``doc/specification.rst`` and ``doc/interface.rst``.
 
 The covering test is a run of the top-level testbench (``+test=NAME``), a
@@ -467,8 +468,9 @@ The findings are listed below.
        the rise of done on a failing array, each draw order forced;
        ``make bench-on-2.0``; the sign-off fault entry of the pair
      - run 51: release 2.0 reads 0Ah (done without fail) in every seed;
-       release 2.1 reads 12h 1Ah 1Ah and 12h 12h 1Ah; run 58: sign-off of the change in ``make signoff``, SIGNOFF PASS
-       with 30 checks in one verdict, the fault entries 6 of 6
+       release 2.1 reads 12h 1Ah 1Ah and 12h 12h 1Ah; run 62: release
+       run of the change, SIGNOFF PASS with 31 checks in one verdict, the
+       fault entries 6 of 6
    * - R21-3
      - A mutant proved harmless cannot also be a sign-off fault entry,
        and the queue's own ports are the wrong boundary: mutant 90 lets
@@ -504,6 +506,23 @@ The findings are listed below.
      - ``make ci`` and the mutant check timed before and after
      - run 51: twelve runs, 43.8 s before and 47.0 s after (7% over,
        listed); run 57: CI 26 min 2 s against 6 min 13 s, the mutant check 1,472 s against 173 s, mostly the compiler
+   * - R21-6
+     - ``spi_cs_n`` high through a link reset falls 0 to 37 ns after the
+       rise of ``link_rst_n``. The SPI pin synchronizer, cleared by the
+       link reset, still shows the chip selected, so the frame is never
+       armed, ``spi_miso`` stays 0, and an ID read returns 00h with zero
+       data and a core-register write returns 00h without its effect.
+     - serious
+     - The pin synchronizer is not reset, and the interface asks for
+       ``spi_cs_n`` high for three link cycles (30 ns) after the rise,
+       which covers the release of the target's own reset
+       (specification, sections 6.4 and 19; interface, section 10).
+     - ``link_reset`` run, 63 frames of three kinds at 0 to 60 ns after
+       the rise; ``make bench-on-2.0`` (``+test=spi_after_link_reset``
+       on the release 2.0 RTL)
+     - run 61: release 2.0 fails with false successes at 30 to 36 ns on
+       seeds 1 to 4; release 2.1 passes on seeds 1 to 4, with frames
+       ignored only up to 15 ns
 
 2 Protocol model cases
 ======================
@@ -556,11 +575,18 @@ named in their rows. The points below remain open.
   boundary by the handshake proof and are sign-off fault entries
   (run 53); neither changes a pin in the bench runs of run 51, and
   neither has a proof of equivalence at the pins.
-* The bench takes 7% longer than in release 2.0 (run 51).
+* The bench takes 7% longer than in release 2.0 (run 51), and the SPI
+  frames after a link reset add more: sign-off's RTL runs took 10.0 s in
+  run 62 against 7.4 s in run 58.
 * In run 58 two of the project's checks failed for faults of the make
-  rules: the transitions check read an extraction file that another
-  target was writing again, and the fault proofs ran 14 tasks on 3 jobs,
-  so a found counterexample timed out; the second is fixed.
+  rules: the transitions check read an extraction file that the fill
+  timing was writing again, and the fault proofs ran 14 tasks on 3 jobs,
+  so a found counterexample timed out. Both are fixed (run 63, section
+  4). One ``make signoff`` with every check passing has not yet been
+  run with them.
+* The SPI case fails on release 2.0 only through the model's extra edge
+  at the end of a reset: with two-edge synchronizers release 2.0 ignores
+  frames only up to 24 ns, inside the 30 ns rule (run 61).
 * The ``flush`` run's restated fetch count accepts one Fetch where the
   pair was fetched once, so a stale install in that case goes unseen.
 * The model gives a bit its extra edge however long before the edge it

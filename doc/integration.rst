@@ -163,7 +163,8 @@ The chip starts as below.
 #. Keep both resets low for at least 10 cycles of ``link_in_clk`` (100 ns)
    with both clocks running, so that each reset also reaches the queues on
    the other clock.
-#. Release the resets in either order.
+#. Release the resets in either order. Keep ``spi_cs_n`` high for at
+   least three link cycles (30 ns) after ``link_rst_n`` rises.
 #. Wait for Ready on the outbound link. The core first writes every tag
    and IOTLB word invalid, which takes 256 core cycles after both resets
    have been released and synchronized.
@@ -545,8 +546,10 @@ each with none failed, and every pin's transition limit lies between
 13 Release 2.1
 ==============
 
-Release 2.1 is release 2.0 with one change that software can see: STATUS
-shows BIST done only when it can also show the result. The pins, their
+Release 2.1 is release 2.0 with two changes that software can see: STATUS
+shows BIST done only when it can also show the result, and an SPI frame
+that starts 30 ns or more after the rise of ``link_rst_n`` is taken. The
+pins, their
 functions and timing budgets, the die, the pad positions, the supplies,
 the test procedures and the limits of section 11 are those of release
 2.0. The layout is release 2.0's with a metal-only change (specification,
@@ -566,13 +569,21 @@ What software sees differently is listed below.
    STATUS after BIST on a  one read in one link cycle       every read that shows done
    failing array           around the rise of done can      shows fail (1Ah in state 2)
                            show done without fail (0Ah)
+   SPI frame after a link  ignored when ``spi_cs_n`` falls  taken when ``spi_cs_n`` falls
+   reset                   within about 40 ns after the     30 ns or more after the rise
+                           rise of ``link_rst_n``, and      (interface, section 10)
+                           read as status 00h with zero
+                           data
    ======================= ================================ ================================
 
 Software for release 2.0 parts that judges BIST from STATUS must read
 STATUS once more after the first read that shows done, and take the
 result from that second read. With release 2.1 the first read that shows
 done is final. The ``mbist_done`` and ``mbist_fail`` pins are unchanged in
-every release.
+every release. Software for release 2.0 parts keeps ``spi_cs_n`` high for
+at least five link cycles (50 ns) after each release of ``link_rst_n``,
+above the latest ignored frame that the bench found on release 2.0
+(36 ns, run 61).
 
 Two rules that hold for every release are now stated as figures. Both
 reset pins must be low together for at least 5 ns to clear the count of

@@ -56,10 +56,14 @@ run,record,stage,miss_entries,cells,core_um,wns_core_ns,tns_core_ns,wns_link_ns,
 51,51_bench_skew.rst,bench,4,,,,,,,,,,,bench under synchronizer skew: 24 of 240 runs failed on the release 2.0 RTL with the 2.0 checks (too exact or a bench fault); after restating 240 of 240 on 2.1; the BIST result pair fails on 2.0 in every seed
 52,52_queue_bench.rst,bench,4,,,,,,,,,,,queue unit bench and checker: cdc-bench 14 of 14 and cdc-soak 56 of 56 with resets at the minimum; a one-edge reset reads an unwritten slot
 53,53_queue_proofs.rst,proof,4,,,,,,,,,,,cdc_fifo proofs at 1 and 2 address bits all unbounded (make formal 345 s); the four handshake faults fail the handshake proof
-54,54_r21_eco.rst,eco,4,60287,1900.32 x 1425.06,0.167,0.000,,,0.080,0,0,1249893,metal-only change from 5 spares; first sign-off FAIL (crossings entry, bench comparison, flop model of gate-level runs); trials after the fixes passed bench, coverage, mutants, gatesim and faults
+54,54_r21_eco.rst,eco,4,60287,1900.32 x 1425.06,0.167,0.000,,,0.080,0,0,1249893,"metal-only change from 5 spares; first sign-off FAIL (crossings entry, bench comparison, flop model of gate-level runs); trials after the fixes passed bench, coverage, mutants, gatesim and faults"
 55,55_r21_signoff.rst,sign-off,4,60287,1900.32 x 1425.06,0.167,0.000,,,0.080,0,0,1249893,sign-off of release 2.1 with --record: 30 checks passed; faults failed under make's dry-run flag and passed alone 6 of 6; IR 0.299%; power 126.2 mW
 56,56_signoff_all_attempt.rst,sign-off,4,,,,,,,,,,,make signoff of every release from a clean clone stopped for memory and time; releases 2.0 and 1.2 rebuilt their GDS equal to the released ones
 57,57_ci.rst,ci,4,,,,,,,,,,,.ci/run on a clean clone of c265cb6: exit 0 in 26 min 2 s; mutants 30 of 30 and 18 of 20
 58,58_signoff_all.rst,sign-off,4,60287,1900.32 x 1425.06,0.167,0.000,,,0.080,0,0,1249893,make signoff of every release in one invocation from a clean clone: SIGNOFF PASS for 2.1 (30 checks with the faults 6 of 6) 2.0 1.2 1.1 and 1.0; earlier GDS equal; check-slew (race on the extraction files) and formal-faults (job count) failed
 59,59_r21_release_started.rst,release,4,,,,,,,,,,,make release of 2.1 from a clean clone started and ended by the session before its verdict; hand-off views not written
 60,60_ci.rst,ci,4,,,,,,,,,,,.ci/run on a clean clone of e258823: exit 0 in 26 min 49 s beside runs 58 and 59
+61,61_spi_after_link_reset.rst,eco,4,,,,,,,,,,,SPI pin synchronizer out of the link reset: reset pins of its six stages tied high in metal; link_reset run with 63 frames fails on 2.0 and passes on 2.1 (seeds 1 to 4); partial sign-off in the working tree: frozen equiv crossings slack electrical drc pass (LVS stopped)
+62,62_r21_release.rst,release,4,60287,1900.32 x 1425.06,0.167,0.000,,,0.080,0,0,1249893,make release of 2.1 from a clean clone of 08d6844: SIGNOFF PASS at the release bars (31 checks with faults 6 of 6 and record 19 of 19); own checks and every hand-off check passed; GDS 6664b0f7...aedf; 21 nets rerouted
+63,63_signoff_all.rst,sign-off,4,60287,1900.32 x 1425.06,0.167,0.000,,,0.080,0,0,1249893,make -k -j2 signoff from a clean clone of 08d6844: SIGNOFF PASS for 2.1 (30 checks; same GDS as run 62) 2.0 and 1.0; 1.2 and 1.1 sign-offs killed for want of memory; earlier GDS equal; formal-faults failed inside the make job pool (mended); stopped before the checks of the change
+64,64_ci.rst,ci,4,,,,,,,,,,,.ci/run on a clean clone of 08d6844: exit 0 in 30 min 37 s beside two sign-offs; bench-on-2.0 fails both runs as required

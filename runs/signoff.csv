@@ -29,10 +29,10 @@ esino_iommu_c,max_delays_ns,7
 esino_iommu_c,multicycles,3
 esino_iommu_c,period_ns,7.142
 esino_iommu_c,power_mw,126.236
-esino_iommu_c,setup_slack_ns,0.166559
+esino_iommu_c,setup_slack_ns,0.166558
 esino_iommu_c,synth_cells,40138
-esino_iommu_c,timed_endpoints,74537
-esino_iommu_c,wire_length_um,4.84682e+06
+esino_iommu_c,timed_endpoints,74519
+esino_iommu_c,wire_length_um,4.84692e+06
 esino_iommu_eco,bench_hit_bound_link_cycles_per_request,2
 esino_iommu_eco,bench_link_cycles_per_request,2
 esino_iommu_eco,bench_mixed_link_cycles_per_request,21.467

@@ -14,7 +14,7 @@ is simulated with synchronizers that may take one edge more.
 
 The picture shows the layout of release 2.0, the compact die, run 47
 (drawn by `make picture-final` from the final DEF), which release 2.1
-keeps but for its metal change (`doc/images/layout_r21.png`, run 54): the six
+keeps but for its metal change (`doc/images/layout_r21.png`, the changed wires of run 61): the six
 protection-vector macros on the west edge, the tag and four IOTLB macros
 on the east edge below the monitor keep-out, the logic in the central
 column between the inbound pads (north) and the outbound pads (south) and
@@ -40,28 +40,34 @@ one, and each GDS is compared with the released one byte for byte.
 | 1.1 | a6fbbdd; 352299d reproduces it | 1.0 with a metal-only change: error counters cleared by a read, ID 45534E02h | `make release-1.1`, `make earlier-signoff` | 17 to 21, 28, 31, 58 |
 | 1.2 | 0df9892 | a new layout of the 1.1 function with every edge held to 1.0 ns, ID 45534E03h | `make release-1.2`, `make r12-signoff` | 22 to 27, 29 to 32, 41, 58 |
 | 2.0 | 25ee5c9 | the 1.2 function on a compact, pad-limited die, 18% less silicon | `make release-2.0`, `make r20-signoff` | 33 to 40, 42 to 48, 50, 58 |
-| 2.1 | this line | 2.0 with a metal-only change: STATUS shows BIST done only with its result, ID 45534E04h | `make release`, `make signoff-2.1` | 51 to 60 |
+| 2.1 | this line | 2.0 with a metal-only change: STATUS shows BIST done only with its result, SPI frames taken from 30 ns after a link reset, ID 45534E04h | `make release`, `make signoff-2.1` | 51 to 64 |
 
 `make signoff` runs `make signoff-2.1`, `make r20-signoff`,
 `make r12-signoff` and `make earlier-signoff`. Run 58 ran it in one
-invocation (`make -k -j2 signoff`) from a clean clone of commit e258823:
-**SIGNOFF PASS** for each of releases 2.1, 2.0, 1.2, 1.1 and 1.0, every
-earlier GDS equal to the released one byte for byte, and the project checks of release 2.1 ran on its database (two
-failed on faults of the make rules, section 3 of run 58).
+invocation (`make -k -j2 signoff`) from a clean clone of commit e258823,
+before the SPI change of release 2.1: **SIGNOFF PASS** for each of
+releases 2.1, 2.0, 1.2, 1.1 and 1.0, every earlier GDS equal to the
+released one byte for byte, and two project checks of release 2.1 failed
+on faults of the make rules, which are mended. Run 63 ran it again on commit 08d6844, with the SPI change; two sign-offs were killed for want of memory (section 1 of run 63).
 
 ## Release 2.1
 
-Release 2.1 is release 2.0 with one fault of a clock crossing mended.
-The memory BIST sets done and fail at one core edge, and both cross to
+Release 2.1 is release 2.0 with two faults mended. The memory BIST sets done and fail at one core edge, and both cross to
 the link domain on synchronizers of their own, each of which takes two
 or three link edges; in release 2.0 a STATUS read could therefore show
 BIST done without fail on a failing array. From release 2.1 the link
 domain takes done three core cycles after it rises, from three spare
 core-clock flops of the release 2.0 layout wired in metal (specification,
-section 19; interface, section 11). The ID reads 45534E04h. Pins, die,
+section 19; interface, section 11). The SPI target's pin synchronizer
+is no longer cleared by the link reset, which made the target ignore a
+frame that started within about 37 ns after the rise of `link_rst_n`
+and let its zeros read as status 00h; its six reset pins are tied high
+in metal, and the interface asks for `spi_cs_n` high for 30 ns after
+the rise (specification, section 6.4; interface, section 10; run 61).
+The ID reads 45534E04h. Pins, die,
 pads, clocks, modes, constraints and limits are release 2.0's, and
-software sees only the ID and the STATUS change (integration notes,
-section 13).
+software sees only the ID, the STATUS change and the SPI timing after a
+link reset (integration notes, section 13).
 
 The fault was found by the bench under a synchronizer model that gives
 each bit of each chain one more edge, drawn per event from the seed or
@@ -75,32 +81,30 @@ coding, data stability, the reset handshake and reset-domain crossings;
 the four faults of the queues' reset handshake that passed every earlier
 bench fail the handshake proof and are sign-off fault entries.
 
-**Release 2.1 is signed off.** In `make signoff` from a clean clone
-(run 58) its sign-off gave **SIGNOFF PASS** with 30 checks passed in one
-verdict: the frozen check, equivalence, DRC, LVS, timing, IR drop, bench,
-gate-level runs, coverage, mutants, the goals of the change and the six
-fault entries among them; the project's own checks then passed on the
-same database, but for two checks that failed on faults of the make rules
-(a race on the extraction files and the job count of the fault proofs,
-the latter fixed; run 58, section 3). `make release` of release 2.1 from
-a clean clone was started (run 59) and did not finish, so its hand-off
-views at revision 04h are not yet written or checked. CI passed on a
-clean clone in 26 minutes (run 57) and in 27 minutes on the present
-machine beside two other runs (run 60).
+**Release 2.1 is signed off.** `make release` from a clean clone of
+commit 08d6844 (run 62) gave **SIGNOFF PASS** at the release bars with
+31 checks passed in one verdict, nothing open and the record compared
+(19 of 19 figures within their bounds): the frozen check, equivalence,
+DRC, LVS, timing in every mode and corner, IR drop, the bench with the
+new SPI cases, gate-level runs, coverage, mutants, the goals of the change
+and the six fault entries among them. The project's own checks and every hand-off check then passed on the same database, and the hand-off views at revision 04h were written, the GDS with checksum 6664b0f7...aedf; make ended with exit 0. `make -k -j2 signoff` from another clean clone of the same commit (run 63) gave **SIGNOFF PASS** for release 2.1 (30 checks, same GDS, record written) and for releases 2.0 and 1.0, with every earlier GDS equal to the released one; the sign-offs of releases 1.2 and 1.1 were killed by the kernel when three sign-offs ran out of memory, and the fault proofs failed inside make's job pool (mended), so no single `make signoff` has yet passed every check with the SPI change. CI passed on a
+clean clone of the same commit in 30 minutes 37 seconds beside two
+sign-offs (run 64).
 
 | Target | Specification | Release 2.1 | Run | Release 2.0 |
 |---|---|---|---|---|
-| Function | STATUS never shows BIST done without fail; ID 45534E04h | `mbist` run passes both draw orders; fails on release 2.0 (`make bench-on-2.0`) | 51, 57 | reads 0Ah on a failing array |
-| Metal-only | no cell added, removed, moved or resized | 0, 0, 0, 0; frozen check 11 of 11; 9 of 32 masks (Metal1 to Metal5, Via1 to Via4); 19 nets rerouted; 5 spares used | 54, 58 | not applicable |
-| Setup, slow corner | at least +0.10 ns | +0.167 ns | 58 | +0.177 ns |
-| Hold, fast corner | at least +0.05 ns | +0.080 ns | 58 | +0.080 ns |
-| Static IR drop | 1.6% at the BIST load | 0.299% (3.59 mV) | 58 | 0.293% |
-| Power | at the BIST load | 126.2 mW (estimate; the mbist run now runs six more BISTs) | 58 | 123.3 mW |
-| DRC, LVS | no violation | 0 markers; LVS pass | 58 | 0; pass |
-| Coverage, mutants | 90%; 85% and 70% | 99.45% and 98.87%; 30 of 30 and 18 of 20 | 57, 58 | 99.17% and 97.92%; 30 of 30 and 18 of 20 |
-| Fault entries | each fails its check | 6 of 6 | 58 | none |
+| Function | STATUS never shows BIST done without fail; ID 45534E04h | `mbist` run passes both draw orders; fails on release 2.0 (`make bench-on-2.0`) | 51, 62 | reads 0Ah on a failing array |
+| SPI after a link reset | a frame from 30 ns after the rise of `link_rst_n` gives its result | 63 frames at 0 to 60 ns in the `link_reset` run pass; frames ignored only up to 15 ns; fails on release 2.0 | 61, 62 | false successes up to 36 ns |
+| Metal-only | no cell added, removed, moved or resized | 0, 0, 0, 0; frozen check 11 of 11; 9 of 32 masks (Metal1 to Metal5, Via1 to Via4); 21 nets rerouted; 5 spares used | 61, 62 | not applicable |
+| Setup, slow corner | at least +0.10 ns | +0.167 ns | 62 | +0.177 ns |
+| Hold, fast corner | at least +0.05 ns | +0.080 ns | 62 | +0.080 ns |
+| Static IR drop | 1.6% at the BIST load | 0.299% (3.59 mV) | 62 | 0.293% |
+| Power | at the BIST load | 126.2 mW (estimate; the mbist run now runs six more BISTs) | 62 | 123.3 mW |
+| DRC, LVS | no violation | 0 markers; LVS pass | 62 | 0; pass |
+| Coverage, mutants | 90%; 85% and 70% | 99.45% and 98.87%; 30 of 30 and 18 of 20 | 62 | 99.17% and 97.92%; 30 of 30 and 18 of 20 |
+| Fault entries | each fails its check | 6 of 6 | 62 | none |
 | Queue proofs | unbounded where possible | 12 proofs unbounded at one and two address bits, wrap cover at 60 steps | 53 | none |
-| CI | about 20 minutes | 26 min 2 s | 57 | 6 min 13 s |
+| CI | about 20 minutes | 30 min 37 s beside two sign-offs; 26 min 2 s alone | 64, 57 | 6 min 13 s |
 
 ## Release 2.0
 
@@ -336,8 +340,9 @@ case, the soak runs of the chip bench under the synchronizer model with
 the queue checker bound in (`make soak`), the queue's unit bench and soak
 (`make cdc-bench`, `make cdc-soak`) and the short-reset case that must
 fail (`make cdc-short-reset`), the `spi` run on the release 1.1 RTL,
-which must fail on the ID (`make bench-on-1.1`), and the `mbist` run on
-the release 2.0 RTL, which must fail on the BIST result pair
+which must fail on the ID (`make bench-on-1.1`), and the `mbist` and
+`spi_after_link_reset` runs on the release 2.0 RTL, which must fail on
+the BIST result pair and on an SPI frame ignored after a link reset
 (`make bench-on-2.0`). For releases 2.0 and 1.2 it runs, from their
 commits, the bench checks that CI ran on them (`make r20-ci`,
 `make r12-ci`), and for releases 1.0 and 1.1, from theirs, the bench
