@@ -325,7 +325,9 @@ $(eval $(call bad_case,check-fill,bad_fill,check_fill))
 
 # Transitions of data, clock and test-tree nets on the final database, in
 # every mode at both corners, with the scan_en and test_mode trees timed
-# with their case analysis lifted.
+# with their case analysis lifted, and the monitor pads' pins with their
+# pad arc timed. The monitor pads fail in every scene, a listed miss
+# (README, Known issues), so this target ends with exit 1.
 SLEW_REPORT = $(OPEN_LAYOUT) scripts/slew_report.tcl
 
 check-slew: $(BUILD)/final.def

@@ -20,7 +20,13 @@ set_max_transition -clock_path 0.6 [all_clocks]
 set_max_fanout 8 [current_design]
 
 # Monitor pads
-# The analog pads' pad-to-pad arc stands for a resistor, and its typical
-# table gives 200 ns edges. The monitor pins join nothing in the core, so
-# the arc is taken out rather than timed against the limit.
+# The analog pads' pad-to-pad arc stands for a resistor. Timed, its tables
+# in the kit give the monitor pads' pad pins a 200 ns edge at any load,
+# and the monitor ports read 150 ns, at every corner, so these four pins
+# miss the design's 1.0 ns limit: a listed miss (README, Known issues). The monitor
+# pins join nothing in the core and no path runs through the arc, which is
+# taken out of timing here. No timer that reads these constraints therefore
+# judges the four pins, sign-off's electrical check included; the
+# project's transition report (make check-slew) times them with the arc
+# and fails them.
 set_disable_timing -from pad -to pad [get_cells {u_pad_e_mon_tid.u_cell u_pad_e_mon_temp.u_cell}]

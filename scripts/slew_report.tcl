@@ -193,8 +193,8 @@ proc net_unit {db_net} {
 # ---------------------------------------------------------------- nets
 # Each net keeps its timer pins, the port pin included. Supply nets are
 # left out. A net from an output pad to its port carries the 10 pF board
-# load and is listed apart, and so are the monitor pads' nets, which are
-# analog and have no timing.
+# load and is listed apart, and so are the monitor pads' nets, which the
+# constraints leave untimed and which are timed apart below.
 proc timer_pins {net db_net} {
   set pins [get_pins -quiet -of_objects $net]
   if {[llength [$db_net getBTerms]] > 0} {
@@ -426,11 +426,76 @@ if {$board_worst ne ""} {
 } else {
   write_line "board-load: no output pad nets"
 }
-# monitor pads
-foreach record [lsort -index 0 -dictionary $analog_nets] {
-  lassign $record name pins
-  lassign [net_slew $pins func_slow] slew pin
-  write_line [format "analog: %s at %s, %.3f ns in func_slow, not timed and not counted" $name $pin $slew]
+
+# ---------------------------------------------------------------- monitor pads
+# The constraints take the analog pads' pad-to-pad arc out of timing, so
+# the timer gives the monitor pins no edge at all and judges none there.
+# They are timed here with that arc put back in every mode, as the kit's
+# tables give it, and held to the design's limit like any other pin; the
+# constraints' exception is restored afterwards. The tables give the pad
+# pin a 200 ns edge at any load, so this item fails on every layout of the
+# chip: a listed miss (README, Known issues).
+set block [ord::get_db_block]
+set monitor_cells {}
+foreach record $analog_nets {
+  set db_net [$block findNet [lindex $record 0]]
+  foreach iterm [$db_net getITerms] {
+    if {[[[$iterm getInst] getMaster] isPad]} {
+      lappend monitor_cells [[$iterm getInst] getName]
+    }
+  }
+}
+set monitor_cells [lsort -unique $monitor_cells]
+if {[llength $analog_nets] == 0 || [llength $monitor_cells] == 0} {
+  result 0 monitor-pads - "[llength $analog_nets] monitor nets and [llength $monitor_cells] monitor pads found"
+} else {
+  proc monitor_arcs {timed} {
+    foreach mode $::modes {
+      select_scene ${mode}_slow
+      if {$timed} {
+        unset_disable_timing -from pad -to pad [get_cells $::monitor_cells]
+      } else {
+        set_disable_timing -from pad -to pad [get_cells $::monitor_cells]
+      }
+    }
+  }
+  monitor_arcs 1
+  sta::find_delays
+  write_line ""
+  set line [format "%-12s %-18s %-38s" monitor port pin]
+  foreach scene $scenes {
+    append line [format " %16s" $scene]
+  }
+  write_line $line
+  foreach scene $scenes {
+    set monitor_over($scene)  0
+    set monitor_pins($scene)  0
+    set monitor_worst($scene) ""
+  }
+  foreach record [lsort -index 0 -dictionary $analog_nets] {
+    lassign $record name pins
+    foreach pin $pins {
+      set line [format "%-12s %-18s %-38s" monitor $name [get_full_name $pin]]
+      foreach scene $scenes {
+        set slew [pin_slew $pin $scene]
+        append line [format " %16.3f" $slew]
+        incr monitor_pins($scene)
+        if {$slew > $slew_limit} {
+          incr monitor_over($scene)
+        }
+        if {$monitor_worst($scene) eq "" || $slew > [lindex $monitor_worst($scene) 0]} {
+          set monitor_worst($scene) [list $slew [get_full_name $pin]]
+        }
+      }
+      write_line $line
+    }
+  }
+  foreach scene $scenes {
+    result [expr {$monitor_over($scene) == 0}] monitor-pads $scene \
+      [format "worst %.3f ns at %s, %d of %d pins over %.2f ns with the pad arc timed (README, Known issues)" \
+        {*}$monitor_worst($scene) $monitor_over($scene) $monitor_pins($scene) $slew_limit]
+  }
+  monitor_arcs 0
 }
 
 # ---------------------------------------------------------------- test-pin trees
