@@ -84,4 +84,4 @@ if {$failed > 0} {
   puts "FAIL fill-timing: $failed slacks below zero or transition faults with fill"
   exit 1
 }
-puts "PASS fill-timing: no slack below zero and no pin over the transition limit with fill"
+puts "PASS fill-timing: no slack below zero and no timed pin over the transition limit with fill (the monitor pads' pins are not timed; make check-slew-fill times them)"
