@@ -308,13 +308,20 @@ The findings are listed below.
      - The draft constraints are timed on the release 1.0 layout before
        any layout. Sign-off lists the pads' outside pins as board loads
        and holds them to the pads' tables; the monitor pads' resistor
-       arc is taken out. The hand-off SDC and the integration notes
-       (section 11) give the pins that carry each limit.
+       arc is taken out, so their four pins, 200 ns and 150 ns with the
+       arc timed, miss the limit unjudged (README, Known issues). The
+       hand-off SDC and the integration notes (section 11) give the pins
+       that carry each limit.
      - run 22 (``signoff run --only timing`` on the release 1.0
-       layout); sign-off's electrical check of release 1.2
+       layout); sign-off's electrical check of release 1.2; run 65
+       (the same check with the monitor arc timed, and the project's
+       transition report)
      - run 22: the 21 pad pins and ports not judged, 1,984 core pins
        over 1.0 ns at the slow corner; run 29: electrical 28 of 28 with
-       the 21 pad pins held to their tables
+       the 21 pad pins held to their tables; run 65: with the monitor
+       arc timed, electrical fails 9 of 28 items on releases 2.1, 2.0
+       and 1.2 (4 pins each, 200 ns), and the report's
+       ``monitor-pads`` item fails in every scene
    * - R12-2
      - Making the 1.1 change the source breaks releases 1.0 and 1.1: the
        1.1 patch no longer applies, make builds the new function under

@@ -436,8 +436,9 @@ so the pad table, pin timing budgets, supply and test procedures above
 apply to it. Its ID is 45534E03h. ``make release`` writes its hand-off
 views, the set of section 8, into ``build/esino_iommu_r12/handoff/``.
 
-Release 1.2 holds every edge inside the chip to the limits below, and its
-constraints and timing models carry them to the integrator's timer.
+Release 1.2 holds every edge inside the chip to the limits below, but
+those of the two monitor pads, and its constraints and timing models
+carry them to the integrator's timer.
 
 .. table:: Transition and fanout limits by pin
 
@@ -456,6 +457,8 @@ constraints and timing models carry them to the integrator's timer.
    Output pads' outside pins and    pad's own   the pad's delay tables, up to
    ports (21) at 10 pF              tables      about 2.5 ns at the slow
                                                 corner
+   Monitor pads' pad pins and       1.0 ns,     missed: 200 ns and 150 ns;
+   ports (4)                        missed      the arc is out of timing
    ===============================  ==========  ==============================
 
 The timer applies the design's 1.0 ns to every pin it times, the 21
@@ -469,9 +472,15 @@ in its header. Sign-off holds them to the pads' tables. The board's
 driver at the clock pads, ``sg13g2_buf_4`` in the constraints, gives a
 0.53 ns edge at the slow corner, under the 0.6 ns clock limit.
 
-The monitor pads' pad-to-pad arc is taken out of timing
-(``set_disable_timing``), since its typical table gives 200 ns edges and
-the monitor pins join nothing in the core.
+The monitor pads miss the design's limit. The kit's tables give the
+analog pad's pad-to-pad arc, which stands for its resistor, a 200 ns
+edge at any load and corner: timed, the pad pins switch in 200 ns and
+the ports ``mon_temp`` and ``mon_tid`` in 150 ns, in every mode at every
+corner (run 65). The constraints, the hand-off constraints among them,
+take that arc out of timing (``set_disable_timing``), since the monitor
+pins join nothing in the core, so an integrator's timer reading them
+judges these four pins no more than sign-off does (README, Known
+issues).
 
 
 11.1 Timing models of release 1.2

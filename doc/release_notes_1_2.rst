@@ -8,7 +8,7 @@ Esino-IOMMU release 1.2
 
 Release 1.2 is a new layout, every mask, of the release 1.1 function, at
 commit 0df9892. It holds every edge inside the chip to 1.0 ns at the
-slow corner and reads ID 45534E03h. Its figures come from the release run
+slow corner, but those of the monitor pads (section 5), and reads ID 45534E03h. Its figures come from the release run
 32, ``make release`` from a clean clone of that commit, and from run 29,
 ``make signoff-1.2`` from a clean clone of commit fb468a2, which wrote
 them to ``runs/signoff.csv``; the layout and sign-off of all three
@@ -218,6 +218,17 @@ Release 1.2 keeps the misses of release 1.0 (its release notes, section
    ================================ ============================================
    Item                             Figure
    ================================ ============================================
+   Monitor pad edges                200 ns at the monitor pads' pad pins and
+                                    150 ns at ports ``mon_temp`` and
+                                    ``mon_tid``, in every mode at every
+                                    corner, over the design's 1.0 ns: the
+                                    kit's tables give the analog pad's arc
+                                    200 ns at any load. The constraints take
+                                    the arc out of timing, so sign-off and
+                                    the transition report of this release do
+                                    not judge these pins; timed, sign-off's
+                                    electrical check fails 9 of 28 items
+                                    (run 65; README, Known issues)
    Output pads at the board load    2.545 ns, over the design's 1.0 ns; no form
                                     of the constraints exempts them, so an
                                     integrator's timer lists these 21 pins and

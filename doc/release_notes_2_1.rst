@@ -182,6 +182,14 @@ Release 2.1 keeps the misses of release 2.0 (its release notes, section
                                     24 ns, inside the 30 ns rule, so its
                                     failure rests on the model's extra edge
                                     at the end of a reset (run 61)
+   Monitor pad edges                release 1.2's miss, unchanged: 200 ns at
+                                    the pad pins and 150 ns at the ports
+                                    against 1.0 ns. The transition report
+                                    now times these pins with the pad arc
+                                    and fails its ``monitor-pads`` item, so
+                                    ``make signoff`` and ``make release``
+                                    end with exit 1 on it (run 65; README,
+                                    Known issues)
    SPI window                       a frame that starts within 30 ns of the
                                     rise of ``link_rst_n`` can still be
                                     ignored and read as status 00h; the

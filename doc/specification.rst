@@ -1723,6 +1723,8 @@ and a fanout of 8. The locked limits are unchanged.
    Capacitance                 library    repaired with 5% in hand
    Output pads at the board    pad        the 21 pads' outside pins and ports
    load                        tables     switch in about 2.5 ns into 10 pF
+   Monitor pads' pins and      1.0 ns,    the analog pad's arc gives 200 ns
+   ports                       missed     at any load (README, Known issues)
    ==========================  =========  ====================================
 
 The timer takes the tightest of the design, port, clock and library
@@ -1731,8 +1733,12 @@ constraints therefore keeps the design's 1.0 ns off the output pads'
 outside pins and ports. Sign-off lists those pins as board loads, holds
 their load to the pads' delay tables and does not judge their slew, and
 the hand-off constraints and the integration notes (section 11) say so.
-The monitor pads' pad-to-pad arc, a resistor with a 200 ns table, is
-taken out of timing, since the monitor pins join nothing in the core.
+The monitor pads' pad-to-pad arc, a resistor with a 200 ns table at any
+load, is taken out of timing, since the monitor pins join nothing in the
+core. Their two pad pins and two ports therefore miss the design's
+1.0 ns, at 200 ns and 150 ns when the arc is timed, and no timer that
+reads the constraints judges them; the project's transition report times
+them with the arc and fails them (README, Known issues).
 
 17.2 Repair
 -----------

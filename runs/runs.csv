@@ -67,3 +67,4 @@ run,record,stage,miss_entries,cells,core_um,wns_core_ns,tns_core_ns,wns_link_ns,
 62,62_r21_release.rst,release,4,60287,1900.32 x 1425.06,0.167,0.000,,,0.080,0,0,1249893,make release of 2.1 from a clean clone of 08d6844: SIGNOFF PASS at the release bars (31 checks with faults 6 of 6 and record 19 of 19); own checks and every hand-off check passed; GDS 6664b0f7...aedf; 21 nets rerouted
 63,63_signoff_all.rst,sign-off,4,60287,1900.32 x 1425.06,0.167,0.000,,,0.080,0,0,1249893,make -k -j2 signoff from a clean clone of 08d6844: SIGNOFF PASS for 2.1 (30 checks; same GDS as run 62) 2.0 and 1.0; 1.2 and 1.1 sign-offs killed for want of memory; earlier GDS equal; formal-faults failed inside the make job pool (mended); stopped before the checks of the change
 64,64_ci.rst,ci,4,,,,,,,,,,,.ci/run on a clean clone of 08d6844: exit 0 in 30 min 37 s beside two sign-offs; bench-on-2.0 fails both runs as required
+65,65_monitor_pad_slew.rst,sign-off,4,,,0.167,0.000,,,0.080,,,,monitor pads: with the pad arc timed electrical fails 9 of 28 items on 2.1 2.0 and 1.2 (pad pins 200 ns and ports 150 ns against 1.0 ns); the committed sign-off passes with the arc out of timing; the transition report now fails monitor-pads in every scene; GDS of 2.1 2.0 and 1.2 equal to the released ones

@@ -7,7 +7,8 @@ SEC-DED on every array word, a triplicated self-correcting group table
 and a scrubber. It is one flat chip on IHP SG13G2: a 140 MHz core, a
 100 MHz source-synchronous link in and out, eleven SRAM macros and a
 68-pad ring. From release 1.2 on, every edge inside the chip is held to
-1.0 ns at the slow corner, and from release 2.1 on every clock crossing
+1.0 ns at the slow corner, but those of the two analog monitor pads
+(Known issues), and from release 2.1 on every clock crossing
 is simulated with synchronizers that may take one edge more.
 
 ![Routed layout of the compact die](doc/images/layout.png)
@@ -38,9 +39,9 @@ one, and each GDS is compared with the released one byte for byte.
 |---|---|---|---|---|
 | 1.0 | fb72b93 (layout and views); 9bd3f28 to 352299d reproduce it | the chip of the specification | `make release-1.0`, `make earlier-signoff` | 14, 15, 16, 28, 31, 58 |
 | 1.1 | a6fbbdd; 352299d reproduces it | 1.0 with a metal-only change: error counters cleared by a read, ID 45534E02h | `make release-1.1`, `make earlier-signoff` | 17 to 21, 28, 31, 58 |
-| 1.2 | 0df9892 | a new layout of the 1.1 function with every edge held to 1.0 ns, ID 45534E03h | `make release-1.2`, `make r12-signoff` | 22 to 27, 29 to 32, 41, 58 |
-| 2.0 | 25ee5c9 | the 1.2 function on a compact, pad-limited die, 18% less silicon | `make release-2.0`, `make r20-signoff` | 33 to 40, 42 to 48, 50, 58 |
-| 2.1 | this line | 2.0 with a metal-only change: STATUS shows BIST done only with its result, SPI frames taken from 30 ns after a link reset, ID 45534E04h | `make release`, `make signoff-2.1` | 51 to 64 |
+| 1.2 | 0df9892 | a new layout of the 1.1 function with every edge held to 1.0 ns but the monitor pads' (Known issues), ID 45534E03h | `make release-1.2`, `make r12-signoff` | 22 to 27, 29 to 32, 41, 58, 65 |
+| 2.0 | 25ee5c9 | the 1.2 function on a compact, pad-limited die, 18% less silicon | `make release-2.0`, `make r20-signoff` | 33 to 40, 42 to 48, 50, 58, 65 |
+| 2.1 | this line | 2.0 with a metal-only change: STATUS shows BIST done only with its result, SPI frames taken from 30 ns after a link reset, ID 45534E04h | `make release`, `make signoff-2.1` | 51 to 65 |
 
 `make signoff` runs `make signoff-2.1`, `make r20-signoff`,
 `make r12-signoff` and `make earlier-signoff`. Run 58 ran it in one
@@ -49,6 +50,65 @@ before the SPI change of release 2.1: **SIGNOFF PASS** for each of
 releases 2.1, 2.0, 1.2, 1.1 and 1.0, every earlier GDS equal to the
 released one byte for byte, and two project checks of release 2.1 failed
 on faults of the make rules, which are mended. Run 63 ran it again on commit 08d6844, with the SPI change; two sign-offs were killed for want of memory (section 1 of run 63).
+
+## Known issues
+
+These break the project's own limits, and the sign-off command as this
+repository configures it does not show them.
+Each item has the name that sign-off's check gives it when the cause is
+timed; `esino_iommu_c` is the sign-off of releases 2.0 and 2.1,
+`esino_iommu_r12` that of release 1.2.
+
+**Monitor pad edges (releases 1.2, 2.0 and 2.1).** The design's
+transition limit of 1.0 ns, which each mode's constraints set on every
+pin, is missed at the four pins of the two analog monitor pads. The
+kit's tables give the pad-to-pad arc of `sg13g2_IOPadAnalog`, which
+stands for the pad's resistor, a 200 ns edge at every load and corner.
+Timed, the pad pins switch in 200 ns and the ports in 150 ns, in every
+mode at every corner. The constraints take that arc out of timing
+(`constraints/limits.sdc`), since the monitor pins join nothing in the
+core, so no timer reading them judges these pins: sign-off's electrical
+check passes 28 of 28 items on releases 2.1 and 1.2, and the hand-off
+constraints carry the same exception to an integrator's timer. With the
+arc timed, in a copy of the constraints without that one line, the same
+check fails 9 of its 28 items on each of releases 2.1, 2.0 and 1.2
+(run 65):
+
+| Item | Figure (limit 1.0 ns) |
+|---|---|
+| `esino_iommu_c:electrical:slew/func/slow_1p08V_125C` | 4 pins over 1 ns: `u_pad_e_mon_temp.u_cell/pad` and `u_pad_e_mon_tid.u_cell/pad` 200 ns, `mon_temp` and `mon_tid` 150 ns |
+| `esino_iommu_c:electrical:slew/func/typ_1p20V_25C` | 4 pins over 1 ns: `u_pad_e_mon_temp.u_cell/pad` and `u_pad_e_mon_tid.u_cell/pad` 200 ns, `mon_temp` and `mon_tid` 150 ns |
+| `esino_iommu_c:electrical:slew/func/fast_1p32V_m40C` | 4 pins over 1 ns: `u_pad_e_mon_temp.u_cell/pad` and `u_pad_e_mon_tid.u_cell/pad` 200 ns, `mon_temp` and `mon_tid` 150 ns |
+| `esino_iommu_c:electrical:slew/scan_shift/slow_1p08V_125C` | 4 pins over 1 ns: `u_pad_e_mon_temp.u_cell/pad` and `u_pad_e_mon_tid.u_cell/pad` 200 ns, `mon_temp` and `mon_tid` 150 ns |
+| `esino_iommu_c:electrical:slew/scan_shift/typ_1p20V_25C` | 4 pins over 1 ns: `u_pad_e_mon_temp.u_cell/pad` and `u_pad_e_mon_tid.u_cell/pad` 200 ns, `mon_temp` and `mon_tid` 150 ns |
+| `esino_iommu_c:electrical:slew/scan_shift/fast_1p32V_m40C` | 4 pins over 1 ns: `u_pad_e_mon_temp.u_cell/pad` and `u_pad_e_mon_tid.u_cell/pad` 200 ns, `mon_temp` and `mon_tid` 150 ns |
+| `esino_iommu_c:electrical:slew/mbist/slow_1p08V_125C` | 4 pins over 1 ns: `u_pad_e_mon_temp.u_cell/pad` and `u_pad_e_mon_tid.u_cell/pad` 200 ns, `mon_temp` and `mon_tid` 150 ns |
+| `esino_iommu_c:electrical:slew/mbist/typ_1p20V_25C` | 4 pins over 1 ns: `u_pad_e_mon_temp.u_cell/pad` and `u_pad_e_mon_tid.u_cell/pad` 200 ns, `mon_temp` and `mon_tid` 150 ns |
+| `esino_iommu_c:electrical:slew/mbist/fast_1p32V_m40C` | 4 pins over 1 ns: `u_pad_e_mon_temp.u_cell/pad` and `u_pad_e_mon_tid.u_cell/pad` 200 ns, `mon_temp` and `mon_tid` 150 ns |
+| `esino_iommu_r12:electrical:slew/func/slow_1p08V_125C` | 4 pins over 1 ns: `u_pad_e_mon_temp.u_cell/pad` and `u_pad_e_mon_tid.u_cell/pad` 200 ns, `mon_temp` and `mon_tid` 150 ns |
+| `esino_iommu_r12:electrical:slew/func/typ_1p20V_25C` | 4 pins over 1 ns: `u_pad_e_mon_temp.u_cell/pad` and `u_pad_e_mon_tid.u_cell/pad` 200 ns, `mon_temp` and `mon_tid` 150 ns |
+| `esino_iommu_r12:electrical:slew/func/fast_1p32V_m40C` | 4 pins over 1 ns: `u_pad_e_mon_temp.u_cell/pad` and `u_pad_e_mon_tid.u_cell/pad` 200 ns, `mon_temp` and `mon_tid` 150 ns |
+| `esino_iommu_r12:electrical:slew/scan_shift/slow_1p08V_125C` | 4 pins over 1 ns: `u_pad_e_mon_temp.u_cell/pad` and `u_pad_e_mon_tid.u_cell/pad` 200 ns, `mon_temp` and `mon_tid` 150 ns |
+| `esino_iommu_r12:electrical:slew/scan_shift/typ_1p20V_25C` | 4 pins over 1 ns: `u_pad_e_mon_temp.u_cell/pad` and `u_pad_e_mon_tid.u_cell/pad` 200 ns, `mon_temp` and `mon_tid` 150 ns |
+| `esino_iommu_r12:electrical:slew/scan_shift/fast_1p32V_m40C` | 4 pins over 1 ns: `u_pad_e_mon_temp.u_cell/pad` and `u_pad_e_mon_tid.u_cell/pad` 200 ns, `mon_temp` and `mon_tid` 150 ns |
+| `esino_iommu_r12:electrical:slew/mbist/slow_1p08V_125C` | 4 pins over 1 ns: `u_pad_e_mon_temp.u_cell/pad` and `u_pad_e_mon_tid.u_cell/pad` 200 ns, `mon_temp` and `mon_tid` 150 ns |
+| `esino_iommu_r12:electrical:slew/mbist/typ_1p20V_25C` | 4 pins over 1 ns: `u_pad_e_mon_temp.u_cell/pad` and `u_pad_e_mon_tid.u_cell/pad` 200 ns, `mon_temp` and `mon_tid` 150 ns |
+| `esino_iommu_r12:electrical:slew/mbist/fast_1p32V_m40C` | 4 pins over 1 ns: `u_pad_e_mon_temp.u_cell/pad` and `u_pad_e_mon_tid.u_cell/pad` 200 ns, `mon_temp` and `mon_tid` 150 ns |
+
+No change mends these without easing a limit or the design. The arc's
+tables hold 200 ns at any load, so no driver, load or wire changes the
+edge; a pin or port limit can only tighten the design's; and listing the
+pins among the board loads would hold them to the pad's own tables
+instead of 1.0 ns. Releases 1.0 and 1.1 set no design limit, and the
+kit's own limit on these pins, 200 ns, is met.
+
+The project's transition report (`make check-slew`, `make
+check-slew-fill`) times these four pins with the arc put back and fails
+its `monitor-pads` item in every mode at both corners, 200 ns at worst
+(run 65), so `make signoff` and `make release` of release 2.1 end with
+exit 1 on that item. The reports of releases 1.2 and 2.0, run from their
+own commits, print these pins at 0.000 ns as "not timed and not
+counted", a figure of the exception and not of the pins.
 
 ## Release 2.1
 
@@ -89,7 +149,9 @@ DRC, LVS, timing in every mode and corner, IR drop, the bench with the
 new SPI cases, gate-level runs, coverage, mutants, the goals of the change
 and the six fault entries among them. The project's own checks and every hand-off check then passed on the same database, and the hand-off views at revision 04h were written, the GDS with checksum 6664b0f7...aedf; make ended with exit 0. `make -k -j2 signoff` from another clean clone of the same commit (run 63) gave **SIGNOFF PASS** for release 2.1 (30 checks, same GDS, record written) and for releases 2.0 and 1.0, with every earlier GDS equal to the released one; the sign-offs of releases 1.2 and 1.1 were killed by the kernel when three sign-offs ran out of memory, and the fault proofs failed inside make's job pool (mended), so no single `make signoff` has yet passed every check with the SPI change. CI passed on a
 clean clone of the same commit in 30 minutes 37 seconds beside two
-sign-offs (run 64).
+sign-offs (run 64). Since run 65 the project's transition report times
+the monitor pads' pins and fails them, a listed miss (Known issues), so
+`make signoff` and `make release` end with exit 1 on that item.
 
 | Target | Specification | Release 2.1 | Run | Release 2.0 |
 |---|---|---|---|---|
