@@ -102,7 +102,15 @@ alone, so the exception exists only to keep the pins from timing.
 
 The project's transition report (``scripts/slew_report.tcl``) listed
 the two monitor nets apart and printed them at 0.000 ns, "not timed and
-not counted": the figure of the exception, not of the pins.
+not counted": the figure of the exception, not of the pins. So it did on
+release 2.1's layout at commit fcd2547 and on release 1.2's, run by its
+own Makefile in its folder (``make check-slew``, 3 min 2 s):
+
+.. code-block:: text
+
+   analog: mon_temp at u_pad_e_mon_temp.u_cell/pad, 0.000 ns in func_slow, not timed and not counted
+   analog: mon_tid at u_pad_e_mon_tid.u_cell/pad, 0.000 ns in func_slow, not timed and not counted
+   slew-report: all passed
 
 4 Not mended
 ============

@@ -99,8 +99,9 @@ No change mends these without easing a limit or the design. The arc's
 tables hold 200 ns at any load, so no driver, load or wire changes the
 edge; a pin or port limit can only tighten the design's; and listing the
 pins among the board loads would hold them to the pad's own tables
-instead of 1.0 ns. Releases 1.0 and 1.1 set no design limit, and the
-kit's own limit on these pins, 200 ns, is met.
+instead of 1.0 ns. Releases 1.0 and 1.1 set no design limit and time
+the arc: their sign-off holds these pins to the kit's own limit of
+200 ns and passed (runs 58 and 63).
 
 The project's transition report (`make check-slew`, `make
 check-slew-fill`) times these four pins with the arc put back and fails
