@@ -419,7 +419,8 @@ decap and filler, scan shift on the final netlist, timing and
 transitions with metal fill, flow timing against sign-off, masks against
 release 2.0, each with its failing case), the soak runs, the queue's bad
 inputs and the proofs (`make formal`, `make formal-bad`,
-`make formal-faults`). `make r20-signoff`, `make r12-signoff` and
+`make formal-faults`). The transitions fail on the monitor pads, a
+listed miss (Known issues), so the target ends with exit 1. `make r20-signoff`, `make r12-signoff` and
 `make earlier-signoff` rebuild and sign off releases 2.0, 1.2, 1.1 and
 1.0 from their commits with their own checks and floorplan checks, and
 compare each GDS with the released one. `make census` counts the placed
