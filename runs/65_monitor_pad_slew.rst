@@ -201,3 +201,12 @@ all five checks, as in run 62:
 
 The whole sign-off, the bench and the hand-off views were not run again
 in this run.
+
+7 CI
+====
+
+``.ci/run`` under ``nice -n 5`` on a clean clone of commit 31dc271, in a
+clean environment with an empty home folder, beside the checks above,
+from 16:41 to 17:26: no target failed, in 44 min 19 s. Release 1.0's
+RTL failed the ``core_regs`` and ``read_clear`` runs, as the test of the
+release 1.1 change requires.
