@@ -207,6 +207,6 @@ in this run.
 
 ``.ci/run`` under ``nice -n 5`` on a clean clone of commit 31dc271, in a
 clean environment with an empty home folder, beside the checks above,
-from 16:41 to 17:26: no target failed, in 44 min 19 s. Release 1.0's
+from 16:41 to 17:26 (44 min 19 s): the log holds no make error line; the exit status was not kept. Release 1.0's
 RTL failed the ``core_regs`` and ``read_clear`` runs, as the test of the
 release 1.1 change requires.
