@@ -479,8 +479,8 @@ the ports ``mon_temp`` and ``mon_tid`` in 150 ns, in every mode at every
 corner (run 65). The constraints, the hand-off constraints among them,
 take that arc out of timing (``set_disable_timing``), since the monitor
 pins join nothing in the core, so an integrator's timer reading them
-judges these four pins no more than sign-off does (README, Known
-issues).
+judges these four pins no more than sign-off does; each hand-off SDC
+says so in its header (README, Known issues).
 
 
 11.1 Timing models of release 1.2

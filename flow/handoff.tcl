@@ -164,6 +164,9 @@ if {$step eq "sdc"} {
   puts $handle "# The design's transition limit below reaches every pin. The outside pins of"
   puts $handle "# the 21 output pads and their ports drive the 10 pF board load in about"
   puts $handle "# 2.5 ns at the slow corner and are held to the pads' delay tables instead."
+  puts $handle "# The two monitor pads' pad pins and ports miss it: timed, the analog pad's"
+  puts $handle "# pad-to-pad arc gives them 200 ns and 150 ns. That arc is disabled below,"
+  puts $handle "# so a timer reading this file does not judge those four pins."
   set body [open $sdc_file.body]
   fcopy $body $handle
   close $body

@@ -202,6 +202,24 @@ all five checks, as in run 62:
 The whole sign-off, the bench and the hand-off views were not run again
 in this run.
 
+The hand-off constraints carry the same exception. Their header now
+says so; the functional SDC of release 2.1, written again from the
+rebuilt layout (``build/esino_iommu_c_eco/handoff/esino_iommu_func.sdc``),
+begins:
+
+.. code-block:: text
+
+   # The design's transition limit below reaches every pin. The outside pins of
+   # the 21 output pads and their ports drive the 10 pF board load in about
+   # 2.5 ns at the slow corner and are held to the pads' delay tables instead.
+   # The two monitor pads' pad pins and ports miss it: timed, the analog pad's
+   # pad-to-pad arc gives them 200 ns and 150 ns. That arc is disabled below,
+   # so a timer reading this file does not judge those four pins.
+
+and holds, at lines 10,827 and 10,828, ``set_disable_timing -from {pad}
+-to {pad}`` on each monitor pad. The hand-off checks were not run again
+here, since they compare with a whole sign-off's reports.
+
 7 CI
 ====
 
