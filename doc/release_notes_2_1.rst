@@ -11,7 +11,7 @@ shows BIST done now also shows BIST fail when the test failed, and an
 SPI frame that starts 30 ns or more after the rise of ``link_rst_n`` is
 taken. The ID reads 45534E04h. It is a metal-only change of the release
 2.0 layout made from its spare cells, so the die, pads, clocks, modes,
-constraints and limits are release 2.0's. Release 2.1 is signed off: ``make release`` from a clean clone gave SIGNOFF PASS at the release bars with every check in one verdict, the project and hand-off checks passed, and the hand-off views at revision 04h were written (run 62). The run records are
+constraints and limits are release 2.0's. Release 2.1 is not signed off: sign-off passes, but the project's transition check fails the monitor pads' four pins, a listed miss (section 5). ``make release`` from a clean clone gave SIGNOFF PASS at the release bars with every check in one verdict, the project and hand-off checks passed, and the hand-off views at revision 04h were written (run 62). The run records are
 in ``runs/``.
 
 1 Contents

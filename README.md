@@ -142,7 +142,9 @@ coding, data stability, the reset handshake and reset-domain crossings;
 the four faults of the queues' reset handshake that passed every earlier
 bench fail the handshake proof and are sign-off fault entries.
 
-**Release 2.1 is signed off.** `make release` from a clean clone of
+**Release 2.1 is not signed off:** sign-off passes, but the project's
+transition check fails the monitor pads' four pins, a listed miss (Known
+issues). `make release` from a clean clone of
 commit 08d6844 (run 62) gave **SIGNOFF PASS** at the release bars with
 31 checks passed in one verdict, nothing open and the record compared
 (19 of 19 figures within their bounds): the frozen check, equivalence,
